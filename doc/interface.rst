@@ -18,7 +18,7 @@ asserted.
 synchronized in its own domain by two registers and distributed as a pipelined
 synchronous reset through one register stage at the top and one in each lane,
 so the top and every lane leave reset in the same cycle. A reset must be held
-low for at least 4 cycles of the slower clock (20 ns). Count the first rising
+low for at least 4 cycles of the slower clock (20 ns in functional modes). Count the first rising
 edge of a clock after its reset pin rises as edge 1. The logic behind the pin
 leaves reset after edge 4, and an input that is offered in the cycle after edge
 4 is taken at edge 5. A ``ready`` output first rises at edge 5, so the first
@@ -303,7 +303,8 @@ Pack
 A lane takes sectors on ``bf<i>_pk`` and puts its codewords out in order. Every
 word of one codeword goes to one port, without interleaving. A page goes to one
 port, the one that ``ROUTE`` names for the lane when the page's first codeword
-starts. When several lanes are routed to one port they are granted in
+is granted a port. A change of ``ROUTE`` therefore takes effect at the next page
+whose first codeword has not been granted yet. When several lanes are routed to one port they are granted in
 round-robin order, one codeword at a time, and only a lane whose codeword is
 complete is granted. A lane that waits never delays another lane's complete
 codeword. A port with a codeword to send offers its 256 words on 256
@@ -428,6 +429,10 @@ Status    Name            Meaning
 1         ``CORE_RESET``  ``clk_core`` logic is in reset; no access, data 0
 2         ``NO_REG``      no register at that address; no access, data 0
 ========  ==============  =====================================================
+
+A node learns of a ``clk_core`` reset through a synchronizer, so an access that
+arrives within 3 ring cycles of ``rst_core_n`` falling or of the core logic
+leaving reset can get either answer.
 
 A write to a read-only register returns ``NO_REG``. A write to a counter clears
 it, whatever the data. Counters are 16 bits wide, wrap, and read with bits 31:16

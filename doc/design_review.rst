@@ -1,0 +1,157 @@
+Serin-PPK design review
+=======================
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it and recomputing its budgets. Rows 1 to 11 are the findings of that
+review, and rows 12 to 16 are cases found by a second reading of the plan. The fix
+in each row is the design as it now stands, which the specification and *Serin-PPK
+interface* describe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A header fails its CRC-8 in the codeword after the one being merged, and
+       the next codeword with an offset field is two slots ahead. The walker may
+       not go there, the merge never leaves its slot, no slot is released, and the
+       read port that carries the lane's next codeword holds ``ready`` low for
+       good. A raw sector whose CRC-8 byte lies in a 0xFFFF codeword hangs the
+       same way.
+     - serious
+     - The walker seeks the next codeword of the read whose offset field is not
+       0xFFFF. Slots are released by the walker and merge marks, so no slot waits
+       for a sector that the merge will never read.
+     - ``header_errors``
+   * - 2
+     - After a dropped chain the checker pairs every later sector with the wrong
+       request, so every later check on the lane fails until reset.
+     - serious
+     - Requests carry port, tag and codeword index. A sector pairs with the
+       request of the same tag and index, and older requests are answered
+       ``NOT_FOUND``.
+     - ``header_errors``
+   * - 3
+     - A lane's next codeword arrives on a second port while the first is in mid
+       read, or is decoded first. Round-robin grants then reverse or interleave
+       the lane's stream and sectors are lost.
+     - serious
+     - A lane is held by one port from the first to the last codeword of a read.
+       The read ports carry tag, index, start and end of read, and a break in
+       order is counted in ``RX_ORDER_ERRORS``.
+     - ``two_ports``
+   * - 4
+     - A flush with 1 to 11 bytes left in the codeword cannot end on a whole pad
+       header, and the next codeword's chain then disagrees with its offset field.
+     - serious
+     - The pad header has no payload and no CRC. With 1 to 7 bytes left it runs on
+       into the next codeword, whose offset field points past it. Descriptors that
+       could look like a pad are consumed and counted in ``PACK_DESC_ERRORS``.
+     - ``flush``
+   * - 5
+     - One ``scan_in`` and one ``scan_out`` pin force a single chain of over 9,000
+       flops that mixes both clocks.
+     - serious
+     - 36 chains split by clock domain, eight in each lane (chain 0 on
+       ``clk_ring``) and four at the top, each of at most about 1,000 flops.
+     - scan shift simulation through every chain, and the placed-design check of
+       chains and pin sides
+   * - 6
+     - A read starts at a codeword that does not follow the last one. The walker
+       carries the old chain into it and builds a sector from two unrelated
+       codewords. A read that ends in mid sector leaves the merge waiting for
+       ever.
+     - serious
+     - The first codeword of a read starts a new chain at its offset field with no
+       error. A sector whose record ends past the read is dropped without an
+       entry, and the host requests only sectors that start and end in the read.
+     - ``reads``
+   * - 7
+     - The word shared by one sector's CRC and the next sector's payload is read
+       twice, so at 512 bytes the merge needs about 33.1 reads for every 32.8
+       words filled and unpack falls 1.1% short of full rate.
+     - serious
+     - The shared word stays in the merge window, so every stored word is read
+       exactly once.
+     - ``workload`` (unpack figure)
+   * - 8
+     - At the pack ping-pong hand-over a request and grant at the codeword
+       boundary lose two or more cycles a codeword, and raw sectors give 67.5 to
+       67.8 GB/s.
+     - serious
+     - The drain reads word 0 of the next complete codeword in the cycle after the
+       last write, and a port moves to a waiting complete codeword with no idle
+       cycle.
+     - ``raw_stream``, ``workload`` (pack figure)
+   * - 9
+     - Sector bytes at the buffer-fabric ports cannot reach 16 bytes a cycle
+       because of the 12-byte record and 2-byte offset overheads, so a figure
+       counted there misses 68 GB/s for any design.
+     - minor
+     - The figures count codeword bytes at the flash-side ports.
+     - ``workload``
+   * - 10
+     - The bus strip was to carry lanes 0 and 1, the south port registers and the
+       west-edge nets, about 1,260 nets, against about 850 tracks in 20 um and 290
+       in a 6 um channel.
+     - serious
+     - The lanes' pins that face the top lie on their east edge, so lanes 1 and 2
+       enter the column directly. The ``fs`` pins and port registers lie under the
+       column. The strip carries only lane 0 (or 3) and the west-edge nets, about
+       680 at its fullest point, and is sized so that they take at most half of
+       its tracks (about 35 um).
+     - global route of the top with its congestion map
+   * - 11
+     - In a top slot the walker loop took three cycles, against one header every
+       two cycles in the requirements.
+     - minor
+     - Two cycles in either kind of slot, with the bank's read data used in the
+       lane without a register. If that path does not close, the top-slot loop
+       takes three cycles and the queue floor stays at 500 bytes.
+     - placed timing of the lane-to-bank path at SS in ``func_eol``, and
+       ``workload``
+   * - 12
+     - A slot yields no queued sector (a 0xFFFF codeword, a skipped codeword, or a
+       read's first codeword that holds only a dropped tail). Releasing slots only
+       when the merge leaves them then never frees it, and the unpack lane hangs.
+     - serious
+     - The oldest slot is released once it lies before both the walker mark and
+       the merge mark.
+     - ``reads``, ``header_errors``
+   * - 13
+     - The outbound port is granted to a lane before its codeword is full. A lane
+       whose data stops then holds the port, and another lane's complete codewords
+       wait behind it.
+     - serious
+     - A port is granted only to a lane that offers a complete codeword, and never
+       ahead of time.
+     - ``raw_stream`` (two lanes on one port, one stopping mid-codeword)
+   * - 14
+     - Reads of one lane arrive on two ports. Requests paired in arrival order then
+       meet the sectors of the other read, and both reads answer with the wrong
+       data.
+     - serious
+     - Requests carry their port, and each port has its own request queue in the
+       lane.
+     - ``two_ports``
+   * - 15
+     - After a skip the checker matches requests on LBA bits 31:0 alone. A sector
+       rewritten within one read occurs twice, and the request can pair with the
+       other version and return it as good.
+     - serious
+     - Pairing is by tag and codeword index, and the LBA is compared only to set
+       ``LBA_ERROR``.
+     - ``header_errors`` (rewritten LBA that occurs twice)
+   * - 16
+     - The last sectors of a read are lost (a damaged header or a tail past the
+       read). Their requests are never answered, and the host waits for ever.
+     - serious
+     - The walker pushes an END entry when it leaves a read, and the checker
+       answers ``NOT_FOUND`` to every open request of that read up to the one
+       marked last.
+     - ``header_errors``, ``reads``

@@ -1,0 +1,172 @@
+Serin-PPK integration notes
+===========================
+
+Serin-PPK (``serin_ppk``) is a hardened block of about 622 by 207 um that sits
+between the buffer fabric on its north edge and the LDPC engines on its south
+edge. It contains four hardened lanes (``ppk_lane``) and a fabric column with the
+codeword banks and crossbars. These notes tell you how to connect, clock, reset and
+program it, what the host must do to read sectors back, and which views you
+receive. The signals and their meaning are in *Serin-PPK interface*.
+
+Pins and budgets
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 8 34
+
+   * - Edge
+     - Ports
+     - Pins
+     - Budget
+   * - North
+     - ``bf<i>_pk_*``, ``bf<i>_up_*``, ``bf<i>_ur_*``, above lane i
+     - 1,828
+     - 420 ps in and out
+   * - North
+     - ``clk_core``, at the middle of the edge
+     - 1
+     - clock
+   * - South
+     - ``fs<j>_tx_*``, ``fs<j>_rx_*``, under the fabric column on M5 and M7
+     - 1,136
+     - 515 ps in and out
+   * - West
+     - ``ring_in_*``, ``ring_out_*``
+     - 18
+     - 2 ns in and out
+   * - West
+     - ``clk_ring``, ``rst_core_n``, ``rst_ring_n``
+     - 3
+     - clock, asynchronous resets
+   * - West
+     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 73
+     - as the SDC gives
+
+Budgets count from the mean clock arrival at the block's port registers. Every
+port is registered next to its pin. The block assumes a ``BUFx2_ASAP7_75t_R``
+driver on every input and loads of 4 fF on the north and ring outputs and 8 fF on
+the south outputs. Lane i's north pins lie above lane i (west to east, lanes 0 to
+3), and port j's south pins lie in order under the column. Signals route up to M7
+inside the block. The power mesh is on M8 and M9, and the supply pins are on M9.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 1,066.7 MHz and is the buffer fabric's clock. The block's
+tree is built for at most 595 ps from the ``clk_core`` pin to every flop and SRAM,
+so that you can balance it with the buffer fabric and the flash-side neighbours.
+``clk_ring`` runs at 200 MHz and is asynchronous to ``clk_core``. In scan shift
+both clocks run at 100 MHz with ``scan_en`` high, and in functional modes you must
+hold ``scan_en`` low.
+
+Bring the block up in this order:
+
+#. Start both clocks.
+#. Hold ``rst_core_n`` and ``rst_ring_n`` low for at least 20 ns (four
+   ``clk_ring`` cycles) with both clocks running.
+#. Release both resets, in either order. Each domain leaves reset after the fourth
+   rising edge of its clock after the pin rises, and can take a transfer at the
+   fifth.
+#. Read ``ID`` of node 0 over the ring. A ``CORE_RESET`` status means the
+   ``clk_core`` logic is still in reset, so repeat the access until it answers
+   ``OK``.
+#. Write ``ROUTE`` if lane i's pages must not go to port i, then start traffic.
+
+You can reset one domain alone. A core reset loses every codeword, sector and
+request in flight and returns ``ROUTE`` and the counters to their reset values,
+so you must program ``ROUTE`` again afterwards. A ring reset loses only a frame in
+flight and leaves the configuration and the data paths running. While a domain is
+in reset its ports hold ``ready`` and ``valid`` low. *Serin-PPK interface* (Clocks
+and resets) gives the exact edges.
+
+Ring programming
+----------------
+
+The ring runs from ``ring_in`` through the top node (node 0) and lanes 0 to 3
+(nodes 1 to 4) to ``ring_out``. Send one 6-byte frame at a time with ``valid``
+high, and wait for its response at ``ring_out`` before you send the next. The
+response has bit 7 of byte 0 set and carries the status in bits 2:0.
+
+``ROUTE`` (node 0, address 0x01) picks the write port of each lane's pages, two
+bits a lane. Its reset value 0x0000_00E4 sends lane i to port i. A lane reads
+``ROUTE`` when it offers the first codeword of a page, so a new value takes effect
+at each lane's next page and a page never splits across ports. Several lanes can
+share a port, and they are then served round-robin one codeword at a time.
+
+=========================================  ==================================  ===================================
+Access                                     Request bytes 0 to 5                Response bytes 0 to 5
+=========================================  ==================================  ===================================
+route lanes 0 and 1 to port 0, lanes 2     ``08 01 A0 00 00 00``               ``88 01 A0 00 00 00``
+and 3 to port 2 (``ROUTE`` = 0xA0)
+read ``STATUS`` of lane 2 (node 3)         ``30 01 00 00 00 00``               ``B0 01`` and the status word
+=========================================  ==================================  ===================================
+
+A write to a counter clears it. Read the error counters of each lane
+(``PACK_DESC_ERRORS``, ``UNPACK_HEADER_ERRORS`` and the others) and
+``RX_ORDER_ERRORS`` of node 0 to monitor the media and the flash side.
+
+Reading sectors back
+--------------------
+
+A read is a run of codewords of one lane that one flash-side port sends in
+order. The flash side marks its first codeword with ``sor`` and its last with
+``eor``, counts ``index`` from 0, and gives every codeword the read's 4-bit
+``tag``. The host must follow these rules for the unpack requests on
+``bf<i>_ur``:
+
+- Send one request for every sector whose record starts and ends within the read,
+  including sectors that you do not need, in stream order for each port.
+- Give each request the sector's full 48-bit LBA, the read's port and tag, and the
+  index of the codeword in which the sector's header starts.
+- Mark the last request of each read with ``last``. Every read needs at least one
+  request, so a read that holds no whole sector gets one request, which is
+  answered ``NOT_FOUND``.
+- Send no request for a sector whose record runs past the read's last codeword.
+  Extend the read instead if you need that sector.
+- Do not reuse a tag on a port while a read with that tag still has an open
+  request. The flash side must deliver the reads of one lane on one port in the
+  order in which they were issued.
+- Send a read's requests with its codewords or ahead of them. A sector waits for
+  its request and holds the lane's slots meanwhile, which stops the read port.
+
+A lane holds up to four open requests for each port, and ``bf<i>_ur_ready[j]`` is
+low while port j's queue is full. Every request is answered exactly once, with
+the request's LBA, port and tag on ``bf<i>_up``. Responses of one port and tag
+come in request order, and the order between ports is free, so match them by port
+and tag. A response with data and status ``OK``, ``CRC_ERROR`` or ``LBA_ERROR``
+carries the sector. ``NOT_FOUND`` is a single beat with no data.
+
+A read port that offers a codeword for a lane held by another port's read waits
+with ``valid`` high, and the codewords behind it on that port wait too. Spread the
+reads of one lane over ports only where this stall is acceptable.
+
+Hand-off views
+--------------
+
+The flow builds each level with OpenROAD-flow-scripts under ``build/flow/``. A
+lane's results are in ``build/flow/ppk_lane/results/asap7/ppk_lane/base/`` and the
+block's in ``build/flow/serin_ppk/results/asap7/serin_ppk/base/``.
+
+======================  ======================  =====================================
+View                    Built by                File
+======================  ======================  =====================================
+GDS                     ``make lane-final``,    ``6_final.gds``
+                        ``make top-final``
+netlist                 as GDS                  ``6_final.v``
+SPEF                    as GDS                  ``6_final.spef``
+lane LEF and Liberty    ``make lane-abstract``  lane's results, one Liberty a corner
+SDC, by mode            in the repository       ``constraints/serin_ppk.sdc`` and
+                                                ``constraints/ppk_lane.sdc``
+grade set-up script     in the repository       ``constraints/grade.tcl``
+======================  ======================  =====================================
+
+The SDC serves all four modes. Set ``SIGNOFF_MODE`` to ``func``, ``func_eol``,
+``shift`` or ``shift_eol`` before you read it from the repository root (the
+default is ``func_eol``). It sources the clock definitions and the grade's set-up
+script, which applies the derates of the mode, and it takes the port budgets from
+the mean clock arrival through the sign-off tool's SDC procedures. The Liberty views
+are written one corner to a session and without a driving cell on the inputs, so
+that your own driver is timed once. The Makefile does not yet write the block's own
+LEF and Liberty.

@@ -1,0 +1,644 @@
+Serin-PPK specification
+=======================
+
+Serin-PPK is the compressed-sector page packer of the enterprise SSD controller.
+On the write path it takes compressed sectors of up to 4 KiB from the buffer
+fabric and lays them back to back into 4 KiB codewords for the LDPC encoders.
+On the read path it takes decoded codewords from the LDPC decoders, finds the
+sectors that the host asks for, checks them and returns them to the buffer
+fabric. The block is built in ASAP7 for 1,066.7 MHz at the slow corner (SS,
+0.63 V, 100 C) with end-of-life derates.
+
+The block (``serin_ppk``) holds four copies of one hardened lane partition
+(``ppk_lane``, instances ``u_lane0`` to ``u_lane3``) and a top level with eight
+codeword banks, the crossbars to the four flash-side ports, the register ring and
+the reset logic. Each lane moves 16 bytes a cycle in each direction. You will
+find every port, data format, register and outcome in *Serin-PPK interface*, and
+this document does not repeat those tables.
+
+Design
+------
+
+Units
+~~~~~
+
+=====  ==============================================  ============================================
+Level  Module                                          Contents
+=====  ==============================================  ============================================
+lane   ``ppk_pack``                                    ingress, header and CRC, aligner, codeword
+                                                       buffer and drain
+lane   ``ppk_unpack_locate``                           slot memories, slot ring, header walker,
+                                                       sector queue
+lane   ``ppk_unpack_deliver``                          merge aligner, request queues, sector checker
+lane   ``ppk_ring_node``, ``ppk_reg_port``,            ring node and lane registers
+       ``ppk_lane_regs``
+top    ``ppk_fs_rx_port``, ``ppk_fs_tx_port``          south port registers
+top    ``ppk_inbound_xbar``                            fills the lanes' slots from the read ports
+top    ``ppk_outbound_xbar``                           sends complete codewords to the write ports
+top    ``u_bank0`` to ``u_bank7``                      codeword banks, 2i and 2i+1 for lane i
+top    ``ppk_top_regs``, ``ppk_reg_port``,             ring node, top registers, reset synchronizers
+       ``ppk_ring_node``
+both   ``ppk_sram_256x128``                            256x128 SRAM macro (``fakeram_256x128``)
+both   ``ppk_clock_gate``                              ICG, test enable on ``scan_en``
+both   ``ppk_sync``                                    two-flop synchronizer
+both   ``ppk_reset_stage``                             one stage of the reset pipeline
+=====  ==============================================  ============================================
+
+Every flop has a synchronous reset or none. Control registers are reset and wide
+data registers are not. The only parameter is ``SECTOR_QUEUE_DEPTH`` of
+``ppk_lane`` (4 to 16, default 8).
+
+Pack pipeline
+~~~~~~~~~~~~~
+
+The ingress stage registers each beat at the ``bf_pk`` port and checks the
+descriptor. A bad transfer is consumed and counted, so a length or raw code that
+could be read as a pad header never reaches the media. For a good sector the
+ingress builds the 8-byte header with its CRC-8 and shifts the payload by 8 bytes,
+so that the record (header, payload, CRC-32C) leaves as 16-byte chunks with a byte
+count. The CRC-32C is seeded with the full 48-bit LBA and runs at 16 bytes a cycle.
+The last partial beat is folded in steps of 8, 4, 2 and 1 bytes, and the payload
+waits in a short delay line until the CRC is ready. A record is up to one chunk
+longer than its payload, so the port takes one idle cycle for each sector. A raw
+sector, whose record is 4,108 bytes, takes 257 cycles.
+
+The aligner keeps a 32-byte window and writes the record stream into codeword
+words at any byte offset, with no idle byte between records. Word 0 takes 14
+stream bytes and words 1 to 255 take 16. Records cross codeword boundaries
+freely. The offset field of the open codeword is kept in a register that holds
+0xFFFF until a header starts in the codeword. A flush travels in order with the
+records and closes the open codeword with a pad header as *Serin-PPK interface*
+(Codeword and page) describes.
+
+Two SRAMs hold alternate codewords. The aligner fills one while the drain reads
+the other. The drain starts a codeword only once it is complete, reads it from
+word 0 at one word a cycle into a small register FIFO that drives ``tx_*``, and
+puts the held offset field into bytes 0 and 1 of word 0 on the way out. The offset
+field therefore never has to be known before the codeword is written. The drain
+reads word 0 of the next complete codeword in the cycle after the last write, so
+back-to-back raw sectors keep the port busy. ``tx_page`` counts codewords modulo 4
+from reset. Clock gates sit on the wide register groups (ingress data, delay line,
+window) that load only with valid data.
+
+Outbound crossbar
+~~~~~~~~~~~~~~~~~
+
+Each write port has its own arbiter. A lane latches its page port from ``ROUTE``
+when it offers the first codeword of a page (``tx_page`` 0). A port is granted only
+to a lane that offers a complete codeword (``tx_valid`` with ``tx_first``), in
+round-robin order among the lanes routed to it, and keeps that lane for the 256
+words. No grant is given ahead of time, so a lane that is still filling a codeword
+never blocks another lane's complete one. When a complete codeword already waits
+at the end of a transfer, the next grant must follow without an idle cycle,
+because one lost cycle a codeword uses up the throughput margin (see
+`Throughput`_).
+
+Inbound crossbar and banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inbound crossbar writes each decoded codeword into the next free slot of its
+lane. A lane is held by one read port from the first word of a read's first
+codeword (``sor``) to the last word of its last codeword (``eor``). Another port
+that offers the same lane waits, and waiting ports are granted round-robin between
+reads. A port also waits while its lane has no free slot. Word k of a codeword is
+written at address k, into a local slot over the lane's fill port or straight into
+a top bank. The crossbar keeps bytes 0 and 1 of word 0 as the slot's offset field
+and reports the filled slot (``slot_done``) one cycle after the last word, with
+the read's port, tag, index, ``sor`` and ``eor``. A codeword whose index breaks
+the read's order is still delivered and is counted in ``RX_ORDER_ERRORS``.
+
+Banks 2i and 2i+1 belong to lane i. A bank is written only while its slot is free
+and read by the lane only while the slot is held, so the bank port needs no
+arbitration. Its read data goes to the lane without a register.
+
+Four-slot ring
+~~~~~~~~~~~~~~
+
+Each lane reads its codeword stream through four slots in ring order:
+
+- slot 0, local SRAM A
+- slot 1, top bank 2i
+- slot 2, local SRAM B
+- slot 3, top bank 2i+1
+
+Fill, walk and merge read run at once in three different memories, and the fourth
+slot holds the rest of a sector that spans three codewords. Slots are identified by
+a 3-bit sequence number whose low two bits are the slot, and at most four are held.
+
+The lane releases the oldest held slot (one ``slot_release`` pulse) when that slot
+lies before both of the following marks:
+
+- the walker mark, which is the slot of the oldest header that the walker still
+  needs (while it seeks, the slot it waits for)
+- the merge mark, which is the slot of the next word that the merge reads while it
+  is busy with a sector, otherwise the slot of the sector entry at the head of the
+  queue, and otherwise the walker mark
+
+A slot that yields no sector (a 0xFFFF codeword, a skipped codeword, or a first
+codeword that holds only a dropped tail) is released as soon as the walker has
+passed it, so it never hangs the lane.
+
+Header walker
+~~~~~~~~~~~~~
+
+The walker follows the chain of headers through the slots and pushes one entry
+for each located sector. Its position is a slot and a codeword byte address (2 to
+4,095).
+
+In its loop the walker reads the word that holds the header and takes the length
+and raw flag from it. The next position is n = offset + 12 + length. Below 4,096
+the next header is in the same slot, below 8,190 it is in the next slot at byte
+n - 4,094, and otherwise it is two slots on at byte n - 8,188. A header that lies
+within one word costs two cycles. In the first the memory is read, and in the
+second the length is selected and added into the position register, whose value
+drives the next read address. The read data
+(of a local SRAM or a top bank) is used in the loop without a register, so the loop
+cannot be pipelined. A header whose 8 bytes straddle two words costs one more
+read, and the second word can be word 0 of the next slot (from byte 2). The header
+CRC-8, the slot checks and the push of the entry follow the loop in later stages.
+
+A located sector whose record ends in the same read is checked against the offset
+fields of the slots it crosses. Every slot strictly between its first slot and the
+slot of the next header must hold 0xFFFF, and that slot must point exactly at the
+next header. When these hold, a sector entry is pushed. Otherwise the walker
+handles the case as follows:
+
+- A damaged header (CRC-8 or length code) counts one header error, and the walker
+  seeks the next slot.
+- A chain that disagrees with an offset field counts one header error and drops
+  the sector, and the walker seeks the next slot after the header's own slot.
+- A pad header ends the chain in its codeword with no error, and the walker seeks
+  the next slot.
+- A record or header that runs past the read's last codeword is dropped with no
+  error.
+- The first codeword of a read (``sor``) always starts a new chain at its offset
+  field.
+
+To seek, the walker waits until the slot is filled and starts a chain at its
+offset field. A field of 0xFFFF, or any value outside 2 to 4,095 (which also
+counts one header error), moves it to the next slot. Before the walker leaves a
+read's last slot for any reason it pushes one END entry with the read's port and
+tag. END entries close the requests of a read that ends, which would otherwise
+never be answered when the read's last sectors are lost.
+
+The walker stalls while the sector queue is full, while a slot it needs is not
+filled, and while the merge reads the memory it wants.
+
+Sector queue
+~~~~~~~~~~~~
+
+The sector queue holds ``SECTOR_QUEUE_DEPTH`` entries in flops. An entry holds
+the END flag, the slot sequence number, the header offset, the length, the raw
+flag, LBA bits 31:0, and the port, tag and index of the codeword where the header
+starts. The depth sets the shortest sector at which unpack keeps full rate (see
+`Sector queue depth`_).
+
+Merge aligner
+~~~~~~~~~~~~~
+
+The merge pops an entry and reads the sector's payload and CRC in stream order,
+one word a cycle across up to three slots, skipping bytes 0 and 1 of every word 0.
+Its own 32-byte window assembles the 16-byte payload beats and takes the 4 CRC
+bytes. A word shared by the end of one sector and the start of the next is kept in
+the window and read once, so every stored word is read exactly once and the merge
+keeps pace with the fill. The merge moves from one sector to the next without an
+idle cycle. It issues a read only while the output side has room for everything in
+flight, because ``bf_up_ready`` can stop the output in any cycle. Local and top
+reads return after the same two cycles. END entries pass to the checker in order
+and hold no slot. The merge has priority on every slot memory.
+
+Request queues and checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Unpack requests carry the flash-side port, the read tag, the index of the codeword
+where the sector's header starts, and a flag on the last request of a read. They
+wait in four request queues, one for each port, of 4 entries each. Reads of one
+lane on two ports and the requests after a resynchronization therefore pair
+correctly, and an LBA that occurs twice in a read can never pair with the wrong
+version. ``bf_ur_ready[j]`` is high while queue j has room.
+
+The checker pairs each sector with the oldest request of its port by tag and index
+as *Serin-PPK interface* (Requests and responses) gives. It recomputes the CRC-32C
+seeded with the request's full LBA over the payload beats and puts the status on
+the last beat. A header LBA that differs in bits 31:0 gives ``LBA_ERROR``, and
+otherwise a CRC mismatch gives ``CRC_ERROR``. An END entry answers ``NOT_FOUND``
+to every open request of its port and tag, up to and including the one marked
+last, and waits for that request when it has not yet arrived. A sector waits at
+the checker until a request of its port is open. The output register lies next to
+the lane's ``bf_up`` pins and never withdraws a beat.
+
+Ring and registers
+~~~~~~~~~~~~~~~~~~
+
+The register ring is a byte-wide daisy chain on ``clk_ring``. It enters the top
+node (node 0), passes lanes 0 to 3 (nodes 1 to 4) and leaves at ``ring_out``. A
+node forwards every frame with one register stage and takes a request to itself
+off the ring. The access itself is made in the ``clk_core`` domain by
+``ppk_reg_port`` through a four-phase handshake. The request level is held with
+stable address and data, and the acknowledge comes back through ``ppk_sync``. The
+node then sends the response in place of the request. While the ``clk_core`` logic
+is in reset the node answers at once with ``CORE_RESET`` and starts no handshake.
+Counters are 16 bits wide and a write that meets an increment wins. The frame
+format and both register maps are in *Serin-PPK interface* (Register ring).
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ring_n`` are synchronized at the top by ``ppk_sync`` in
+their own domains and then pass one ``ppk_reset_stage`` at the top and one in each
+lane. The top and every lane therefore leave reset on the same edge, the fourth
+after the pin rises, and the first transfer can take place on the fifth. Every
+``ready`` and ``valid`` output is low while the logic behind it is in reset, so no
+port accepts a transfer then.
+
+A core reset alone returns every ``clk_core`` register to its reset value and
+loses what is in flight, while the ring keeps answering. A ring reset alone resets
+only the ring nodes. The registers live in ``clk_core``, so the configuration and
+the data paths are unchanged. *Serin-PPK interface* (Clocks and resets) gives the
+exact effect at the ports.
+
+Floorplan
+---------
+
+The block is a 3:1 rectangle with the lanes in a row. From west to east it holds:
+
+===========================  ==========  ==================================================
+Region                       Width, um   Contents
+===========================  ==========  ==================================================
+lane 0                       111         ``u_lane0``
+channel                      12          lane 0's buses down to the strip
+lane 1                       111         ``u_lane1``
+channel                      6           lane 1's buses into the column
+fabric column                144         eight banks, crossbars, top node, port registers
+channel                      6           lane 2's buses into the column
+lane 2                       111         ``u_lane2``, mirrored about the y axis
+channel                      12          lane 3's buses down to the strip
+lane 3                       111         ``u_lane3``, mirrored about the y axis
+===========================  ==========  ==================================================
+
+From south to north a bus strip of about 35 um runs along the south edge under the
+lanes, the lanes take 164 um, and an 8 um north channel carries the top clock
+trunk, about 622 by 207 um in all. The widths are estimates (see `Area and
+outline`_). The lanes and channels are fixed first, and the column takes up the
+width that the 3:1 ratio leaves, but never less than 100 um. All channels are plain
+and at most 12 um wide. The bus strip carries the buses of lane 0 (and lane 3) and
+the west-edge nets to the column, with their repeaters.
+
+The ``bf<i>`` pins lie on the north edge above lane i, ``clk_core`` at the middle of
+the north edge, and the ``fs<j>`` pins on the south edge under the column on M5 and
+M7. The ring, ``clk_ring``, reset and scan pins lie on the west edge, and their
+nets reach the column through the strip. The fabric column holds the banks in two
+rows of two back-to-back pairs, whose pins face three logic channels that hold the
+crossbars and the top node. The south port registers lie under the banks, next to
+the ``fs`` pins.
+
+Inside a lane the pack pair of SRAMs lies west and the unpack pair east, each pair
+back to back with pins facing the logic, about 10 um above the south edge. The port
+logic lies in the north band under the ``bf`` pins, and ``clk_core`` enters at the
+middle of the north edge. The pins that face the top (codeword out, fill, bank
+reads, slot reports, ring, scan) lie on the east edge from the south corner up, so
+that lanes 1 and 2 reach the column straight across a 6 um channel.
+
+Lanes route on M1 to M6 and the top up to M7. The power grid has M1 and M2 rails,
+M5 and M6 straps in the lanes and in the top's cell areas, and an M8 and M9 mesh
+over the whole block that reaches the lanes through via stacks. M5 straps cover the
+M4 supply pins of every SRAM.
+
+Clocking and scan
+-----------------
+
+``clk_core`` (0.9375 ns) enters at the middle of the north edge. The top tree runs
+its trunk on M6 along the north channel to each lane's clock pin and on M7 down
+the column to the banks and the top registers. Inside a lane the trunk runs on M5
+and M6 to the leaf buffers. Above the leaf buffers no clock segment uses M1 to M4
+except in via stacks. The top's own sinks are balanced to the lanes' total
+insertion delay. ``clk_ring`` (5.0 ns, asynchronous) enters on the west edge and
+has a small tree of its own.
+
+Data crosses between the two clocks only at the register handshake and at the
+resets:
+
+- ``reg_req`` into ``clk_core`` and the acknowledge back into ``clk_ring``, each
+  through ``ppk_sync``
+- address, write data, read data and status, held stable while the handshake
+  is open and sampled only after the synchronized edge
+- the core-reset indication into ``clk_ring`` through ``ppk_sync``
+- the two reset pins, each through ``ppk_sync`` in its own domain
+
+Every flop is a scan flop, and no flop has an asynchronous reset because the kit's
+scan flops have none. Chains are split by clock domain and hold at most about 1,000
+flops. A lane has eight chains (chain 0 on ``clk_ring``, chains 1 to 7 on
+``clk_core``) on ``scan_in[8i+7:8i]`` and ``scan_out[8i+7:8i]``. The top has four
+on bits 35 to 32, where bit 32 is its ``clk_ring`` chain. Every clock gate has its
+test enable on ``scan_en``. Shift runs at 100 MHz on both clocks.
+
+Modes and derates
+-----------------
+
+One SDC set serves all four modes. The grade's set-up script applies the derates
+by mode, and ``scan_en`` is held by case analysis.
+
+=============  ================  ========  =====  ==========  =========  ===========
+Mode           Clocks            scan_en   Early  Late cells  Late nets  SRAM model
+=============  ================  ========  =====  ==========  =========  ===========
+``func``       0.9375 ns, 5 ns   0         0.95   1.05        1.05       0.90, 1.10
+``func_eol``   0.9375 ns, 5 ns   0         0.95   1.10        1.05       0.90, 1.15
+``shift``      10 ns, 10 ns      1         0.95   1.05        1.05       0.90, 1.10
+``shift_eol``  10 ns, 10 ns      1         0.95   1.10        1.05       0.90, 1.15
+=============  ================  ========  =====  ==========  =========  ===========
+
+The late cell derate of 1.10 in the ``_eol`` modes is the 5% on-chip variation plus
+the 5% end-of-life derate. Setup then sees it on the data and the launch clock,
+and hold sees it on the capture clock (an aged capture clock). The SRAM model is
+typical only and gets 10% instead of 5%. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in every mode. Setup is checked at SS and hold at SS and FF, fresh
+(``func``, ``shift``) and aged (``func_eol``, ``shift_eol``).
+
+Sizes and margins
+-----------------
+
+The figures below are derived from the targets and the kit. Those that rest on
+cell counts or on the typical-only SRAM model are estimates, and the first
+synthesis and placed timing replace them.
+
+Throughput
+~~~~~~~~~~
+
+The throughput figures (``pack_gbps``, ``unpack_gbps``) count codeword bytes a
+cycle at the four flash-side ports in steady state, times 1.0667.
+
+A raw sector is a record of 4,108 bytes, which the pack port takes in 257 cycles
+(256 beats and one idle cycle). That is 15.984 stream bytes a cycle. A codeword
+carries 4,094 stream bytes, so it fills in 256.12 cycles and drains in 256. The
+drain is faster than the fill and the lane's rate is set by the fill:
+
+   4,108 / 257 x 4,096 / 4,094 = 15.992 codeword bytes a cycle
+
+For four lanes at 1.0667 GHz this gives 68.24 GB/s, against the goal of 68.0 and
+the port limit of 68.27. The margin is 0.35%, so the hand-over between two
+complete codewords must cost no cycle. With one idle cycle a codeword the raw
+figure falls to 4,096 / 257 x 4 x 1.0667 = 68.00 GB/s.
+
+A sector of L bytes takes ceil(L / 16) + 1 cycles at the pack port for a record of
+L + 12 bytes, so a sector whose last beat is nearly empty pays the most.
+
+===========================================  ===========
+Sectors                                      Pack figure
+===========================================  ===========
+raw                                          68.24 GB/s
+4,081 bytes                                  67.99 GB/s
+2,048 bytes                                  68.17 GB/s
+1,024 bytes                                  68.04 GB/s
+512 bytes                                    67.79 GB/s
+513 bytes                                    65.92 GB/s
+lengths drawn evenly from 512 to 4,096       67.96 GB/s
+===========================================  ===========
+
+The pack figure reaches 68.0 for raw sectors and for multiples of 16 bytes from 896
+up. A mix of arbitrary lengths falls just short of it, because of the idle cycle
+and the partial last beat of each sector.
+
+Unpack is set by the read ports, which carry one word a cycle. The merge reads
+every stored word once and changes sector without an idle cycle, so it keeps pace,
+and the unpack figure is 16 x 4 x 1.0667 = 68.27 GB/s while all four ports stream.
+The ``bf_up`` port needs ceil(L / 16) beats for a sector that takes (L + 12) / 16
+stream words, so it limits unpack only on a run of lengths of 16k + 1 to 16k + 3
+bytes (513-byte sectors alone give 67.88 GB/s).
+
+Sector queue depth
+~~~~~~~~~~~~~~~~~~
+
+The merge owns a memory's port in every cycle that it reads it. To keep the merge
+busy, the walker must push the entries of every header in slot k+1 before the
+merge leaves slot k, and those entries must fit in the queue. With records of R
+bytes at most ceil(4,094 / R) headers start in one codeword, so full rate needs
+``SECTOR_QUEUE_DEPTH`` >= ceil(4,094 / R).
+
+================  ====================  =====================
+Depth             Shortest record       Shortest sector
+================  ====================  =====================
+8 (default)       512 bytes             500 bytes
+4                 1,024 bytes           1,012 bytes
+================  ====================  =====================
+
+512-byte sectors (524-byte records, at most 8 starts a codeword) therefore keep
+full rate with 8 entries, and 4 entries double the floor. Below the floor the
+walker waits for the memory that the merge reads, the merge runs out of entries
+and unpack slows down. It never hangs, because the walker reads as soon as the
+merge is idle.
+
+The walker's own rate lies far below this. At two cycles a header it can locate
+128 headers in the 256 cycles that a codeword takes to arrive, which holds down to
+20-byte sectors.
+
+Unpack latency
+~~~~~~~~~~~~~~
+
+From the merge's read request to the checked beat in the lane's port register the
+unpack path takes 8 cycles, against the 10 allowed.
+
+======  ===================================
+Cycle   Stage
+======  ===================================
+0       read request register
+1       SRAM or bank read
+2       read data register
+3       window
+4 to 6  CRC fold
+7       compare
+8       port register
+======  ===================================
+
+The two spare cycles are left to the layout.
+
+Walker loop
+~~~~~~~~~~~
+
+The second cycle of the walker loop starts at the SRAM's clock and ends at the
+position register. The SRAM model gives a clock-to-output time of 218 ps, derated
+as in `Modes and derates`_. A gate level is taken as an RVT NAND2 at SS with a
+fanout of two (34 ps), derated.
+
+==================================  ===========  ============
+Item                                ``func``     ``func_eol``
+==================================  ===========  ============
+period                              937.5 ps     937.5 ps
+setup uncertainty                   -28 ps       -28 ps
+SRAM clock to output, 218 ps        -240 ps      -251 ps
+flop setup                          -30 ps       -30 ps
+left for logic and wire             640 ps       629 ps
+gate level                          35.7 ps      37.4 ps
+levels that fit                     17           16
+==================================  ===========  ============
+
+The loop logic is a 2-byte select by the offset (4 levels), the add of the length
+to offset + 12, which is formed before the read data arrives (about 8 levels), and
+the three-way compare and select (3 levels). These 15 levels leave about 100 ps in
+``func`` and 70 ps in ``func_eol`` for wire and load in a local slot. The figures
+are estimates on the typical-only SRAM model.
+
+In a top slot the bank's read data also crosses from the fabric column into the
+lane, over a buffered route of a few hundred micrometres for lanes 0 and 3. The
+lane is one hardened macro, so its input budget on ``bank0_rdata`` and
+``bank1_rdata`` must cover that longest case. Placed timing of the lane-to-bank
+path at SS in ``func_eol`` decides whether the top-slot loop keeps two cycles. If
+it does not, the loop takes three cycles in top slots. The walker then locates 85
+headers in 256 cycles (down to 36-byte sectors), and the queue floor stays at 500
+bytes.
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop and SRAM must see its clock within 595 ps of the ``clk_core`` pin.
+
+===========================================  ======
+Item                                         Budget
+===========================================  ======
+pin to a lane's clock pin (top tree)         230 ps
+lane clock pin to a sink (lane tree)         300 ps
+total                                        530 ps
+total with the late derate of 1.10           583 ps
+limit                                        595 ps
+===========================================  ======
+
+12 ps remain with the end-of-life derate.
+
+The skew limit is 100 ps. Two sinks in different lanes share only the top trunk,
+so their unshared paths are at most about 400 ps long (the lane tree and the
+top branch). The spread between early (0.95) and late (1.10) derates on that
+length is 60 ps, which leaves 40 ps for the built tree. Each tree is therefore
+built for at most 40 ps of skew at SS without derates, and the top's own sinks are
+balanced to the lanes' 530 ps. Port registers must also lie close to the mean
+clock arrival, because the port budgets count from it.
+
+IR drop
+~~~~~~~
+
+The static drop is limited to 3% of the supply on each rail, with 3 mW for each
+SRAM. The lane and the top drops add, because the top feeds the lanes through its
+mesh and via stacks. The limit is therefore shared:
+
+======  =====  ===============  ====================================
+Level   Share  At 0.63 V        Measured from
+======  =====  ===============  ====================================
+lane    1.5%   9.5 mV           the lane's M6 supply pins
+top     1.5%   9.5 mV           the block's M9 supply pins
+======  =====  ===============  ====================================
+
+The 24 SRAMs draw 72 mW (4.8 mA each at 0.63 V). The logic power comes from the
+workload run's activity.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+A lane is planned at 26,000 cells and the top at 14,000, 118,000 cells with 24
+SRAMs in all. An SRAM macro is 16.72 by 84 um (1,404 um\ :sup:`2`).
+
+==================================================  ====================
+Lane item                                           Area (estimate)
+==================================================  ====================
+5,500 scan flops at 0.365 um\ :sup:`2`              2,000 um\ :sup:`2`
+20,500 other cells at about 0.08 um\ :sup:`2`       1,640 um\ :sup:`2`
+4 SRAMs                                             5,620 um\ :sup:`2`
+total                                               9,260 um\ :sup:`2`
+core at 53% utilization                             17,480 um\ :sup:`2`
+==================================================  ====================
+
+The lane's core takes the shape that puts four lanes, the channels and the column
+of 100 um into a 3:1 block with a 20 um strip, which gives a core of about 108 by
+162 um. With a 1.08 um margin on every side and the outline rounded to the placement
+grid, the lane is about 110.6 by 164.2 um. This leaves 94 um of height to the SRAM
+pairs and their 10 um south margin and about 68 um to the north band. The outline
+is fixed at RTL freeze from the synthesized cell and SRAM area. The lane's seven
+``clk_core`` chains hold about 790 flops each.
+
+The block's height is the strip, the lane and the north channel, 34.56 + 164.16 + 8
+= 207 um on the row grid. A 3:1 ratio then gives 622 um, and the column takes the
+144 um that four lanes and four channels leave. Its eight banks take 11,240
+um\ :sup:`2` of about 29,800 um\ :sup:`2`, and the top's 14,000 cells about 2,000
+um\ :sup:`2`.
+
+Bus strip and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's ports that face the top, other than the clocks, come to 619 nets, and 94
+more nets leave the west edge. Under lane 1, where the strip is fullest, it carries
+600 of lane 0's nets (all but ``lane_id`` and scan) and 78 of the
+west-edge nets, about 680 in all.
+
+=======================================  ==============
+Horizontal layer                         Tracks per um
+=======================================  ==============
+M2, 6 tracks in a 0.27 um row            22.2
+M4, 48 nm pitch                          20.8
+M6, 64 nm pitch                          15.6
+after the kit's 25% capacity reduction   44.0
+less the M6 power straps                 42.1
+=======================================  ==============
+
+The strip is sized so that its nets take at most half of its usable tracks, which
+leaves room for the repeaters' pin access and the turns at both ends. Counted on
+every lane port that faces the top and every west-edge net (713), that is 713 /
+(42.1 / 2) = 33.9 um, and 34.56 um on the 1.08 um grid. The fullest point then uses
+47% of the tracks.
+
+The 12 um channel between lanes 0 and 1 gives about 580 vertical tracks on M3, M5
+and M7 after the same reduction, slightly fewer than lane 0's 600 nets, so the
+descent to the strip also uses M7 over the lane edges, which the lanes leave free.
+The global route of the top and its congestion map check both before detailed
+routing.
+
+Verification
+------------
+
+A Python reference model packs and unpacks at byte level from *Serin-PPK
+interface* and gives the expected codewords, sectors, responses and counters. The
+top-level testbench is self-checking, is written from the interface and the model,
+and drives ``serin_ppk`` only through its ports. Each run prints its progress and
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+=================  ==================================================================
+Run                Covers
+=================  ==================================================================
+``workload``       sustained traffic both ways on all four lanes, sectors of 512 bytes
+                   to raw, every word and response compared with the model, and the
+                   figures ``pack_gbps`` and ``unpack_gbps``
+``core_reset``     ``rst_core_n`` alone in mid-traffic, ``CORE_RESET`` on the ring,
+                   registers back at reset values, an access in the first cycle after
+``ring_reset``     ``rst_ring_n`` alone in mid-traffic and mid-frame, data unharmed,
+                   configuration kept, a frame in the first cycle after
+``header_errors``  damaged headers at several positions, a wrong offset field,
+                   request matching after a dropped chain with a rewritten LBA,
+                   sectors lost at the end of a read, the error counters
+``two_ports``      two ports offering one lane at once, requests sent before the
+                   grant order is known, an out-of-order index
+``flush``          flush at every remainder from 0 to 15 bytes, bad descriptors and
+                   stray beats
+``reads``          reads that start and end mid-chain, single-codeword reads, a
+                   0xFFFF codeword at a read start, a first codeword that holds
+                   only a dropped tail
+``raw_stream``     back-to-back raw sectors with 256 words in 256 consecutive cycles
+                   on each port, and two lanes on one port while one stops
+                   mid-codeword
+``backpressure``   random gaps in ``valid`` and ``ready`` on every port
+``registers``      every register of every node, ``NO_REG``, a write to a read-only
+                   register, frames to nodes 5 to 7
+=================  ==================================================================
+
+The sign-off command runs the testbench on the RTL and on the netlists, coverage,
+mutants, equivalence, clock-domain crossings, timing in every mode at both
+corners, and the layout checks. Short project scripts cover the rest:
+
+- a scan shift simulation through every chain
+- a four-state simulation (Icarus) in which no control output is unknown after
+  reset
+- flat timing across the hierarchy, which also gives the insertion delay and skew
+  to the lanes' flops
+- a routed-database report of the clock layers above the leaf buffers
+- the targets that the command does not measure (SLVT share, hold-buffer area)
+- a check of the placed design and the flow settings against the floorplan and
+  scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers)
+
+At the time of writing none of these runs has been made, and every figure in this
+document is a planned value.
