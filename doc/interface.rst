@@ -328,9 +328,10 @@ still has an open request.
 
 Once a port starts a read for a lane, the lane is held by that port until the
 read's last codeword ends. Another port that offers a codeword for the lane
-holds ``valid`` with ``ready`` low until then. Between reads, ports that wait
-for one lane are granted in round-robin order. A port also waits while its lane
-has no free slot.
+waits until then. Between reads, ports that wait for one lane are granted in
+round-robin order. A port also waits while its lane has no free slot. A waiting
+port's own registers take up to two words of its codeword before its
+``ready`` falls, and hold them until the codeword can go on.
 
 A codeword that does not continue its read (``index`` not one more than the
 previous codeword of the held read, or ``sor`` with ``index`` other than 0) is
@@ -405,7 +406,9 @@ Register ring
 The ring is a byte-wide daisy chain on ``clk_ring``: ``ring_in`` enters the top
 node (node 0), then lanes 0 to 3 (nodes 1 to 4), then ``ring_out``. A frame is 6
 bytes on 6 consecutive cycles with ``valid`` high. ``valid`` must be low for at
-least one cycle between frames, and a node drops a partial frame. Send one frame
+least one cycle between frames, and a partial frame is never taken as a
+request. A node passes on the bytes of a partial frame to another node as it
+received them, so such a frame leaves ``ring_out`` cut short. Send one frame
 at a time, and wait for it at ``ring_out`` before sending the next.
 
 ======  =============================================================
