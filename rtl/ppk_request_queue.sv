@@ -1,0 +1,120 @@
+// Unpack request queues
+
+module ppk_request_queue (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               bf_ur_valid,
+  output logic [3:0]         bf_ur_ready,
+  input  logic [47:0]        bf_ur_lba,
+  input  logic [1:0]         bf_ur_port,
+  input  logic [3:0]         bf_ur_tag,
+  input  logic [7:0]         bf_ur_index,
+  input  logic               bf_ur_last,
+
+  output logic [3:0]         head_valid,
+  output logic [3:0][47:0]   head_lba,
+  output logic [3:0][3:0]    head_tag,
+  output logic [3:0][7:0]    head_index,
+  output logic [3:0]         head_last,
+  output logic [3:0]         second_valid,
+  output logic [3:0][3:0]    second_tag,
+  output logic [3:0][7:0]    second_index,
+  output logic [3:0]         second_last,
+  input  logic [3:0]         pop
+);
+
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic [47:0] lba;
+    logic [3:0]  tag;
+    logic [7:0]  index;
+    logic        last;
+  } request_t;
+
+  logic [3:0] ready;
+  logic       accept;
+  logic       input_valid;
+  logic [1:0] input_port;
+  request_t   input_request;
+
+  request_t [3:0][DEPTH-1:0] entries;
+  logic     [3:0][2:0]       count;
+  logic     [3:0][1:0]       read_pointer;
+  logic     [3:0][1:0]       write_pointer;
+
+  // Register the request port
+  assign bf_ur_ready = rst ? 4'd0 : ready;
+  assign accept      = bf_ur_valid & bf_ur_ready[bf_ur_port];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_port          <= bf_ur_port;
+      input_request.lba   <= bf_ur_lba;
+      input_request.tag   <= bf_ur_tag;
+      input_request.index <= bf_ur_index;
+      input_request.last  <= bf_ur_last;
+    end
+  end
+
+  // Queue requests per port
+  for (genvar port = 0; port < 4; port++) begin : g_port
+    logic       write;
+    logic [2:0] count_next;
+    logic [2:0] reserved_next;
+    request_t   head;
+    request_t   second;
+
+    assign write         = input_valid && (input_port == 2'(port));
+    assign count_next    = count[port] + 3'(write);
+    assign reserved_next = count_next + 3'(accept && (bf_ur_port == 2'(port)));
+
+    // Count the request held in the port register, so that ready drops in time
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count[port]         <= '0;
+        read_pointer[port]  <= '0;
+        write_pointer[port] <= '0;
+        ready[port]         <= 1'b0;
+      end else begin
+        write_pointer[port] <= write_pointer[port] + 2'(write);
+        if (pop[port]) begin
+          count[port]        <= count_next - 3'd1;
+          read_pointer[port] <= read_pointer[port] + 2'd1;
+          ready[port]        <= 1'b1;
+        end else begin
+          count[port]        <= count_next;
+          ready[port]        <= (reserved_next < 3'(DEPTH));
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write) begin
+        entries[port][write_pointer[port]] <= input_request;
+      end
+    end
+
+    assign head               = entries[port][read_pointer[port]];
+    assign second             = entries[port][read_pointer[port] + 2'd1];
+    assign second_valid[port] = (count[port] > 3'd1);
+    assign second_tag[port]   = second.tag;
+    assign second_index[port] = second.index;
+    assign second_last[port]  = second.last;
+    assign head_valid[port] = (count[port] != 3'd0);
+    assign head_lba[port]   = head.lba;
+    assign head_tag[port]   = head.tag;
+    assign head_index[port] = head.index;
+    assign head_last[port]  = head.last;
+  end
+
+endmodule

@@ -1,0 +1,13 @@
+// Reset pipeline stage
+
+module ppk_reset_stage (
+  input  logic clk,
+  input  logic rst_in,
+  output logic rst_out
+);
+
+  always_ff @(posedge clk) begin
+    rst_out <= rst_in;
+  end
+
+endmodule

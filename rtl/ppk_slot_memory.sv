@@ -1,0 +1,112 @@
+// Slot memories and read ports
+
+module ppk_slot_memory (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         fill_valid,
+  input  logic         fill_sel,
+  input  logic [7:0]   fill_addr,
+  input  logic [127:0] fill_data,
+  input  logic         mrd_valid,
+  input  logic [1:0]   mrd_slot,
+  input  logic [7:0]   mrd_word,
+  output logic [127:0] mrd_data,
+  input  logic         walk_request,
+  input  logic [1:0]   walk_slot,
+  input  logic [7:0]   walk_word,
+  output logic         walk_grant,
+  output logic [127:0] walk_data,
+  output logic         bank0_ce,
+  output logic [7:0]   bank0_addr,
+  input  logic [127:0] bank0_rdata,
+  output logic         bank1_ce,
+  output logic [7:0]   bank1_addr,
+  input  logic [127:0] bank1_rdata
+);
+
+  logic         write_valid;
+  logic         write_side;
+  logic [7:0]   write_addr;
+  logic [127:0] write_data;
+  logic         write_clk;
+
+  logic [3:0]   fill_uses;
+  logic [3:0]   merge_uses;
+  logic [3:0]   walk_uses;
+  logic [3:0]   ce;
+  logic [1:0]   merge_source;
+  logic [1:0]   walk_source;
+
+  logic [127:0] data_a;
+  logic [127:0] data_b;
+  logic [3:0][127:0] slot_data;
+
+  // Register the fill port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= fill_valid;
+    end
+  end
+
+  ppk_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_side <= fill_sel;
+    write_addr <= fill_addr;
+    write_data <= fill_data;
+  end
+
+  // Arbitrate each memory: fill, then merge, then walker
+  assign fill_uses  = {1'b0, write_valid && write_side, 1'b0, write_valid && !write_side};
+  assign merge_uses = mrd_valid ? (4'b0001 << mrd_slot) : 4'b0000;
+  assign walk_grant = walk_request && !fill_uses[walk_slot] && !merge_uses[walk_slot];
+  assign walk_uses  = walk_grant ? (4'b0001 << walk_slot) : 4'b0000;
+  assign ce         = fill_uses | merge_uses | walk_uses;
+
+  ppk_sram_256x128 u_sram_a (
+    .clk   (clk),
+    .ce    (ce[0]),
+    .we    (fill_uses[0]),
+    .addr  (fill_uses[0] ? write_addr : (merge_uses[0] ? mrd_word : walk_word)),
+    .wdata (write_data),
+    .rdata (data_a)
+  );
+
+  ppk_sram_256x128 u_sram_b (
+    .clk   (clk),
+    .ce    (ce[2]),
+    .we    (fill_uses[2]),
+    .addr  (fill_uses[2] ? write_addr : (merge_uses[2] ? mrd_word : walk_word)),
+    .wdata (write_data),
+    .rdata (data_b)
+  );
+
+  // Drive the top banks
+  assign bank0_ce   = ce[1];
+  assign bank0_addr = merge_uses[1] ? mrd_word : walk_word;
+  assign bank1_ce   = ce[3];
+  assign bank1_addr = merge_uses[3] ? mrd_word : walk_word;
+
+  // Select read data by the slot of each reader's request
+  always_ff @(posedge clk) begin
+    if (mrd_valid) begin
+      merge_source <= mrd_slot;
+    end
+    if (walk_grant) begin
+      walk_source <= walk_slot;
+    end
+  end
+
+  assign slot_data = {bank1_rdata, data_b, bank0_rdata, data_a};
+  assign mrd_data  = slot_data[merge_source];
+  assign walk_data = slot_data[walk_source];
+
+endmodule
