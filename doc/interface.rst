@@ -310,8 +310,12 @@ complete is granted. A lane that waits never delays another lane's complete
 codeword. A port with a codeword to send offers its 256 words on 256
 consecutive cycles while ``fs<j>_tx_ready`` is high.
 
-At full rate a lane accepts one beat a cycle, less one cycle for each sector,
-so a port carries 256 words in 256 cycles while raw sectors arrive back to back.
+A lane accepts one beat a cycle and waits only while its codeword buffers are
+full. While the sectors offered carry at least 4,094 stream bytes in 256 cycles,
+its port carries 256 words in 256 cycles. Every record adds 12 bytes to its
+payload, so this holds for raw sectors and for most lengths from 512 bytes up.
+Lengths just past a multiple of 16 bytes bring fewer (513-byte sectors give 525
+bytes in 33 beats, 99.5% of the port).
 
 Unpack
 ------

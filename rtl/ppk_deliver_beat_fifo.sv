@@ -35,10 +35,11 @@ module ppk_deliver_beat_fifo #(
     logic [31:0]  crc;
   } beat_t;
 
-  beat_t [DEPTH-1:0]      entries;
+  beat_t [DEPTH-1:0]       entries;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   count_written;
   beat_t                   beat0;
   beat_t                   beat1;
 
@@ -47,8 +48,6 @@ module ppk_deliver_beat_fifo #(
 
   // Track pointers
   // Writes are not checked against the count, because the merge spends credits first.
-  logic [POINTER_BITS:0] count_written;
-
   assign count_written = count + (POINTER_BITS + 1)'(write0) + (POINTER_BITS + 1)'(write1);
 
   always_ff @(posedge clk) begin

@@ -72,8 +72,8 @@ module ppk_deliver_window (
     logic [3:0] lane;
     logic [3:0] next_lane;
 
-    assign lane                   = tail + 4'(index);
-    assign next_lane              = next_crc_start + 4'(index);
+    assign lane                      = tail + 4'(index);
+    assign next_lane                 = next_crc_start + 4'(index);
     assign crc_rotated[8*index +: 8] = rotated[8*lane +: 8];
     assign next_crc[8*index +: 8]    = word[8*next_lane +: 8];
     assign crc_word[8*index +: 8]    = crc_here[index] ? crc_rotated[8*index +: 8]

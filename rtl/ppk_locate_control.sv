@@ -225,19 +225,23 @@ module ppk_locate_control (
     if (rst) begin
       action_ready   <= 1'b0;
       action_current <= 1'b0;
+      action_step    <= STEP_SEEK;
+      action_error   <= 1'b0;
+      action_sector  <= 1'b0;
+      action_end     <= 1'b0;
     end else begin
       action_ready   <= ready;
       action_current <= !execute;
+      action_step    <= step;
+      action_error   <= error;
+      action_sector  <= with_sector;
+      action_end     <= with_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    action_step         <= step;
     action_target_seq   <= target_seq;
     action_target_byte  <= seek_field[11:0];
-    action_error        <= error;
-    action_sector       <= with_sector;
-    action_end          <= with_end;
     action_sector_entry <= {head_seq, head_byte, length, raw, head_header[47:16],
                             meta_port[slot_first], meta_tag[slot_first], meta_index[slot_first]};
     action_end_port     <= meta_port[ended_slot];
@@ -266,6 +270,7 @@ module ppk_locate_control (
     end
   end
 
+  // Switch between seeking and following the chain
   always_ff @(posedge clk) begin
     if (rst) begin
       seek_mode    <= 1'b1;
@@ -288,6 +293,7 @@ module ppk_locate_control (
     end
   end
 
+  // Keep the END that follows a sector entry
   always_ff @(posedge clk) begin
     if (execute) begin
       waiting_seq  <= action_target_seq;

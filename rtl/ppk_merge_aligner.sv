@@ -38,13 +38,24 @@ module ppk_merge_aligner (
     logic [11:0] offset;
     logic [12:0] length;
     logic [4:0]  low_sum;
+    logic        crosses;
+    logic [3:0]  first;
+    logic        top;
+    logic        below_top;
   } popped_t;
 
   typedef struct packed {
     logic [2:0]  seq;
-    logic [11:0] offset;
     logic [12:0] length;
     logic [12:0] sum;
+    logic        crosses;
+    logic [3:0]  first;
+    logic        top;
+    logic [7:0]  word;
+    logic [7:0]  share_word;
+    logic        closes;
+    logic        two_words;
+    logic        three_words;
   } summed_t;
 
   typedef struct packed {
@@ -75,7 +86,6 @@ module ppk_merge_aligner (
   logic [1:0]    summed_count;
   logic          summed_valid;
   logic [2:0]    summed_seq;
-  logic [11:0]   summed_offset;
   logic [12:0]   summed_length;
   logic [12:0]   summed_sum;
 
@@ -150,8 +160,19 @@ module ppk_merge_aligner (
   assign popped_push  = pop && !q_end;
   assign entry_push   = pop;
   assign popped_valid = (popped_count != 2'd0);
-  assign popped_in    = '{seq: q_seq, offset: q_offset, length: q_length,
-                          low_sum: {1'b0, q_offset[3:0]} + {1'b0, q_length[3:0]}};
+
+  // Place the payload start
+  // A header in the last 8 bytes of a codeword puts the payload in the next one.
+  logic       pop_crosses;
+  logic [3:0] pop_first;
+
+  assign pop_crosses = &q_offset[11:3];
+  assign pop_first   = pop_crosses ? {1'b0, q_offset[2:0]} + 4'd2 : {~q_offset[3], q_offset[2:0]};
+  assign popped_in   = '{seq: q_seq, offset: q_offset, length: q_length,
+                         low_sum: {1'b0, q_offset[3:0]} + {1'b0, q_length[3:0]},
+                         crosses: pop_crosses, first: pop_first,
+                         top: (q_offset[11:3] == 9'h1FD) || (q_offset[11:3] == 9'h1FE),
+                         below_top: (q_offset[11:3] == 9'h1FB) || (q_offset[11:3] == 9'h1FC)};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,11 +195,38 @@ module ppk_merge_aligner (
     end
   end
 
+  popped_t    head;
+  logic [7:0] offset_word_plus1;
+  logic [7:0] offset_word_plus2;
+  logic       closes;
+  logic       two_words;
+  logic       three_words;
+  logic [5:0] two_word_limit;
+  logic [5:0] three_word_limit;
+
+  assign head              = popped[0];
+  assign offset_word_plus1 = head.offset[11:4] + 8'd1;
+  assign offset_word_plus2 = head.offset[11:4] + 8'd2;
+
+  // Find records of one, two or three words
+  // These flags stand in for address compares that would not fit in the cycle. Word 0 of a
+  // codeword holds 14 record bytes.
+  assign closes           = (head.length < 13'd13) && ({1'b0, head.length[3:0]} + {1'b0, head.first} <= 5'd12);
+  assign two_word_limit   = 6'd28 - {2'b00, head.first} - {4'd0, head.top, 1'b0};
+  assign three_word_limit = 6'd44 - {2'b00, head.first} - {4'd0, head.top, 1'b0} - {4'd0, head.below_top, 1'b0};
+  assign two_words        = !closes && (head.length[12:6] == 7'd0) && (head.length[5:0] <= two_word_limit);
+  assign three_words      = !closes && !two_words && (head.length[12:6] == 7'd0)
+                         && (head.length[5:0] <= three_word_limit);
+
   // Sum offset and length
   assign popped_moves = popped_valid && (summed_count != 2'd2);
-  assign summed_in    = '{seq: popped[0].seq, offset: popped[0].offset, length: popped[0].length,
-                          sum: {{1'b0, popped[0].offset[11:4]} + popped[0].length[12:4]
-                                + 9'(popped[0].low_sum[4]), popped[0].low_sum[3:0]}};
+  assign summed_in    = '{seq: head.seq, length: head.length,
+                          sum: {{1'b0, head.offset[11:4]} + head.length[12:4] + 9'(head.low_sum[4]),
+                                head.low_sum[3:0]},
+                          crosses: head.crosses, first: head.first, top: head.top,
+                          word: head.crosses ? 8'd0 : (head.offset[3] ? offset_word_plus1 : head.offset[11:4]),
+                          share_word: head.crosses ? 8'd1 : (head.offset[3] ? offset_word_plus2 : offset_word_plus1),
+                          closes: closes, two_words: two_words, three_words: three_words};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,29 +251,21 @@ module ppk_merge_aligner (
 
   assign summed_valid  = (summed_count != 2'd0);
   assign summed_seq    = summed[0].seq;
-  assign summed_offset = summed[0].offset;
   assign summed_length = summed[0].length;
   assign summed_sum    = summed[0].sum;
 
-  // Place the payload start
-  // A header in the last 8 bytes of a codeword puts the payload in the next one.
-  logic       start_crosses;
+  // Take the summed start
   logic [2:0] start_seq;
   logic [7:0] start_word;
   logic [3:0] start_first;
-  logic [7:0] offset_word_plus1;
-  logic [7:0] offset_word_plus2;
   logic       start_word_top;
+  logic       closes_in_start;
 
-  assign start_crosses     = &summed_offset[11:3];
-  assign offset_word_plus1 = summed_offset[11:4] + 8'd1;
-  assign offset_word_plus2 = summed_offset[11:4] + 8'd2;
-  assign start_seq         = summed_seq + 3'(start_crosses);
-  assign start_word        = start_crosses ? 8'd0 : (summed_offset[3] ? offset_word_plus1 : summed_offset[11:4]);
-  assign start_first       = start_crosses ? {1'b0, summed_offset[2:0]} + 4'd2
-                                           : {~summed_offset[3], summed_offset[2:0]};
-  assign start_word_top    = !start_crosses
-                          && (summed_offset[3] ? (summed_offset[11:4] == 8'd254) : (summed_offset[11:4] == 8'd255));
+  assign start_seq       = summed_seq + 3'(summed[0].crosses);
+  assign start_word      = summed[0].word;
+  assign start_first     = summed[0].first;
+  assign start_word_top  = summed[0].top;
+  assign closes_in_start = summed[0].closes;
 
   // Place the last CRC byte
   // Every codeword boundary crossed skips the two offset bytes of the next word 0.
@@ -243,7 +283,6 @@ module ppk_merge_aligner (
   logic [7:0] before_word;
   logic [2:0] early_seq;
   logic [7:0] early_word;
-  logic       closes_in_start;
   logic [4:0] end_count;
 
   assign cross_once  = (summed_sum >= 13'd4085);
@@ -276,8 +315,6 @@ module ppk_merge_aligner (
   assign early_seq       = end_seq - 3'(end_word_zero) - 3'(before_word == 8'd0);
 
   // Count record bytes in the last word
-  assign closes_in_start = (summed_length < 13'd13) && ({1'b0, summed_length[3:0]} + {1'b0, start_first} <= 5'd12);
-
   always_comb begin
     if (closes_in_start) begin
       end_count = {1'b0, summed_length[3:0]} + 5'd4;
@@ -287,21 +324,6 @@ module ppk_merge_aligner (
       end_count = (count_plain == 4'd0) ? 5'd16 : {1'b0, count_plain};
     end
   end
-
-  // Find records of two or three words
-  // These flags stand in for address compares that would not fit in the cycle. Word 0 of a
-  // codeword holds 14 record bytes.
-  logic       two_words;
-  logic       three_words;
-  logic [5:0] two_word_limit;
-  logic [5:0] three_word_limit;
-
-  assign two_word_limit   = 6'd28 - {2'b00, start_first} - {4'd0, start_word_top, 1'b0};
-  assign three_word_limit = 6'd44 - {2'b00, start_first} - {4'd0, start_word_top, 1'b0}
-                          - {4'd0, (summed_offset[11:3] == 9'h1FB) || (summed_offset[11:3] == 9'h1FC), 1'b0};
-  assign two_words        = !closes_in_start && (summed_length[12:6] == 7'd0) && (summed_length[5:0] <= two_word_limit);
-  assign three_words      = !closes_in_start && !two_words
-                          && (summed_length[12:6] == 7'd0) && (summed_length[5:0] <= three_word_limit);
 
   // Prepare the start after a shared word
   logic [2:0] share_seq;
@@ -313,12 +335,13 @@ module ppk_merge_aligner (
 
   assign share_sum  = {1'b0, summed_length[3:0]} + {1'b0, start_first};
   assign share_seq  = start_seq + 3'(start_word_top);
-  assign share_word = start_crosses ? 8'd1 : (summed_offset[3] ? offset_word_plus2 : offset_word_plus1);
+  assign share_word = summed[0].share_word;
 
   for (genvar index = 0; index < 4; index++) begin : g_share_crc
     assign share_crc_here[index] = (summed_length < 13'd16) && ({1'b0, share_sum} + 6'(index) < 6'd16);
   end
 
+  // Compare with the sector that will be current before it
   assign shares_staged  = (start_seq == staged_last_seq) && (start_word == staged_last_word);
   assign shares_current = current_valid && (start_seq == current_last_seq) && (start_word == current_last_word);
 
@@ -328,11 +351,11 @@ module ppk_merge_aligner (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      staged_valid           <= 1'b0;
+      staged_valid <= 1'b0;
     end else if (summed_to_stage) begin
-      staged_valid           <= 1'b1;
+      staged_valid <= 1'b1;
     end else if (take_staged) begin
-      staged_valid           <= 1'b0;
+      staged_valid <= 1'b0;
     end
   end
 
@@ -347,13 +370,13 @@ module ppk_merge_aligner (
       staged_early_seq       <= early_seq;
       staged_early_word      <= early_word;
       staged_last_count      <= end_count;
-      staged_two_words       <= two_words;
+      staged_two_words       <= summed[0].two_words;
       staged_shares          <= take_staged ? shares_staged : shares_current;
       staged_closes          <= closes_in_start;
       staged_share_seq       <= share_seq;
       staged_share_word      <= share_word;
       staged_share_first     <= start_word_top ? 4'd2 : 4'd0;
-      staged_three_words     <= three_words;
+      staged_three_words     <= summed[0].three_words;
       staged_share_lane      <= 4'd0 - start_first;
       staged_share_crc_here  <= share_crc_here;
       staged_share_crc_start <= share_sum[3:0];
@@ -459,7 +482,7 @@ module ppk_merge_aligner (
       current_early_word  <= early_word;
       current_last_count  <= end_count;
       current_ends        <= closes_in_start;
-      current_before_end  <= two_words;
+      current_before_end  <= summed[0].two_words;
     end else if (take_staged) begin
       if (current_valid && shared) begin
         current_seq        <= staged_share_seq;

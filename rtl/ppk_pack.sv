@@ -22,9 +22,10 @@ module ppk_pack (
 
   logic         chunk_valid;
   logic         chunk_ready;
-  logic [127:0] chunk_data;
+  logic [223:0] chunk_data;
   logic [4:0]   chunk_bytes;
   logic         chunk_header;
+  logic [3:0]   chunk_header_byte;
   logic         chunk_flush;
   logic         word_valid;
   logic         word_ready;
@@ -37,42 +38,44 @@ module ppk_pack (
   logic         buffer_idle;
 
   ppk_pack_ingress u_ingress (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (scan_en),
-    .bf_pk_valid   (bf_pk_valid),
-    .bf_pk_ready   (bf_pk_ready),
-    .bf_pk_data    (bf_pk_data),
-    .bf_pk_first   (bf_pk_first),
-    .bf_pk_desc    (bf_pk_desc),
-    .chunk_valid   (chunk_valid),
-    .chunk_ready   (chunk_ready),
-    .chunk_data    (chunk_data),
-    .chunk_bytes   (chunk_bytes),
-    .chunk_header  (chunk_header),
-    .chunk_flush   (chunk_flush),
-    .sector_packed (sector_packed),
-    .desc_error    (desc_error),
-    .idle          (ingress_idle)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .bf_pk_valid       (bf_pk_valid),
+    .bf_pk_ready       (bf_pk_ready),
+    .bf_pk_data        (bf_pk_data),
+    .bf_pk_first       (bf_pk_first),
+    .bf_pk_desc        (bf_pk_desc),
+    .chunk_valid       (chunk_valid),
+    .chunk_ready       (chunk_ready),
+    .chunk_data        (chunk_data),
+    .chunk_bytes       (chunk_bytes),
+    .chunk_header      (chunk_header),
+    .chunk_header_byte (chunk_header_byte),
+    .chunk_flush       (chunk_flush),
+    .sector_packed     (sector_packed),
+    .desc_error        (desc_error),
+    .idle              (ingress_idle)
   );
 
   ppk_pack_aligner u_aligner (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .chunk_valid  (chunk_valid),
-    .chunk_ready  (chunk_ready),
-    .chunk_data   (chunk_data),
-    .chunk_bytes  (chunk_bytes),
-    .chunk_header (chunk_header),
-    .chunk_flush  (chunk_flush),
-    .word_valid   (word_valid),
-    .word_ready   (word_ready),
-    .word_addr    (word_addr),
-    .word_data    (word_data),
-    .word_last    (word_last),
-    .word_offset  (word_offset),
-    .idle         (aligner_idle)
+    .clk               (clk),
+    .rst               (rst),
+    .scan_en           (scan_en),
+    .chunk_valid       (chunk_valid),
+    .chunk_ready       (chunk_ready),
+    .chunk_data        (chunk_data),
+    .chunk_bytes       (chunk_bytes),
+    .chunk_header      (chunk_header),
+    .chunk_header_byte (chunk_header_byte),
+    .chunk_flush       (chunk_flush),
+    .word_valid        (word_valid),
+    .word_ready        (word_ready),
+    .word_addr         (word_addr),
+    .word_data         (word_data),
+    .word_last         (word_last),
+    .word_offset       (word_offset),
+    .idle              (aligner_idle)
   );
 
   ppk_pack_buffer u_buffer (

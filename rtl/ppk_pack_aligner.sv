@@ -6,9 +6,10 @@ module ppk_pack_aligner (
   input  logic         scan_en,
   input  logic         chunk_valid,
   output logic         chunk_ready,
-  input  logic [127:0] chunk_data,
+  input  logic [223:0] chunk_data,
   input  logic [4:0]   chunk_bytes,
   input  logic         chunk_header,
+  input  logic [3:0]   chunk_header_byte,
   input  logic         chunk_flush,
   output logic         word_valid,
   input  logic         word_ready,
@@ -44,23 +45,39 @@ module ppk_pack_aligner (
   logic         room;
   logic         accept;
   logic         open;
+  logic         lead;
   logic         write;
   logic         close;
-  logic         wrap;
+  logic         last_word;
+  logic         next_last_word;
+  logic         drop_pad;
   logic [5:0]   chunk_end;
+  logic [5:0]   chunk_end_skip;
+  logic         skip_first;
+  logic         skip_second;
   logic         skip;
   logic [5:0]   write_end;
-  logic [15:0]  header_offset;
-  logic [5:0]   fill_write;
-  logic [5:0]   fill_write_skip;
-  logic [5:0]   fill_close;
-  logic [5:0]   fill_moved;
+  logic         reach_after;
+  logic         reach_after_next;
+  logic         restart;
+  logic [7:0]   word_plus_one;
+  logic [7:0]   word_plus_two;
   logic [1:0]   slot_after;
   logic [1:0]   slot_after_next;
-  logic [127:0] rotated;
-  logic [127:0] rotated_skip;
+  logic [1:0]   end_slot;
+  logic [1:0]   closing_slot;
+  logic         header_seen;
+  logic [12:0]  header_address;
+  logic         header_crossed;
+  logic [15:0]  current_offset;
+  logic [15:0]  next_offset;
+  logic [255:0] chunk_wide;
+  logic [255:0] rotated;
   logic [15:0]  start_mask;
-  logic [15:0]  end_mask [3];
+  logic [5:0]   fill_base;
+  logic [5:0]   fill_write;
+  logic [5:0]   fill_write_skip;
+  logic [5:0]   fill_moved;
   logic [127:0] read_data;
   logic [15:0]  zero_mask;
 
@@ -70,68 +87,91 @@ module ppk_pack_aligner (
     return (total >= 3'd3) ? 2'(total - 3'd3) : total[1:0];
   endfunction
 
-  // Accept a chunk only when 18 bytes fit after this cycle's word, because a
-  // chunk can carry two skipped bytes at a codeword boundary
+  // Accept a chunk only when 30 bytes fit after this cycle's word, because a
+  // chunk holds up to 28 bytes plus two skipped bytes at a codeword boundary
   assign emit        = (fill >= 6'd16) && word_ready;
-  assign room        = emit ? (fill <= 6'd46) : (fill <= 6'd30);
+  assign room        = emit ? (fill <= 6'd34) : (fill <= 6'd18);
   assign chunk_ready = room && !close_pending;
   assign accept      = chunk_valid && chunk_ready;
   assign open        = (write_word != 8'd0) || (write_byte != 4'd2);
-  assign write       = accept && (!chunk_flush || open);
+  assign lead        = chunk_header_byte != 4'd0;
   assign close       = close_pending && room;
 
-  // Skip bytes 0 and 1 of word 0, which belong to the offset field
-  assign wrap      = write_word == 8'd255;
-  assign chunk_end = {2'b00, write_byte} + {1'b0, chunk_bytes};
-  assign skip      = wrap && (chunk_end >= 6'd16);
-  assign write_end = chunk_end + (skip ? 6'd2 : 6'd0);
+  // A flush does nothing while no byte is open. A pad behind the tail of a
+  // record that exactly fills the codeword is dropped for the same reason,
+  // and the write pointer then moves as for a close.
+  assign last_word      = write_word == 8'd255;
+  assign next_last_word = write_word == 8'd254;
+  assign drop_pad       = chunk_flush && last_word
+                          && (({1'b0, write_byte} + {1'b0, chunk_header_byte}) == 5'd16);
+  assign write          = accept && (!chunk_flush || lead || open);
+  assign restart        = close || (write && drop_pad);
 
-  // Note the first header of the codeword
-  assign header_offset = (chunk_header && (open_offset == NO_HEADER))
-                         ? {4'd0, write_word, write_byte} : open_offset;
+  // Skip bytes 0 and 1 of word 0, which belong to the offset field. The
+  // codeword ends in the write slot or, for a long chunk, in the slot after it.
+  assign chunk_end      = {2'b00, write_byte} + {1'b0, chunk_bytes};
+  assign chunk_end_skip = {2'b00, write_byte} + {1'b0, chunk_bytes} + 6'd2;
+  assign skip_first     = last_word && (chunk_end >= 6'd16);
+  assign skip_second    = next_last_word && chunk_end[5];
+  assign skip           = skip_first || skip_second;
+  assign write_end      = skip ? chunk_end_skip : chunk_end;
 
-  // Rotate the chunk to the write position
+  // Note the slots that the chunk reaches
+  assign reach_after      = (chunk_end >= 6'd17) || skip_first;
+  assign reach_after_next = (chunk_end >= 6'd33) || skip_second || (skip_first && (chunk_end >= 6'd31));
+
+  // Place the first header in its codeword
+  assign header_seen    = chunk_header && !drop_pad;
+  assign header_address = {1'b0, write_word, write_byte} + {9'd0, chunk_header_byte};
+  assign header_crossed = header_seen && header_address[12];
+  assign current_offset = (header_seen && !header_address[12] && (open_offset == NO_HEADER))
+                          ? {4'd0, header_address[11:0]} : open_offset;
+  assign next_offset    = header_crossed ? {4'd0, header_address[11:0] + 12'd2} : NO_HEADER;
+
+  // Rotate the chunk to the write position, one bit of the byte count at a time
+  assign chunk_wide = {32'd0, chunk_data};
+
   always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      rotated[8*index +: 8] = chunk_data[8*(4'(index) - write_byte) +: 8];
-    end
-  end
-
-  assign rotated_skip = {rotated[111:0], rotated[127:112]};
-
-  // Select the bytes to write in each slot
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      start_mask[index]  = index >= write_byte;
-      end_mask[0][index] = index < write_end;
-      end_mask[1][index] = (index + 16) < write_end;
-      end_mask[2][index] = (index + 32) < write_end;
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 3; slot++) begin
-      slot_write[slot] = '0;
-      slot_next[slot]  = rotated;
-      slot_load[slot]  = 1'b0;
-      if (2'(slot) == write_slot) begin
-        slot_write[slot] = start_mask & end_mask[0];
-        slot_load[slot]  = write;
-      end else if (2'(slot) == slot_after) begin
-        slot_write[slot] = end_mask[1];
-        slot_load[slot]  = write && (skip || (chunk_end > 6'd16));
-        if (skip) begin
-          slot_next[slot] = rotated_skip;
-        end
-      end else begin
-        slot_write[slot] = end_mask[2];
-        slot_load[slot]  = write && skip && (chunk_end == 6'd31);
-        slot_next[slot]  = rotated_skip;
+    rotated = chunk_wide;
+    for (int step = 0; step < 4; step++) begin
+      if (write_byte[step]) begin
+        rotated = (rotated << (8 << step)) | (rotated >> (256 - (8 << step)));
       end
     end
   end
 
-  // Hold three word slots
+  // Select the bytes to write in each slot. Bytes past the chunk end are
+  // written too. This is safe because the free space past the write pointer
+  // always ends at a slot boundary, and the next chunk overwrites them.
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      start_mask[index] = index >= write_byte;
+    end
+  end
+
+  assign slot_after      = slot_plus(write_slot, 2'd1);
+  assign slot_after_next = slot_plus(write_slot, 2'd2);
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      if (2'(slot) == write_slot) begin
+        slot_write[slot] = start_mask;
+        slot_next[slot]  = rotated[127:0];
+        slot_load[slot]  = write;
+      end else if (2'(slot) == slot_after) begin
+        slot_write[slot] = '1;
+        slot_next[slot]  = skip_first ? rotated[239:112] : rotated[255:128];
+        slot_load[slot]  = write && reach_after;
+      end else begin
+        slot_write[slot] = '1;
+        slot_next[slot]  = skip ? {rotated[111:0], rotated[255:240]} : rotated[127:0];
+        slot_load[slot]  = write && reach_after_next;
+      end
+    end
+  end
+
+  // Hold three word slots. Two would leave no full word for the next cycle
+  // whenever a 30-byte write has to wait.
   for (genvar slot = 0; slot < 3; slot++) begin : g_slot
     ppk_clock_gate u_slot_gate (
       .clk         (clk),
@@ -154,8 +194,11 @@ module ppk_pack_aligner (
   end
 
   // Advance the write pointer
-  assign slot_after      = slot_plus(write_slot, 2'd1);
-  assign slot_after_next = slot_plus(write_slot, 2'd2);
+  assign word_plus_one = write_word + 8'd1;
+  assign word_plus_two = write_word + 8'd2;
+  assign end_slot      = (write_end[5:4] == 2'd0) ? write_slot
+                         : ((write_end[5:4] == 2'd1) ? slot_after : slot_after_next);
+  assign closing_slot  = skip_second ? slot_after : write_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -164,36 +207,39 @@ module ppk_pack_aligner (
       write_word    <= 8'd0;
       open_offset   <= NO_HEADER;
       close_pending <= 1'b0;
-    end else if (close) begin
+    end else if (restart) begin
       write_slot    <= slot_after;
       write_byte    <= 4'd2;
       write_word    <= 8'd0;
       open_offset   <= NO_HEADER;
       close_pending <= 1'b0;
     end else if (write) begin
-      if (skip && (chunk_end >= 6'd30)) begin
-        write_slot <= slot_after_next;
-      end else if (skip || chunk_end[4]) begin
-        write_slot <= slot_after;
+      write_slot <= end_slot;
+      write_byte <= write_end[3:0];
+      if (skip) begin
+        write_word <= {7'd0, skip_first && write_end[5]};
+      end else if (write_end[5]) begin
+        write_word <= word_plus_two;
+      end else if (write_end[4]) begin
+        write_word <= word_plus_one;
       end
-      write_byte    <= write_end[3:0];
-      write_word    <= skip ? {7'd0, write_end[5]} : (write_word + {7'd0, write_end[4]});
-      open_offset   <= skip ? NO_HEADER : header_offset;
+      open_offset <= skip ? next_offset : current_offset;
 
-      // Close the codeword after a pad that stops short of its end
-      close_pending <= chunk_flush && !(wrap && (write_byte >= 4'd8));
+      // Close the codeword after a pad that stops short of its end, which
+      // includes a pad that starts past the wrap behind a record's tail
+      close_pending <= chunk_flush && (!skip || header_crossed);
     end
   end
 
   // Count bytes from the oldest slot to the write pointer
-  assign fill_write      = fill + {1'b0, chunk_bytes};
-  assign fill_write_skip = fill + {1'b0, chunk_bytes} + 6'd2;
-  assign fill_close      = fill + 6'd18 - {2'b00, write_byte};
+  assign fill_base       = fill - (emit ? 6'd16 : 6'd0);
+  assign fill_write      = fill_base + {1'b0, chunk_bytes};
+  assign fill_write_skip = fill_base + {1'b0, chunk_bytes} + 6'd2;
 
   always_comb begin
-    fill_moved = fill;
-    if (close) begin
-      fill_moved = fill_close;
+    fill_moved = fill_base;
+    if (restart) begin
+      fill_moved = fill_base + 6'd18 - {2'b00, write_byte};
     end else if (write) begin
       fill_moved = skip ? fill_write_skip : fill_write;
     end
@@ -203,7 +249,7 @@ module ppk_pack_aligner (
     if (rst) begin
       fill <= 6'd2;
     end else begin
-      fill <= fill_moved - (emit ? 6'd16 : 6'd0);
+      fill <= fill_moved;
     end
   end
 
@@ -222,7 +268,7 @@ module ppk_pack_aligner (
         slot_last[write_slot] <= 1'b1;
         slot_zero[write_slot] <= 1'b1;
       end else if (write && skip) begin
-        slot_last[write_slot] <= 1'b1;
+        slot_last[closing_slot] <= 1'b1;
       end
     end
   end
@@ -232,7 +278,7 @@ module ppk_pack_aligner (
       slot_zero_from[write_slot] <= write_byte;
       slot_offset[write_slot]    <= open_offset;
     end else if (write && skip) begin
-      slot_offset[write_slot] <= header_offset;
+      slot_offset[closing_slot] <= current_offset;
     end
   end
 

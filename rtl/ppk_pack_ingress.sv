@@ -11,37 +11,33 @@ module ppk_pack_ingress (
   input  logic [63:0]  bf_pk_desc,
   output logic         chunk_valid,
   input  logic         chunk_ready,
-  output logic [127:0] chunk_data,
+  output logic [223:0] chunk_data,
   output logic [4:0]   chunk_bytes,
   output logic         chunk_header,
+  output logic [3:0]   chunk_header_byte,
   output logic         chunk_flush,
   output logic         sector_packed,
   output logic         desc_error,
   output logic         idle
 );
 
-  typedef enum logic [1:0] {
-    CRC_NONE = 2'd0,
-    CRC_LAST = 2'd1,
-    CRC_TAIL = 2'd2
-  } crc_mode_t;
-
   typedef struct packed {
     logic [127:0] data;
+    logic [63:0]  tail;
     logic [4:0]   bytes;
+    logic [3:0]   tail_bytes;
     logic         header;
     logic         flush;
-    logic         record_end;
-    crc_mode_t    crc_mode;
-    logic [5:0]   crc_place;
+    logic         last;
+    logic [4:0]   last_bytes;
   } chunk_t;
 
   typedef struct packed {
-    logic [127:0] data;
+    logic [223:0] data;
     logic [4:0]   bytes;
     logic         header;
+    logic [3:0]   header_byte;
     logic         flush;
-    logic         record_end;
   } output_chunk_t;
 
   logic         ready_q;
@@ -68,6 +64,7 @@ module ppk_pack_ingress (
   logic [4:0]   last_bytes_q;
   logic [63:0]  carry_q;
   logic         tail_q;
+  logic [3:0]   tail_bytes_q;
 
   logic [12:0]  desc_length;
   logic         desc_raw;
@@ -104,7 +101,9 @@ module ppk_pack_ingress (
   logic         stage4_clk;
   logic [31:0]  record_crc;
   logic [31:0]  held_crc;
-  logic [31:0]  merge_crc;
+  logic [127:0] main_merged;
+  logic [95:0]  tail_merged;
+  logic [223:0] main_shifted;
 
   // Register the beat next to the pins, with a skid behind the registered ready
   assign bf_pk_ready = ready_q;
@@ -161,7 +160,7 @@ module ppk_pack_ingress (
 
   // Decode the beat at the head
   assign advance = !stage4_valid || chunk_ready;
-  assign pop     = advance && main_valid && !tail_q;
+  assign pop     = advance && main_valid;
 
   assign desc_length = main_desc[60:48];
   assign desc_raw    = main_desc[61];
@@ -192,35 +191,32 @@ module ppk_pack_ingress (
   );
 
   // Shift the payload by eight bytes behind the header. A last beat with five
-  // or more valid bytes leaves a tail chunk, which takes the next beat's slot.
+  // or more valid bytes leaves a tail of up to 12 bytes, which rides ahead of
+  // the next beat's chunk so that no cycle is lost per sector.
   always_comb begin
-    next_chunk       = '0;
-    next_chunk.data  = {main_data[63:0], carry_q};
-    next_chunk.bytes = 5'd16;
-    next_valid       = 1'b0;
-    if (tail_q) begin
-      next_valid            = 1'b1;
-      next_chunk.bytes      = last_bytes_q - 5'd4;
-      next_chunk.record_end = 1'b1;
-      next_chunk.crc_mode   = CRC_TAIL;
-      next_chunk.crc_place  = {1'b0, last_bytes_q};
-    end else if (main_valid) begin
+    next_chunk            = '0;
+    next_chunk.data       = {main_data[63:0], carry_q};
+    next_chunk.tail       = carry_q;
+    next_chunk.tail_bytes = tail_q ? tail_bytes_q : 4'd0;
+    next_chunk.last_bytes = sector_bytes;
+    next_valid            = tail_q;
+    if (main_valid) begin
       if (start) begin
         next_chunk.data[63:0] = {header_crc, header_fields};
-        next_chunk.header     = 1'b1;
       end
       if (flush_beat) begin
-        next_valid       = 1'b1;
-        next_chunk.bytes = 5'd8;
-        next_chunk.flush = 1'b1;
+        next_valid        = 1'b1;
+        next_chunk.bytes  = 5'd8;
+        next_chunk.header = 1'b1;
+        next_chunk.flush  = 1'b1;
       end else if (good_beat) begin
-        next_valid = 1'b1;
+        next_valid        = 1'b1;
+        next_chunk.bytes  = 5'd16;
+        next_chunk.header = start;
         if (last_beat) begin
-          next_chunk.crc_mode  = CRC_LAST;
-          next_chunk.crc_place = {1'b0, sector_bytes} + 6'd16;
+          next_chunk.last = 1'b1;
           if (sector_bytes <= 5'd4) begin
-            next_chunk.bytes      = sector_bytes + 5'd12;
-            next_chunk.record_end = 1'b1;
+            next_chunk.bytes = sector_bytes + 5'd12;
           end
         end
       end
@@ -235,9 +231,7 @@ module ppk_pack_ingress (
       remaining_q <= 10'd0;
       tail_q      <= 1'b0;
     end else if (advance) begin
-      if (tail_q) begin
-        tail_q <= 1'b0;
-      end else if (main_valid) begin
+      if (main_valid) begin
         if (start && !desc_flush) begin
           open_q      <= !last_beat;
           bad_q       <= length_bad;
@@ -246,8 +240,8 @@ module ppk_pack_ingress (
           open_q      <= !last_beat;
           remaining_q <= remaining_q - 10'd1;
         end
-        tail_q <= good_beat && last_beat && (sector_bytes >= 5'd5);
       end
+      tail_q <= main_valid && good_beat && last_beat && (sector_bytes >= 5'd5);
     end
   end
 
@@ -255,6 +249,7 @@ module ppk_pack_ingress (
     if (pop && good_beat) begin
       carry_q      <= main_data[127:64];
       last_bytes_q <= sector_bytes;
+      tail_bytes_q <= 4'(sector_bytes - 5'd4);
     end
   end
 
@@ -263,7 +258,7 @@ module ppk_pack_ingress (
     .clk        (clk),
     .scan_en    (scan_en),
     .advance    (advance),
-    .beat_valid (main_valid && !tail_q && good_beat),
+    .beat_valid (main_valid && good_beat),
     .beat_first (start),
     .beat_last  (last_beat),
     .beat_lba   (main_desc[47:0]),
@@ -331,45 +326,64 @@ module ppk_pack_ingress (
     stage4 <= merged;
   end
 
-  // Keep the CRC for a tail chunk, which trails its last beat by one slot
+  // Keep the CRC for the tail, which trails its last beat by one chunk
   always_ff @(posedge clk) begin
-    if (advance && stage3_valid && (stage3.crc_mode == CRC_LAST)) begin
+    if (advance && stage3_valid && stage3.last) begin
       held_crc <= record_crc;
     end
   end
 
-  // Merge the CRC bytes into the last chunks of the record
-  assign merge_crc = (stage3.crc_mode == CRC_TAIL) ? held_crc : record_crc;
-
+  // Put the CRC bytes behind the payload of the last beat and of the tail
   always_comb begin
     logic [6:0] place;
-    merged.data       = stage3.data;
-    merged.bytes      = stage3.bytes;
-    merged.header     = stage3.header;
-    merged.flush      = stage3.flush;
-    merged.record_end = stage3.record_end;
+    main_merged = stage3.data;
     for (int index = 0; index < 16; index++) begin
-      place = 7'(index + 8) - {1'b0, stage3.crc_place};
-      if ((stage3.crc_mode != CRC_NONE) && (place < 7'd4)) begin
-        merged.data[8*index +: 8] = merge_crc[8*place[1:0] +: 8];
+      place = 7'(index) - 7'(stage3.last_bytes) - 7'd8;
+      if (stage3.last && (place < 7'd4)) begin
+        main_merged[8*index +: 8] = record_crc[8*place[1:0] +: 8];
+      end
+    end
+    tail_merged = {32'd0, stage3.tail};
+    for (int index = 0; index < 12; index++) begin
+      place = 7'(index + 4) - 7'(stage3.tail_bytes);
+      if (place < 7'd4) begin
+        tail_merged[8*index +: 8] = held_crc[8*place[1:0] +: 8];
+      end
+    end
+  end
+
+  // Join the tail and the main chunk
+  assign main_shifted = {96'd0, main_merged} << {stage3.tail_bytes, 3'b000};
+
+  always_comb begin
+    merged.data        = main_shifted;
+    merged.bytes       = 5'(stage3.tail_bytes) + stage3.bytes;
+    merged.header      = stage3.header;
+    merged.header_byte = stage3.tail_bytes;
+    merged.flush       = stage3.flush;
+    for (int index = 0; index < 12; index++) begin
+      if (4'(index) < stage3.tail_bytes) begin
+        merged.data[8*index +: 8] = tail_merged[8*index +: 8];
       end
     end
   end
 
   // Offer the chunks to the aligner
-  assign chunk_valid  = stage4_valid;
-  assign chunk_data   = stage4.data;
-  assign chunk_bytes  = stage4.bytes;
-  assign chunk_header = stage4.header;
-  assign chunk_flush  = stage4.flush;
+  assign chunk_valid       = stage4_valid;
+  assign chunk_data        = stage4.data;
+  assign chunk_bytes       = stage4.bytes;
+  assign chunk_header      = stage4.header;
+  assign chunk_header_byte = stage4.header_byte;
+  assign chunk_flush       = stage4.flush;
 
-  // Pulse the counters
+  // Pulse the counters. A chunk can end two records, so a sector counts when
+  // its last beat is taken, which is never more than once a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       sector_packed <= 1'b0;
       desc_error    <= 1'b0;
     end else begin
-      sector_packed <= stage4_valid && chunk_ready && stage4.record_end;
+      sector_packed <= pop && good_beat && last_beat;
       desc_error    <= pop && (stray || bad_start);
     end
   end

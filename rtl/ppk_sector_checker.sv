@@ -89,34 +89,34 @@ module ppk_sector_checker (
     logic [1:0]   status;
   } response_t;
 
-  logic        advance;
-  logic [1:0]  mode;
-  logic        stream_first;
-  logic [47:0] response_lba;
-  logic [3:0]  done_valid;
+  logic            advance;
+  logic [1:0]      mode;
+  logic            stream_first;
+  logic [47:0]     response_lba;
+  logic [3:0]      done_valid;
   logic [3:0][3:0] done_tag;
 
-  logic        stage1_valid;
-  beat_t       stage1;
-  logic [31:0] stage1_header_lba;
-  logic        stage2_valid;
-  beat_t       stage2;
-  logic [31:0] stage2_crc;
-  logic        stage2_lba_match;
-  logic        stage3_valid;
-  beat_t       stage3;
-  logic [31:0] stage3_crc;
-  logic        stage3_lba_match;
-  logic        stage4_valid;
-  beat_t       stage4;
-  logic [31:0] stage4_crc;
-  logic        stage4_lba_match;
-  logic [31:0] running_crc;
+  logic            stage1_valid;
+  beat_t           stage1;
+  logic [31:0]     stage1_header_lba;
+  logic            stage2_valid;
+  beat_t           stage2;
+  logic [31:0]     stage2_crc;
+  logic            stage2_lba_match;
+  logic            stage3_valid;
+  beat_t           stage3;
+  logic [31:0]     stage3_crc;
+  logic            stage3_lba_match;
+  logic            stage4_valid;
+  beat_t           stage4;
+  logic [31:0]     stage4_crc;
+  logic            stage4_lba_match;
+  logic [31:0]     running_crc;
 
-  logic        port_valid;
-  response_t   port_response;
-  logic        skid_valid;
-  response_t   skid_response;
+  logic            port_valid;
+  response_t       port_response;
+  logic            skid_valid;
+  response_t       skid_response;
 
   // Stall while the skid register is full
   assign advance = !skid_valid;

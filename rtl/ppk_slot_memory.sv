@@ -64,7 +64,9 @@ module ppk_slot_memory (
     write_data <= fill_data;
   end
 
-  // Arbitrate each memory: fill, then merge, then walker
+  // Arbitrate each memory: fill, then merge, then walker. A slot is filled
+  // only while it is free, so the fill never meets a read and its priority
+  // only guards the write.
   assign fill_uses  = {1'b0, write_valid && write_side, 1'b0, write_valid && !write_side};
   assign merge_uses = mrd_valid ? (4'b0001 << mrd_slot) : 4'b0000;
   assign walk_grant = walk_request && !fill_uses[walk_slot] && !merge_uses[walk_slot];
