@@ -5,6 +5,7 @@ module ppk_deliver_beat_fifo #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         write0,
   input  logic [127:0] write0_data,
@@ -68,13 +69,26 @@ module ppk_deliver_beat_fifo #(
 
   // Write one or two beats
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
-    always_ff @(posedge clk) begin
-      if (write0 && (write_pointer == POINTER_BITS'(slot))) begin
-        entries[slot] <= beat0;
-      end else if (write1 && (write_pointer + POINTER_BITS'(1) == POINTER_BITS'(slot))) begin
-        entries[slot] <= beat1;
-      end
+    logic  take0;
+    logic  take1;
+    logic  slot_clk;
+    beat_t stored;
+
+    assign take0 = write0 && (write_pointer == POINTER_BITS'(slot));
+    assign take1 = write1 && (write_pointer + POINTER_BITS'(1) == POINTER_BITS'(slot));
+
+    ppk_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (take0 || take1),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored <= take0 ? beat0 : beat1;
     end
+
+    assign entries[slot] = stored;
   end
 
   assign head_valid = (count != '0);

@@ -2,6 +2,7 @@
 
 module ppk_deliver_window (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         valid,
   input  logic [127:0] word,
@@ -81,23 +82,30 @@ module ppk_deliver_window (
   end
 
   // Keep partial beats and CRC bytes
-  always_ff @(posedge clk) begin
-    if (valid) begin
-      for (int lane = 0; lane < 16; lane++) begin
-        if (shared) begin
-          accumulator[8*lane +: 8] <= shifted[8*lane +: 8];
-        end else if (payload_lanes[lane]) begin
-          accumulator[8*lane +: 8] <= rotated[8*lane +: 8];
-        end
+  logic accumulator_clk;
+
+  ppk_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    for (int lane = 0; lane < 16; lane++) begin
+      if (shared) begin
+        accumulator[8*lane +: 8] <= shifted[8*lane +: 8];
+      end else if (payload_lanes[lane]) begin
+        accumulator[8*lane +: 8] <= rotated[8*lane +: 8];
       end
-      for (int index = 0; index < 4; index++) begin
-        if (shared) begin
-          if (next_crc_here[index]) begin
-            crc_accumulator[8*index +: 8] <= next_crc[8*index +: 8];
-          end
-        end else if (crc_here[index]) begin
-          crc_accumulator[8*index +: 8] <= crc_rotated[8*index +: 8];
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (shared) begin
+        if (next_crc_here[index]) begin
+          crc_accumulator[8*index +: 8] <= next_crc[8*index +: 8];
         end
+      end else if (crc_here[index]) begin
+        crc_accumulator[8*index +: 8] <= crc_rotated[8*index +: 8];
       end
     end
   end

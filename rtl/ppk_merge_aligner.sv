@@ -3,6 +3,7 @@
 module ppk_merge_aligner (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         q_valid,
   output logic         q_ready,
@@ -517,24 +518,31 @@ module ppk_merge_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_seq                <= current_seq;
-      read_word               <= current_word;
-      read_tag.ends           <= ends;
-      read_tag.completes      <= completes;
-      read_tag.start_lane     <= current_lane;
-      read_tag.first_byte     <= current_first;
-      read_tag.payload_bytes  <= payload_bytes;
-      read_tag.crc_here       <= crc_here;
-      read_tag.tail           <= current_tail;
-      read_tag.shared         <= ends && shared;
-      read_tag.next_start     <= staged_first;
-      read_tag.next_closes    <= staged_closes;
-      read_tag.next_bytes     <= staged_share_bytes;
-      read_tag.next_crc_start <= staged_share_crc_start;
-      read_tag.next_crc_here  <= staged_share_crc_here;
-    end
+  logic read_clk;
+
+  ppk_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_seq                <= current_seq;
+    read_word               <= current_word;
+    read_tag.ends           <= ends;
+    read_tag.completes      <= completes;
+    read_tag.start_lane     <= current_lane;
+    read_tag.first_byte     <= current_first;
+    read_tag.payload_bytes  <= payload_bytes;
+    read_tag.crc_here       <= crc_here;
+    read_tag.tail           <= current_tail;
+    read_tag.shared         <= ends && shared;
+    read_tag.next_start     <= staged_first;
+    read_tag.next_closes    <= staged_closes;
+    read_tag.next_bytes     <= staged_share_bytes;
+    read_tag.next_crc_start <= staged_share_crc_start;
+    read_tag.next_crc_here  <= staged_share_crc_here;
   end
 
   assign mrd_valid = read_valid && !rst;
@@ -552,17 +560,33 @@ module ppk_merge_aligner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      memory_tag <= read_tag;
-    end
-    if (memory_valid) begin
-      window_tag    <= memory_tag;
-      window_rotate <= memory_tag.start_lane - memory_tag.first_byte;
-      window_word   <= mrd_data;
-      for (int lane = 0; lane < 16; lane++) begin
-        window_lanes[lane] <= ({1'b0, 4'(lane) - memory_tag.start_lane} < memory_tag.payload_bytes);
-      end
+  logic memory_clk;
+  logic window_clk;
+
+  ppk_clock_gate u_memory_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk)
+  );
+
+  ppk_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (memory_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
+    memory_tag <= read_tag;
+  end
+
+  always_ff @(posedge window_clk) begin
+    window_tag    <= memory_tag;
+    window_rotate <= memory_tag.start_lane - memory_tag.first_byte;
+    window_word   <= mrd_data;
+    for (int lane = 0; lane < 16; lane++) begin
+      window_lanes[lane] <= ({1'b0, 4'(lane) - memory_tag.start_lane} < memory_tag.payload_bytes);
     end
   end
 
@@ -581,6 +605,7 @@ module ppk_merge_aligner (
 
   ppk_deliver_window u_window (
     .clk            (clk),
+    .scan_en        (scan_en),
     .valid          (window_valid),
     .word           (window_word),
     .ends           (window_tag.ends),
@@ -613,6 +638,7 @@ module ppk_merge_aligner (
   ) u_beats (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .write0       (write0),
     .write0_data  (write0_data),
     .write0_bytes (write0_bytes),

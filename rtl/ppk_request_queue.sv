@@ -3,6 +3,7 @@
 module ppk_request_queue (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
 
   input  logic               bf_ur_valid,
   output logic [3:0]         bf_ur_ready,
@@ -98,10 +99,23 @@ module ppk_request_queue (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write) begin
-        entries[port][write_pointer[port]] <= input_request;
+    // Store the request in its entry
+    for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
+      logic     entry_clk;
+      request_t stored;
+
+      ppk_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (write && (write_pointer[port] == 2'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= input_request;
       end
+
+      assign entries[port][slot] = stored;
     end
 
     assign head               = entries[port][read_pointer[port]];

@@ -3,6 +3,7 @@
 module ppk_sector_checker (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
 
   input  logic             entry_valid,
   input  logic             entry_end,
@@ -282,20 +283,30 @@ module ppk_sector_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage1.missing    <= missing;
-      stage1.first      <= missing || sector_pair || stream_first;
-      stage1.last       <= missing || beat_last;
-      stage1.bytes      <= missing ? 5'd0 : beat_bytes;
-      stage1.data       <= beat_data;
-      stage1.record_crc <= beat_crc;
-      stage1.lba        <= (missing || sector_pair) ? request_lba_here : response_lba;
-      stage1.port       <= entry_port;
-      stage1.tag        <= entry_tag;
-      stage1.raw        <= !missing && entry_raw;
-      stage1_header_lba <= entry_lba;
-    end
+  // Gate stage 1 while an entry is at the head
+  // Pass and missing come too late in the cycle for a gate enable. Both need an entry at the
+  // head, so the gate opens on that and stage1_valid marks the loads that count.
+  logic stage1_clk;
+
+  ppk_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (advance && entry_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1.missing    <= missing;
+    stage1.first      <= missing || sector_pair || stream_first;
+    stage1.last       <= missing || beat_last;
+    stage1.bytes      <= missing ? 5'd0 : beat_bytes;
+    stage1.data       <= beat_data;
+    stage1.record_crc <= beat_crc;
+    stage1.lba        <= (missing || sector_pair) ? request_lba_here : response_lba;
+    stage1.port       <= entry_port;
+    stage1.tag        <= entry_tag;
+    stage1.raw        <= !missing && entry_raw;
+    stage1_header_lba <= entry_lba;
   end
 
   // Fold 16 or 8 bytes
@@ -341,26 +352,33 @@ module ppk_sector_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage2.missing    <= stage1.missing;
-      stage2.first      <= stage1.first;
-      stage2.last       <= stage1.last;
-      stage2.bytes      <= stage1.bytes;
-      stage2.data       <= stage1.data;
-      stage2.record_crc <= stage1.record_crc;
-      stage2.lba        <= stage1.lba;
-      stage2.port       <= stage1.port;
-      stage2.tag        <= stage1.tag;
-      stage2.raw        <= stage1.raw;
-      stage2_lba_match  <= (stage1_header_lba == stage1.lba[31:0]);
-      if (stage1.bytes[4]) begin
-        stage2_crc <= crc_beat;
-      end else if (stage1.bytes[3]) begin
-        stage2_crc <= crc_half;
-      end else begin
-        stage2_crc <= crc_start;
-      end
+  logic stage2_clk;
+
+  ppk_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (advance && stage1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    stage2.missing    <= stage1.missing;
+    stage2.first      <= stage1.first;
+    stage2.last       <= stage1.last;
+    stage2.bytes      <= stage1.bytes;
+    stage2.data       <= stage1.data;
+    stage2.record_crc <= stage1.record_crc;
+    stage2.lba        <= stage1.lba;
+    stage2.port       <= stage1.port;
+    stage2.tag        <= stage1.tag;
+    stage2.raw        <= stage1.raw;
+    stage2_lba_match  <= (stage1_header_lba == stage1.lba[31:0]);
+    if (stage1.bytes[4]) begin
+      stage2_crc <= crc_beat;
+    end else if (stage1.bytes[3]) begin
+      stage2_crc <= crc_half;
+    end else begin
+      stage2_crc <= crc_start;
     end
   end
 
@@ -386,21 +404,28 @@ module ppk_sector_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage3.missing    <= stage2.missing;
-      stage3.first      <= stage2.first;
-      stage3.last       <= stage2.last;
-      stage3.bytes      <= stage2.bytes;
-      stage3.data       <= stage2.data;
-      stage3.record_crc <= stage2.record_crc;
-      stage3.lba        <= stage2.lba;
-      stage3.port       <= stage2.port;
-      stage3.tag        <= stage2.tag;
-      stage3.raw        <= stage2.raw;
-      stage3_lba_match  <= stage2_lba_match;
-      stage3_crc        <= stage2.bytes[2] ? crc_fold4 : stage2_crc;
-    end
+  logic stage3_clk;
+
+  ppk_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (advance && stage2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3.missing    <= stage2.missing;
+    stage3.first      <= stage2.first;
+    stage3.last       <= stage2.last;
+    stage3.bytes      <= stage2.bytes;
+    stage3.data       <= stage2.data;
+    stage3.record_crc <= stage2.record_crc;
+    stage3.lba        <= stage2.lba;
+    stage3.port       <= stage2.port;
+    stage3.tag        <= stage2.tag;
+    stage3.raw        <= stage2.raw;
+    stage3_lba_match  <= stage2_lba_match;
+    stage3_crc        <= stage2.bytes[2] ? crc_fold4 : stage2_crc;
   end
 
   // Fold 2 bytes, then 1
@@ -443,21 +468,28 @@ module ppk_sector_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage4.missing    <= stage3.missing;
-      stage4.first      <= stage3.first;
-      stage4.last       <= stage3.last;
-      stage4.bytes      <= stage3.bytes;
-      stage4.data       <= stage3.data;
-      stage4.record_crc <= stage3.record_crc;
-      stage4.lba        <= stage3.lba;
-      stage4.port       <= stage3.port;
-      stage4.tag        <= stage3.tag;
-      stage4.raw        <= stage3.raw;
-      stage4_lba_match  <= stage3_lba_match;
-      stage4_crc        <= stage3.bytes[0] ? crc_fold1 : crc_after2;
-    end
+  logic stage4_clk;
+
+  ppk_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (advance && stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk) begin
+    stage4.missing    <= stage3.missing;
+    stage4.first      <= stage3.first;
+    stage4.last       <= stage3.last;
+    stage4.bytes      <= stage3.bytes;
+    stage4.data       <= stage3.data;
+    stage4.record_crc <= stage3.record_crc;
+    stage4.lba        <= stage3.lba;
+    stage4.port       <= stage3.port;
+    stage4.tag        <= stage3.tag;
+    stage4.raw        <= stage3.raw;
+    stage4_lba_match  <= stage3_lba_match;
+    stage4_crc        <= stage3.bytes[0] ? crc_fold1 : crc_after2;
   end
 
   // Set the status

@@ -91,14 +91,12 @@ module ppk_unpack_deliver (
 
   logic         merge_idle;
   logic         checker_idle;
-  logic         unused_scan_en;
-
-  assign unused_scan_en = scan_en;
 
   // Merge
   ppk_merge_aligner u_merge (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .q_valid    (q_valid),
     .q_ready    (q_ready),
     .q_end      (q_end),
@@ -146,6 +144,7 @@ module ppk_unpack_deliver (
   ppk_request_queue u_requests (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .bf_ur_valid  (bf_ur_valid),
     .bf_ur_ready  (bf_ur_ready),
     .bf_ur_lba    (bf_ur_lba),
@@ -169,6 +168,7 @@ module ppk_unpack_deliver (
   ppk_sector_checker u_checker (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .entry_valid          (entry_valid),
     .entry_end            (entry_head.is_end),
     .entry_lba            (entry_head.lba),
