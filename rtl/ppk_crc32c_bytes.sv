@@ -14,12 +14,11 @@ module ppk_crc32c_bytes #(
   typedef logic [31:0][WIDTH-1:0] matrix_t;
 
   // Run the reflected shift register on symbolic inputs, register bits first
-  function automatic matrix_t crc_masks();
+  function automatic logic [WIDTH-1:0] crc_mask(input int select);
     matrix_t          state;
     logic [WIDTH-1:0] feedback;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      state[bit_index] = '0;
-      state[bit_index][bit_index] = 1'b1;
+      state[bit_index] = WIDTH'(1) << bit_index;
     end
     for (int index = 0; index < 8*BYTES; index++) begin
       feedback = state[0];
@@ -29,17 +28,17 @@ module ppk_crc32c_bytes #(
       end
       state[31] = feedback;
     end
-    return state;
+    return state[select];
   endfunction
-
-  localparam matrix_t MASKS = crc_masks();
 
   logic [WIDTH-1:0] inputs;
 
   assign inputs = {data, crc_in};
 
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_bit
-    assign crc_out[bit_index] = ^(inputs & MASKS[bit_index]);
+    localparam logic [WIDTH-1:0] MASK = crc_mask(bit_index);
+
+    assign crc_out[bit_index] = ^(inputs & MASK);
   end
 
 endmodule

@@ -7,12 +7,11 @@ module ppk_crc8 (
 
   localparam logic [7:0] POLY = 8'h07;
 
-  typedef logic [7:0][55:0] matrix_t;
-
-  // Run the shift register on symbolic inputs to get one XOR mask per bit
-  function automatic matrix_t crc_masks();
-    matrix_t     state;
-    logic [55:0] feedback;
+  // Run the shift register on symbolic inputs to get the XOR mask of one bit
+  // The mask is returned one bit at a time, because Icarus cannot index a two-dimensional packed parameter.
+  function automatic logic [55:0] crc_mask(input int select);
+    logic [7:0][55:0] state;
+    logic [55:0]      feedback;
     state = '0;
     for (int index = 0; index < 7; index++) begin
       for (int position = 7; position >= 0; position--) begin
@@ -24,13 +23,13 @@ module ppk_crc8 (
         state[0] = feedback;
       end
     end
-    return state;
+    return state[select];
   endfunction
 
-  localparam matrix_t MASKS = crc_masks();
-
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-    assign crc[bit_index] = ^(data & MASKS[bit_index]);
+    localparam logic [55:0] MASK = crc_mask(bit_index);
+
+    assign crc[bit_index] = ^(data & MASK);
   end
 
 endmodule

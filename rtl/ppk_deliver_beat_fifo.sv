@@ -44,8 +44,8 @@ module ppk_deliver_beat_fifo #(
   beat_t                   beat0;
   beat_t                   beat1;
 
-  assign beat0 = '{data: write0_data, bytes: write0_bytes, last: write0_last, crc: write0_crc};
-  assign beat1 = '{data: write1_data, bytes: write1_bytes, last: write1_last, crc: write1_crc};
+  assign beat0 = '{write0_data, write0_bytes, write0_last, write0_crc};
+  assign beat1 = '{write1_data, write1_bytes, write1_last, write1_crc};
 
   // Track pointers
   // Writes are not checked against the count, because the merge spends credits first.

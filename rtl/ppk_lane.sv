@@ -1,7 +1,7 @@
 // Serin-PPK lane
 
 module ppk_lane #(
-  parameter int SECTOR_QUEUE_DEPTH = 8
+  parameter int SECTOR_QUEUE_DEPTH = 4
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,

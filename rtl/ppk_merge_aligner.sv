@@ -169,11 +169,11 @@ module ppk_merge_aligner (
 
   assign pop_crosses = &q_offset[11:3];
   assign pop_first   = pop_crosses ? {1'b0, q_offset[2:0]} + 4'd2 : {~q_offset[3], q_offset[2:0]};
-  assign popped_in   = '{seq: q_seq, offset: q_offset, length: q_length,
-                         low_sum: {1'b0, q_offset[3:0]} + {1'b0, q_length[3:0]},
-                         crosses: pop_crosses, first: pop_first,
-                         top: (q_offset[11:3] == 9'h1FD) || (q_offset[11:3] == 9'h1FE),
-                         below_top: (q_offset[11:3] == 9'h1FB) || (q_offset[11:3] == 9'h1FC)};
+  assign popped_in   = '{q_seq, q_offset, q_length,
+                         {1'b0, q_offset[3:0]} + {1'b0, q_length[3:0]},
+                         pop_crosses, pop_first,
+                         (q_offset[11:3] == 9'h1FD) || (q_offset[11:3] == 9'h1FE),
+                         (q_offset[11:3] == 9'h1FB) || (q_offset[11:3] == 9'h1FC)};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,13 +221,13 @@ module ppk_merge_aligner (
 
   // Sum offset and length
   assign popped_moves = popped_valid && (summed_count != 2'd2);
-  assign summed_in    = '{seq: head.seq, length: head.length,
-                          sum: {{1'b0, head.offset[11:4]} + head.length[12:4] + 9'(head.low_sum[4]),
+  assign summed_in    = '{head.seq, head.length,
+                          {{1'b0, head.offset[11:4]} + head.length[12:4] + 9'(head.low_sum[4]),
                                 head.low_sum[3:0]},
-                          crosses: head.crosses, first: head.first, top: head.top,
-                          word: head.crosses ? 8'd0 : (head.offset[3] ? offset_word_plus1 : head.offset[11:4]),
-                          share_word: head.crosses ? 8'd1 : (head.offset[3] ? offset_word_plus2 : offset_word_plus1),
-                          closes: closes, two_words: two_words, three_words: three_words};
+                          head.crosses, head.first, head.top,
+                          head.crosses ? 8'd0 : (head.offset[3] ? offset_word_plus1 : head.offset[11:4]),
+                          head.crosses ? 8'd1 : (head.offset[3] ? offset_word_plus2 : offset_word_plus1),
+                          closes, two_words, three_words};
 
   always_ff @(posedge clk) begin
     if (rst) begin

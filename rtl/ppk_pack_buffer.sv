@@ -177,11 +177,14 @@ module ppk_pack_buffer (
     end
   end
 
+  entry_t       head;
+
+  assign head     = queue[0];
   assign tx_valid = queue_valid[0];
-  assign tx_data  = queue[0].data;
-  assign tx_first = queue[0].first;
-  assign tx_last  = queue[0].last;
-  assign tx_page  = queue[0].page;
+  assign tx_data  = head.data;
+  assign tx_first = head.first;
+  assign tx_last  = head.last;
+  assign tx_page  = head.page;
 
   assign idle = (bank_full == 2'b00) && !read_valid && (queue_valid == 3'b000);
 

@@ -356,16 +356,18 @@ module ppk_pack_ingress (
   assign main_shifted = {96'd0, main_merged} << {stage3.tail_bytes, 3'b000};
 
   always_comb begin
-    merged.data        = main_shifted;
+    logic [223:0] data;
+    data               = main_shifted;
     merged.bytes       = 5'(stage3.tail_bytes) + stage3.bytes;
     merged.header      = stage3.header;
     merged.header_byte = stage3.tail_bytes;
     merged.flush       = stage3.flush;
     for (int index = 0; index < 12; index++) begin
       if (4'(index) < stage3.tail_bytes) begin
-        merged.data[8*index +: 8] = tail_merged[8*index +: 8];
+        data[8*index +: 8] = tail_merged[8*index +: 8];
       end
     end
+    merged.data        = data;
   end
 
   // Offer the chunks to the aligner

@@ -437,10 +437,13 @@ module ppk_sector_checker (
   logic [31:0] crc_after2;
   logic [31:0] crc_fold1;
 
+  logic [127:0] stage3_data;
+
+  assign stage3_data  = stage3.data;
   assign fold2_offset = {stage3.bytes[3:2], 2'b00};
   assign fold1_offset = {stage3.bytes[3:1], 1'b0};
-  assign fold2_data   = stage3.data[8*fold2_offset +: 16];
-  assign fold1_data   = stage3.data[8*fold1_offset +: 8];
+  assign fold2_data   = stage3_data[8*fold2_offset +: 16];
+  assign fold1_data   = stage3_data[8*fold1_offset +: 8];
 
   ppk_crc32c_bytes #(
     .BYTES (2)
@@ -543,7 +546,16 @@ module ppk_sector_checker (
   end
 
   always_ff @(posedge clk) begin
-    if (port_free) begin
+    if (rst) begin
+      port_response.first  <= 1'b0;
+      port_response.last   <= 1'b0;
+      port_response.bytes  <= '0;
+      port_response.lba    <= '0;
+      port_response.port   <= '0;
+      port_response.tag    <= '0;
+      port_response.raw    <= 1'b0;
+      port_response.status <= '0;
+    end else if (port_free && (skid_valid || move)) begin
       port_response <= skid_valid ? skid_response : stage4_response;
     end
     if (move && !port_free) begin

@@ -121,7 +121,7 @@ module ppk_unpack_deliver (
   );
 
   // Keep entries in order
-  assign entry_in = '{is_end: q_end, lba: q_lba, raw: q_raw, port: q_port, tag: q_tag, index: q_index};
+  assign entry_in = '{q_end, q_lba, q_raw, q_port, q_tag, q_index};
 
   ppk_deliver_entry_fifo #(
     .WIDTH ($bits(entry_t)),
