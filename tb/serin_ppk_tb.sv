@@ -25,6 +25,7 @@ module serin_ppk_tb;
   localparam int STRAY = 1;
   localparam int FIRST_AGAIN = 2;
   localparam int HOLD = 4;
+  localparam int PAUSE = 8;
   localparam int MAX_RESPONSES = 2048;
   localparam int MAX_STARTS = 256;
 
@@ -462,9 +463,11 @@ module serin_ppk_tb;
   bit  rx_enable [4];
   bit  rx_release [4];
   int  rx_first_edge [4];
-  bit  rx_open_read [4][4];
-  bit  rx_conflict [4];
-  int  rx_word_seen [4];
+  bit  rx_read_open [4];
+  int  rx_read_lane [4];
+  int  rx_read_words [4];
+  bit  rx_read_flagged [4];
+  int  rx_waiting_words;
   int  rx_codewords [4];
   longint rx_starts [4][MAX_STARTS];
 
@@ -479,6 +482,7 @@ module serin_ppk_tb;
   int  ur_phase_start [4];
 
   int  tx_cursor [4];
+  bit  tx_hold [4] = '{default: 1'b0};
   bit  tx_open [4];
   bit  tx_unexpected [4];
   int  tx_word [4];
@@ -510,11 +514,15 @@ module serin_ppk_tb;
 
   // Ring state
   logic [47:0] ring_frames [$];
+  logic [47:0] ring_cuts [$];
+  int ring_cut_lengths [$];
+  int ring_partials_dropped = 0;
   logic [47:0] ring_collect = '0;
   int ring_count = 0;
   bit ring_gap_due = 1'b0;
 
   task automatic reset_streams();
+    rx_waiting_words = 0;
     for (int n = 0; n < 4; n++) begin
       pk_next[n] = 0;
       pk_beat[n] = 0;
@@ -537,11 +545,10 @@ module serin_ppk_tb;
       rx_enable[n] = 1'b0;
       rx_release[n] = 1'b0;
       rx_first_edge[n] = -1;
-      rx_conflict[n] = 1'b0;
-      for (int p = 0; p < 4; p++) begin
-        rx_open_read[n][p] = 1'b0;
-      end
-      rx_word_seen[n] = 0;
+      rx_read_open[n] = 1'b0;
+      rx_read_lane[n] = 0;
+      rx_read_words[n] = 0;
+      rx_read_flagged[n] = 1'b0;
       rx_codewords[n] = 0;
       rx_valid[n] = 1'b0;
       for (int p = 0; p < 4; p++) begin
@@ -588,7 +595,7 @@ module serin_ppk_tb;
       drive_pack(n);
       drive_rx(n);
       drive_request(n);
-      tx_ready[n] = !chance(tx_stall);
+      tx_ready[n] = !chance(tx_stall) && !tx_hold[n];
       up_ready[n] = !chance(up_stall);
     end
   end
@@ -618,6 +625,7 @@ module serin_ppk_tb;
         return;
       end
     end
+    if (pk_beat[lane] == 1 && (pk_flags[lane] & PAUSE) != 0 && !pk_release[lane]) return;
     if (chance(pk_gap)) return;
     pk_valid[lane] = 1'b1;
     pk_first[lane] = (pk_flags[lane] & STRAY) != 0 ? 1'b0 :
@@ -766,41 +774,38 @@ module serin_ppk_tb;
 
   task automatic observe_rx(input int port);
     int lane;
-    int others;
     if (rx_valid[port] === 1'b1 && rx_ready[port] === 1'b1) begin
       rx_accepted[port]++;
       if (rx_first_edge[port] < 0) rx_first_edge[port] = core_edge;
       lane = int'(rx_lane[port]);
 
-      // Two ports with open reads for one lane
-      rx_open_read[lane][port] = 1'b1;
-      others = 0;
-      for (int other = 0; other < 4; other++) begin
-        if (other != port && rx_open_read[lane][other]) others++;
+      // Open a read on sor or on the first codeword after one ended
+      if (rx_first[port] && (rx_sor[port] || !rx_read_open[port])) begin
+        rx_read_open[port] = 1'b1;
+        rx_read_lane[port] = lane;
+        rx_read_words[port] = 0;
+        rx_read_flagged[port] = 1'b0;
       end
-      if (others > 0) begin
-        if (!rx_conflict[lane]) begin
-          fail($sformatf("fs%0d_rx took word %0d for lane %0d while another port has a read open on that lane",
-                         port, rx_word_seen[port], lane));
+      rx_read_words[port]++;
+
+      // A port that waits for a held lane may take two words, never a third
+      for (int other = 0; other < 4; other++) begin
+        if (other != port && rx_read_open[other] && rx_read_lane[other] == lane && rx_read_words[other] > 2) begin
+          if (rx_read_words[port] <= 2) begin
+            rx_waiting_words++;
+          end else if (!rx_read_flagged[port]) begin
+            fail($sformatf("fs%0d_rx took word %0d of a read for lane %0d while fs%0d_rx has taken %0d words of its open read there",
+                           port, rx_read_words[port] - 1, lane, other, rx_read_words[other]));
+            rx_read_flagged[port] = 1'b1;
+          end
         end
-        rx_conflict[lane] = 1'b1;
       end
 
       if (rx_first[port]) begin
         if (rx_codewords[port] < MAX_STARTS) rx_starts[port][rx_codewords[port]] = core_cycle;
         rx_codewords[port]++;
       end
-      rx_word_seen[port] = rx_last[port] ? 0 : rx_word_seen[port] + 1;
-      if (rx_last[port]) begin
-        if (rx_eor[port]) begin
-          rx_open_read[lane][port] = 1'b0;
-          others = 0;
-          for (int other = 0; other < 4; other++) begin
-            if (rx_open_read[lane][other]) others++;
-          end
-          if (others <= 1) rx_conflict[lane] = 1'b0;
-        end
-      end
+      if (rx_last[port] && rx_eor[port]) rx_read_open[port] = 1'b0;
     end
   endtask
 
@@ -1085,6 +1090,9 @@ module serin_ppk_tb;
     end
     repeat (200) step();
     report_progress();
+    if (rx_waiting_words != 0) begin
+      $display("[%0t ps] %0d words were taken by fs_rx ports that waited for a held lane", $time, rx_waiting_words);
+    end
     $display("[%0t ps] phase %s complete after %0d cycles", $time, phase_name, cycles);
   endtask
 
@@ -1117,11 +1125,32 @@ module serin_ppk_tb;
         ring_gap_due = 1'b1;
       end
     end else begin
-      if (ring_count != 0) fail($sformatf("ring_out frame cut after %0d bytes", ring_count));
+      if (ring_count != 0) begin
+        ring_cuts.push_back(ring_collect & ((48'h1 << (8 * ring_count)) - 1));
+        ring_cut_lengths.push_back(ring_count);
+      end
       ring_count = 0;
       ring_gap_due = 1'b0;
     end
   end
+
+  task automatic ring_clear();
+    ring_frames.delete();
+    ring_cuts.delete();
+    ring_cut_lengths.delete();
+  endtask
+
+  // Fail on frames, whole or cut, that no access accounts for
+  task automatic ring_expect_none(input string what);
+    if (ring_frames.size() != 0) begin
+      fail($sformatf("%s: ring_out carried a frame that nobody sent: %012h", what, ring_frames[0]));
+    end
+    if (ring_cuts.size() != 0) begin
+      fail($sformatf("%s: ring_out carried a frame cut after %0d bytes (%012h)", what, ring_cut_lengths[0],
+                     ring_cuts[0]));
+    end
+    ring_clear();
+  endtask
 
   task automatic ring_send(input logic [47:0] frame);
     for (int b = 0; b < 6; b++) begin
@@ -1142,7 +1171,7 @@ module serin_ppk_tb;
     int waited;
     waited = 0;
     received = 1'b0;
-    while (ring_frames.size() == 0 && waited < 400) begin
+    while (ring_frames.size() == 0 && ring_cuts.size() == 0 && waited < 400) begin
       @(posedge clk_ring);
       waited++;
     end
@@ -1155,12 +1184,10 @@ module serin_ppk_tb;
   task automatic ring_access(input int node, input bit write, input logic [7:0] address, input logic [31:0] data,
                              output int status, output logic [31:0] value, output bit received);
     logic [47:0] frame;
-    if (ring_frames.size() != 0) begin
-      fail($sformatf("ring_out carried a frame that nobody sent: %012h", ring_frames[0]));
-      ring_frames.delete();
-    end
+    ring_expect_none($sformatf("before an access to node %0d address %02h", node, address));
     ring_send(ring_frame(node, write, address, data));
     ring_wait(frame, received);
+    ring_expect_none($sformatf("access to node %0d address %02h", node, address));
     status = -1;
     value = '0;
     if (!received) begin
@@ -1194,6 +1221,52 @@ module serin_ppk_tb;
 
   task automatic ring_write(input int node, input logic [7:0] address, input logic [31:0] data, input string what);
     ring_check(node, 1'b1, address, data, RING_OK, data, what);
+  endtask
+
+  task automatic ring_read_masked(input int node, input logic [7:0] address, input logic [31:0] mask,
+                                  input logic [31:0] value_expected, input string what);
+    int status;
+    logic [31:0] value;
+    bit received;
+    ring_access(node, 1'b0, address, 32'h0, status, value, received);
+    if (!received) return;
+    $display("[%0t ps] %s: %08h", $time, what, value);
+    if (status != RING_OK || (value & mask) !== value_expected) begin
+      fail($sformatf("ring %s node %0d address %02h: status %0d data %08h, expected bits %08h to be %08h", what, node,
+                     address, status, value, mask, value_expected));
+    end
+  endtask
+
+  // Send the first bytes of a frame and expect the same bytes back as a cut frame
+  task automatic ring_partial(input logic [47:0] frame, input int length);
+    logic [47:0] expected;
+    bit own;
+    ring_expect_none("before a partial frame");
+    for (int b = 0; b < length; b++) begin
+      @(negedge clk_ring);
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[8 * b +: 8];
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    repeat (40) @(posedge clk_ring);
+    expected = frame & ((48'h1 << (8 * length)) - 1);
+
+    // A partial request may also end at the node that it names
+    own = frame[7] == 1'b0 && frame[6:4] <= 3'd4;
+    if (own && ring_frames.size() == 0 && ring_cuts.size() == 0) begin
+      ring_partials_dropped++;
+    end else if (ring_frames.size() != 0) begin
+      fail($sformatf("the first %0d bytes of frame %012h came out as the whole frame %012h", length, frame,
+                     ring_frames[0]));
+    end else if (ring_cuts.size() != 1) begin
+      fail($sformatf("the first %0d bytes of frame %012h left ring_out in %0d pieces", length, frame, ring_cuts.size()));
+    end else if (ring_cut_lengths[0] != length || ring_cuts[0] !== expected) begin
+      fail($sformatf("the first %0d bytes of frame %012h came out as %0d bytes %012h", length, frame,
+                     ring_cut_lengths[0], ring_cuts[0]));
+    end
+    ring_clear();
   endtask
 
   task automatic check_counters();
@@ -1346,12 +1419,10 @@ module serin_ppk_tb;
   task automatic ring_passthrough(input logic [47:0] frame, input string what);
     logic [47:0] seen;
     bit received;
-    if (ring_frames.size() != 0) begin
-      fail($sformatf("ring_out carried a frame that nobody sent: %012h", ring_frames[0]));
-      ring_frames.delete();
-    end
+    ring_expect_none(what);
     ring_send(frame);
     ring_wait(seen, received);
+    ring_expect_none(what);
     if (!received) begin
       fail($sformatf("%s: frame %012h did not come out of the ring", what, frame));
     end else if (seen !== frame) begin
@@ -1437,7 +1508,7 @@ module serin_ppk_tb;
     rst_ring_n = 1'b1;
     ring_quiet = 1'b0;
     ring_cut = 1'b0;
-    ring_frames.delete();
+    ring_clear();
     repeat (4) @(posedge clk_ring);
   endtask
 
@@ -1501,14 +1572,25 @@ module serin_ppk_tb;
     rst_ring_n = 1'b1;
     ring_quiet = 1'b0;
     ring_cut = 1'b0;
-    ring_frames.delete();
+    ring_clear();
     repeat (2) @(posedge clk_ring);
     ring_send(frame);
     repeat (40) @(posedge clk_ring);
+
+    // Accept nothing, or the bytes after the release passed on as a cut frame
     if (ring_frames.size() != 0) begin
-      fail($sformatf("a frame cut by the ring reset came out as %012h", ring_frames[0]));
-      ring_frames.delete();
+      fail($sformatf("a frame cut by the ring reset came out whole as %012h", ring_frames[0]));
     end
+    if (ring_cuts.size() > 1) fail($sformatf("a frame cut by the ring reset came out in %0d pieces", ring_cuts.size()));
+    if (ring_cuts.size() == 1) begin
+      if (ring_cuts[0] !== frame >> (8 * (6 - ring_cut_lengths[0]))) begin
+        fail($sformatf("a frame cut by the ring reset came out as %0d bytes %012h, not the last bytes of %012h",
+                       ring_cut_lengths[0], ring_cuts[0], frame));
+      end
+      $display("[%0t ps] the frame cut by the release left ring_out as its last %0d bytes", $time,
+               ring_cut_lengths[0]);
+    end
+    ring_clear();
     ring_read(0, 8'h03, scratch[0], "SCRATCH after a frame cut by the release");
 
     // Finish the traffic and check that nothing else moved
@@ -1539,12 +1621,68 @@ module serin_ppk_tb;
     run_phase("main", 100000);
     check_counters();
     check_idle_status();
+    run_phase("mixed", 100000);
+    check_counters();
+    check_idle_status();
   endtask
 
   // Flush and bad transfers
 
   task automatic test_flush();
     run_phase("main", 100000);
+    check_counters();
+    check_idle_status();
+
+    // Count PACK_DESC_ERRORS up to 0xFFFF and past it
+    run_phase("wrap", 100000);
+    check_counters();
+    run_phase("wrapped", 100000);
+    check_counters();
+    check_idle_status();
+    test_clear_collision();
+  endtask
+
+  task automatic test_clear_collision();
+    longint sent_cycle;
+    int started [4];
+    int sent [4];
+    int answered [4];
+    int status;
+    logic [31:0] value;
+    bit received;
+    load_phase("collide");
+    start_traffic();
+    for (int lane = 0; lane < 4; lane++) started[lane] = pk_accepted[lane];
+    while (pk_accepted[3] - started[3] < 200) step();
+
+    // Clear each lane's counter while a stray arrives on every cycle
+    for (int lane = 0; lane < 4; lane++) begin
+      @(negedge clk_ring);
+      sent[lane] = pk_accepted[lane];
+      sent_cycle = core_cycle;
+      ring_write(lane + 1, 8'h03, 32'h0000_FFFF, "PACK_DESC_ERRORS clear under strays");
+      answered[lane] = pk_accepted[lane];
+      if (answered[lane] - sent[lane] != core_cycle - sent_cycle) begin
+        fail($sformatf("lane %0d took %0d stray beats in %0d cycles, not one a cycle", lane,
+                       answered[lane] - sent[lane], core_cycle - sent_cycle));
+      end
+      if (pk_next[lane] >= count[PACK + lane] / 2 && !pk_open[lane]) begin
+        fail($sformatf("lane %0d ran out of stray beats before its clear was answered", lane));
+      end
+    end
+    wait_phase(100000);
+
+    // The write wins, so only strays after the clear are counted
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_access(lane + 1, 1'b0, 8'h03, 32'h0, status, value, received);
+      if (!received) continue;
+      $display("[%0t ps] lane %0d PACK_DESC_ERRORS reads %0d after the clear, %0d to %0d strays followed it", $time,
+               lane, value, pk_accepted[lane] - answered[lane], pk_accepted[lane] - sent[lane]);
+      if (status != RING_OK || value < pk_accepted[lane] - answered[lane] || value > pk_accepted[lane] - sent[lane]) begin
+        fail($sformatf("lane %0d PACK_DESC_ERRORS reads %0d (status %0d), expected %0d to %0d after a clear under strays",
+                       lane, value, status, pk_accepted[lane] - answered[lane], pk_accepted[lane] - sent[lane]));
+      end
+    end
     check_counters();
     check_idle_status();
   endtask
@@ -1600,6 +1738,36 @@ module serin_ppk_tb;
                        cycles));
       end
     end
+    check_counters();
+    check_idle_status();
+    test_route_change();
+  endtask
+
+  // ROUTE written while a page is open moves the lane at its next page
+  task automatic test_route_change();
+    int held;
+    int cycles;
+    logic [31:0] route;
+    load_phase("route");
+    apply_route();
+    start_traffic();
+    held = int'(image[base[INFO] + 2]);
+    route = image[base[INFO] + 3][31:0];
+    cycles = 0;
+    while (!(pk_open[2] && pk_beat[2] == 0 && (pk_flags[2] & HOLD) != 0 && tx_lane_done[2] >= held)) begin
+      step();
+      cycles++;
+      if (cycles > 40000) begin
+        fail("lane 2 did not reach its held sector with its complete codewords sent");
+        report_pending();
+        finish_run();
+      end
+    end
+    ring_write(0, 8'h01, route, "ROUTE inside a page");
+    route_now = route;
+    $display("[%0t ps] ROUTE %02h written after lane 2 sent %0d codewords of the phase", $time, route, tx_lane_done[2]);
+    pk_release[2] = 1'b1;
+    wait_phase(100000);
     check_counters();
     check_idle_status();
   endtask
@@ -1669,35 +1837,35 @@ module serin_ppk_tb;
 
     $display("[%0t ps] frames to nodes 5 to 7 and response frames passed through", $time);
 
-    // Drop partial frames: requests to a node, requests to no node, and responses
-    for (int kind = 0; kind < 3; kind++) begin
+    // Partial frames: requests to a node, to no node, responses, and a ROUTE write
+    for (int kind = 0; kind < 4; kind++) begin
       for (int length = 1; length < 6; length++) begin
         case (kind)
-          0: frame = ring_frame(length % 5, 1'b1, 8'h03, 32'hBAD0_0000 | length);
+          0: frame = ring_frame(length % 5, 1'b1, length % 5 == 0 ? 8'h03 : 8'h0A, 32'hBAD0_0000 | length);
           1: frame = ring_frame(5 + length % 3, 1'b1, 8'h03, 32'hBAD1_0000 | length);
-          default: frame = ring_frame(length % 5, 1'b0, 8'h03, 32'hBAD2_0000 | length) | 48'h80;
+          2: frame = ring_frame(length % 5, 1'b0, 8'h03, 32'hBAD2_0000 | length) | 48'h80;
+          default: frame = ring_frame(0, 1'b1, 8'h01, 32'h0000_001B);
         endcase
-        for (int b = 0; b < length; b++) begin
-          @(negedge clk_ring);
-          ring_in_valid = 1'b1;
-          ring_in_data = frame[8 * b +: 8];
-        end
-        @(negedge clk_ring);
-        ring_in_valid = 1'b0;
-        ring_in_data = 8'h00;
-        repeat (40) @(posedge clk_ring);
-        if (ring_frames.size() != 0) begin
-          fail($sformatf("a partial frame of %0d bytes (%012h) came out as %012h", length, frame, ring_frames[0]));
-          ring_frames.delete();
-        end
+        ring_partial(frame, length);
       end
     end
-    $display("[%0t ps] partial frames sent", $time);
+    $display("[%0t ps] partial frames passed on cut short, %0d partial requests ended at their node", $time,
+             ring_partials_dropped);
+    ring_read(0, 8'h01, 32'h0000_00E4, "ROUTE after partial frames");
     ring_read(0, 8'h03, 32'hA5A5_5A5A, "SCRATCH after partial frames");
-    ring_read(1, 8'h03, 32'h0, "PACK_DESC_ERRORS after partial frames");
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane + 1, 8'h0A, 32'h0F1E_2D3C ^ (lane * 32'h1111_1111), "lane SCRATCH after partial frames");
+    end
 
-    // Counters after traffic, then cleared
+    // Counters after traffic, untouched by partial clears, then cleared
     run_phase("main", 100000);
+    check_counters();
+    ring_partial(ring_frame(0, 1'b1, 8'h02, 32'h0), 5);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 2; address <= 9; address++) begin
+        ring_partial(ring_frame(lane + 1, 1'b1, 8'(address), 32'h0), 2 + (lane + address) % 4);
+      end
+    end
     check_counters();
     ring_write(0, 8'h02, 32'h1234_0000, "RX_ORDER_ERRORS clear");
     for (int lane = 0; lane < 4; lane++) begin
@@ -1714,6 +1882,79 @@ module serin_ppk_tb;
       ring_read(lane + 1, 8'h0A, 32'h0F1E_2D3C ^ (lane * 32'h1111_1111), "lane SCRATCH after traffic");
     end
     ring_read(0, 8'h03, 32'hA5A5_5A5A, "SCRATCH after traffic");
+    check_idle_status();
+    test_busy_status();
+    test_held_status();
+
+    // Counters past 511
+    run_phase("count", 100000);
+    check_counters();
+  endtask
+
+  // STATUS while lane 0 is inside a transfer and lane 1 has its slots full
+  task automatic test_busy_status();
+    int cycles;
+    int still;
+    int last;
+    int words;
+    load_phase("busy");
+    apply_route();
+    words = rx_accepted[1];
+    start_traffic();
+    ur_enable[1] = 1'b0;
+    cycles = 0;
+    still = 0;
+    last = -1;
+    while (!(pk_open[0] && pk_beat[0] == 1 && pk_offered[0] == pk_accepted[0]) || still < 400) begin
+      step();
+      cycles++;
+      if (rx_accepted[1] == last && rx_valid[1] === 1'b1) begin
+        still++;
+      end else begin
+        still = 0;
+        last = rx_accepted[1];
+      end
+      if (cycles > 20000) begin
+        fail("lane 0 did not stop inside its transfer, or fs1_rx kept taking words");
+        report_pending();
+        finish_run();
+      end
+    end
+    $display("[%0t ps] lane 0 inside a transfer, fs1_rx stopped after %0d words with lane 1's requests held back",
+             $time, rx_accepted[1] - words);
+    ring_read_masked(1, 8'h01, 32'h0000_0073, 32'h0000_0002, "lane 0 STATUS inside a transfer");
+    ring_read_masked(2, 8'h01, 32'h0000_0073, 32'h0000_0041, "lane 1 STATUS with every slot held");
+    ring_read_masked(3, 8'h01, 32'h0000_0073, 32'h0000_0003, "lane 2 STATUS at rest");
+    pk_release[0] = 1'b1;
+    ur_enable[1] = 1'b1;
+    wait_phase(100000);
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // STATUS while every lane has complete codewords that fs_tx_ready holds back
+  task automatic test_held_status();
+    int cycles;
+    load_phase("stuck");
+    apply_route();
+    for (int port = 0; port < 4; port++) tx_hold[port] = 1'b1;
+    start_traffic();
+    cycles = 0;
+    while (!(pack_idle(0) && pack_idle(1) && pack_idle(2) && pack_idle(3)) || cycles < 300) begin
+      step();
+      cycles++;
+      if (cycles > 20000) begin
+        fail("the pack transfers did not go in while fs_tx_ready was low");
+        report_pending();
+        finish_run();
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read_masked(lane + 1, 8'h01, 32'h0000_0073, 32'h0000_0002, "STATUS with codewords held by fs_tx_ready");
+    end
+    for (int port = 0; port < 4; port++) tx_hold[port] = 1'b0;
+    wait_phase(100000);
+    check_counters();
     check_idle_status();
   endtask
 
@@ -1754,6 +1995,7 @@ module serin_ppk_tb;
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    ring_expect_none("end of the run");
     finish_run();
   end
 

@@ -37,6 +37,7 @@ TABLE = 2
 STRAY = 0x01
 FIRST_AGAIN = 0x02
 HOLD = 0x04
+PAUSE = 0x08
 
 # Payload source shared with the testbench
 
@@ -206,7 +207,9 @@ class Phase:
         self.codeword_marks = [len(lane.pack.codewords) for lane in top.lanes]
         self.response_marks = [len(lane.unpack.responses) for lane in top.lanes]
         self.keys = 0x100 * (1 + len(run.phases))
+        self.start_route = top.route
         self.info = {}
+        self.unchecked = set()
         run.phases.append(self)
 
     # Pack side
@@ -216,12 +219,24 @@ class Phase:
         return self.keys
 
     def transfer(self, lane, lba=0, length=0, raw=False, flush=False, key=None, flags=0,
-                 delay=0, desc=None):
+                 delay=0, desc=None, strays=1):
         """Drive one bf_pk transfer and feed the model the beats the bench will drive."""
         if desc is None:
             desc = model.descriptor(lba, length, raw, flush)
         _, length, raw, flush = model.decode_descriptor(desc)
-        beats = 1 if flags & STRAY else model.transfer_beat_count(length, flush)
+        packer = self.top.lanes[lane].pack
+
+        # Run of stray beats, whose data the lane discards
+        if flags & STRAY:
+            assert 1 <= strays <= 0xFFFF
+            for _ in range(strays):
+                packer.beat(False, desc, b"")
+            self.image.sections[PACK + lane].extend([
+                desc,
+                (delay & 0xFFFF) << 48 | (flags & 0xFF) << 40 | strays << 24 | NO_BLOB])
+            return
+
+        beats = model.transfer_beat_count(length, flush)
         payload = b""
         blob = NO_BLOB
         if key is not None:
@@ -229,9 +244,8 @@ class Phase:
             payload = self.image.source(key, size)[:size]
             blob = self.image.blob(payload)
         body = payload + fill_bytes(len(payload), beats * 16 - len(payload))
-        packer = self.top.lanes[lane].pack
         for beat in range(beats):
-            first = beat == 0 and not flags & STRAY or beat == 1 and bool(flags & FIRST_AGAIN)
+            first = beat == 0 or beat == 1 and bool(flags & FIRST_AGAIN)
             packer.beat(first, desc if beat == 0 else desc ^ UNCHECKED, body[16 * beat:16 * beat + 16])
         self.image.sections[PACK + lane].extend([
             desc,
@@ -346,8 +360,11 @@ class Phase:
             for address, name in model.LANE_REGISTERS.items():
                 if name in model.LANE_COUNTERS:
                     values[(lane + 1) * 16 + address] = top.lanes[lane].counter(name)
+        for node, address in self.unchecked:
+            values[node * 16 + address] = UNCHECKED
         image.sections[COUNTERS] = values
-        image.sections[INFO] = [top.route, self.info.get("flags", 0)]
+        image.sections[INFO] = [self.start_route, self.info.get("flags", 0), self.info.get("held", 0),
+                                self.info.get("route", top.route)]
 
         # Check the compression round trip
         for number in range(len(image.blobs)):
@@ -691,6 +708,23 @@ def build_header_errors(run):
     phase.read(3, 3, 4, data[:2], read_requests[:3])
     read_requests[2].last = True
     phase.read(3, 3, 5, data, model.requests_for_read(sectors, 0, len(data), 3, 5))
+
+    # Every lane: a later sector with no request passes over the request marked last
+    for lane in range(4):
+        packer = model.LanePacker(lane)
+        for _ in range(8):
+            add_sector(phase, lane, rng.randrange(600, 2000), False, rng, packer)
+        packer.flush()
+        stream = stream_of(packer)
+        data = [c.data for c in stream["codewords"]]
+        read_requests = model.requests_for_read(stream["sectors"], 0, len(data), lane, 12)
+        final = read_requests[-1].index
+        kept = [r for r in read_requests if r.index < final]
+        for request in kept:
+            request.last = False
+        kept.append(model.Request(random_lba(rng), lane, 12, final - 1, True))
+        phase.read(lane, lane, 12, data, kept)
+        phase.read(lane, lane, 13, data, model.requests_for_read(stream["sectors"], 0, len(data), lane, 13))
     phase.finish()
 
 
@@ -732,15 +766,17 @@ def build_two_ports(run):
 def build_flush(run):
     rng = run.rng
     phase = run.phase("main")
-    remainders = list(range(16))
-    rng.shuffle(remainders)
     for lane in range(4):
-        for number, left in enumerate(remainders[4 * lane:4 * lane + 4]):
+        remainders = list(range(16))
+        rng.shuffle(remainders)
+        for number, left in enumerate(remainders):
             leave_bytes(phase, lane, left, rng)
             assert phase.bytes_left(lane) == left
             phase.flush(lane)
             if number == 1:
                 phase.flush(lane)
+            if number >= 4:
+                continue
 
             # Bad transfers and stray beats between the flushes
             bad = [(0, False), (4097, False), (8191, False), (2048, True), (0, True), (4095, True)]
@@ -755,7 +791,31 @@ def build_flush(run):
         phase.transfer(lane, flags=STRAY)
         phase.flush(lane, desc=model.descriptor(random_lba(rng), 300, False, True))
         phase.flush(lane)
+
+        # A codeword with no header in it
+        three_codeword_raw(phase, lane, rng)
+        phase.flush(lane)
     phase.finish()
+
+    # Stray beats up to the last counter value, then past the wrap
+    wrap = run.phase("wrap")
+    for lane in range(4):
+        wrap.transfer(lane, flags=STRAY, strays=0xFFFF - wrap.top.lanes[lane].counter("PACK_DESC_ERRORS"))
+    wrap.finish()
+    wrapped = run.phase("wrapped")
+    for lane in range(4):
+        wrapped.transfer(lane, flags=STRAY, strays=lane + 1)
+        wrapped.transfer(lane, random_lba(rng), 0)
+        add_sector(wrapped, lane, rng.randrange(512, 2000), False, rng)
+        wrapped.flush(lane)
+    wrapped.finish()
+
+    # A stray on every cycle, so that the bench's clear meets an increment
+    collide = run.phase("collide")
+    for lane in range(4):
+        collide.transfer(lane, flags=STRAY, strays=4000)
+        collide.unchecked.add((lane + 1, 0x03))
+    collide.finish()
 
 
 def build_reads(run):
@@ -816,7 +876,36 @@ def build_reads(run):
         # A final clean read on another port
         other = (lane + 2) % 4
         phase.stream_read(other, lane, next_tag(other), 0, total, source=stream)
+
+        # Short reads on the last two ports, so that every port reads every lane
+        for other in ((lane + 3) % 4, lane):
+            phase.stream_read(other, lane, next_tag(other), 1, 4, source=stream)
     phase.finish()
+
+    # Sectors of any length, tiny ones included, in reads of one to five codewords on any port
+    mixed = run.phase("mixed")
+    for lane in range(4):
+        packer = model.LanePacker(lane)
+        for _ in range(60):
+            pick = rng.random()
+            if pick < 0.3:
+                add_sector(mixed, lane, rng.randrange(1, 64), False, rng, packer)
+            elif pick < 0.9:
+                add_sector(mixed, lane, rng.randrange(1, 4097), False, rng, packer)
+            else:
+                add_sector(mixed, lane, 4096, True, rng, packer)
+            if rng.random() < 0.05:
+                packer.flush()
+        packer.flush()
+        stream = stream_of(packer)
+        total = len(stream["codewords"])
+        first = 0
+        while first < total:
+            size = min(total - first, rng.randrange(1, 6))
+            port = rng.randrange(4)
+            mixed.stream_read(port, lane, next_tag(port), first, size, source=stream)
+            first += size
+    mixed.finish()
 
 
 def build_raw_stream(run):
@@ -840,6 +929,23 @@ def build_raw_stream(run):
             stream.sector(lane, random_lba(rng), 4096, True)
         stream.flush(lane)
     stream.finish()
+
+    # Lane 2 moves to port 0 while a page is open, and lane 0 keeps port 0 busy
+    route = run.phase("route")
+    fill_lane(route, 0, 6, rng, flush=False)
+    add_sector(route, 2, rng.randrange(1500, 3000), False, rng)
+    while len(route.codewords(2)) % 4 != 1 or len(route.codewords(2)) == route.codeword_marks[2]:
+        add_sector(route, 2, rng.randrange(1500, 3000), False, rng)
+    route.info["held"] = len(route.codewords(2)) - route.codeword_marks[2]
+    top.access(0, True, 0x01, 0xC4)
+    route.info["route"] = 0xC4
+    route.sector(2, random_lba(rng), 2000, flags=HOLD)
+    fill_lane(route, 2, 6, rng)
+    fill_lane(route, 0, 2, rng)
+    ports = [c.port for c in route.codewords(2)[route.codeword_marks[2]:]]
+    assert ports[:route.info["held"] + 3] == [2] * (route.info["held"] + 3) and ports[-1] == 0
+    print(f"  raw_stream/route: lane 2 codeword ports {ports}, ROUTE written after {route.info['held']}")
+    route.finish()
 
 
 def build_backpressure(run):
@@ -891,6 +997,44 @@ def build_registers(run):
         request.index = indexes[request.index]
     phase.read(0, 0, 4, [c.data for c in stream["codewords"]], read_requests, indexes=indexes)
     phase.finish()
+
+    # Clear the counters, as the bench does after this phase
+    run.top.access(0, True, 0x02)
+    for lane in range(4):
+        for address in range(0x02, 0x0A):
+            run.top.access(lane + 1, True, address)
+
+    # Lane 0 stops inside a transfer, lane 1 fills its slots while its requests wait
+    busy = run.phase("busy")
+    busy.sector(0, random_lba(rng), 1000, flags=PAUSE)
+    busy.flush(0)
+    packer = model.LanePacker(1)
+    for _ in range(8):
+        add_sector(busy, 1, 4096, True, rng, packer)
+    packer.flush()
+    stream = stream_of(packer)
+    assert len(stream["codewords"]) >= 6
+    busy.stream_read(1, 1, 5, 0, len(stream["codewords"]), source=stream)
+    busy.finish()
+
+    # Complete codewords on every lane, held back at the ports
+    stuck = run.phase("stuck")
+    for lane in range(4):
+        fill_lane(stuck, lane, 1, rng)
+    stuck.finish()
+
+    # Over 512 one-byte sectors, so that UNPACK_SECTORS sets bit 9
+    count = run.phase("count")
+    packer = model.LanePacker(1)
+    key = count.new_key()
+    payload = count.image.source(key, 1)
+    base_lba = random_lba(rng)
+    for number in range(520):
+        packer.sector(base_lba + number, payload)
+    packer.flush()
+    stream = stream_of(packer)
+    count.stream_read(1, 1, 6, 0, len(stream["codewords"]), source=stream)
+    count.finish()
 
 
 BUILDERS = {
