@@ -1,0 +1,114 @@
+# Serin-PPK
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 6
+BUILD ?= $(CURDIR)/build/flow
+OPENROAD ?= openroad
+
+# ---------------------------------------------------------------------------
+# Physical flow
+# ---------------------------------------------------------------------------
+
+# Keep DFFHQx4 out, since it has no scan twin. The platform sets DONT_USE_CELLS itself, so the list is given here.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ppk_lane/config.mk WORK_HOME=$(BUILD)/ppk_lane
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/serin_ppk/config.mk WORK_HOME=$(BUILD)/serin_ppk PPK_LANE_VIEWS=$(BUILD)/ppk_lane/views
+LANE_RESULTS = $(BUILD)/ppk_lane/results/asap7/ppk_lane/base
+LANE_REPORTS = $(BUILD)/ppk_lane/reports/asap7/ppk_lane/base
+LANE_LOGS = $(BUILD)/ppk_lane/logs/asap7/ppk_lane/base
+TOP_RESULTS = $(BUILD)/serin_ppk/results/asap7/serin_ppk/base
+TOP_REPORTS = $(BUILD)/serin_ppk/reports/asap7/serin_ppk/base
+TOP_LOGS = $(BUILD)/serin_ppk/logs/asap7/serin_ppk/base
+LANE_VIEWS = $(BUILD)/ppk_lane/views
+
+# Stage that the lane's views are written from (6_final once routed)
+ABSTRACT_SOURCE ?= 6_final
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+lane-synth:
+	$(LANE) synth
+
+lane-floorplan: lane-synth
+	python3 flow/floorplan/ppk_floorplan.py lane --reports $(LANE_REPORTS) --out $(BUILD)/ppk_lane/floorplan
+	$(LANE) floorplan
+
+lane-place: lane-floorplan
+	$(LANE) place
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  PPK_ODB=$(LANE_RESULTS)/3_place.odb PPK_REPORT=$(LANE_REPORTS)/placed_timing.txt \
+	  PPK_CHECKS=$(LANE_REPORTS)/placed_checks.txt
+	PPK_ODB=$(LANE_RESULTS)/3_place.odb PPK_IMAGE=$(BUILD)/ppk_lane/ppk_lane_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/save_layout.tcl
+
+lane-cts: lane-place
+	$(LANE) cts
+
+lane-route: lane-cts
+	$(LANE) route
+
+lane-final: lane-route
+	$(LANE) finish
+
+# Write one corner a session, from an SDC without driving cells
+lane-abstract:
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner PPK_CORNER=$$corner \
+	    PPK_ODB=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb PPK_SPEF=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).spef \
+	    PPK_VIEWS=$(LANE_VIEWS) PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
+	done
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/ppk_lane_synth.v
+
+top-synth:
+	$(TOP) synth
+
+top-floorplan: top-synth
+	python3 flow/floorplan/ppk_floorplan.py block --reports $(TOP_REPORTS) --out $(BUILD)/serin_ppk/floorplan \
+	  --lane-lef $(LANE_VIEWS)/ppk_lane.lef --lane-netlist $(LANE_VIEWS)/ppk_lane_synth.v
+	$(TOP) floorplan
+
+top-place: top-floorplan
+	$(TOP) place
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  PPK_ODB=$(TOP_RESULTS)/3_place.odb PPK_REPORT=$(TOP_REPORTS)/placed_timing.txt \
+	  PPK_CHECKS=$(TOP_REPORTS)/placed_checks.txt
+	PPK_ODB=$(TOP_RESULTS)/3_place.odb PPK_IMAGE=$(BUILD)/serin_ppk/serin_ppk_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/save_layout.tcl
+
+top-cts: top-place
+	$(TOP) cts
+
+top-route: top-cts
+	$(TOP) route
+
+top-final: top-route
+	$(TOP) finish
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan checks
+# ---------------------------------------------------------------------------
+
+.PHONY: flow-ci check-floorplan check-floorplan-bad
+
+# Place the lane and hold it to its targets
+flow-ci: lane-place check-floorplan check-floorplan-bad
+
+check-floorplan:
+	$(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level ppk_lane \
+	  --db $(LANE_RESULTS)/3_place.odb --config flow/ppk_lane/config.mk \
+	  --outline $(BUILD)/ppk_lane/floorplan/ppk_lane.mk --synth-reports $(LANE_REPORTS) \
+	  --reports $(LANE_REPORTS) --logs $(LANE_LOGS)
+
+# Expect the hand-made bad lane to fail on its flipped pack SRAM
+check-floorplan-bad:
+	mkdir -p $(BUILD)
+	if $(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level ppk_lane \
+	  --db tests/cases/lane_bad_floorplan.def --config flow/ppk_lane/config.mk > $(BUILD)/check_floorplan_bad.log; then \
+	  cat $(BUILD)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	cat $(BUILD)/check_floorplan_bad.log
+	grep -q "^FAIL pack pair orientation" $(BUILD)/check_floorplan_bad.log

@@ -1,0 +1,29 @@
+# ppk_lane flow settings
+
+export DESIGN_NAME = ppk_lane
+export DESIGN_NICKNAME = ppk_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Sources
+export PPK_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(sort $(wildcard $(PPK_RTL)/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ppk_lane.sdc
+export PPK_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(FAKERAM_LEF)
+export ADDITIONAL_LIBS = $(FAKERAM_LIB)
+
+# Floorplan
+# The outline comes from 53% utilization of the synthesized cell and SRAM area.
+export PPK_FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+export PPK_FLOORPLAN_TCL = $(PPK_FLOORPLAN_DIR)/ppk_lane.tcl
+-include $(PPK_FLOORPLAN_DIR)/ppk_lane.mk
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_lane.tcl
+export PPK_UTILIZATION = 53
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,16 @@
+# Timing repair after the clock tree
+
+# Read the constraints against the built tree
+# Port budgets count from the mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+source $::env(PPK_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

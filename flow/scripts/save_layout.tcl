@@ -1,0 +1,8 @@
+# Layout picture
+
+read_db $::env(PPK_ODB)
+
+# Save at about 1,200 pixels across
+set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
+save_image -resolution [expr {$width / 1200.0}] $::env(PPK_IMAGE)
+puts "layout: wrote $::env(PPK_IMAGE)"

@@ -1,0 +1,32 @@
+# serin_ppk flow settings
+
+export DESIGN_NAME = serin_ppk
+export DESIGN_NICKNAME = serin_ppk
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Sources
+# The lanes are hardened. Synthesis reads ppk_lane from its Liberty view, so its RTL is left out here.
+export PPK_RTL ?= $(PROJECT_ROOT)/rtl
+export VERILOG_FILES ?= $(filter-out $(PPK_RTL)/ppk_lane.sv,$(sort $(wildcard $(PPK_RTL)/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/serin_ppk.sdc
+export PPK_SDC = $(SDC_FILE)
+export PPK_LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ppk_lane/views
+export ADDITIONAL_LEFS = $(FAKERAM_LEF) $(PPK_LANE_VIEWS)/ppk_lane.lef
+export ADDITIONAL_LIBS = $(FAKERAM_LIB) $(PPK_LANE_VIEWS)/ppk_lane_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(PPK_LANE_VIEWS)/ppk_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(PPK_LANE_VIEWS)/ppk_lane_fast.lib
+
+# Floorplan
+export PPK_FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+export PPK_FLOORPLAN_TCL = $(PPK_FLOORPLAN_DIR)/serin_ppk.tcl
+-include $(PPK_FLOORPLAN_DIR)/serin_ppk.mk
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+
+# Routing
+# Signals route up to M7, and M8 and M9 carry the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
