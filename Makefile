@@ -112,3 +112,9 @@ check-floorplan-bad:
 	  cat $(BUILD)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	cat $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL pack pair orientation" $(BUILD)/check_floorplan_bad.log
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+
+include tests/tests.mk

@@ -208,8 +208,9 @@ port is registered next to its pin.
      - scan shift enable, 0 in functional modes
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 36, 36
-     - one pair for each scan chain
+     - 53, 53
+     - one pair for each scan chain: bits 12i+11:12i are lane *i*'s, bit 48
+       the top's ``clk_ring`` chain and bits 52:49 its ``clk_core`` chains
 
 ``first``, ``last``, ``lane``, ``tag``, ``index``, ``sor`` and ``eor`` of an
 ``fs`` port are sampled on every word and must stay constant within a codeword.
@@ -575,8 +576,8 @@ number, wired straight through. The other ports face the top.
      - the lane's node in the ring
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
-     - scan; chain 0 on ``clk_ring``, chains 1 to 7 on ``clk_core``
+     - 1, 12, 12
+     - scan; chain 0 on ``clk_ring``, chains 1 to 11 on ``clk_core``
 
 Slots are filled and released in ring order 0, 1, 2, 3. The top sends
 ``slot_done`` at least one cycle after the last word of a local slot was sent on

@@ -68,8 +68,8 @@ module ppk_lane #(
   output logic [7:0]   ring_out_data,
 
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   logic        rst;
@@ -122,7 +122,7 @@ module ppk_lane #(
   logic [31:0] access_rdata;
   logic        access_hit;
 
-  logic [7:0]  unused_scan_in;
+  logic [11:0] unused_scan_in;
 
   // Stage the resets
   ppk_reset_stage u_core_reset (
@@ -316,6 +316,6 @@ module ppk_lane #(
 
   // Scan chains are stitched in the flow
   assign unused_scan_in = scan_in;
-  assign scan_out       = 8'd0;
+  assign scan_out       = 12'd0;
 
 endmodule

@@ -179,8 +179,8 @@ module serin_ppk (
   output logic           ring_out_valid,
   output logic [7:0]     ring_out_data,
   input  logic           scan_en,
-  input  logic [35:0]    scan_in,
-  output logic [35:0]    scan_out
+  input  logic [52:0]    scan_in,
+  output logic [52:0]    scan_out
 );
 
   logic rst_core_sync_n;
@@ -252,7 +252,7 @@ module serin_ppk (
   logic [31:0]       access_rdata;
   logic              access_hit;
 
-  logic [3:0]        unused_scan_in;
+  logic [4:0]        unused_scan_in;
 
   // Synchronize and stage the resets
   // The top's own logic takes one more stage so that it leaves reset with the lanes.
@@ -351,8 +351,8 @@ module serin_ppk (
     .ring_out_valid (ring_valid[1]),
     .ring_out_data  (ring_data[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
-    .scan_out       (scan_out[7:0])
+    .scan_in        (scan_in[11:0]),
+    .scan_out       (scan_out[11:0])
   );
 
   ppk_lane u_lane1 (
@@ -413,8 +413,8 @@ module serin_ppk (
     .ring_out_valid (ring_valid[2]),
     .ring_out_data  (ring_data[2]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:8]),
-    .scan_out       (scan_out[15:8])
+    .scan_in        (scan_in[23:12]),
+    .scan_out       (scan_out[23:12])
   );
 
   ppk_lane u_lane2 (
@@ -475,8 +475,8 @@ module serin_ppk (
     .ring_out_valid (ring_valid[3]),
     .ring_out_data  (ring_data[3]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:16]),
-    .scan_out       (scan_out[23:16])
+    .scan_in        (scan_in[35:24]),
+    .scan_out       (scan_out[35:24])
   );
 
   ppk_lane u_lane3 (
@@ -537,8 +537,8 @@ module serin_ppk (
     .ring_out_valid (ring_valid[4]),
     .ring_out_data  (ring_data[4]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[31:24]),
-    .scan_out       (scan_out[31:24])
+    .scan_in        (scan_in[47:36]),
+    .scan_out       (scan_out[47:36])
   );
 
   // Bank memories
@@ -890,8 +890,8 @@ module serin_ppk (
   assign ring_out_data  = ring_data[4];
 
   // Scan chains are stitched in the flow
-  assign unused_scan_in  = scan_in[35:32];
-  assign scan_out[35:32] = 4'd0;
+  assign unused_scan_in  = scan_in[52:48];
+  assign scan_out[52:48] = 5'd0;
 
 endmodule
 

@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each flow run that decided something. Timing is at the slow corner
+in ``func_eol`` (late derate 1.10 on cells, 5% on-chip variation, 28 ps setup
+uncertainty), with scan flops and clock gates in, clocks ideal and placement
+parasitics unless the stage says otherwise. RTL names the commit whose RTL the
+run read.
+
+=======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
+Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    Overflow  DRC   Area
+=======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
+``lane-place-1``         d5e3ae5   placement    -199.4    -13.27       +9.8    --        --    67,446 cells, 135 x 197 um
+``top-place-1``          189f541   placement    -693.0    -175.50      +40.6   --        --    35,990 cells, 722 x 242 um
+=======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
+
+Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_.

@@ -1,0 +1,34 @@
+# Serin-PPK tests and continuous integration
+
+SIGNOFF_JOBS ?= 6
+CHECKS ?= lock,design,bench,mutants
+CI_OUT = $(CURDIR)/build/ci
+
+.PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top
+
+# Run every step, the placed-lane flow beside the function checks
+ci:
+	tests/run_ci.sh
+
+function: model-tests xcheck xcheck-bad
+	$(MAKE) --no-print-directory function-lane
+	$(MAKE) --no-print-directory function-top
+
+model-tests:
+	python3 -m pytest -v tests/model
+
+# Set XCHECK_NETLIST to the top and lane netlists to check gates instead of the RTL
+XCHECK_NETLIST ?=
+
+xcheck:
+	tests/xcheck/run.sh $(foreach netlist,$(XCHECK_NETLIST),--netlist $(netlist))
+
+# Expect the check to fail on a copy of the RTL without the request queue count reset
+xcheck-bad:
+	tests/xcheck/bad_reset.sh
+
+function-lane:
+	signoff run signoff/ppk_lane.toml --only $(CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ppk_lane
+
+function-top:
+	signoff run signoff/serin_ppk.toml --only $(CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/serin_ppk

@@ -1,0 +1,70 @@
+# Serin-PPK
+
+Serin-PPK is the compressed-sector page packer of an enterprise SSD controller. On
+the write path it lays compressed sectors of up to 4 KiB back to back into 4 KiB
+LDPC codewords, each sector with a header and a CRC-32C seeded with its LBA. On the
+read path it walks the chain of headers in decoded codewords, gathers each
+requested sector from up to three codewords, checks it and returns it. The block
+(`serin_ppk`) holds four copies of a hardened lane partition (`ppk_lane`) and a top
+level with eight codeword banks, the crossbars to four flash-side ports and a
+register ring. It is built in ASAP7 with OpenROAD-flow-scripts for 1,066.7 MHz at
+the slow corner with end-of-life derates.
+
+![Placed block](doc/figures/serin_ppk_placed.png)
+
+*The block after placement (run `top-place-1`): lanes 0 to 3 in a row, the eight
+banks in the central column. The picture is dominated by the power grid.*
+
+The design is not signed off. It has been placed at both levels; clock tree,
+routing and the full sign-off run are still to come.
+
+## Targets and results
+
+| Target | Limit | Result | Run (commit) |
+|---|---|---|---|
+| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` (189f541) |
+| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` (189f541) |
+| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (1a85344) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` (1a85344) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | `signoff --only mutants` (1a85344) |
+| Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
+| Lane cells | 26,000 planned | 67,446 placed | `lane-place-1` (d5e3ae5) |
+| Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | -199.4 ps | `lane-place-1` (d5e3ae5) |
+| Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -693.0 ps | `top-place-1` (189f541) |
+| Setup, hold, transition, insertion delay, skew, IR drop, DRC, LVS | the specification's | not run | |
+
+Figures from `runs/` name their run; the runs and their records are in
+[runs/README.rst](runs/README.rst).
+
+## What is closed and what is open
+
+Closed: the specification and interface, the reference model, the full RTL of both
+levels at full size, the self-checking testbench with all runs passing, the
+four-state reset check, constraints for all four modes, the ORFS flow of both
+levels through placement with scan stitched, and the floorplan check.
+
+Open:
+- Placed timing at both levels misses the 5% window; the lane-to-bank read path
+  needs the walker's three-cycle loop and the bank reassignment described in
+  `runs/`.
+- The lane is 2.4 times its planned cell count; the specification carries the
+  measured size.
+- Lane-level mutants: 24 of 30 caught (26 needed).
+- Clock tree, routing, GDS, hand-off views and the full `signoff run` of each level.
+
+## Using it
+
+You need the installed `signoff` command (the project's sign-off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus
+Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model tests, four-state check, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
+| `make lane-place`, `make top-place` | synthesize and place a level |
+| `make lane-abstract` | write the lane's LEF and Liberty views for the top |
+| `make xcheck` | four-state reset check in Icarus |
+
+The documents are in `doc/`: the specification (`spec.rst`), the interface
+(`interface.rst`), integration notes (`integration.rst`) and the design review
+(`design_review.rst`).
