@@ -22,8 +22,8 @@ loop with 110 ps less at its start.
 
 Cause: the loop put the SRAM access, the byte select, the add and the three-way
 select into one cycle, and left the other cycle to carry the position register to
-the address pins. Fix taken: the walker reads its data from registers at the
-lane's input and spreads the loop over three cycles (the plan's fallback for top
+the address pins. The fix is for the walker to read its data from registers at the
+lane's input and to spread the loop over three cycles (the plan's fallback for top
 slots), so no cycle holds both the read data and the add.
 
 The cell count is 2.4 times the plan's 26,000. The flops alone (9,356) are a

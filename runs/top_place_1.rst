@@ -28,7 +28,7 @@ Cause: two faults add up. The floorplan put lane 3's banks in the column's west
 half and lane 0's in its east half, so both buses cross the column (375 um from
 ``u_bank6`` to lane 3's pins), and the walker uses the bank's read data in the
 same cycle. Timing the same placement with M6 wire instead of the platform's
-estimate still gave 769 ps of arrival. Fixes taken: banks are assigned to the
-column half on their lane's side, and the lane registers the bank read data at
-its input (the three-cycle walker loop of ``lane-place-1``), so the path from the
+estimate still gave 769 ps of arrival. The fixes are to assign the banks to the
+column half on their lane's side, and to register the bank read data at the lane's
+input (the three-cycle walker loop of ``lane-place-1``), so that the path from the
 bank to the lane pins has a whole cycle.
