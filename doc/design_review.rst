@@ -3,7 +3,9 @@ Serin-PPK design review
 
 The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 11 are the findings of that
-review, and rows 12 to 16 are cases found by a second reading of the plan. The fix
+review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 17
+to 22 are faults that the first runs of the design found: the unit and top-level
+testbenches, the four-state check and the first placement of each level. The fix
 in each row is the design as it now stands, which the specification and *Serin-PPK
 interface* describe.
 
@@ -57,8 +59,9 @@ interface* describe.
      - One ``scan_in`` and one ``scan_out`` pin force a single chain of over 9,000
        flops that mixes both clocks.
      - serious
-     - 36 chains split by clock domain, eight in each lane (chain 0 on
-       ``clk_ring``) and four at the top, each of at most about 1,000 flops.
+     - 53 chains split by clock domain, twelve in each lane (chain 0 on
+       ``clk_ring``) and five at the top (one on ``clk_ring``), each of at most
+       about 900 flops.
      - scan shift simulation through every chain, and the placed-design check of
        chains and pin sides
    * - 6
@@ -103,8 +106,8 @@ interface* describe.
      - The lanes' pins that face the top lie on their east edge, so lanes 1 and 2
        enter the column directly. The ``fs`` pins and port registers lie under the
        column. The strip carries only lane 0 (or 3) and the west-edge nets, about
-       680 at its fullest point, and is sized so that they take at most half of
-       its tracks (about 35 um).
+       700 at its fullest point, and is sized so that they take at most half of
+       its tracks (about 37 um).
      - global route of the top with its congestion map
    * - 11
      - In a top slot the walker loop took three cycles, against one header every
@@ -112,7 +115,7 @@ interface* describe.
      - minor
      - Two cycles in either kind of slot, with the bank's read data used in the
        lane without a register. If that path does not close, the top-slot loop
-       takes three cycles and the queue floor stays at 500 bytes.
+       takes three cycles and the queue floor stays at 1,012 bytes.
      - placed timing of the lane-to-bank path at SS in ``func_eol``, and
        ``workload``
    * - 12
@@ -155,3 +158,54 @@ interface* describe.
        answers ``NOT_FOUND`` to every open request of that read up to the one
        marked last.
      - ``header_errors``, ``reads``
+   * - 17
+     - Placed timing of the block misses by 693 ps on the bank read data to lanes
+       0 and 3. Their banks lie in the wrong half of the column (375 um from
+       ``u_bank6`` to lane 3's pins), and the walker uses the read data in the
+       same cycle.
+     - serious
+     - Each lane's banks lie in the column half on its own side, with those of
+       lanes 0 and 3 facing the outer channels. The lane registers the bank read
+       data at its input, and the walker loop takes three cycles.
+     - placed timing of the block (found in ``top-place-1``)
+   * - 18
+     - The lane synthesizes to 63,025 cells and places to 67,446, 2.4 times the
+       26,000 planned. The lane outline grows from 110.6 by 164.2 um to 134.8 by
+       196.6 um and the block from 622 by 207 um to 721.9 by 241.9 um.
+     - serious
+     - No cut in function, because the estimate had no room for logic that the
+       design needs (request queues, pack window and its input stage, CRC delay
+       lines, beat FIFO and delay line, output skids). ``SECTOR_QUEUE_DEPTH`` is
+       4, and the outline follows the measured area until it is fixed at RTL
+       freeze.
+     - synthesis and placement of the lane (found in ``lane-place-1``)
+   * - 19
+     - A flash-side port that waits for a lane held by another port takes up to
+       two words of its codeword into its registers before ``ready`` falls,
+       which the interface did not allow.
+     - minor
+     - The interface now allows two words and requires them to be held until the
+       codeword can go on. Reads still never interleave in a lane.
+     - ``two_ports``
+   * - 20
+     - The pack port takes one idle cycle a sector. At 512-byte sectors the
+       stream brings 524 bytes in 33 cycles, the port is 99.3% busy and pack
+       gives 67.79 GB/s, below the goal.
+     - serious
+     - The ingress hands a record's last partial chunk to the aligner together
+       with the next beat, and the aligner's window is 48 bytes.
+     - pack unit testbench (port busy for each length), ``workload``
+   * - 21
+     - An END entry at the head of the sector queue gives no merge mark, so the
+       slot of a sector entry behind it can be released before the merge reads
+       it.
+     - serious
+     - The merge mark is the sequence number of the head entry, whatever its
+       kind.
+     - locate and deliver unit testbenches
+   * - 22
+     - The sideband outputs of the ``bf<i>_up`` port are unknown after reset in a
+       four-state simulation.
+     - minor
+     - The port register's sideband is reset.
+     - four-state check (``make xcheck``)

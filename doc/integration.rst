@@ -1,12 +1,13 @@
 Serin-PPK integration notes
 ===========================
 
-Serin-PPK (``serin_ppk``) is a hardened block of about 622 by 207 um that sits
-between the buffer fabric on its north edge and the LDPC engines on its south
-edge. It contains four hardened lanes (``ppk_lane``) and a fabric column with the
-codeword banks and crossbars. These notes tell you how to connect, clock, reset and
-program it, what the host must do to read sectors back, and which views you
-receive. The signals and their meaning are in *Serin-PPK interface*.
+Serin-PPK (``serin_ppk``) is a hardened block of about 722 by 242 um that sits
+between the buffer fabric on its north edge and the LDPC engines on its south edge.
+That outline comes from the first placement and is fixed at RTL freeze. It contains
+four hardened lanes (``ppk_lane``) and a fabric column with the codeword banks and
+crossbars. These notes tell you how to connect, clock, reset and program it, what
+the host must do to read sectors back, and which views you receive. The signals and
+their meaning are in *Serin-PPK interface*.
 
 Pins and budgets
 ----------------
@@ -40,8 +41,8 @@ Pins and budgets
      - 3
      - clock, asynchronous resets
    * - West
-     - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
-     - 73
+     - ``scan_en``, ``scan_in[52:0]``, ``scan_out[52:0]``
+     - 107
      - as the SDC gives
 
 Budgets count from the mean clock arrival at the block's port registers. Every
@@ -89,11 +90,12 @@ The ring runs from ``ring_in`` through the top node (node 0) and lanes 0 to 3
 high, and wait for its response at ``ring_out`` before you send the next. The
 response has bit 7 of byte 0 set and carries the status in bits 2:0.
 
-``ROUTE`` (node 0, address 0x01) picks the write port of each lane's pages, two
-bits a lane. Its reset value 0x0000_00E4 sends lane i to port i. A lane reads
-``ROUTE`` when it offers the first codeword of a page, so a new value takes effect
-at each lane's next page and a page never splits across ports. Several lanes can
-share a port, and they are then served round-robin one codeword at a time.
+``ROUTE`` (node 0, address 0x01) picks the write port of each lane's pages, two bits
+a lane. Its reset value 0x0000_00E4 sends lane i to port i. The port of a page is
+taken from ``ROUTE`` when the page's first codeword is granted a port, so a new
+value takes effect at every page whose first codeword has not been granted yet, and
+a page never splits across ports. Several lanes can share a port, and they are then
+served round-robin one codeword at a time.
 
 =========================================  ==================================  ===================================
 Access                                     Request bytes 0 to 5                Response bytes 0 to 5
@@ -138,16 +140,18 @@ come in request order, and the order between ports is free, so match them by por
 and tag. A response with data and status ``OK``, ``CRC_ERROR`` or ``LBA_ERROR``
 carries the sector. ``NOT_FOUND`` is a single beat with no data.
 
-A read port that offers a codeword for a lane held by another port's read waits
-with ``valid`` high, and the codewords behind it on that port wait too. Spread the
-reads of one lane over ports only where this stall is acceptable.
+A read port that offers a codeword for a lane held by another port's read takes
+up to two words of that codeword into its own registers, then drops ``ready`` and
+holds them until the lane is free. The codewords behind it on that port wait too.
+Spread the reads of one lane over ports only where this stall is acceptable.
 
 Hand-off views
 --------------
 
 The flow builds each level with OpenROAD-flow-scripts under ``build/flow/``. A
-lane's results are in ``build/flow/ppk_lane/results/asap7/ppk_lane/base/`` and the
-block's in ``build/flow/serin_ppk/results/asap7/serin_ppk/base/``.
+lane's results are in ``build/flow/ppk_lane/results/asap7/ppk_lane/base/``, its
+abstract views in ``build/flow/ppk_lane/views/``, and the block's results in
+``build/flow/serin_ppk/results/asap7/serin_ppk/base/``.
 
 ======================  ======================  =====================================
 View                    Built by                File
@@ -156,7 +160,7 @@ GDS                     ``make lane-final``,    ``6_final.gds``
                         ``make top-final``
 netlist                 as GDS                  ``6_final.v``
 SPEF                    as GDS                  ``6_final.spef``
-lane LEF and Liberty    ``make lane-abstract``  lane's results, one Liberty a corner
+lane LEF and Liberty    ``make lane-abstract``  lane's views, one Liberty a corner
 SDC, by mode            in the repository       ``constraints/serin_ppk.sdc`` and
                                                 ``constraints/ppk_lane.sdc``
 grade set-up script     in the repository       ``constraints/grade.tcl``
@@ -169,4 +173,6 @@ script, which applies the derates of the mode, and it takes the port budgets fro
 the mean clock arrival through the sign-off tool's SDC procedures. The Liberty views
 are written one corner to a session and without a driving cell on the inputs, so
 that your own driver is timed once. The Makefile does not yet write the block's own
-LEF and Liberty.
+LEF and Liberty. Both levels have so far been placed only, so the GDS, netlist and
+SPEF views have not been built, and the lane's LEF and Liberty of the first block
+placement were written from the placed lane.

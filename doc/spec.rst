@@ -45,8 +45,10 @@ both   ``ppk_reset_stage``                             one stage of the reset pi
 =====  ==============================================  ============================================
 
 Every flop has a synchronous reset or none. Control registers are reset and wide
-data registers are not. The only parameter is ``SECTOR_QUEUE_DEPTH`` of
-``ppk_lane`` (4 to 16, default 8).
+data registers are not. The sideband of the ``bf_up`` port register is reset as
+well, because a four-state simulation showed it unknown at the pins after reset
+while ``valid`` was low. The only parameter is ``SECTOR_QUEUE_DEPTH`` of
+``ppk_lane`` (4 to 16, default 4).
 
 Pack pipeline
 ~~~~~~~~~~~~~
@@ -59,16 +61,20 @@ so that the record (header, payload, CRC-32C) leaves as 16-byte chunks with a by
 count. The CRC-32C is seeded with the full 48-bit LBA and runs at 16 bytes a cycle.
 The last partial beat is folded in steps of 8, 4, 2 and 1 bytes, and the payload
 waits in a short delay line until the CRC is ready. A record is up to one chunk
-longer than its payload, so the port takes one idle cycle for each sector. A raw
-sector, whose record is 4,108 bytes, takes 257 cycles.
+longer than its payload. The ingress hands the aligner that last partial chunk (at
+most 12 bytes) together with the next beat's chunk, up to 28 bytes in one cycle,
+so a sector takes exactly its beats and the port takes no idle cycle between
+sectors (see `Throughput`_ for why the planned idle cycle was removed).
 
-The aligner keeps a 32-byte window and writes the record stream into codeword
-words at any byte offset, with no idle byte between records. Word 0 takes 14
-stream bytes and words 1 to 255 take 16. Records cross codeword boundaries
-freely. The offset field of the open codeword is kept in a register that holds
-0xFFFF until a header starts in the codeword. A flush travels in order with the
-records and closes the open codeword with a pad header as *Serin-PPK interface*
-(Codeword and page) describes.
+The aligner writes the record stream into codeword words at any byte offset, with no
+idle byte between records. Word 0 takes 14 stream bytes and words 1 to 255 take 16.
+Records cross codeword boundaries freely. The window is 48 bytes instead of the
+planned 32. The largest write into it is 28 bytes plus the 2 offset-field bytes at a
+codeword wrap, and to take that write and still hold a full word for the next cycle
+the window needs 16 + 30 - 1 = 45 bytes, which is three words. The offset field of
+the open codeword is kept in a register that holds 0xFFFF until a header starts in
+the codeword. A flush travels in order with the records and closes the open codeword
+with a pad header as *Serin-PPK interface* (Codeword and page) describes.
 
 Two SRAMs hold alternate codewords. The aligner fills one while the drain reads
 the other. The drain starts a codeword only once it is complete, reads it from
@@ -83,28 +89,33 @@ window) that load only with valid data.
 Outbound crossbar
 ~~~~~~~~~~~~~~~~~
 
-Each write port has its own arbiter. A lane latches its page port from ``ROUTE``
-when it offers the first codeword of a page (``tx_page`` 0). A port is granted only
-to a lane that offers a complete codeword (``tx_valid`` with ``tx_first``), in
-round-robin order among the lanes routed to it, and keeps that lane for the 256
-words. No grant is given ahead of time, so a lane that is still filling a codeword
-never blocks another lane's complete one. When a complete codeword already waits
-at the end of a transfer, the next grant must follow without an idle cycle,
-because one lost cycle a codeword uses up the throughput margin (see
-`Throughput`_).
+Each write port has its own arbiter. A lane offers the first codeword of a page
+(``tx_page`` 0) to the port that ``ROUTE`` names for it, and the page port is
+latched when that codeword is granted and kept for the page's other codewords. It
+was planned to be latched when the codeword was offered. Reading ``ROUTE`` at the
+grant lets a new value reach every page whose first codeword has not been granted
+yet, and a page still never splits. A port is granted only to a lane that offers a
+complete codeword (``tx_valid`` with ``tx_first``), in round-robin order among the
+lanes routed to it, and keeps that lane for the 256 words. No grant is given ahead
+of time, so a lane that is still filling a codeword never blocks another lane's
+complete one. When a complete codeword already waits at the end of a transfer, the
+next grant must follow without an idle cycle, because one lost cycle a codeword uses
+up the throughput margin (see `Throughput`_).
 
 Inbound crossbar and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The inbound crossbar writes each decoded codeword into the next free slot of its
-lane. A lane is held by one read port from the first word of a read's first
-codeword (``sor``) to the last word of its last codeword (``eor``). Another port
-that offers the same lane waits, and waiting ports are granted round-robin between
-reads. A port also waits while its lane has no free slot. Word k of a codeword is
-written at address k, into a local slot over the lane's fill port or straight into
-a top bank. The crossbar keeps bytes 0 and 1 of word 0 as the slot's offset field
-and reports the filled slot (``slot_done``) one cycle after the last word, with
-the read's port, tag, index, ``sor`` and ``eor``. A codeword whose index breaks
+lane. A lane is held by one read port from the first word of a read's first codeword
+(``sor``) to the last word of its last codeword (``eor``). Another port that offers
+the same lane waits, and waiting ports are granted round-robin between reads. A port
+also waits while its lane has no free slot. Because ``ready`` comes from a register,
+a waiting port's own registers take up to two words of its codeword before ``ready``
+falls, and they hold those words until the codeword can go on. Word k of a codeword
+is written at address k, into a local slot over the lane's fill port or straight
+into a top bank. The crossbar keeps bytes 0 and 1 of word 0 as the slot's offset
+field and reports the filled slot (``slot_done``) one cycle after the last word,
+with the read's port, tag, index, ``sor`` and ``eor``. A codeword whose index breaks
 the read's order is still delivered and is counted in ``RX_ORDER_ERRORS``.
 
 Banks 2i and 2i+1 belong to lane i. A bank is written only while its slot is free
@@ -131,12 +142,15 @@ lies before both of the following marks:
 - the walker mark, which is the slot of the oldest header that the walker still
   needs (while it seeks, the slot it waits for)
 - the merge mark, which is the slot of the next word that the merge reads while it
-  is busy with a sector, otherwise the slot of the sector entry at the head of the
-  queue, and otherwise the walker mark
+  is busy with a sector, otherwise the sequence number of the entry at the head of
+  the queue, of either kind, and otherwise the walker mark
 
 A slot that yields no sector (a 0xFFFF codeword, a skipped codeword, or a first
 codeword that holds only a dropped tail) is released as soon as the walker has
-passed it, so it never hangs the lane.
+passed it, so it never hangs the lane. The merge mark was planned to come only
+from a sector entry at the head. An END entry at the head then left the sector
+entry behind it without a mark, and its slot could be released before the merge
+read it, so an END entry at the head now holds its slot too.
 
 Header walker
 ~~~~~~~~~~~~~
@@ -164,7 +178,7 @@ next header. When these hold, a sector entry is pushed. Otherwise the walker
 handles the case as follows:
 
 - A damaged header (CRC-8 or length code) counts one header error, and the walker
-  seeks the next slot.
+  seeks the next slot after the header's own slot.
 - A chain that disagrees with an offset field counts one header error and drops
   the sector, and the walker seeks the next slot after the header's own slot.
 - A pad header ends the chain in its codeword with no error, and the walker seeks
@@ -204,8 +218,9 @@ the window and read once, so every stored word is read exactly once and the merg
 keeps pace with the fill. The merge moves from one sector to the next without an
 idle cycle. It issues a read only while the output side has room for everything in
 flight, because ``bf_up_ready`` can stop the output in any cycle. Local and top
-reads return after the same two cycles. END entries pass to the checker in order
-and hold no slot. The merge has priority on every slot memory.
+reads return after the same two cycles. END entries pass to the checker in order,
+and one at the head of the queue holds its slot (see `Four-slot ring`_). The merge
+has priority on every slot memory.
 
 Request queues and checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,23 +280,24 @@ The block is a 3:1 rectangle with the lanes in a row. From west to east it holds
 ===========================  ==========  ==================================================
 Region                       Width, um   Contents
 ===========================  ==========  ==================================================
-lane 0                       111         ``u_lane0``
+lane 0                       134.8       ``u_lane0``
 channel                      12          lane 0's buses down to the strip
-lane 1                       111         ``u_lane1``
+lane 1                       134.8       ``u_lane1``
 channel                      6           lane 1's buses into the column
-fabric column                144         eight banks, crossbars, top node, port registers
+fabric column                144.3       eight banks, crossbars, top node, port registers
 channel                      6           lane 2's buses into the column
-lane 2                       111         ``u_lane2``, mirrored about the y axis
+lane 2                       134.8       ``u_lane2``, mirrored about the y axis
 channel                      12          lane 3's buses down to the strip
-lane 3                       111         ``u_lane3``, mirrored about the y axis
+lane 3                       134.8       ``u_lane3``, mirrored about the y axis
 ===========================  ==========  ==================================================
 
-From south to north a bus strip of about 35 um runs along the south edge under the
-lanes, the lanes take 164 um, and an 8 um north channel carries the top clock
-trunk, about 622 by 207 um in all. The widths are estimates (see `Area and
-outline`_). The lanes and channels are fixed first, and the column takes up the
-width that the 3:1 ratio leaves, but never less than 100 um. All channels are plain
-and at most 12 um wide. The bus strip carries the buses of lane 0 (and lane 3) and
+From south to north a bus strip of 34.56 um runs along the south edge under the
+lanes, the lanes take 196.56 um, and an 8 um north channel carries the top clock
+trunk. With a 1.08 um margin on every side the block is 721.9 by 241.9 um. These
+are the sizes of the first placement (``top-place-1``) and are estimates (see
+`Area and outline`_). The lanes and channels are fixed first, and the column takes
+up the width that the 3:1 ratio leaves, but never less than 100 um. All channels
+are plain and at most 12 um wide. The bus strip carries the buses of lane 0 (and lane 3) and
 the west-edge nets to the column, with their repeaters.
 
 The ``bf<i>`` pins lie on the north edge above lane i, ``clk_core`` at the middle of
@@ -289,8 +305,11 @@ the north edge, and the ``fs<j>`` pins on the south edge under the column on M5 
 M7. The ring, ``clk_ring``, reset and scan pins lie on the west edge, and their
 nets reach the column through the strip. The fabric column holds the banks in two
 rows of two back-to-back pairs, whose pins face three logic channels that hold the
-crossbars and the top node. The south port registers lie under the banks, next to
-the ``fs`` pins.
+crossbars and the top node. The banks of lanes 0 and 1 lie in the column's west
+half and those of lanes 2 and 3 in its east half, so that no lane's bank read data
+crosses the column. Lanes 0 and 3 bring their buses furthest, so their banks face
+the outer channels, and lanes 1 and 2 share the middle one. The south port
+registers lie under the banks, next to the ``fs`` pins.
 
 Inside a lane the pack pair of SRAMs lies west and the unpack pair east, each pair
 back to back with pins facing the logic, about 10 um above the south edge. The port
@@ -326,11 +345,29 @@ resets:
 - the two reset pins, each through ``ppk_sync`` in its own domain
 
 Every flop is a scan flop, and no flop has an asynchronous reset because the kit's
-scan flops have none. Chains are split by clock domain and hold at most about 1,000
-flops. A lane has eight chains (chain 0 on ``clk_ring``, chains 1 to 7 on
-``clk_core``) on ``scan_in[8i+7:8i]`` and ``scan_out[8i+7:8i]``. The top has four
-on bits 35 to 32, where bit 32 is its ``clk_ring`` chain. Every clock gate has its
-test enable on ``scan_en``. Shift runs at 100 MHz on both clocks.
+scan flops have none. Chains are split by clock domain and hold at most about 900
+flops. A lane has twelve chains (chain 0 on ``clk_ring``, chains 1 to 11 on
+``clk_core``) on ``scan_in[12i+11:12i]`` and ``scan_out[12i+11:12i]``. The top has
+five, on bit 48 for ``clk_ring`` and bits 49 to 52 for ``clk_core``, so the block
+has 53. The lane was planned with eight chains, but at the measured flop count
+(9,356 in ``lane-place-1``) its seven ``clk_core`` chains held 1,326 flops each.
+The kit's scan flop (``SDFHx1``) has a QN output only, so every flop of a chain
+inverts the data it shifts, and a chain of odd length shifts its data out
+inverted. The lengths vary from run to run (even in ``lane-place-1``, three of four
+odd at the top in ``top-place-1``), so scan patterns must follow the parity in
+the run's chain report. Shift runs at 100 MHz on both clocks.
+
+Clock gates (``ppk_clock_gate``) sit on the wide data register groups that load
+only with valid data, and each has its test enable on ``scan_en``. A lane has 43:
+
+=============  =====  ==================================================================
+Side           Gates  Register groups
+=============  =====  ==================================================================
+pack           10     ingress data, delay line, window
+locate         1      fill port register
+deliver        32     merge request, tag and window stages, window accumulators, beat
+                      FIFO slots, checker delay line, request queue entries
+=============  =====  ==================================================================
 
 Modes and derates
 -----------------
@@ -357,53 +394,59 @@ uncertainty 8 ps in every mode. Setup is checked at SS and hold at SS and FF, fr
 Sizes and margins
 -----------------
 
-The figures below are derived from the targets and the kit. Those that rest on
-cell counts or on the typical-only SRAM model are estimates, and the first
-synthesis and placed timing replace them.
+Throughput is derived here and measured in the testbenches. Cell counts and outlines
+are measured in the first placement of each level. The clock, IR drop and bus strip
+figures are still budgets, because no clock tree or route has been built. Figures
+that rest on an unrouted layout or on the typical-only SRAM model are estimates,
+marked with the run they come from.
 
 Throughput
 ~~~~~~~~~~
 
 The throughput figures (``pack_gbps``, ``unpack_gbps``) count codeword bytes a
-cycle at the four flash-side ports in steady state, times 1.0667.
+cycle at the four flash-side ports in steady state, times 1.0667. A port that
+carries one word a cycle gives 16 x 4 x 1.0667 = 68.27 GB/s, against the goal of
+68.0.
 
-A raw sector is a record of 4,108 bytes, which the pack port takes in 257 cycles
-(256 beats and one idle cycle). That is 15.984 stream bytes a cycle. A codeword
-carries 4,094 stream bytes, so it fills in 256.12 cycles and drains in 256. The
-drain is faster than the fill and the lane's rate is set by the fill:
+A codeword carries 4,094 stream bytes, so a lane keeps its port busy while its
+stream brings at least 4,094 / 256 = 15.99 bytes a cycle. A sector of L bytes is a
+record of L + 12 bytes and takes ceil(L / 16) beats, because the record's last
+partial chunk shares a cycle with the next beat. A raw sector brings 4,108 bytes in
+256 cycles (16.05 a cycle) and a 512-byte sector 524 bytes in 32 (16.38 a cycle),
+so the port limits both. Only lengths just past a multiple of 16 bring less. A
+513-byte sector brings 525 bytes in 33 beats, 15.91 a cycle, which fills the port
+to 525 / 33 / 15.99 = 99.5%.
 
-   4,108 / 257 x 4,096 / 4,094 = 15.992 codeword bytes a cycle
+The ingress was planned with one idle cycle a sector. At 512-byte sectors that
+gave 524 bytes in 33 cycles, 99.3% of the port and 67.79 GB/s, below the goal, so
+the record's tail is now merged with the next beat.
 
-For four lanes at 1.0667 GHz this gives 68.24 GB/s, against the goal of 68.0 and
-the port limit of 68.27. The margin is 0.35%, so the hand-over between two
-complete codewords must cost no cycle. With one idle cycle a codeword the raw
-figure falls to 4,096 / 257 x 4 x 1.0667 = 68.00 GB/s.
+========================================  ===========  ===========
+Sectors, back to back                     Port busy    Pack figure
+========================================  ===========  ===========
+raw                                       100%         68.27 GB/s
+4,096 bytes                               100%         68.27 GB/s
+2,048 bytes                               100%         68.27 GB/s
+1,000 bytes                               100%         68.27 GB/s
+512 bytes                                 100%         68.27 GB/s
+lengths drawn evenly from 512 to 4,096    99.999%      68.27 GB/s
+513 bytes                                 99.5%        67.91 GB/s
+========================================  ===========  ===========
 
-A sector of L bytes takes ceil(L / 16) + 1 cycles at the pack port for a record of
-L + 12 bytes, so a sector whose last beat is nearly empty pays the most.
-
-===========================================  ===========
-Sectors                                      Pack figure
-===========================================  ===========
-raw                                          68.24 GB/s
-4,081 bytes                                  67.99 GB/s
-2,048 bytes                                  68.17 GB/s
-1,024 bytes                                  68.04 GB/s
-512 bytes                                    67.79 GB/s
-513 bytes                                    65.92 GB/s
-lengths drawn evenly from 512 to 4,096       67.96 GB/s
-===========================================  ===========
-
-The pack figure reaches 68.0 for raw sectors and for multiples of 16 bytes from 896
-up. A mix of arbitrary lengths falls just short of it, because of the idle cycle
-and the partial last beat of each sector.
+The busy fractions of the first six rows were measured in the pack unit
+testbench, and the 513-byte row is the input limit above. The drain must also move
+from one complete codeword to the next without an idle cycle. One idle cycle a
+codeword would give 4,096 / 257 x 4 x 1.0667 = 68.00 GB/s and leave no margin.
 
 Unpack is set by the read ports, which carry one word a cycle. The merge reads
 every stored word once and changes sector without an idle cycle, so it keeps pace,
-and the unpack figure is 16 x 4 x 1.0667 = 68.27 GB/s while all four ports stream.
-The ``bf_up`` port needs ceil(L / 16) beats for a sector that takes (L + 12) / 16
-stream words, so it limits unpack only on a run of lengths of 16k + 1 to 16k + 3
-bytes (513-byte sectors alone give 67.88 GB/s).
+and the unpack figure is 68.27 GB/s while all four ports stream. The ``bf_up`` port
+needs ceil(L / 16) beats for a sector that takes (L + 12) x 256 / 4,094 cycles of
+its read port, so it limits unpack only on a run of lengths just past a multiple
+of 16 (513-byte sectors alone give 67.91 GB/s).
+
+The ``workload`` run of the top-level testbench measures 68.27 GB/s for pack and
+68.27 GB/s for unpack (commit 189f541 onwards).
 
 Sector queue depth
 ~~~~~~~~~~~~~~~~~~
@@ -417,15 +460,20 @@ bytes at most ceil(4,094 / R) headers start in one codeword, so full rate needs
 ================  ====================  =====================
 Depth             Shortest record       Shortest sector
 ================  ====================  =====================
-8 (default)       512 bytes             500 bytes
-4                 1,024 bytes           1,012 bytes
+4 (default)       1,024 bytes           1,012 bytes
+8                 512 bytes             500 bytes
 ================  ====================  =====================
 
-512-byte sectors (524-byte records, at most 8 starts a codeword) therefore keep
-full rate with 8 entries, and 4 entries double the floor. Below the floor the
-walker waits for the memory that the merge reads, the merge runs out of entries
-and unpack slows down. It never hangs, because the walker reads as soon as the
-merge is idle.
+A codeword of 1,024-byte sectors (1,036-byte records, 4,094 / 1,036 = 3.95) holds
+at most 4 sector starts, so with 4 entries unpack keeps full rate down to about
+1,024-byte sectors. That floor is twice the 500 bytes of 8 entries. Below the
+floor the walker waits for the memory that the merge reads, the merge runs out of
+entries and unpack slows down. It never hangs, because the walker reads as soon as
+the merge is idle.
+
+The queue was planned with 8 entries. It has 4, the depth nearest the planned
+cell count among those that the requirements accept (4 to 16), because the lane
+came out at 2.4 times its planned cells (see `Area and outline`_).
 
 The walker's own rate lies far below this. At two cycles a header it can locate
 128 headers in the 256 cycles that a codeword takes to arrive, which holds down to
@@ -449,7 +497,8 @@ Cycle   Stage
 8       port register
 ======  ===================================
 
-The two spare cycles are left to the layout.
+A word that yields two beats can push a later beat to 9 or 10 cycles, which
+still meets the limit.
 
 Walker loop
 ~~~~~~~~~~~
@@ -483,8 +532,11 @@ lane is one hardened macro, so its input budget on ``bank0_rdata`` and
 ``bank1_rdata`` must cover that longest case. Placed timing of the lane-to-bank
 path at SS in ``func_eol`` decides whether the top-slot loop keeps two cycles. If
 it does not, the loop takes three cycles in top slots. The walker then locates 85
-headers in 256 cycles (down to 36-byte sectors), and the queue floor stays at 500
-bytes.
+headers in 256 cycles (down to 36-byte sectors), and the queue floor stays at 1,012
+bytes. Placed timing missed the loop at both levels (lane -199 ps in
+``lane-place-1``, top -693 ps on the bank read data to lanes 0 and 3 in
+``top-place-1``), and the fix being made is the three-cycle fallback with the bank
+read data registered at the lane's input.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,40 +583,62 @@ workload run's activity.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-A lane is planned at 26,000 cells and the top at 14,000, 118,000 cells with 24
-SRAMs in all. An SRAM macro is 16.72 by 84 um (1,404 um\ :sup:`2`).
+The sizes below come from the first placement of each level. Both rest on an
+unrouted layout and the typical-only SRAM model, so they are estimates, and they
+are replaced at RTL freeze, when the outline is fixed.
+
+=============================  ==========  ======  ======================================
+Level                          Cells       Flops   Run
+=============================  ==========  ======  ======================================
+lane, synthesized              63,025      9,356   ``lane-place-1`` (RTL d5e3ae5, depth 8)
+lane, placed                   67,446      9,356   ``lane-place-1`` (RTL d5e3ae5, depth 8)
+top without lanes, placed      35,990      3,439   ``top-place-1`` (RTL 189f541)
+=============================  ==========  ======  ======================================
+
+The lane was planned at 26,000 cells and the top at 14,000, about 118,000 cells
+with 24 SRAMs in all. The lane came out at 2.4 times its plan, because the
+estimate had no room for the per-port request queues (16 entries of 63 bits), the
+48-byte pack window with its 28-byte input stage, the CRC delay lines, the
+deliver side's beat FIFO and delay line (5,080 flops on that side) and the output
+skids. With the kit's ABC mapping the same lane synthesizes to 58,022 cells, so
+the count follows the logic and not the mapping. Four placed lanes and the top
+come to about 306,000 cells.
+
+The lane's outline is derived from its synthesized area and 53% starting
+utilization. An SRAM macro is 16.72 by 84 um (1,404 um\ :sup:`2`).
 
 ==================================================  ====================
-Lane item                                           Area (estimate)
+Lane item (``lane-place-1``)                        Area
 ==================================================  ====================
-5,500 scan flops at 0.365 um\ :sup:`2`              2,000 um\ :sup:`2`
-20,500 other cells at about 0.08 um\ :sup:`2`       1,640 um\ :sup:`2`
-4 SRAMs                                             5,620 um\ :sup:`2`
-total                                               9,260 um\ :sup:`2`
-core at 53% utilization                             17,480 um\ :sup:`2`
+cells after synthesis                               8,028 um\ :sup:`2`
+4 SRAMs                                             5,618 um\ :sup:`2`
+total                                               13,646 um\ :sup:`2`
+core at 53% utilization                             25,747 um\ :sup:`2`
 ==================================================  ====================
 
-The lane's core takes the shape that puts four lanes, the channels and the column
-of 100 um into a 3:1 block with a 20 um strip, which gives a core of about 108 by
-162 um. With a 1.08 um margin on every side and the outline rounded to the placement
-grid, the lane is about 110.6 by 164.2 um. This leaves 94 um of height to the SRAM
-pairs and their 10 um south margin and about 68 um to the north band. The outline
-is fixed at RTL freeze from the synthesized cell and SRAM area. The lane's seven
-``clk_core`` chains hold about 790 flops each.
+The lane's core takes the shape that puts four lanes, the channels and a column of
+100 um into a 3:1 block with a 20 um strip, which gives a core of about 132.6 by
+194.2 um. With a 1.08 um margin on every side and the outline rounded to the
+placement grid, the lane is 134.8 by 196.6 um. Its core of 25,782 um\ :sup:`2`
+starts at 52.9% utilization, and after placement, with scan flops and buffers, its
+cells take 9,297 um\ :sup:`2` (57.8%). The SRAM pairs and their 10 um south margin
+take 94 um of the core's height and leave about 100 um to the north band.
 
-The block's height is the strip, the lane and the north channel, 34.56 + 164.16 + 8
-= 207 um on the row grid. A 3:1 ratio then gives 622 um, and the column takes the
-144 um that four lanes and four channels leave. Its eight banks take 11,240
-um\ :sup:`2` of about 29,800 um\ :sup:`2`, and the top's 14,000 cells about 2,000
-um\ :sup:`2`.
+The block's height is the strip, the lane and the north channel, 34.56 + 196.56 +
+8 = 239.12 um, or 239.76 um on the row grid. A 3:1 ratio then gives 719.3 um of
+width, and the column takes the 144.3 um that four lanes (539.1 um) and four
+channels (36 um) leave. With its margin the block is 721.9 by 241.9 um
+(``top-place-1``). The column's eight banks take 11,236 um\ :sup:`2` of its
+34,600 um\ :sup:`2`, and the top's placed cells 5,375 um\ :sup:`2`.
 
 Bus strip and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The lane's ports that face the top, other than the clocks, come to 619 nets, and 94
-more nets leave the west edge. Under lane 1, where the strip is fullest, it carries
-600 of lane 0's nets (all but ``lane_id`` and scan) and 78 of the
-west-edge nets, about 680 in all.
+The lane's ports that face the top, other than the clocks, come to 627 nets, and
+128 more nets leave the west edge (ring, ``clk_ring``, resets, ``scan_en`` and the
+53 scan chains). Under lane 1, where the strip is fullest, it carries 600 of lane
+0's nets (all but ``lane_id`` and scan) and the 104 west-edge nets that do not end
+at lane 0, 704 in all.
 
 =======================================  ==============
 Horizontal layer                         Tracks per um
@@ -578,9 +652,11 @@ less the M6 power straps                 42.1
 
 The strip is sized so that its nets take at most half of its usable tracks, which
 leaves room for the repeaters' pin access and the turns at both ends. Counted on
-every lane port that faces the top and every west-edge net (713), that is 713 /
-(42.1 / 2) = 33.9 um, and 34.56 um on the 1.08 um grid. The fullest point then uses
-47% of the tracks.
+every lane port that faces the top and every west-edge net (755), that is 755 /
+(42.1 / 2) = 35.9 um, and 36.72 um on the 1.08 um grid. The fullest point then
+uses 46% of the tracks. ``top-place-1`` was floorplanned for the 36 chains of its
+RTL (713 nets, 34.56 um), so the next floorplan of the block is 2.16 um taller,
+about 728.4 by 244.1 um at 3:1.
 
 The 12 um channel between lanes 0 and 1 gives about 580 vertical tracks on M3, M5
 and M7 after the same reduction, slightly fewer than lane 0's 600 nets, so the
@@ -610,8 +686,9 @@ Run                Covers
 ``header_errors``  damaged headers at several positions, a wrong offset field,
                    request matching after a dropped chain with a rewritten LBA,
                    sectors lost at the end of a read, the error counters
-``two_ports``      two ports offering one lane at once, requests sent before the
-                   grant order is known, an out-of-order index
+``two_ports``      two ports offering one lane at once, no more than two words
+                   taken by the waiting port, requests sent before the grant order
+                   is known, an out-of-order index
 ``flush``          flush at every remainder from 0 to 15 bytes, bad descriptors and
                    stray beats
 ``reads``          reads that start and end mid-chain, single-codeword reads, a
@@ -640,5 +717,14 @@ corners, and the layout checks. Short project scripts cover the rest:
   scan targets (utilization, keep-outs, pin sides, macro orientation, chains,
   routing layers)
 
-At the time of writing none of these runs has been made, and every figure in this
-document is a planned value.
+The pack, locate and deliver sides were also run in unit testbenches of their own
+while they were written. These testbenches are not kept in the repository.
+
+At commit 1a85344 the testbench passes all 11 runs on the RTL (``backpressure`` runs
+with two seeds), and the mutant check catches 28 of 30 at the block (18 of 20 in the
+control draw) and 24 of 30 at the lane, where 26 are needed. The four-state check
+passes from commit 189f541. Both levels have been placed once (``lane-place-1``,
+``top-place-1``), and the runs are recorded in ``runs/``. The testbench on the
+netlists, equivalence, clock-domain crossings, the clock tree, routing, timing in
+every mode and corner, IR drop and the layout checks have not been run. The scan
+shift simulation, flat timing and the routed clock-layer report are not written yet.
