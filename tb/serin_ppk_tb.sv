@@ -26,6 +26,7 @@ module serin_ppk_tb;
   localparam int FIRST_AGAIN = 2;
   localparam int HOLD = 4;
   localparam int PAUSE = 8;
+  localparam int PACED = 63;
   localparam int MAX_RESPONSES = 2048;
   localparam int MAX_STARTS = 256;
 
@@ -300,6 +301,7 @@ module serin_ppk_tb;
   bit ring_cut = 1'b0;
   real watchdog_us = 300.0;
   bit ring_trace = 1'b0;
+  bit up_trace = 1'b0;
 
   // Traffic shape
   int pk_gap = 0;
@@ -313,6 +315,11 @@ module serin_ppk_tb;
   int base [SECTION_COUNT];
   int count [SECTION_COUNT];
   string phase_name = "setup";
+  longint phase_start = 0;
+  int request_closed [4];
+  int request_opened [4];
+  int up_closed [4];
+  int up_opened [4];
   logic [7:0] buffer [16][BUFFER_BYTES];
   int buffer_length [16];
 
@@ -380,6 +387,15 @@ module serin_ppk_tb;
       base[section] = int'(image[TABLE + section][63:32]);
       count[section] = int'(image[TABLE + section][31:0]);
     end
+
+    // Read the request and response gates of each lane
+    for (int lane = 0; lane < 4; lane++) begin
+      request_closed[lane] = count[INFO] >= 12 ? int'(image[base[INFO] + 4 + lane][15:0]) : 0;
+      request_opened[lane] = count[INFO] >= 12 ? int'(image[base[INFO] + 4 + lane][31:16]) : 0;
+      up_closed[lane] = count[INFO] >= 12 ? int'(image[base[INFO] + 8 + lane][15:0]) : 0;
+      up_opened[lane] = count[INFO] >= 12 ? int'(image[base[INFO] + 8 + lane][31:16]) : 0;
+    end
+    phase_start = core_cycle;
     reset_streams();
     $display("[%0t ps] phase %s loaded from %s: %0d blobs, %0d codewords out, %0d codewords in", $time,
              name, path, count[BLOBS], count[TX] + count[TX + 1] + count[TX + 2] + count[TX + 3],
@@ -480,6 +496,8 @@ module serin_ppk_tb;
   bit  ur_eager [4];
   int  ur_first_edge [4];
   int  ur_phase_start [4];
+  int  ur_port_accepted [4][4];
+  int  up_port_done [4][4];
 
   int  tx_cursor [4];
   bit  tx_hold [4] = '{default: 1'b0};
@@ -553,6 +571,8 @@ module serin_ppk_tb;
       rx_valid[n] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         ur_cursor[n][p] = 0;
+        ur_port_accepted[n][p] = 0;
+        up_port_done[n][p] = 0;
       end
       ur_sent[n] = 0;
       ur_offered[n] = ur_accepted[n];
@@ -596,9 +616,15 @@ module serin_ppk_tb;
       drive_rx(n);
       drive_request(n);
       tx_ready[n] = !chance(tx_stall) && !tx_hold[n];
-      up_ready[n] = !chance(up_stall);
+      up_ready[n] = !chance(up_stall) && gate_open(up_closed[n], up_opened[n]);
     end
   end
+
+  // Gates close for a number of cycles, then open for a number, from the phase start
+  function automatic bit gate_open(input int closed, input int opened);
+    if (closed == 0) return 1'b1;
+    return (core_cycle - phase_start) % longint'(closed + opened) >= longint'(closed);
+  endfunction
 
   task automatic drive_pack(input int lane);
     logic [63:0] control;
@@ -702,6 +728,7 @@ module serin_ppk_tb;
     if (ur_offered[lane] != ur_accepted[lane]) return;
     ur_valid[lane] = 1'b0;
     if (!ur_enable[lane] || chance(ur_gap)) return;
+    if (!gate_open(request_closed[lane], request_opened[lane])) return;
     chosen = -1;
     if (ur_eager[lane] && ur_accepted[lane] == ur_phase_start[lane] && count[REQUESTS + lane] > 0) begin
       port = int'(image[base[REQUESTS + lane]][49:48]);
@@ -710,6 +737,12 @@ module serin_ppk_tb;
       for (int step = 1; step <= 4 && chosen < 0; step++) begin
         port = (ur_last_port[lane] + step) % 4;
         position = next_request(lane, port);
+
+        // Hold a paced request until the port's earlier requests are answered
+        if (position >= 0 && image[base[REQUESTS + lane] + position][PACED] &&
+            ur_port_accepted[lane][port] != up_port_done[lane][port]) begin
+          position = -1;
+        end
         if (position >= 0 && ur_ready[lane][port] === 1'b1) chosen = position;
       end
     end
@@ -812,6 +845,7 @@ module serin_ppk_tb;
   task automatic observe_request(input int lane);
     if (ur_valid[lane] === 1'b1 && ur_ready[lane][ur_port[lane]] === 1'b1) begin
       ur_accepted[lane]++;
+      ur_port_accepted[lane][ur_port[lane]]++;
       if (ur_first_edge[lane] < 0) ur_first_edge[lane] = core_edge;
     end
   endtask
@@ -905,7 +939,14 @@ module serin_ppk_tb;
     if (up_stalled[lane] && (up_valid[lane] !== 1'b1 || sample !== up_held[lane])) begin
       fail($sformatf("lane %0d withdrew or changed a response beat while bf_up_ready was low", lane));
     end
-    if (up_valid[lane] === 1'b1 && up_ready[lane] === 1'b1) take_up_beat(lane);
+    if (up_valid[lane] === 1'b1 && up_ready[lane] === 1'b1) begin
+      if (up_trace) begin
+        $display("[%0t ps] bf%0d_up: data %032h bytes %0d first %b last %b lba %012h port %0d tag %0d raw %b status %0d",
+                 $time, lane, up_data[lane], up_bytes[lane], up_first[lane], up_last[lane], up_lba[lane],
+                 up_port[lane], up_tag[lane], up_raw[lane], up_status[lane]);
+      end
+      take_up_beat(lane);
+    end
     up_stalled[lane] = up_valid[lane] === 1'b1 && up_ready[lane] !== 1'b1;
     up_held[lane] = sample;
   endtask
@@ -1000,6 +1041,7 @@ module serin_ppk_tb;
     up_beat[lane]++;
     if (up_last[lane] === 1'b1) begin
       up_open[lane] = 1'b0;
+      up_port_done[lane][up_side[lane][6:5]]++;
       if (!up_unexpected[lane]) up_done[lane]++;
     end
   endtask
@@ -1617,11 +1659,18 @@ module serin_ppk_tb;
     check_idle_status();
   endtask
 
+  string lane_zero_phases [] = '{"paced1", "paced3", "paced0", "paced2", "queue", "stall", "boundary"};
+
   task automatic test_reads();
     run_phase("main", 100000);
     check_counters();
     check_idle_status();
     run_phase("mixed", 100000);
+    check_counters();
+    check_idle_status();
+
+    // Lane 0 with paced and gated requests, stalled responses and records on codeword boundaries
+    foreach (lane_zero_phases[n]) run_phase(lane_zero_phases[n], 100000);
     check_counters();
     check_idle_status();
   endtask
@@ -1783,6 +1832,41 @@ module serin_ppk_tb;
     run_phase("main", 150000);
     check_counters();
     check_idle_status();
+    test_small_beats();
+  endtask
+
+  // One-beat sectors on lane 0 while its port is held back, so that pk_ready falls under traffic
+  task automatic test_small_beats();
+    int cycles;
+    int still;
+    int last;
+    load_phase("tiny");
+    apply_route();
+    for (int port = 0; port < 4; port++) tx_hold[port] = 1'b1;
+    start_traffic();
+    cycles = 0;
+    still = 0;
+    last = -1;
+    while (still < 40) begin
+      step();
+      cycles++;
+      if (pk_accepted[0] == last) begin
+        still++;
+      end else begin
+        still = 0;
+        last = pk_accepted[0];
+      end
+      if (cycles > 20000 || pack_idle(0)) begin
+        fail("lane 0 took every small sector while fs_tx_ready was low");
+        report_pending();
+        finish_run();
+      end
+    end
+    $display("[%0t ps] lane 0 stopped after %0d beats with its port held, releasing it", $time, pk_accepted[0]);
+    for (int port = 0; port < 4; port++) tx_hold[port] = 1'b0;
+    wait_phase(100000);
+    check_counters();
+    check_idle_status();
   endtask
 
   // Registers of every node
@@ -1889,6 +1973,22 @@ module serin_ppk_tb;
     // Counters past 511
     run_phase("count", 100000);
     check_counters();
+    test_changing_writes();
+  endtask
+
+  // Writes whose data changes from frame to frame, with frames for later nodes passing between
+  task automatic test_changing_writes();
+    logic [31:0] data;
+    logic [31:0] other;
+    for (int n = 0; n < 4; n++) begin
+      data = n % 2 == 0 ? random32() : ~data;
+      other = random32();
+      ring_write(1, 8'h0A, data, "lane 0 SCRATCH");
+      ring_write(2 + n % 3, 8'h0A, other, "SCRATCH of a later lane");
+      ring_read(1, 8'h0A, data, "lane 0 SCRATCH after a frame for a later node");
+      ring_read(2 + n % 3, 8'h0A, other, "SCRATCH of a later lane");
+    end
+    $display("[%0t ps] lane SCRATCH writes with changing data read back", $time);
   endtask
 
   // STATUS while lane 0 is inside a transfer and lane 1 has its slots full
@@ -1974,6 +2074,7 @@ module serin_ppk_tb;
     end
     void'($value$plusargs("seed=%d", seed));
     ring_trace = $test$plusargs("ring_trace");
+    up_trace = $test$plusargs("up_trace");
     random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA77);
     for (int n = 0; n < test_name.len(); n++) begin
       random_state = random_state * 31 + int'(test_name[n]);

@@ -39,6 +39,9 @@ FIRST_AGAIN = 0x02
 HOLD = 0x04
 PAUSE = 0x08
 
+# Request flag: wait until every earlier request of the lane and port is answered
+PACED = 1 << 63
+
 # Payload source shared with the testbench
 
 
@@ -209,6 +212,8 @@ class Phase:
         self.keys = 0x100 * (1 + len(run.phases))
         self.start_route = top.route
         self.info = {}
+        self.request_gates = {}
+        self.up_gates = {}
         self.unchecked = set()
         run.phases.append(self)
 
@@ -299,6 +304,12 @@ class Phase:
         self.read(port, lane, tag, data, requests, **options)
         return requests
 
+    def check_only(self, lane, order_errors=False):
+        """Read back only the counters of ``lane``, and RX_ORDER_ERRORS when asked, at the phase end."""
+        self.unchecked |= {(node, address) for node in range(1, 5) if node != lane + 1 for address in range(16)}
+        if not order_errors:
+            self.unchecked.add((0, 0x02))
+
     # Output
 
     def finish(self):
@@ -341,7 +352,8 @@ class Phase:
         for lane in range(4):
             for request in self.requests[lane]:
                 image.sections[REQUESTS + lane].append(
-                    int(request.last) << 62 | request.index << 54 | request.tag << 50
+                    (PACED if getattr(request, "paced", False) else 0)
+                    | int(request.last) << 62 | request.index << 54 | request.tag << 50
                     | request.port << 48 | request.lba)
 
         # Unpack expectations
@@ -365,6 +377,10 @@ class Phase:
         image.sections[COUNTERS] = values
         image.sections[INFO] = [self.start_route, self.info.get("flags", 0), self.info.get("held", 0),
                                 self.info.get("route", top.route)]
+        for gates in (self.request_gates, self.up_gates):
+            for lane in range(4):
+                closed, opened = gates.get(lane, (0, 0))
+                image.sections[INFO].append(opened << 16 | closed)
 
         # Check the compression round trip
         for number in range(len(image.blobs)):
@@ -907,6 +923,88 @@ def build_reads(run):
             first += size
     mixed.finish()
 
+    # Lane 0: each port in turn reads damaged chains with paced requests while its partner queues
+    for port in (1, 3, 0, 2):
+        paced_read(run, f"paced{port}", port, port ^ 1, next_tag(port), next_tag(port ^ 1))
+
+    # Lane 0: small sectors with requests let through in bursts, then with bf_up_ready in bursts
+    queue = run.phase("queue")
+    stream = small_sectors(queue, 0, 150, rng)
+    queue.stream_read(2, 0, next_tag(2), 0, len(stream["codewords"]), source=stream)
+    queue.request_gates[0] = (150, 60)
+    queue.finish()
+    stall = run.phase("stall")
+    stream = small_sectors(stall, 0, 70, rng)
+    data = [c.data for c in stream["codewords"]]
+    tag = next_tag(3)
+
+    # Start the read at index 0x4D so that the indexes carry high bits, at the cost of one order error
+    read_requests = model.requests_for_read(stream["sectors"], 0, len(data), 3, tag)
+    for request in read_requests:
+        request.index += 0x4D
+    stall.read(3, 0, tag, data, read_requests, first_index=0x4D)
+    stall.up_gates[0] = (200, 40)
+    stall.finish()
+
+    # Lane 0: records that end on a codeword boundary or leave a split header
+    edge = run.phase("boundary")
+    packer = model.LanePacker(0)
+    ends = []
+    for left in (0, 3, 0, 8, 0, 1, 7, 0, 12, 0):
+        leave_bytes(edge, 0, left, rng, packer)
+        ends.append((len(packer.codewords), left))
+    add_sector(edge, 0, rng.randrange(512, 1500), False, rng, packer)
+    packer.flush()
+    stream = stream_of(packer)
+    total = len(stream["codewords"])
+    edge.stream_read(0, 0, next_tag(0), 0, total, source=stream)
+    for number, (closed, left) in enumerate(ends[:6]):
+        port = number % 4
+        last = closed - 1 if left == 0 else closed
+        first = max(0, last - 1)
+        edge.stream_read(port, 0, next_tag(port), first, last - first + 1, source=stream)
+        if left == 0 and last + 2 < total:
+            edge.stream_read(port, 0, next_tag(port), last + 1, 2, source=stream)
+    edge.check_only(0, order_errors=True)
+    edge.finish()
+
+
+def small_sectors(phase, lane, count, rng):
+    """A stream of ``count`` sectors of 1 to 120 bytes, packed by the model alone."""
+    packer = model.LanePacker(lane)
+    for _ in range(count):
+        add_sector(phase, lane, rng.randrange(1, 121), False, rng, packer)
+    packer.flush()
+    return stream_of(packer)
+
+
+def paced_read(run, name, port, partner, tag, partner_tag):
+    """A damaged read of lane 0 with one request open at a time, and the partner port's full queue."""
+    rng = run.rng
+    phase = run.phase(name)
+    packer = model.LanePacker(0)
+    for _ in range(40):
+        add_sector(phase, 0, rng.randrange(150, 600), False, rng, packer)
+    packer.flush()
+    stream = stream_of(packer)
+    data = [c.data for c in stream["codewords"]]
+    sectors = stream["sectors"]
+    count = len(data) - 1
+
+    # Damage the first header of every other codeword, so that its requests end NOT_FOUND
+    damaged = list(data)
+    for number in range(0, count, 2):
+        first = next((s for s in sectors if s.codeword == number
+                      and s.address == model.offset_field(data[number])), None)
+        if first is not None and first.address + model.HEADER_BYTES <= model.CODEWORD_BYTES:
+            damage_header(damaged, first, "crc", rng)
+    read_requests = model.requests_for_read(sectors, 0, count, port, tag)
+    for request in read_requests:
+        request.paced = True
+    phase.read(port, 0, tag, damaged[:count], read_requests)
+    phase.stream_read(partner, 0, partner_tag, 1, 2, source=stream, delay=40)
+    phase.finish()
+
 
 def build_raw_stream(run):
     rng = run.rng
@@ -961,6 +1059,15 @@ def build_backpressure(run):
         total = len(run.stored[lane]["codewords"])
         phase.stream_read(port, lane, number + 1, first, min(count, total - first))
     phase.finish()
+
+    # Lane 0: one-beat sectors that bring more stream bytes a cycle than its port carries
+    tiny = run.phase("tiny")
+    key = tiny.new_key()
+    for _ in range(600):
+        tiny.transfer(0, random_lba(rng), rng.randrange(9, 17), key=key)
+    tiny.flush(0)
+    tiny.check_only(0)
+    tiny.finish()
 
 
 def build_registers(run):
