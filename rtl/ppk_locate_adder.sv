@@ -1,38 +1,42 @@
 // Parallel-prefix adder
 
 module ppk_locate_adder #(
-  parameter int WIDTH = 14
+  parameter int WIDTH = 12
 ) (
   input  logic [WIDTH-1:0] a,
   input  logic [WIDTH-1:0] b,
-  output logic [WIDTH-1:0] sum
+  output logic [WIDTH-1:0] sum,
+  output logic             carry_out
 );
 
-  localparam int SPAN   = WIDTH - 1;
-  localparam int LEVELS = $clog2(SPAN);
+  localparam int LEVELS = $clog2(WIDTH);
 
-  logic [WIDTH-1:0]           half_sum;
-  logic [LEVELS:0][SPAN-1:0]  carry;
+  // Keep the group signals of every level. Synthesis maps this adder for
+  // area when it sees slack, and would fold the prefix tree back into a
+  // ripple chain, which the port budgets of the walker loop cannot afford.
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] span_generates;
+  (* keep *) logic [LEVELS:0][WIDTH-1:0] span_propagates;
 
-  assign half_sum = a ^ b;
-  assign carry[0] = a[SPAN-1:0] & b[SPAN-1:0];
+  assign span_generates[0]  = a & b;
+  assign span_propagates[0] = a ^ b;
 
   // Combine spans of doubling width (Kogge-Stone). A span propagates when
   // every half sum in it is set, and then it cannot generate, so one
   // multiplexer forms each group carry.
   for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    for (genvar i = 0; i < SPAN; i++) begin : g_bit
+    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
       if (i >= (1 << level)) begin : g_combine
-        logic span_propagates;
-
-        assign span_propagates    = &half_sum[i -: (1 << level)];
-        assign carry[level + 1][i] = span_propagates ? carry[level][i - (1 << level)] : carry[level][i];
+        assign span_generates[level + 1][i]  = span_propagates[level][i] ? span_generates[level][i - (1 << level)]
+                                                                          : span_generates[level][i];
+        assign span_propagates[level + 1][i] = span_propagates[level][i] && span_propagates[level][i - (1 << level)];
       end else begin : g_pass
-        assign carry[level + 1][i] = carry[level][i];
+        assign span_generates[level + 1][i]  = span_generates[level][i];
+        assign span_propagates[level + 1][i] = span_propagates[level][i];
       end
     end
   end
 
-  assign sum = half_sum ^ {carry[LEVELS], 1'b0};
+  assign sum       = span_propagates[0] ^ {span_generates[LEVELS][WIDTH-2:0], 1'b0};
+  assign carry_out = span_generates[LEVELS][WIDTH-1];
 
 endmodule

@@ -1,45 +1,53 @@
 // Slot memories and read ports
 
 module ppk_slot_memory (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  input  logic         fill_valid,
-  input  logic         fill_sel,
-  input  logic [7:0]   fill_addr,
-  input  logic [127:0] fill_data,
-  input  logic         mrd_valid,
-  input  logic [1:0]   mrd_slot,
-  input  logic [7:0]   mrd_word,
-  output logic [127:0] mrd_data,
-  input  logic         walk_request,
-  input  logic [1:0]   walk_slot,
-  input  logic [7:0]   walk_word,
-  output logic         walk_grant,
-  output logic [127:0] walk_data,
-  output logic         bank0_ce,
-  output logic [7:0]   bank0_addr,
-  input  logic [127:0] bank0_rdata,
-  output logic         bank1_ce,
-  output logic [7:0]   bank1_addr,
-  input  logic [127:0] bank1_rdata
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+  input  logic            fill_valid,
+  input  logic            fill_sel,
+  input  logic [7:0]      fill_addr,
+  input  logic [127:0]    fill_data,
+  input  logic            mrd_valid,
+  input  logic [1:0]      mrd_slot,
+  input  logic [7:0]      mrd_word,
+  output logic [127:0]    mrd_data,
+  input  logic [3:0]      walk_target,
+  input  logic [1:0]      walk_slot,
+  input  logic [7:0]      walk_word,
+  input  logic            walk_chain,
+  input  logic [3:0][7:0] walk_chain_word,
+  output logic            walk_grant,
+  output logic [127:0]    walk_data,
+  output logic            bank0_ce,
+  output logic [7:0]      bank0_addr,
+  input  logic [127:0]    bank0_rdata,
+  output logic            bank1_ce,
+  output logic [7:0]      bank1_addr,
+  input  logic [127:0]    bank1_rdata
 );
 
-  logic         write_valid;
-  logic         write_side;
-  logic [7:0]   write_addr;
-  logic [127:0] write_data;
-  logic         write_clk;
+  logic              write_valid;
+  logic              write_side;
+  logic [7:0]        write_addr;
+  logic [127:0]      write_data;
+  logic              write_clk;
 
-  logic [3:0]   fill_uses;
-  logic [3:0]   merge_uses;
-  logic [3:0]   walk_uses;
-  logic [3:0]   ce;
-  logic [1:0]   merge_source;
-  logic [1:0]   walk_source;
+  logic [3:0]        fill_uses;
+  logic [3:0]        merge_uses;
+  logic [3:0]        busy;
+  logic [3:0]        ce;
+  logic [3:0][7:0]   addr;
+  logic [1:0]        merge_source;
+  logic [1:0]        walk_source;
 
-  logic [127:0] data_a;
-  logic [127:0] data_b;
+  // Keep the addresses from registered sources and the selects apart from
+  // the walker's sums, so that synthesis does not chain them behind the sums
+  (* keep *) logic [3:0][7:0] held_addr;
+  (* keep *) logic [3:0]      chain_select;
+
+  logic [127:0]      data_a;
+  logic [127:0]      data_b;
   logic [3:0][127:0] slot_data;
 
   // Register the fill port
@@ -66,18 +74,32 @@ module ppk_slot_memory (
 
   // Arbitrate each memory: fill, then merge, then walker. A slot is filled
   // only while it is free, so the fill never meets a read and its priority
-  // only guards the write.
+  // only guards the write. The walker's target line comes late in the cycle,
+  // so it enters the enables with a single OR.
   assign fill_uses  = {1'b0, write_valid && write_side, 1'b0, write_valid && !write_side};
   assign merge_uses = mrd_valid ? (4'b0001 << mrd_slot) : 4'b0000;
-  assign walk_grant = walk_request && !fill_uses[walk_slot] && !merge_uses[walk_slot];
-  assign walk_uses  = walk_grant ? (4'b0001 << walk_slot) : 4'b0000;
-  assign ce         = fill_uses | merge_uses | walk_uses;
+  assign busy       = fill_uses | merge_uses;
+  assign walk_grant = |(walk_target & ~busy);
+  assign ce         = busy | walk_target;
+
+  // Address each memory. The walker's add result comes late in the cycle,
+  // so it enters last.
+  assign held_addr[0] = fill_uses[0] ? write_addr : (merge_uses[0] ? mrd_word : walk_word);
+  assign held_addr[1] = merge_uses[1] ? mrd_word : walk_word;
+  assign held_addr[2] = fill_uses[2] ? write_addr : (merge_uses[2] ? mrd_word : walk_word);
+  assign held_addr[3] = merge_uses[3] ? mrd_word : walk_word;
+
+  assign chain_select = {4{walk_chain}} & ~busy;
+
+  for (genvar memory = 0; memory < 4; memory++) begin : g_addr
+    assign addr[memory] = chain_select[memory] ? walk_chain_word[memory] : held_addr[memory];
+  end
 
   ppk_sram_256x128 u_sram_a (
     .clk   (clk),
     .ce    (ce[0]),
     .we    (fill_uses[0]),
-    .addr  (fill_uses[0] ? write_addr : (merge_uses[0] ? mrd_word : walk_word)),
+    .addr  (addr[0]),
     .wdata (write_data),
     .rdata (data_a)
   );
@@ -86,16 +108,16 @@ module ppk_slot_memory (
     .clk   (clk),
     .ce    (ce[2]),
     .we    (fill_uses[2]),
-    .addr  (fill_uses[2] ? write_addr : (merge_uses[2] ? mrd_word : walk_word)),
+    .addr  (addr[2]),
     .wdata (write_data),
     .rdata (data_b)
   );
 
   // Drive the top banks
   assign bank0_ce   = ce[1];
-  assign bank0_addr = merge_uses[1] ? mrd_word : walk_word;
+  assign bank0_addr = addr[1];
   assign bank1_ce   = ce[3];
-  assign bank1_addr = merge_uses[3] ? mrd_word : walk_word;
+  assign bank1_addr = addr[3];
 
   // Select read data by the slot of each reader's request
   always_ff @(posedge clk) begin

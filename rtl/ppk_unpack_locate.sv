@@ -58,9 +58,11 @@ module ppk_unpack_locate #(
   logic [3:0][7:0]       meta_index;
   logic                  release_pulse;
 
-  logic                  walk_request;
+  logic [3:0]            walk_target;
   logic [1:0]            walk_slot;
   logic [7:0]            walk_word;
+  logic                  walk_chain;
+  logic [3:0][7:0]       walk_chain_word;
   logic                  walk_grant;
   logic [127:0]          walk_data;
   logic [2:0]            walk_mark;
@@ -100,51 +102,55 @@ module ppk_unpack_locate #(
   );
 
   ppk_slot_memory u_slot_memory (
-    .clk          (clk),
-    .rst          (rst),
-    .scan_en      (scan_en),
-    .fill_valid   (fill_valid),
-    .fill_sel     (fill_sel),
-    .fill_addr    (fill_addr),
-    .fill_data    (fill_data),
-    .mrd_valid    (mrd_valid),
-    .mrd_slot     (mrd_slot),
-    .mrd_word     (mrd_word),
-    .mrd_data     (mrd_data),
-    .walk_request (walk_request),
-    .walk_slot    (walk_slot),
-    .walk_word    (walk_word),
-    .walk_grant   (walk_grant),
-    .walk_data    (walk_data),
-    .bank0_ce     (bank0_ce),
-    .bank0_addr   (bank0_addr),
-    .bank0_rdata  (bank0_rdata),
-    .bank1_ce     (bank1_ce),
-    .bank1_addr   (bank1_addr),
-    .bank1_rdata  (bank1_rdata)
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .fill_valid      (fill_valid),
+    .fill_sel        (fill_sel),
+    .fill_addr       (fill_addr),
+    .fill_data       (fill_data),
+    .mrd_valid       (mrd_valid),
+    .mrd_slot        (mrd_slot),
+    .mrd_word        (mrd_word),
+    .mrd_data        (mrd_data),
+    .walk_target     (walk_target),
+    .walk_slot       (walk_slot),
+    .walk_word       (walk_word),
+    .walk_chain      (walk_chain),
+    .walk_chain_word (walk_chain_word),
+    .walk_grant      (walk_grant),
+    .walk_data       (walk_data),
+    .bank0_ce        (bank0_ce),
+    .bank0_addr      (bank0_addr),
+    .bank0_rdata     (bank0_rdata),
+    .bank1_ce        (bank1_ce),
+    .bank1_addr      (bank1_addr),
+    .bank1_rdata     (bank1_rdata)
   );
 
   ppk_header_walker u_header_walker (
-    .clk          (clk),
-    .rst          (rst),
-    .fill_seq     (fill_seq),
-    .meta_offset  (meta_offset),
-    .meta_sor     (meta_sor),
-    .meta_eor     (meta_eor),
-    .meta_port    (meta_port),
-    .meta_tag     (meta_tag),
-    .meta_index   (meta_index),
-    .walk_request (walk_request),
-    .walk_slot    (walk_slot),
-    .walk_word    (walk_word),
-    .walk_grant   (walk_grant),
-    .walk_data    (walk_data),
-    .queue_full   (queue_full),
-    .push_valid   (push_valid),
-    .push_entry   (push_entry),
-    .walk_mark    (walk_mark),
-    .header_error (header_error),
-    .walk_idle    (walk_idle)
+    .clk             (clk),
+    .rst             (rst),
+    .fill_seq        (fill_seq),
+    .meta_offset     (meta_offset),
+    .meta_sor        (meta_sor),
+    .meta_eor        (meta_eor),
+    .meta_port       (meta_port),
+    .meta_tag        (meta_tag),
+    .meta_index      (meta_index),
+    .walk_target     (walk_target),
+    .walk_slot       (walk_slot),
+    .walk_word       (walk_word),
+    .walk_chain      (walk_chain),
+    .walk_chain_word (walk_chain_word),
+    .walk_grant      (walk_grant),
+    .walk_data       (walk_data),
+    .queue_full      (queue_full),
+    .push_valid      (push_valid),
+    .push_entry      (push_entry),
+    .walk_mark       (walk_mark),
+    .header_error    (header_error),
+    .walk_idle       (walk_idle)
   );
 
   ppk_sector_queue #(
