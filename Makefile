@@ -57,7 +57,7 @@ lane-final: lane-route
 # Write one corner a session, from an SDC without driving cells
 lane-abstract:
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner PPK_CORNER=$$corner \
 	    PPK_ODB=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb PPK_SPEF=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).spef \
 	    PPK_VIEWS=$(LANE_VIEWS) PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
@@ -93,10 +93,7 @@ top-final: top-route
 # Floorplan and scan checks
 # ---------------------------------------------------------------------------
 
-.PHONY: flow-ci check-floorplan check-floorplan-bad
-
-# Place the lane and hold it to its targets
-flow-ci: lane-place check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-top
 
 check-floorplan:
 	$(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level ppk_lane \
@@ -112,6 +109,47 @@ check-floorplan-bad:
 	  cat $(BUILD)/check_floorplan_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	cat $(BUILD)/check_floorplan_bad.log
 	grep -q "^FAIL pack pair orientation" $(BUILD)/check_floorplan_bad.log
+
+check-floorplan-top:
+	$(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level serin_ppk \
+	  --db $(TOP_RESULTS)/3_place.odb --config flow/serin_ppk/config.mk \
+	  --outline $(BUILD)/serin_ppk/floorplan/serin_ppk.mk --reports $(TOP_REPORTS) --logs $(TOP_LOGS)
+
+# ---------------------------------------------------------------------------
+# Early sign-off and the CI flow
+# ---------------------------------------------------------------------------
+
+.PHONY: early flow-ci
+
+# Judge the placed lane, and the synthesized top against the lane's views
+LANE_SIGNOFF ?= signoff/ppk_lane.toml
+TOP_SIGNOFF ?= signoff/serin_ppk.toml
+
+early:
+	signoff run $(LANE_SIGNOFF) --early $(LANE_RESULTS)/3_place.odb -j $(NUM_CORES)
+	signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_VIEWS) -j $(NUM_CORES)
+
+# Place the lane, synthesize the top and hold both to their constraints, from an empty folder
+# CI has 15 cores, and the function checks take about 6 of them beside this.
+CI_BUILD ?= $(BUILD)/ci
+CI_CORES ?= 9
+CI = $(MAKE) --no-print-directory BUILD=$(CI_BUILD) NUM_CORES=$(CI_CORES)
+
+flow-ci:
+	rm -rf $(CI_BUILD)
+	mkdir -p $(CI_BUILD)
+	@echo "flow-ci: lane synthesis and placement"
+	$(CI) lane-place
+	@echo "flow-ci: floorplan checks"
+	$(CI) check-floorplan
+	$(CI) check-floorplan-bad
+	@echo "flow-ci: lane views"
+	$(CI) lane-abstract ABSTRACT_SOURCE=3_place
+	@echo "flow-ci: top synthesis"
+	$(CI) top-synth
+	@echo "flow-ci: early sign-off"
+	$(CI) early
+	@echo "flow-ci: passed"
 
 # ---------------------------------------------------------------------------
 # Tests

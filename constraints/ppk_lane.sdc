@@ -88,14 +88,20 @@ set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 # Budget the scan ports
-# Chain 0 runs on clk_ring and chains 1 to 7 on clk_core.
+# Chain 0 runs on clk_ring and chains 1 to 11 on clk_core.
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 1} {$bit < 12} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
 set_input_delay {*}$core -max 470 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$ring -max 2500 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$ring -max 2500 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[0]}]
-set_input_delay {*}$core -max 470 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$core -max 470 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 470 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 470 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]

@@ -26,13 +26,13 @@ set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Split the scan ports by clock
-# Bit 8i is chain 0 of lane i and bit 32 is the top's own chain on clk_ring.
-set ring_chains {0 8 16 24 32}
+# Bit 12i is chain 0 of lane i and bit 48 is the top's own chain on clk_ring.
+set ring_chains {0 12 24 36 48}
 set ring_scan_in {}
 set ring_scan_out {}
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 36} {incr bit} {
+for {set bit 0} {$bit < 53} {incr bit} {
   if {$bit in $ring_chains} {
     lappend ring_scan_in "scan_in\[$bit\]"
     lappend ring_scan_out "scan_out\[$bit\]"

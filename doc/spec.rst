@@ -163,11 +163,16 @@ In its loop the walker reads the word that holds the header and takes the length
 and raw flag from it. The next position is n = offset + 12 + length. Below 4,096
 the next header is in the same slot, below 8,190 it is in the next slot at byte
 n - 4,094, and otherwise it is two slots on at byte n - 8,188. A header that lies
-within one word costs two cycles. In the first the memory is read, and in the
-second the length is selected and added into the position register, whose value
-drives the next read address. The read data
-(of a local SRAM or a top bank) is used in the loop without a register, so the loop
-cannot be pipelined. A header whose 8 bytes straddle two words costs one more
+within one word costs two cycles. In the read-data cycle the memory's output goes,
+by one-hot lines that the header offset set up a cycle before, straight into a
+header register and a 13-bit copy of the length. In the address cycle one 12-bit
+prefix adder for each of the four memories adds the length to the base of the
+candidate that lands in that memory (offset + 12, + 14 or + 16, modulo 4,096),
+and its sum drives that memory's address, so no select stands between the adder
+and the address pins. Each memory's enable comes from its own carry-out and its
+neighbour's, and the position register loads at the edge at which the memory takes
+the address. The read data (of a local SRAM or a top bank) enters the loop without
+a register, so the loop cannot be pipelined further. A header whose 8 bytes straddle two words costs one more
 read, and the second word can be word 0 of the next slot (from byte 2). The header
 CRC-8, the slot checks and the push of the entry follow the loop in later stages.
 
@@ -520,11 +525,13 @@ gate level                          35.7 ps      37.4 ps
 levels that fit                     17           16
 ==================================  ===========  ============
 
-The loop logic is a 2-byte select by the offset (4 levels), the add of the length
-to offset + 12, which is formed before the read data arrives (about 8 levels), and
-the three-way compare and select (3 levels). These 15 levels leave about 100 ps in
-``func`` and 70 ps in ``func_eol`` for wire and load in a local slot. The figures
-are estimates on the typical-only SRAM model.
+The read-data cycle holds only the placement of the header bytes (7 cells on the
+worst path), and the address cycle the adder and the memory enables (13 to 17
+cells). Placed in the lane at SS in ``func_eol`` with the 350 ps budget on the
+bank read data, the read-data cycle has +70 ps of slack and the address cycle
++66 ps, against -199 ps in ``lane-place-1`` when one cycle held the select, the
+add and the position select together. These figures rest on the typical-only
+SRAM model and are estimates.
 
 In a top slot the bank's read data also crosses from the fabric column into the
 lane, over a buffered route of a few hundred micrometres for lanes 0 and 3. The
@@ -533,10 +540,10 @@ lane is one hardened macro, so its input budget on ``bank0_rdata`` and
 path at SS in ``func_eol`` decides whether the top-slot loop keeps two cycles. If
 it does not, the loop takes three cycles in top slots. The walker then locates 85
 headers in 256 cycles (down to 36-byte sectors), and the queue floor stays at 1,012
-bytes. Placed timing missed the loop at both levels (lane -199 ps in
-``lane-place-1``, top -693 ps on the bank read data to lanes 0 and 3 in
-``top-place-1``), and the fix being made is the three-cycle fallback with the bank
-read data registered at the lane's input.
+bytes. The block's first placement (``top-place-1``) timed the
+bank read data at 941 ps at lane 3's pins (-693 ps), from a bank 375 um away in
+the far half of the column, so the top-slot loop needs that fallback: the bank read
+data registered at the lane's input. It is not in the RTL yet.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

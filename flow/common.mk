@@ -20,10 +20,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 937
 export SYNTH_MEMORY_MAX_BITS = 16384
 
 # Timing corners
-# The SRAM has one typical view, which serves both corners.
+# The SRAM has one typical view, which serves every corner.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FAKERAM_LIB)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 export PPK_MODE = flow
 

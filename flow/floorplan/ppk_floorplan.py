@@ -227,11 +227,12 @@ place_macro -macro_name u_lane1 -location {{{lane_x[1]} {lane_y}}} -orientation 
 place_macro -macro_name u_lane2 -location {{{lane_x[2]} {lane_y}}} -orientation MY
 place_macro -macro_name u_lane3 -location {{{lane_x[3]} {lane_y}}} -orientation MY
 
-# Place the banks of lanes 1 and 2 on the outer channels, of lanes 0 and 3 on the middle one
-place_sram_pair {{u_bank2.* u_bank6.*}} {pair_x[0]:.3f} {top_row}
-place_sram_pair {{u_bank3.* u_bank7.*}} {pair_x[0]:.3f} {bottom_row}
-place_sram_pair {{u_bank0.* u_bank4.*}} {pair_x[1]:.3f} {top_row}
-place_sram_pair {{u_bank1.* u_bank5.*}} {pair_x[1]:.3f} {bottom_row}
+# Place the banks of lanes 0 and 1 in the west half and of lanes 2 and 3 in the east half
+# Lanes 0 and 3 bring their buses furthest, along the strip, so their banks face the outer channels. Lanes 1 and 2 share the middle one.
+place_sram_pair {{u_bank0.* u_bank2.*}} {pair_x[0]:.3f} {top_row}
+place_sram_pair {{u_bank1.* u_bank3.*}} {pair_x[0]:.3f} {bottom_row}
+place_sram_pair {{u_bank4.* u_bank6.*}} {pair_x[1]:.3f} {top_row}
+place_sram_pair {{u_bank5.* u_bank7.*}} {pair_x[1]:.3f} {bottom_row}
 
 # Place the clock at the middle of the north edge
 place_pin -pin_name clk_core -layer M5 -location {{{middle} {height}}} -pin_size {{0.024 0.24}} -force_to_die_boundary

@@ -23,8 +23,13 @@ SRAM_LIFT = (8.0, 12.0)
 SRAM_HALO = 2.0
 FABRIC_SPAN = 0.6
 CLOCK_SPAN = 0.1
-CHAIN_COUNT = 8
+CHAIN_COUNT = 12
 CHAIN_LENGTH_MAX = 1100
+
+# Block targets
+BANK_CHANNEL_MIN = 10.0
+LANES_WEST = (0, 1)
+OUTER_LANES = (0, 3)
 MAX_LAYER = {"ppk_lane": "M6", "serin_ppk": "M7"}
 
 failures = []
@@ -187,6 +192,57 @@ def check_lane_pins(block):
     check(off <= CLOCK_SPAN * width, "clock pin", f"clk_core {off:.1f} um from the middle of the north edge")
 
 
+def pin_box(block, iterms):
+    """Bounding box of some instance pins, in microns."""
+    boxes = [box_um(block, iterm.getBBox()) for iterm in iterms]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def box_center(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_top_banks(block, boxes):
+    """Each lane's banks in its own half, pins facing a logic channel, lanes 0 and 3 on the outer faces."""
+    lanes = {int(name[6:]): block.findInst(name) for name in boxes if re.fullmatch(r"u_lane\d+", name)}
+    banks = {int(re.match(r"u_bank(\d+)\.", name).group(1)): block.findInst(name) for name in boxes if re.match(r"u_bank\d+\.", name)}
+    if len(lanes) != 4 or len(banks) != 8:
+        check(False, "bank placement", f"found {len(lanes)} lanes and {len(banks)} banks")
+        return
+    middle = (boxes[lanes[1].getName()][2] + boxes[lanes[2].getName()][0]) / 2
+    print(f"column middle at x {middle:.1f} um")
+    for number in sorted(banks):
+        bank = banks[number]
+        lane = lanes[number // 2]
+        bank_box = boxes[bank.getName()]
+        read_pins = pin_box(block, [i for i in bank.getITerms() if i.getMTerm().getName().startswith("rd_out")])
+        lane_pins = pin_box(block, [i for i in lane.getITerms() if i.getMTerm().getName().startswith(f"bank{number % 2}_rdata")])
+        (bx, by), (lx, ly) = box_center(read_pins), box_center(lane_pins)
+        distance = abs(bx - lx) + abs(by - ly)
+        faces_west = bx < (bank_box[0] + bank_box[2]) / 2
+        edge = bank_box[0] if faces_west else bank_box[2]
+
+        # Measure the free width in front of the pins
+        front = []
+        for name, box in boxes.items():
+            if name == bank.getName() or min(box[3], bank_box[3]) - max(box[1], bank_box[1]) <= 1e-3:
+                continue
+            if faces_west and box[2] <= edge + 1e-3:
+                front.append(edge - box[2])
+            elif not faces_west and box[0] >= edge - 1e-3:
+                front.append(box[0] - edge)
+        core = box_um(block, block.getCoreArea())
+        front.append(edge - core[0] if faces_west else core[2] - edge)
+        channel = min(front)
+        lane_number = number // 2
+        west_half = bank_box[2] <= middle + 1e-3
+        side_ok = west_half if lane_number in LANES_WEST else bank_box[0] >= middle - 1e-3
+        outer_ok = lane_number not in OUTER_LANES or faces_west == (lane_number in LANES_WEST)
+        ok = channel >= BANK_CHANNEL_MIN and side_ok and outer_ok
+        check(ok, f"bank {number}", f"{bank.getName()} {bank.getOrient()}, pins face {'west' if faces_west else 'east'} onto "
+              f"{channel:.1f} um, {'west' if west_half else 'east'} half, {distance:.1f} um from u_lane{lane_number}'s bank{number % 2}_rdata")
+
+
 def clock_root(iterm):
     net = iterm.getNet()
     for _ in range(32):
@@ -218,7 +274,7 @@ def scan_loads(net, parity=0, depth=0):
         master = iterm.getInst().getMaster().getName()
         if pin == "SI":
             found.append((iterm, parity))
-        elif depth < 16 and re.match(r"(BUF|HB|INV)", master) and pin == "A":
+        elif depth < 64 and re.match(r"(BUF|HB|INV)", master) and pin == "A":
             after = iterm.getInst().findITerm("Y").getNet()
             if after is not None:
                 found += scan_loads(after, parity + (1 if master.startswith("INV") else 0), depth + 1)
@@ -350,6 +406,8 @@ def main():
     if args.level == "ppk_lane":
         check_lane_srams(block, boxes)
         check_lane_pins(block)
+    else:
+        check_top_banks(block, boxes)
     check_chains(block, args.level)
     check_layers(block, settings, args.level)
     check_supplies(block)

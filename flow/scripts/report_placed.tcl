@@ -1,7 +1,11 @@
-# Placed timing at the slow corner
+# Placed timing at one corner
 
-# Read the slow corner only
-foreach lib $::env(SLOW_LIB_FILES) {
+# Read one corner, the slow one unless PPK_CORNER names another
+set corner slow
+if {[info exists ::env(PPK_CORNER)]} {
+  set corner $::env(PPK_CORNER)
+}
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(PPK_ODB)
@@ -47,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts $report "mode func_eol, slow corner, scan_en held at 0, placement parasitics"
+puts $report "mode func_eol, $corner corner, scan_en held at 0, placement parasitics"
 puts $report [format "cells %d (flops %d, clock gates %d, SLVT %.1f%%)" $cells $flops $gates [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell area %.0f um2, macros %d (%.0f um2), core %.0f um2, utilization %.1f%%" \
   $area $macros $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
