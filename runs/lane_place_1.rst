@@ -22,9 +22,9 @@ loop with 110 ps less at its start.
 
 Cause: the loop put the SRAM access, the byte select, the add and the three-way
 select into one cycle, and left the other cycle to carry the position register to
-the address pins. The fix is for the walker to read its data from registers at the
-lane's input and to spread the loop over three cycles (the plan's fallback for top
-slots), so no cycle holds both the read data and the add.
+the address pins. Fix: the read-data cycle now only places the header bytes into
+a register, and the address cycle adds the length in one prefix adder for each
+memory, whose sum drives that memory's address. ``lane-place-2`` shows the result.
 
 The cell count is 2.4 times the plan's 26,000. The flops alone (9,356) are a
 third of that estimate: per-port request queues, the 48-byte pack window with its

@@ -16,22 +16,26 @@ the slow corner with end-of-life derates.
 banks in the central column. The picture is dominated by the power grid.*
 
 The design is not signed off. It has been placed at both levels; clock tree,
-routing and the full sign-off run are still to come.
+routing and the full sign-off run are still to come. The figures below come
+from the commits named beside them.
 
 ## Targets and results
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` (189f541) |
-| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` (189f541) |
-| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (1a85344) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants` (1a85344) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 24 of 30 (open), control passed | `signoff --only mutants` (1a85344) |
+| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` in CI dry run (48bea01) |
+| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` in CI dry run (48bea01) |
+| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (48bea01) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` (48bea01) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` (48bea01) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
-| Lane cells | 26,000 planned | 67,446 placed | `lane-place-1` (d5e3ae5) |
-| Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | -199.4 ps | `lane-place-1` (d5e3ae5) |
+| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (48bea01 flow, c7eefc9 RTL) |
+| Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
+| Scan chain length | about 1,000 flops | 820 at most (lane) | `lane-place-2` (c7eefc9) |
+| Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | +0.4 ps | `lane-place-2` (c7eefc9) |
 | Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -693.0 ps | `top-place-1` (189f541) |
-| Setup, hold, transition, insertion delay, skew, IR drop, DRC, LVS | the specification's | not run | |
+| SLVT share | at most 28% | 9.2% (lane) | `lane-place-2` (c7eefc9) |
+| Setup and hold after the tree, transition, insertion delay, skew, hold buffers, IR drop, DRC, LVS | the specification's | not run | |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -39,18 +43,21 @@ Figures from `runs/` name their run; the runs and their records are in
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL of both
-levels at full size, the self-checking testbench with all runs passing, the
-four-state reset check, constraints for all four modes, the ORFS flow of both
-levels through placement with scan stitched, and the floorplan check.
+levels at full size, the self-checking testbench with all runs passing and the
+mutant bars met at both levels, the four-state reset check, constraints for all
+four modes with early sign-off passing, the ORFS flow of both levels through
+placement with scan stitched, the floorplan check, and placed lane timing.
 
 Open:
-- Placed timing at both levels misses the 5% window; the lane-to-bank read path
-  needs the walker's three-cycle loop and the bank reassignment described in
-  `runs/`.
-- The lane is 2.4 times its planned cell count; the specification carries the
+- The block misses placed timing on the bank read data to lanes 0 and 3
+  (-693 ps in `top-place-1`, 375 um from bank to lane). The top-slot loop needs
+  the plan's three-cycle fallback with the bank read data registered at the
+  lane's input; the RTL does not have it yet. The floorplan now puts each lane's
+  banks in the column half on its side, which is not yet placed.
+- The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
-- Lane-level mutants: 24 of 30 caught (26 needed).
-- Clock tree, routing, GDS, hand-off views and the full `signoff run` of each level.
+- Clock tree, routing, GDS, hand-off views, the scan shift simulation, flat
+  timing, and the full `signoff run` of each level.
 
 ## Using it
 
