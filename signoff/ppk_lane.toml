@@ -31,3 +31,79 @@ sdc = ["constraints/ppk_lane.sdc"]
 synth = "build/flow/ppk_lane/results/asap7/ppk_lane/base/1_2_yosys.v"
 odb = "build/flow/ppk_lane/results/asap7/ppk_lane/base/6_final.odb"
 gds = "build/flow/ppk_lane/results/asap7/ppk_lane/base/6_final.gds"
+
+# Port budgets of the lane, derived from the top's paths (constraints/ppk_lane.sdc)
+[[timing.port]]
+name = "bf*"
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "bank*_rdata*"
+input_ns = [0.0, 0.350]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "bank*"
+output_ns = [0.0, 0.200]
+load_ff = 4
+
+[[timing.port]]
+name = "tx_ready"
+input_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "tx_*"
+output_ns = [0.0, 0.470]
+load_ff = 4
+
+[[timing.port]]
+name = "slot_release"
+output_ns = [0.0, 0.375]
+load_ff = 4
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "slot_*"
+input_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_core"
+input_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "lane_id*"
+input_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_ring"
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan*"
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
