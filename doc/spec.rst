@@ -542,8 +542,10 @@ it does not, the loop takes three cycles in top slots. The walker then locates 8
 headers in 256 cycles (down to 36-byte sectors), and the queue floor stays at 1,012
 bytes. The block's first placement (``top-place-1``) timed the
 bank read data at 941 ps at lane 3's pins (-693 ps), from a bank 375 um away in
-the far half of the column, so the top-slot loop needs that fallback: the bank read
-data registered at the lane's input. It is not in the RTL yet.
+the far half of the column. With each lane's banks in the column half on its side
+(``top-place-2``) the data still arrives at 811 ps, 295 ps late, so the top-slot
+loop needs that fallback: the bank read data registered at the lane's input. It is
+not in the RTL yet.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -12,7 +12,7 @@ the slow corner with end-of-life derates.
 
 ![Placed block](doc/figures/serin_ppk_placed.png)
 
-*The block after placement (run `top-place-1`): lanes 0 to 3 in a row, the eight
+*The block after placement (run `top-place-2`): lanes 0 to 3 in a row, the eight
 banks in the central column. The picture is dominated by the power grid.*
 
 The design is not signed off. It has been placed at both levels; clock tree,
@@ -33,7 +33,7 @@ from the commits named beside them.
 | Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
 | Scan chain length | about 1,000 flops | 820 at most (lane) | `lane-place-2` (c7eefc9) |
 | Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | +0.4 ps | `lane-place-2` (c7eefc9) |
-| Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -693.0 ps | `top-place-1` (189f541) |
+| Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -330.9 ps | `top-place-2` (c7eefc9) |
 | SLVT share | at most 28% | 9.2% (lane) | `lane-place-2` (c7eefc9) |
 | Setup and hold after the tree, transition, insertion delay, skew, hold buffers, IR drop, DRC, LVS | the specification's | not run | |
 
@@ -49,11 +49,11 @@ four modes with early sign-off passing, the ORFS flow of both levels through
 placement with scan stitched, the floorplan check, and placed lane timing.
 
 Open:
-- The block misses placed timing on the bank read data to lanes 0 and 3
-  (-693 ps in `top-place-1`, 375 um from bank to lane). The top-slot loop needs
-  the plan's three-cycle fallback with the bank read data registered at the
-  lane's input; the RTL does not have it yet. The floorplan now puts each lane's
-  banks in the column half on its side, which is not yet placed.
+- The block misses placed timing (-330.9 ps in `top-place-2`). The bank read
+  data to lanes 0 and 3 misses by up to 295 ps: the top-slot loop needs the plan's
+  three-cycle fallback with the bank read data registered at the lane's input,
+  which the RTL does not have yet. The worst endpoint is a long scan hop in the
+  inbound crossbar.
 - The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
 - Clock tree, routing, GDS, hand-off views, the scan shift simulation, flat
