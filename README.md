@@ -29,7 +29,7 @@ from the commits named beside them.
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` (48bea01) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` (48bea01) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
-| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (48bea01 flow, c7eefc9 RTL) |
+| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (94975c7) |
 | Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
 | Scan chain length | about 1,000 flops | 820 at most (lane) | `lane-place-2` (c7eefc9) |
 | Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | +0.4 ps | `lane-place-2` (c7eefc9) |
@@ -67,7 +67,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, four-state check, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
+| `make ci` | the test command (about 30 minutes on 15 cores): model tests, four-state check, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
 | `make lane-place`, `make top-place` | synthesize and place a level |
 | `make lane-abstract` | write the lane's LEF and Liberty views for the top |
 | `make xcheck` | four-state reset check in Icarus |
