@@ -14,7 +14,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-place-1``          189f541   placement    -693.0    -175.50      +40.6   --        --    35,990 cells, 722 x 242 um
 ``lane-place-2``         c7eefc9   placement    +0.4      0.00         -4.4    --        --    59,443 cells, 131 x 192 um
 ``top-place-2``          c7eefc9   placement    -330.9    -27.09       +40.1   --        --    36,640 cells, 709 x 238 um
+``top-place-3``          c7eefc9   placement    -261.9    -27.3        +40.4   --        --    36,552 cells, 709 x 238 um
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
-`lane-place-2 <lane_place_2.rst>`_, `top-place-2 <top_place_2.rst>`_.
+`lane-place-2 <lane_place_2.rst>`_, `top-place-2 <top_place_2.rst>`_,
+`top-place-3 <top_place_3.rst>`_.

@@ -2,7 +2,8 @@
 
 read_db $::env(PPK_ODB)
 
-# Save at about 1,200 pixels across
+# Save at about 1,200 pixels across, without the supply nets that would cover the cells
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1200.0}] $::env(PPK_IMAGE)
+save_image -resolution [expr {$width / 1200.0}] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PPK_IMAGE)
 puts "layout: wrote $::env(PPK_IMAGE)"

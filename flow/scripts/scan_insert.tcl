@@ -131,26 +131,28 @@ proc scan_stitch {} {
   }
 
   set buffer [$db findMaster BUFx2_ASAP7_75t_[scan_vt $block]]
-  set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set die [$block getDieArea]
+  set span [expr {max([$die dx], [$die dy])}]
+  set side 1024
   set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
   puts $report [format "%-6s %-9s %-7s %-11s %s" chain clock length inversions last]
   dict for {clock flops} $groups {
     set bits [dict get $ports $clock]
 
-    # Order the flops in a snake through bands of 20 rows
+    # Order the flops along a Hilbert curve over the die
+    # A snake through rows of the whole die jumps between distant groups of flops, up to 430 um at the block.
     set keyed {}
     foreach flop $flops {
       lassign $flop inst x y
-      set row [expr {$y / $band}]
-      set along [expr {$row % 2 ? -$x : $x}]
-      lappend keyed [list $row $along $inst]
+      set index [scan_hilbert $side [expr {$x * ($side - 1) / $span}] [expr {$y * ($side - 1) / $span}]]
+      lappend keyed [list $index $inst]
     }
     set order {}
-    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order [lindex $item 2]
+    foreach item [lsort -integer -index 0 $keyed] {
+      lappend order [lindex $item 1]
     }
 
-    # Cut the snake into one piece a chain
+    # Cut the order into one piece a chain
     set count [llength $order]
     set chains [llength $bits]
     for {set chain 0} {$chain < $chains} {incr chain} {
@@ -196,6 +198,24 @@ proc scan_stitch {} {
     }
   }
   close $report
+}
+
+# Give a point of a grid its place along a Hilbert curve
+proc scan_hilbert {side x y} {
+  set index 0
+  for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+    set right [expr {($x & $step) > 0}]
+    set up [expr {($y & $step) > 0}]
+    incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+    if {!$up} {
+      if {$right} {
+        set x [expr {$side - 1 - $x}]
+        set y [expr {$side - 1 - $y}]
+      }
+      lassign [list $y $x] x y
+    }
+  }
+  return $index
 }
 
 # Read the primary threshold flavor from the flops

@@ -33,7 +33,7 @@ from the commits named beside them.
 | Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
 | Scan chain length | about 1,000 flops | 820 at most (lane) | `lane-place-2` (c7eefc9) |
 | Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | +0.4 ps | `lane-place-2` (c7eefc9) |
-| Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -330.9 ps | `top-place-2` (c7eefc9) |
+| Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -261.9 ps | `top-place-3` (c7eefc9 RTL, scan order of the next commit) |
 | SLVT share | at most 28% | 9.2% (lane) | `lane-place-2` (c7eefc9) |
 | Setup and hold after the tree, transition, insertion delay, skew, hold buffers, IR drop, DRC, LVS | the specification's | not run | |
 
@@ -49,11 +49,11 @@ four modes with early sign-off passing, the ORFS flow of both levels through
 placement with scan stitched, the floorplan check, and placed lane timing.
 
 Open:
-- The block misses placed timing (-330.9 ps in `top-place-2`). The bank read
-  data to lanes 0 and 3 misses by up to 295 ps: the top-slot loop needs the plan's
+- The block misses placed timing (-261.9 ps in `top-place-3`). The bank read
+  data to lanes 0 and 3 misses by up to 262 ps: the top-slot loop needs the plan's
   three-cycle fallback with the bank read data registered at the lane's input,
-  which the RTL does not have yet. The worst endpoint is a long scan hop in the
-  inbound crossbar.
+  which the RTL does not have yet. `tx_ready` to the lanes is combinational after
+  the outbound grant logic (-148 ps).
 - The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
 - Clock tree, routing, GDS, hand-off views, the scan shift simulation, flat
