@@ -12,8 +12,8 @@ the slow corner with end-of-life derates.
 
 ![Placed block](doc/figures/serin_ppk_placed.png)
 
-*The block after placement (run `top-place-2`): lanes 0 to 3 in a row, the eight
-banks in the central column. The picture is dominated by the power grid.*
+*The block after placement (run `top-place-3`): lanes 0 to 3 in a row, the eight
+banks in the central column, supply nets hidden.*
 
 The design is not signed off. It has been placed at both levels; clock tree,
 routing and the full sign-off run are still to come. The figures below come
