@@ -63,6 +63,7 @@ lane-abstract:
 	    PPK_VIEWS=$(LANE_VIEWS) PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
 	done
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/ppk_lane_synth.v
+	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/ppk_lane.gds)
 
 top-synth:
 	$(TOP) synth

@@ -38,6 +38,7 @@ lane_views = "build/flow/ppk_lane/views"
 [[macro]]
 name = "ppk_lane"
 lef = "$lane_views/ppk_lane.lef"
+gds = "$lane_views/ppk_lane.gds"
 lib = { slow = "$lane_views/ppk_lane_slow.lib", typical = "$lane_views/ppk_lane_typical.lib", fast = "$lane_views/ppk_lane_fast.lib" }
 
 # Port budgets in the shift modes, which the functional entries above leave out

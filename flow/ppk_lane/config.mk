@@ -26,4 +26,5 @@ export PLACE_DENSITY = 0.62
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock trunks take M5 and M6. Leaf nets, which clock flops and SRAMs, route like signals.
+export MIN_CLK_ROUTING_LAYER = M5

@@ -1,10 +1,15 @@
 # Timing repair after the clock tree
 
+# Clock the SRAMs from the register tree
+source $::env(FLOW_SCRIPTS)/sram_clocks.tcl
+
 # Read the constraints against the built tree
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 source $::env(PPK_SDC)
 estimate_parasitics -placement
+report_clock_skew
+report_clock_min_period
 
 # Repair setup and hold
 repair_timing_helper

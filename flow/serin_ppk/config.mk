@@ -13,6 +13,7 @@ export PPK_SDC = $(SDC_FILE)
 export PPK_LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/ppk_lane/views
 export ADDITIONAL_LEFS = $(FAKERAM_LEF) $(PPK_LANE_VIEWS)/ppk_lane.lef
 export ADDITIONAL_LIBS = $(FAKERAM_LIB) $(PPK_LANE_VIEWS)/ppk_lane_slow.lib
+export ADDITIONAL_GDS = $(PPK_LANE_VIEWS)/ppk_lane.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(PPK_LANE_VIEWS)/ppk_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIB) $(PPK_LANE_VIEWS)/ppk_lane_fast.lib
 
@@ -29,4 +30,5 @@ export PLACE_DENSITY = 0.55
 # Signals route up to M7, and M8 and M9 carry the supply mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock trunks take M6 and M7. Leaf nets, which clock flops and SRAMs, route like signals.
+export MIN_CLK_ROUTING_LAYER = M6
