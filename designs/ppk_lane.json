@@ -60,6 +60,7 @@
   "bench": {
     "top": "serin_ppk_tb",
     "files": [
+      "rtl/ppk_codeword_skid.sv",
       "rtl/ppk_fs_rx_port.sv",
       "rtl/ppk_fs_tx_port.sv",
       "rtl/ppk_inbound_xbar.sv",

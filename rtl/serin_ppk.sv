@@ -197,6 +197,13 @@ module serin_ppk (
   logic [3:0]        lane_tx_last;
   logic [3:0][1:0]   lane_tx_page;
 
+  logic [3:0]        offer_valid;
+  logic [3:0]        offer_ready;
+  logic [3:0][127:0] offer_data;
+  logic [3:0]        offer_first;
+  logic [3:0]        offer_last;
+  logic [3:0][1:0]   offer_page;
+
   logic [3:0]        fill_valid;
   logic [3:0]        fill_sel;
   logic [3:0][7:0]   write_addr;
@@ -788,6 +795,28 @@ module serin_ppk (
     .fs_tx_page  (fs3_tx_page)
   );
 
+  // Register each lane's codeword stream
+  // The slice keeps the outbound crossbar's grant logic out of the lane's tx_ready path.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_codeword_skid
+    ppk_codeword_skid u_skid (
+      .clk       (clk_core),
+      .rst       (rst),
+      .scan_en   (scan_en),
+      .in_valid  (lane_tx_valid[lane]),
+      .in_ready  (lane_tx_ready[lane]),
+      .in_data   (lane_tx_data[lane]),
+      .in_first  (lane_tx_first[lane]),
+      .in_last   (lane_tx_last[lane]),
+      .in_page   (lane_tx_page[lane]),
+      .out_valid (offer_valid[lane]),
+      .out_ready (offer_ready[lane]),
+      .out_data  (offer_data[lane]),
+      .out_first (offer_first[lane]),
+      .out_last  (offer_last[lane]),
+      .out_page  (offer_page[lane])
+    );
+  end
+
   // Crossbars
   ppk_inbound_xbar u_inbound_xbar (
     .clk          (clk_core),
@@ -821,12 +850,12 @@ module serin_ppk (
     .clk        (clk_core),
     .rst        (rst),
     .route      (route),
-    .lane_valid (lane_tx_valid),
-    .lane_ready (lane_tx_ready),
-    .lane_data  (lane_tx_data),
-    .lane_first (lane_tx_first),
-    .lane_last  (lane_tx_last),
-    .lane_page  (lane_tx_page),
+    .lane_valid (offer_valid),
+    .lane_ready (offer_ready),
+    .lane_data  (offer_data),
+    .lane_first (offer_first),
+    .lane_last  (offer_last),
+    .lane_page  (offer_page),
     .port_valid (tx_valid),
     .port_ready (tx_ready),
     .port_data  (tx_data),
