@@ -56,7 +56,7 @@ set_output_delay {*}$core -min 0 $fabric_outputs
 #   bank0/1_rdata              in   350   bank clock-to-output 218 x 1.10 = 240, wire and repeaters 110
 #   bank0/1_ce, bank0/1_addr   out  200   bank setup 50 x 1.10 = 55, address mux 35, wire 110
 #   tx_*                       out  470   half the period for the outbound crossbar and its wire
-#   tx_ready                   in   470   half the period from the crossbar grant register
+#   tx_ready                   in   250   slice register clock-to-output 127 x 1.10 = 140, wire and repeaters 110
 #   fill_*, slot_*             in   375   40% of the period from the inbound crossbar registers
 #   slot_release               out  375   40% of the period to the slot counters
 #   rst_core                   in   375   40% of the period from the top's reset stage
@@ -72,7 +72,7 @@ set_output_delay {*}$core -max 200 $bank_address
 set_output_delay {*}$core -min 0 $bank_address
 set_output_delay {*}$core -max 470 $codeword_out
 set_output_delay {*}$core -min 0 $codeword_out
-set_input_delay {*}$core -max 470 $codeword_ready
+set_input_delay {*}$core -max 250 $codeword_ready
 set_input_delay {*}$core -min 0 $codeword_ready
 set_input_delay {*}$core -max 375 $fill_and_slot
 set_input_delay {*}$core -min 0 $fill_and_slot

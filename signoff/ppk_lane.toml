@@ -52,7 +52,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "tx_ready"
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.250]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
