@@ -4,8 +4,8 @@ Serin-PPK design review
 The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 11 are the findings of that
 review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 17
-to 22 are faults that the first runs of the design found: the unit and top-level
-testbenches, the four-state check and the first placement of each level. The fix
+to 23 are faults that the first runs of the design found: the unit and top-level
+testbenches, the four-state check and the placements of each level. The fix
 in each row is the design as it now stands, which the specification and *Serin-PPK
 interface* describe.
 
@@ -209,3 +209,16 @@ interface* describe.
      - minor
      - The port register's sideband is reset.
      - four-state check (``make xcheck``)
+   * - 23
+     - Placed timing of the block misses by 148 ps from ``ROUTE`` through the
+       outbound crossbar's grant logic to ``tx_ready`` of lane 3. ``tx_ready``
+       depended on the lane's own ``tx_valid`` and ``tx_first``, so the handshake
+       crossed the lane's boundary twice in one cycle. The lane's next-worst path
+       also starts at ``tx_ready`` (+0.4 ps in ``lane-place-2``).
+     - serious
+     - Each lane's codeword stream enters the top through a two-entry register
+       slice, and ``tx_ready`` comes from its register. The lane's ``tx_ready``
+       budget falls from 470 to 250 ps. The pack path takes one more cycle at
+       the same throughput.
+     - placed timing of the block (found in ``top-place-3``), ``raw_stream``,
+       ``backpressure``, ``workload``

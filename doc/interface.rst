@@ -535,12 +535,14 @@ number, wired straight through. The other ports face the top.
    * - ``tx_valid``, ``tx_ready``
      - out, in
      - 1, 1
-     - packed codeword stream to the outbound crossbar
+     - packed codeword stream to the top's register slice; ``tx_ready`` comes
+       from a register and is low while the top is in reset
    * - ``tx_data``, ``tx_first``, ``tx_last``, ``tx_page``
      - out
      - 128, 1, 1, 2
      - as on ``fs<j>_tx``; ``tx_valid`` with ``tx_first`` means a complete
-       codeword waits
+       codeword waits, and its words follow without a gap while ``tx_ready``
+       is high
    * - ``fill_valid``, ``fill_sel``, ``fill_addr``, ``fill_data``
      - in
      - 1, 1, 8, 128

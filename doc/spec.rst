@@ -34,6 +34,7 @@ lane   ``ppk_ring_node``, ``ppk_reg_port``,            ring node and lane regist
        ``ppk_lane_regs``
 top    ``ppk_fs_rx_port``, ``ppk_fs_tx_port``          south port registers
 top    ``ppk_inbound_xbar``                            fills the lanes' slots from the read ports
+top    ``ppk_codeword_skid``                           register slice on each lane's codeword stream
 top    ``ppk_outbound_xbar``                           sends complete codewords to the write ports
 top    ``u_bank0`` to ``u_bank7``                      codeword banks, 2i and 2i+1 for lane i
 top    ``ppk_top_regs``, ``ppk_reg_port``,             ring node, top registers, reset synchronizers
@@ -101,6 +102,25 @@ of time, so a lane that is still filling a codeword never blocks another lane's
 complete one. When a complete codeword already waits at the end of a transfer, the
 next grant must follow without an idle cycle, because one lost cycle a codeword uses
 up the throughput margin (see `Throughput`_).
+
+Each lane's ``tx_*`` stream enters the top through a two-entry register slice
+(``ppk_codeword_skid``), and the crossbar arbitrates among the slices' head words.
+The lane's ``tx_ready`` is driven by a register of the slice that is high while
+the slice's second entry is free, so the grant logic never reaches the lane. While
+the crossbar takes a word every cycle, the slice passes one word a cycle. When the
+crossbar stops, the word already under way waits in the second entry, and the
+slice resumes without a gap. A first word at the head therefore still means that
+the rest of the codeword waits in the lane, and a granted codeword moves in 256
+consecutive cycles while its port is ready. Should a lane's stream pause within a
+codeword, the port stays with its owner and waits, and no other lane is granted.
+The slice adds one cycle between the lane's codeword buffer and the port register.
+Its ``ready`` is low while the top's logic is in reset.
+
+The lane's ``tx_*`` outputs keep their 470 ps budget. Inside the lane they start
+at the codeword buffer's queue registers, and at the top only the wire, the slice's
+input multiplexer and its clock-gate enable follow them, far less logic than the
+crossbar that the budget was first set for. The ``tx_ready`` budget is the slice
+register's clock-to-output time and the wire, 250 ps in all.
 
 Inbound crossbar and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,8 +370,8 @@ resets:
 - the two reset pins, each through ``ppk_sync`` in its own domain
 
 Every flop is a scan flop, and no flop has an asynchronous reset because the kit's
-scan flops have none. Chains are split by clock domain and hold at most about 900
-flops. A lane has twelve chains (chain 0 on ``clk_ring``, chains 1 to 11 on
+scan flops have none. Chains are split by clock domain. A lane's chains hold at
+most about 900 flops, and a lane has twelve (chain 0 on ``clk_ring``, chains 1 to 11 on
 ``clk_core``) on ``scan_in[12i+11:12i]`` and ``scan_out[12i+11:12i]``. The top has
 five, on bit 48 for ``clk_ring`` and bits 49 to 52 for ``clk_core``, so the block
 has 53. The lane was planned with eight chains, but at the measured flop count
@@ -361,6 +381,10 @@ inverts the data it shifts, and a chain of odd length shifts its data out
 inverted. The lengths vary from run to run (even in ``lane-place-1``, three of four
 odd at the top in ``top-place-1``), so scan patterns must follow the parity in
 the run's chain report. Shift runs at 100 MHz on both clocks.
+
+The codeword slices add 1,068 flops to the top. By the RTL's flop count its four
+``clk_core`` chains grow from about 840 flops to about 1,110, which is over the
+planned length of about 1,000. This has not been placed yet.
 
 Clock gates (``ppk_clock_gate``) sit on the wide data register groups that load
 only with valid data, and each has its test enable on ``scan_en``. A lane has 43:
@@ -373,6 +397,8 @@ locate         1      fill port register
 deliver        32     merge request, tag and window stages, window accumulators, beat
                       FIFO slots, checker delay line, request queue entries
 =============  =====  ==================================================================
+
+The top has eight, on the head and second entry of each lane's codeword slice.
 
 Modes and derates
 -----------------
