@@ -39,6 +39,7 @@ module ppk_header_walker (
   logic        running;
   logic        second_word;
   logic        data_valid;
+  logic        data_pending;
   logic        advancing;
   logic [2:0]  position_seq;
   logic [11:0] position_byte;
@@ -221,26 +222,32 @@ module ppk_header_walker (
     end
   end
 
-  // Track the read state
+  // Track the read state. A top slot's data comes from the register at
+  // the lane input, a cycle after that of a local slot, so the walker
+  // waits one cycle longer there.
   always_ff @(posedge clk) begin
     if (rst) begin
-      running     <= 1'b0;
-      second_word <= 1'b0;
-      data_valid  <= 1'b0;
-      advancing   <= 1'b0;
+      running      <= 1'b0;
+      second_word  <= 1'b0;
+      data_valid   <= 1'b0;
+      data_pending <= 1'b0;
+      advancing    <= 1'b0;
     end else if (start) begin
-      running     <= 1'b1;
-      second_word <= 1'b0;
-      data_valid  <= 1'b0;
-      advancing   <= 1'b0;
+      running      <= 1'b1;
+      second_word  <= 1'b0;
+      data_valid   <= 1'b0;
+      data_pending <= 1'b0;
+      advancing    <= 1'b0;
     end else if (flush) begin
-      running     <= 1'b0;
-      second_word <= 1'b0;
-      data_valid  <= 1'b0;
-      advancing   <= 1'b0;
+      running      <= 1'b0;
+      second_word  <= 1'b0;
+      data_valid   <= 1'b0;
+      data_pending <= 1'b0;
+      advancing    <= 1'b0;
     end else begin
-      data_valid <= walk_request && walk_grant;
-      advancing  <= header_done;
+      data_valid   <= (walk_request && walk_grant && !walk_slot[0]) || data_pending;
+      data_pending <= walk_request && walk_grant && walk_slot[0];
+      advancing    <= header_done;
       if (header_done) begin
         second_word <= 1'b0;
       end else if (straddle_start) begin
@@ -256,7 +263,7 @@ module ppk_header_walker (
   // Request the word of the header, or the word after it. A header queue
   // entry that leaves in this cycle makes room for the next read.
   assign room       = (header_count == 2'd0) || ((header_count == 2'd1) && !advancing) || pop;
-  assign read_ready = running && !data_valid && room;
+  assign read_ready = running && !data_valid && !data_pending && room;
   assign read_cross = second_word && following_cross;
   assign read_seq   = read_cross ? seq_plus_one : position_seq;
 

@@ -48,7 +48,16 @@ module ppk_slot_memory (
 
   logic [127:0]      data_a;
   logic [127:0]      data_b;
-  logic [3:0][127:0] slot_data;
+  logic [1:0]        bank_read;
+  logic              bank0_clk;
+  logic              bank1_clk;
+  logic [127:0]      bank0_word;
+  logic [127:0]      bank1_word;
+  logic              merge_local;
+  logic              local_clk;
+  logic [127:0]      local_word;
+  logic [1:0]        merge_late_source;
+  logic [3:0][127:0] walk_slot_data;
 
   // Register the fill port
   always_ff @(posedge clk) begin
@@ -127,10 +136,61 @@ module ppk_slot_memory (
     if (walk_grant) begin
       walk_source <= walk_slot;
     end
+    merge_late_source <= merge_source;
   end
 
-  assign slot_data = {bank1_rdata, data_b, bank0_rdata, data_a};
-  assign mrd_data  = slot_data[merge_source];
-  assign walk_data = slot_data[walk_source];
+  // Register the bank read data at the lane input. The route from the
+  // fabric column leaves no time for logic behind the pins, so the bank
+  // slots return their data a cycle later than the local SRAMs.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_read   <= 2'b00;
+      merge_local <= 1'b0;
+    end else begin
+      bank_read   <= {ce[3], ce[1]};
+      merge_local <= mrd_valid && !mrd_slot[0];
+    end
+  end
+
+  ppk_clock_gate u_bank0_gate (
+    .clk         (clk),
+    .enable      (bank_read[0]),
+    .test_enable (scan_en),
+    .gated_clk   (bank0_clk)
+  );
+
+  ppk_clock_gate u_bank1_gate (
+    .clk         (clk),
+    .enable      (bank_read[1]),
+    .test_enable (scan_en),
+    .gated_clk   (bank1_clk)
+  );
+
+  always_ff @(posedge bank0_clk) begin
+    bank0_word <= bank0_rdata;
+  end
+
+  always_ff @(posedge bank1_clk) begin
+    bank1_word <= bank1_rdata;
+  end
+
+  // Delay the merge's local reads to the latency of the bank slots
+  ppk_clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (merge_local),
+    .test_enable (scan_en),
+    .gated_clk   (local_clk)
+  );
+
+  always_ff @(posedge local_clk) begin
+    local_word <= merge_source[1] ? data_b : data_a;
+  end
+
+  assign mrd_data = !merge_late_source[0] ? local_word
+                  : (merge_late_source[1] ? bank1_word : bank0_word);
+
+  // Pass the local SRAMs to the walker without a register
+  assign walk_slot_data = {bank1_word, data_b, bank0_word, data_a};
+  assign walk_data      = walk_slot_data[walk_source];
 
 endmodule
