@@ -53,7 +53,7 @@ set_output_delay {*}$core -min 0 $fabric_outputs
 # Derived from the top's paths, in ps at the slow corner:
 #
 #   Port                       Dir  Max   Derivation
-#   bank0/1_rdata              in   350   bank clock-to-output 218 x 1.10 = 240, wire and repeaters 110
+#   bank0/1_rdata              in   700   bank clock-to-output 218 x 1.10 = 240, wire and repeaters 460
 #   bank0/1_ce, bank0/1_addr   out  200   bank setup 50 x 1.10 = 55, address mux 35, wire 110
 #   tx_*                       out  470   half the period for the outbound crossbar and its wire
 #   tx_ready                   in   470   half the period from the crossbar grant register
@@ -65,8 +65,11 @@ set_output_delay {*}$core -min 0 $fabric_outputs
 #   scan_in, scan_out          both half the period of the chain's clock
 #   scan_en                    in   470   half the clk_core period
 #
-# The wire term is lane 0's path to its banks in the fabric column, about 250 um.
-set_input_delay {*}$core -max 350 $bank_read_data
+# The address wire term is lane 0's path to its banks in the fabric column, about 250 um. The
+# read data crosses up to about 300 um of the column (291 um from u_bank0 to lane 0 in
+# top-place-3) and ends in a flop next to the lane's pin. The 237 ps left in the period then
+# cover the setup uncertainty (28), the flop setup (30) and the wire from the pin to the flop.
+set_input_delay {*}$core -max 700 $bank_read_data
 set_input_delay {*}$core -min 0 $bank_read_data
 set_output_delay {*}$core -max 200 $bank_address
 set_output_delay {*}$core -min 0 $bank_address

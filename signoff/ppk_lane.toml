@@ -42,7 +42,7 @@ load_ff = 4
 
 [[timing.port]]
 name = "bank*_rdata*"
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
