@@ -5,9 +5,9 @@ The plan was reviewed against the requirements alone, by working concrete cases
 through it and recomputing its budgets. Rows 1 to 11 are the findings of that
 review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 17
 to 22 are faults that the first runs of the design found: the unit and top-level
-testbenches, the four-state check and the first placement of each level. The fix
-in each row is the design as it now stands, which the specification and *Serin-PPK
-interface* describe.
+testbenches, the four-state check and the first placement of each level. Row 23
+comes from a later placement of the block. The fix in each row is the design as it
+now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,15 @@ interface* describe.
      - minor
      - The port register's sideband is reset.
      - four-state check (``make xcheck``)
+   * - 23
+     - Placed timing of the block misses by 262 ps on the bank read data to lane
+       0 (``u_bank0`` to ``u_lane0/bank0_rdata``, 291 um, arriving at 777 ps
+       against 515 ps required). The walker loop still used the read data in
+       the cycle in which it arrived, so the fallback of row 11 is needed.
+     - serious
+     - The lane registers ``bank0_rdata`` and ``bank1_rdata`` at its input. The
+       walker loop takes three cycles a header in a top slot and two in a local
+       slot, and the merge reads every slot with a latency of 9 cycles to the
+       port. The lane's input budget on the bank read data rises from 350 to
+       700 ps.
+     - ``workload``, and placed timing of the block (found in ``top-place-3``)

@@ -564,7 +564,8 @@ number, wired straight through. The other ports face the top.
    * - ``bank0_ce``, ``bank0_addr``, ``bank0_rdata``
      - out, out, in
      - 1, 8, 128
-     - read port of top bank 2i (slot 1); read data unregistered
+     - read port of top bank 2i (slot 1); read data registered at the lane's
+       input
    * - ``bank1_ce``, ``bank1_addr``, ``bank1_rdata``
      - out, out, in
      - 1, 8, 128

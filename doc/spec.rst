@@ -120,7 +120,7 @@ the read's order is still delivered and is counted in ``RX_ORDER_ERRORS``.
 
 Banks 2i and 2i+1 belong to lane i. A bank is written only while its slot is free
 and read by the lane only while the slot is held, so the bank port needs no
-arbitration. Its read data goes to the lane without a register.
+arbitration. Its read data is registered at the lane's input.
 
 Four-slot ring
 ~~~~~~~~~~~~~~
@@ -159,22 +159,27 @@ The walker follows the chain of headers through the slots and pushes one entry
 for each located sector. Its position is a slot and a codeword byte address (2 to
 4,095).
 
-In its loop the walker reads the word that holds the header and takes the length
-and raw flag from it. The next position is n = offset + 12 + length. Below 4,096
-the next header is in the same slot, below 8,190 it is in the next slot at byte
+In its loop the walker reads the word that holds the header and takes the length and
+raw flag from it. The next position is n = offset + 12 + length. Below 4,096 the
+next header is in the same slot, below 8,190 it is in the next slot at byte
 n - 4,094, and otherwise it is two slots on at byte n - 8,188. A header that lies
-within one word costs two cycles. In the read-data cycle the memory's output goes,
-by one-hot lines that the header offset set up a cycle before, straight into a
-header register and a 13-bit copy of the length. In the address cycle one 12-bit
-prefix adder for each of the four memories adds the length to the base of the
-candidate that lands in that memory (offset + 12, + 14 or + 16, modulo 4,096),
-and its sum drives that memory's address, so no select stands between the adder
-and the address pins. Each memory's enable comes from its own carry-out and its
-neighbour's, and the position register loads at the edge at which the memory takes
-the address. The read data (of a local SRAM or a top bank) enters the loop without
-a register, so the loop cannot be pipelined further. A header whose 8 bytes straddle two words costs one more
-read, and the second word can be word 0 of the next slot (from byte 2). The header
-CRC-8, the slot checks and the push of the entry follow the loop in later stages.
+within one word costs two cycles in a local slot and three in a top slot. In the
+read-data cycle the memory's output goes, by one-hot lines that the header offset
+set up a cycle before, straight into a header register and a 13-bit copy of the
+length. In the address cycle one 12-bit prefix adder for each of the four memories
+adds the length to the base of the candidate that lands in that memory
+(offset + 12, + 14 or + 16, modulo 4,096), and its sum drives that memory's address,
+so no select stands between the adder and the address pins. Each memory's enable
+comes from its own carry-out and its neighbour's, and the position register loads at
+the edge at which the memory takes the address. A local SRAM's read data enters the
+loop without a register, so the loop cannot be pipelined further. A top bank's read
+data is registered at the lane's input, because its route from the fabric column
+takes most of the period. A top slot's data therefore reaches the walker one cycle
+later, and the walker waits for it without a new request. A header whose 8 bytes
+straddle two words costs one more read, and the second word can be word 0 of the
+next slot (from byte 2). The header CRC-8, the slot checks and the push of the entry
+follow the loop in later stages. The rates that these loops give are derived in
+`Sector queue depth`_.
 
 A located sector whose record ends in the same read is checked against the offset
 fields of the slots it crosses. Every slot strictly between its first slot and the
@@ -215,17 +220,18 @@ starts. The depth sets the shortest sector at which unpack keeps full rate (see
 Merge aligner
 ~~~~~~~~~~~~~
 
-The merge pops an entry and reads the sector's payload and CRC in stream order,
-one word a cycle across up to three slots, skipping bytes 0 and 1 of every word 0.
-Its own 32-byte window assembles the 16-byte payload beats and takes the 4 CRC
-bytes. A word shared by the end of one sector and the start of the next is kept in
-the window and read once, so every stored word is read exactly once and the merge
-keeps pace with the fill. The merge moves from one sector to the next without an
-idle cycle. It issues a read only while the output side has room for everything in
-flight, because ``bf_up_ready`` can stop the output in any cycle. Local and top
-reads return after the same two cycles. END entries pass to the checker in order,
-and one at the head of the queue holds its slot (see `Four-slot ring`_). The merge
-has priority on every slot memory.
+The merge pops an entry and reads the sector's payload and CRC in stream order, one
+word a cycle across up to three slots, skipping bytes 0 and 1 of every word 0. Its
+own 32-byte window assembles the 16-byte payload beats and takes the 4 CRC bytes. A
+word shared by the end of one sector and the start of the next is kept in the window
+and read once, so every stored word is read exactly once and the merge keeps pace
+with the fill. The merge moves from one sector to the next without an idle cycle. It
+issues a read only while the output side has room for everything in flight, because
+``bf_up_ready`` can stop the output in any cycle. Local and top reads return after
+the same three cycles, because the local SRAMs' read data is registered in the cycle
+in which the bank read data is registered at the lane's input. END entries pass to
+the checker in order, and one at the head of the queue holds its slot (see
+`Four-slot ring`_). The merge has priority on every slot memory.
 
 Request queues and checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,30 +486,37 @@ The queue was planned with 8 entries. It has 4, the depth nearest the planned
 cell count among those that the requirements accept (4 to 16), because the lane
 came out at 2.4 times its planned cells (see `Area and outline`_).
 
-The walker's own rate lies far below this. At two cycles a header it can locate
-128 headers in the 256 cycles that a codeword takes to arrive, which holds down to
-20-byte sectors.
+The walker's own rate lies far below this. At two cycles a header in a local slot
+it can locate 128 headers in the 256 cycles that a codeword takes to arrive, which
+holds down to 20-byte sectors. At three cycles a header in a top slot it locates
+85, which holds down to 36-byte sectors. A codeword of 512-byte sectors holds at
+most 8 headers, which take the walker 24 of its 256 cycles in a top slot, or 48 if
+every header straddles two words. The floor is therefore still set by the queue
+depth and stays at 1,012 bytes.
 
 Unpack latency
 ~~~~~~~~~~~~~~
 
 From the merge's read request to the checked beat in the lane's port register the
-unpack path takes 8 cycles, against the 10 allowed.
+unpack path takes 9 cycles, against the 10 allowed.
 
-======  ===================================
+======  ====================================================
 Cycle   Stage
-======  ===================================
+======  ====================================================
 0       read request register
 1       SRAM or bank read
-2       read data register
-3       window
-4 to 6  CRC fold
-7       compare
-8       port register
-======  ===================================
+2       bank read data register at the lane's input, or
+        local read data register
+3       merge read data register
+4       window
+5 to 7  CRC fold
+8       compare
+9       port register
+======  ====================================================
 
-A word that yields two beats can push a later beat to 9 or 10 cycles, which
-still meets the limit.
+A word that yields two beats puts the beat behind it one cycle later, at 10
+cycles. A second such word before the beat FIFO has drained would push a beat to
+11 cycles, one over the limit. That case has not been measured.
 
 Walker loop
 ~~~~~~~~~~~
@@ -527,25 +540,27 @@ levels that fit                     17           16
 
 The read-data cycle holds only the placement of the header bytes (7 cells on the
 worst path), and the address cycle the adder and the memory enables (13 to 17
-cells). Placed in the lane at SS in ``func_eol`` with the 350 ps budget on the
-bank read data, the read-data cycle has +70 ps of slack and the address cycle
-+66 ps, against -199 ps in ``lane-place-1`` when one cycle held the select, the
-add and the position select together. These figures rest on the typical-only
-SRAM model and are estimates.
+cells). Placed in the lane at SS in ``func_eol`` (``lane-place-2``, with the bank
+read data still unregistered and a 350 ps budget on it), the read-data cycle has
++70 ps of slack and the address cycle +66 ps, against -199 ps in
+``lane-place-1`` when one cycle held the select, the add and the position select
+together. These figures rest on the typical-only SRAM model and are estimates.
 
 In a top slot the bank's read data also crosses from the fabric column into the
-lane, over a buffered route of a few hundred micrometres for lanes 0 and 3. The
-lane is one hardened macro, so its input budget on ``bank0_rdata`` and
-``bank1_rdata`` must cover that longest case. Placed timing of the lane-to-bank
-path at SS in ``func_eol`` decides whether the top-slot loop keeps two cycles. If
-it does not, the loop takes three cycles in top slots. The walker then locates 85
-headers in 256 cycles (down to 36-byte sectors), and the queue floor stays at 1,012
-bytes. The block's first placement (``top-place-1``) timed the
-bank read data at 941 ps at lane 3's pins (-693 ps), from a bank 375 um away in
-the far half of the column. With each lane's banks in the column half on its side
-(``top-place-2``) the data still arrives at 811 ps, 295 ps late, so the top-slot
-loop needs that fallback: the bank read data registered at the lane's input. It is
-not in the RTL yet.
+lane, over a buffered route of up to about 300 um for lanes 0 and 3. The block's
+first placement (``top-place-1``) timed that data at 941 ps at lane 3's pins
+(-693 ps), from a bank 375 um away in the far half of the column. With each lane's
+banks in the column half on its side it still arrived at 811 ps, 295 ps late
+(``top-place-2``), and at 777 ps against 515 ps required at lane 0 (-262 ps, 291 um
+from ``u_bank0``, ``top-place-3``). The bank read data is therefore registered at
+the lane's input, and the loop takes three cycles in a top slot. Its read-data
+cycle then starts at that register instead of the bank's clock.
+
+The lane's input budget on ``bank0_rdata`` and ``bank1_rdata`` is 700 ps. It
+holds the bank's clock-to-output time (218 ps, 240 ps derated) and 460 ps of wire
+and repeaters, and leaves 237 ps in the lane for the setup uncertainty, the flop
+setup and the wire from the pin to the flop. Neither level has been placed with
+the registered input yet.
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,11 +49,11 @@ four modes with early sign-off passing, the ORFS flow of both levels through
 placement with scan stitched, the floorplan check, and placed lane timing.
 
 Open:
-- The block misses placed timing (-261.9 ps in `top-place-3`). The bank read
-  data to lanes 0 and 3 misses by up to 262 ps: the top-slot loop needs the plan's
-  three-cycle fallback with the bank read data registered at the lane's input,
-  which the RTL does not have yet. `tx_ready` to the lanes is combinational after
-  the outbound grant logic (-148 ps).
+- The block misses placed timing (-261.9 ps in `top-place-3`), worst on the bank
+  read data to lanes 0 and 3 (up to 262 ps). The RTL now registers that data at
+  the lane's input, with a three-cycle walker loop in top slots and a 700 ps lane
+  input budget, but neither level has been placed with it yet. `tx_ready` to the
+  lanes is combinational after the outbound grant logic (-148 ps).
 - The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
 - Clock tree, routing, GDS, hand-off views, the scan shift simulation, flat
