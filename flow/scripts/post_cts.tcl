@@ -3,6 +3,11 @@
 # Clock the SRAMs from the register tree
 source $::env(FLOW_SCRIPTS)/sram_clocks.tcl
 
+# Balance the block's registers and SRAMs to the lanes
+if {[info exists ::ppk_trunk_end]} {
+  source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+}
+
 # Read the constraints against the built tree
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1

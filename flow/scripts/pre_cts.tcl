@@ -18,12 +18,30 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: detached [llength $::ppk_detached_clocks] SRAM clock pins"
 
-# Build the block's column trunk
-# From the north pin, BUFx16f repeaters run down the column to the centroid of the block's own
-# registers, which then hang on the trunk's end. The lanes stay on the pin's net, so that the
-# tree builder gives them their own branch along the north channel. Without the trunk, the
-# builder's root net from the pin to the registers in the strip took eleven small repeaters
-# (290 ps) to hold the 60 ps clock transition.
+# Lay a chain of repeaters from a net, at most step apart, and return each stage's output net
+proc ppk_chain {block master net x0 y0 x1 y1 step prefix} {
+  set stages [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / double($step))))}]
+  set nets {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$stage"]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $stage / $stages}] [expr {$y0 + ($y1 - $y0) * $stage / $stages}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${prefix}_${stage}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend nets $net
+  }
+  return $nets
+}
+
+# Build the block's clock root, lane branches and column trunk
+# A root buffer at the north pin drives repeater chains along the north channel to the lanes'
+# clock pins and down the column to the centroid of the block's own registers. Lanes nearer the
+# pin get as many stages as the farthest, so that every lane pin sees the same depth. The tree
+# builder then clocks only the registers at the trunk's end, and post_cts.tcl pads the trunk to
+# the lanes' insertion. Left to the builder, the pin's net took eleven small repeaters (290 ps)
+# to reach the strip, and the lanes' branch five levels, which put the lanes' flops near 700 ps.
 if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -31,52 +49,87 @@ if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
   set root [$port getNet]
   set pin [$port getBBox]
   set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set py [$pin yMin]
+  set py [expr {[$pin yMin] - 3 * $dbu}]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set step [expr {70 * $dbu}]
 
-  # Collect the block's own sinks
+  # Split the sinks into the lanes and the block's own
+  set lanes {}
   set sinks {}
-  set sx 0
   set sy 0
   foreach iterm [$root getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend lanes $iterm
       continue
     }
     lappend sinks $iterm
-    lassign [[$iterm getInst] getLocation] x y
-    incr sx $x
-    incr sy $y
+    incr sy [lindex [[$iterm getInst] getLocation] 1]
   }
-  if {[llength $sinks] == 0} {
-    error "pre_cts: clk_core has no register sinks for the trunk"
+  if {[llength $sinks] == 0 || [llength $lanes] == 0} {
+    error "pre_cts: clk_core has [llength $lanes] lane and [llength $sinks] register sinks"
   }
   set cy [expr {$sy / [llength $sinks]}]
 
-  # Place a repeater every 60 um down the column
-  set step [expr {60 * $dbu}]
-  set stops [list [expr {$py - 2 * $dbu}]]
-  while {[lindex $stops end] - $step > $cy} {
-    lappend stops [expr {[lindex $stops end] - $step}]
-  }
-  lappend stops $cy
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-  set net $root
-  set index 0
-  foreach y $stops {
-    set buffer [odb::dbInst_create $block $master "clkbuf_trunk_$index"]
-    $buffer setLocation [expr {$px - 2 * $dbu}] $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "clknet_trunk_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    incr index
+  # Place the root at the pin
+  set root_buffer [odb::dbInst_create $block $master clkbuf_root]
+  $root_buffer setLocation $px $py
+  $root_buffer setPlacementStatus PLACED
+  [$root_buffer findITerm A] connect $root
+  set root_net [odb::dbNet_create $block clknet_root]
+  $root_net setSigType CLOCK
+  [$root_buffer findITerm Y] connect $root_net
+
+  # Run a chain each way along the north channel to the farthest lane pin
+  set depth 0
+  foreach side {west east} {
+    set far $px
+    foreach iterm $lanes {
+      set x [[$iterm getBBox] xCenter]
+      if {($side eq "west" && $x < $far) || ($side eq "east" && $x > $far)} {
+        set far $x
+      }
+    }
+    dict set ends $side $far
+    dict set chains $side [ppk_chain $block $master $root_net $px $py $far $py $step "clkbuf_${side}"]
+    set depth [expr {max($depth, [llength [dict get $chains $side]])}]
   }
 
-  # Move the block's own sinks to the trunk's end
-  foreach iterm $sinks {
+  # Tap each lane from its nearest stage, padded to the common depth
+  foreach iterm $lanes {
+    set x [[$iterm getBBox] xCenter]
+    set side [expr {$x < $px ? "west" : "east"}]
+    set nets [dict get $chains $side]
+    set stages [llength $nets]
+    set stage [expr {int(round(($x - $px) * $stages / double([dict get $ends $side] - $px)))}]
+    set stage [expr {max(1, min($stages, $stage))}]
+    set net [lindex $nets [expr {$stage - 1}]]
+    set name [[$iterm getInst] getName]
+    for {set pad 0} {$pad < $depth - $stage} {incr pad} {
+      set net [lindex [ppk_chain $block $master $net $x $py $x $py $step "clkbuf_${name}_$pad"] 0]
+    }
     $iterm disconnect
     $iterm connect $net
   }
-  puts "pre_cts: clk_core trunk of $index repeaters, [llength $sinks] sinks at its end"
+
+  # Run the column trunk to the registers' centroid and hang them on its end
+  set nets [ppk_chain $block $master $root_net $px $py $px $cy $step clkbuf_trunk]
+  set ::ppk_trunk_nets $nets
+  set ::ppk_trunk_end [lindex $nets end]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $::ppk_trunk_end
+  }
+  puts "pre_cts: clk_core root, lane branches of depth $depth, trunk of [llength $nets] repeaters to [llength $sinks] sinks"
+
+  # Give the tree builder the register nets only
+  set clock_nets [list [$::ppk_trunk_end getName] clk_ring]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets $clock_nets]
   detailed_placement
 }

@@ -71,6 +71,23 @@ foreach item $::ppk_detached_clocks {
   }
   set parent [[$best findITerm A] getNet]
 
+  # Take the nearest stage of the block's trunk instead, where there is one
+  if {[info exists ::ppk_trunk_nets]} {
+    set best_distance ""
+    foreach net $::ppk_trunk_nets {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] x y
+          set distance [expr {abs($x - $px) + abs($y - $py)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set parent $net
+            set best_distance $distance
+          }
+        }
+      }
+    }
+  }
+
   # Place the buffer outside the SRAM's pin edge
   set box [[$iterm getInst] getBBox]
   if {2 * $px < [$box xMin] + [$box xMax]} {

@@ -26,6 +26,10 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Clock tree
+# The block builds its own root, lane branches and column trunk ahead of the tree builder.
+export PPK_CLOCK_TRUNK = 1
+
 # Routing
 # Signals route up to M7, and M8 and M9 carry the supply mesh.
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,107 @@
+# Block clock balance against the lanes
+
+# Return the mean late arrival over a list of pins
+proc ppk_mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Put a count of delay buffers between a net's driver and its loads
+proc ppk_delay {block net count x y prefix} {
+  if {$count <= 0} {
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $master "${prefix}_$stage"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${prefix}_${stage}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_delay 21.0
+estimate_parasitics -placement
+
+# Find the lanes' flop arrival
+# A lane's flops arrive about 25 ps before its view's longest clock tree path on average.
+set lib [open $::env(PPK_LANE_VIEWS)/ppk_lane_slow.lib]
+set text [read $lib]
+close $lib
+if {![regexp {pin\("clk_core"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
+  error "clock_balance: no max_clock_tree_path on clk_core in the lane's slow view"
+}
+set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ppk_lane" *] -filter "name == clk_core"]
+set target [expr {[ppk_mean_arrival $lane_pins] + $insertion - 25.0}]
+puts [format "clock_balance: lane pins %.1f ps, lane insertion %.1f ps, target %.1f ps" [ppk_mean_arrival $lane_pins] $insertion $target]
+
+# Pad the trunk until the block's own registers reach the target
+set registers {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_register_clock == 1"] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match fakeram* $cell] && $cell ne "ppk_lane"} {
+    lappend registers $pin
+  }
+}
+set trunk_driver [lindex [$::ppk_trunk_end getITerms] 0]
+foreach iterm [$::ppk_trunk_end getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_driver $iterm
+  }
+}
+lassign [[$trunk_driver getInst] getLocation] tx ty
+for {set round 0} {$round < 3} {incr round} {
+  set mean [ppk_mean_arrival $registers]
+  set count [expr {int(round(($target - $mean) / $stage_delay))}]
+  puts [format "clock_balance: block registers %.1f ps, %d stages to add" $mean $count]
+  if {$count <= 0} {
+    break
+  }
+  ppk_delay $block [$trunk_driver getNet] $count $tx $ty "clkbuf_pad_${round}"
+  estimate_parasitics -placement
+}
+
+# Pad each SRAM's own buffer to the target
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set pin [get_pins "[$inst getName]/clk"]
+  for {set round 0} {$round < 3} {incr round} {
+    set arrival [get_property $pin arrival_max_rise]
+    set count [expr {int(($target - $arrival) / $stage_delay)}]
+    if {$count <= 0} {
+      break
+    }
+    set driver [lindex [[$iterm getNet] getITerms] 0]
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    ppk_delay $block [$iterm getNet] $count $x $y "clkbuf_pad_[$inst getId]_${round}"
+    estimate_parasitics -placement
+  }
+  puts [format "clock_balance: %s/clk at %.1f ps" [$inst getName] [get_property $pin arrival_max_rise]]
+}
+detailed_placement
