@@ -34,6 +34,8 @@ step xcheck make --no-print-directory xcheck
 step xcheck-bad make --no-print-directory xcheck-bad
 step function-lane make --no-print-directory function-lane
 step function-top make --no-print-directory function-top
+step coverage make --no-print-directory coverage
+step coverage-bad make --no-print-directory coverage-bad
 
 echo "ci: waiting for flow-ci"
 wait "$flow"

@@ -4,13 +4,13 @@ SIGNOFF_JOBS ?= 6
 CHECKS ?= lock,design,bench,mutants
 CI_OUT = $(CURDIR)/build/ci
 
-.PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top
+.PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top coverage coverage-bad
 
 # Run every step, the placed-lane flow beside the function checks
 ci:
 	tests/run_ci.sh
 
-function: model-tests xcheck xcheck-bad
+function: model-tests xcheck xcheck-bad coverage coverage-bad
 	$(MAKE) --no-print-directory function-lane
 	$(MAKE) --no-print-directory function-top
 
@@ -32,3 +32,13 @@ function-lane:
 
 function-top:
 	signoff run signoff/serin_ppk.toml --only $(CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/serin_ppk
+
+# Hold both levels to 90% of lines and branches over every bench run
+COVERAGE_JOBS ?= 2
+
+coverage:
+	tests/coverage/run.py --jobs $(COVERAGE_JOBS)
+
+# Expect the check to fail with the workload run merged alone
+coverage-bad:
+	tests/coverage/bad_single_run.sh

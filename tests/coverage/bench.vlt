@@ -1,0 +1,5 @@
+`verilator_config
+
+// Count the design only
+coverage_off -file "*/tb/*"
+coverage_off -file "*/tests/*"
