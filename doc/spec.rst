@@ -737,3 +737,110 @@ passes from commit 189f541. Both levels have been placed once (``lane-place-1``,
 netlists, equivalence, clock-domain crossings, the clock tree, routing, timing in
 every mode and corner, IR drop and the layout checks have not been run. The scan
 shift simulation, flat timing and the routed clock-layer report are not written yet.
+
+Code coverage
+~~~~~~~~~~~~~
+
+``make coverage`` measures how much of the RTL the testbench reaches. It builds
+``serin_ppk_tb`` with Verilator's line coverage, runs the 11 runs of
+``designs/serin_ppk.json`` two at a time, merges their counts with
+``verilator_coverage`` and holds each level to 90% of its lines and 90% of its
+branches. The lane's bench in ``designs/ppk_lane.json`` is the same testbench with
+the same runs, so one build serves both levels, and the script stops with an error
+if the two files ever differ. It prints each run as it finishes and writes
+``build/coverage/report.txt`` with the figures of every file, the excluded points
+and every point that was not reached.
+
+Verilator gives a point to every block and to every arm of an ``if``, a ``?:`` and
+a ``case``, and an ``if`` without ``else`` still has a point for its missing arm.
+A branch is one such arm, so both arms of every ``if`` and ``?:`` and every case
+item count, including a ``default`` where one is written. A line is reached when
+any point that contains it was reached. ``verilator_coverage --write-info`` does
+write ``BRDA`` records, but it makes a branch of every line that holds more than
+one point, blocks and expressions included, and it adds up all instances of a
+module. The script therefore counts branches from the points itself and writes its
+own ``build/coverage/ppk_lane.info`` and ``build/coverage/serin_ppk.info``, which
+``genhtml`` can read.
+
+The bench is built with its own main (``tests/coverage/bench_main.cpp``), which
+keeps one count per instance. The two levels are then split by hierarchy:
+
+=============  ====================================================================
+Level          Counts
+=============  ====================================================================
+``ppk_lane``   every point inside ``dut.u_lane0`` to ``dut.u_lane3``
+``serin_ppk``  every other point in ``dut``: the six top modules and the ring node,
+               register port, synchronizers and reset stages that the top places
+               itself. Lane modules inside the lanes are not counted here.
+=============  ====================================================================
+
+Within a level, the instances and parameter variants of one module count as one.
+The testbench and the cell and SRAM models are left out in
+``tests/coverage/bench.vlt``. Files with neither a procedure nor a ``?:`` have no
+points (``serin_ppk.sv``, ``ppk_lane.sv``, ``ppk_pack.sv``,
+``ppk_unpack_deliver.sv``, ``ppk_clock_gate.sv``, ``ppk_crc32c_seed.sv`` and
+``ppk_sram_256x128.sv``), and Verilator gives no point to the ``?:`` in the bank
+address connections of ``serin_ppk.sv``. Toggle coverage is not measured.
+
+These figures come from ``make coverage`` at commit 951eaac with all 11 runs. The
+step took 2 minutes 25 seconds from an empty build folder on 2 threads, of which
+94 seconds were the build and 49 seconds the runs.
+
+=============  ========================  ======================  ===============
+Level          Lines                     Branches                Points excluded
+=============  ========================  ======================  ===============
+``ppk_lane``   1,191 of 1,207 (98.7%)    589 of 594 (99.2%)      10
+``serin_ppk``  339 of 342 (99.1%)        138 of 142 (97.2%)      2
+=============  ========================  ======================  ===============
+
+Every file with points is at 100% except these:
+
+===========================  ==========  ================  ================
+File                         Level       Lines             Branches
+===========================  ==========  ================  ================
+``ppk_merge_aligner.sv``     lane        188 of 201        84 of 85
+``ppk_ring_node.sv``         lane, top   81 of 84 at each  45 of 49 at each
+===========================  ==========  ================  ================
+
+Exclusions are listed in ``tests/coverage/exclusions.txt`` and reasons for the
+points left unreached in ``tests/coverage/unreached.txt``. Both name a construct (a
+function, the header of a case, or the text on an arm's own line) rather than a
+line number, so they follow the code when it moves. An exclusion that matches no
+point stops the check, and an unreached point without a reason is reported as
+such.
+
+=====================  ===============================  ==============================================
+Module                 Excluded construct               Reason
+=====================  ===============================  ==============================================
+``ppk_crc8``           function ``crc_mask``            constant function, evaluated at elaboration
+``ppk_crc32c_bytes``   function ``crc_mask``            constant function, evaluated at elaboration
+``ppk_ring_node``      ``default`` of ``case (state)``  defensive default, the state holds only its
+                                                        five named codes
+``ppk_ring_node``      ``default`` of                   a frame is complete at byte 5 and the node
+                       ``case (byte_index)``            leaves ``IDLE`` at that edge
+=====================  ===============================  ==============================================
+
+=====================  =======================================  ==============================================
+Module                 Arm not reached                          Reason or test to add
+=====================  =======================================  ==============================================
+``ppk_merge_aligner``  ``if (skip_stage)``                      a sector that closes inside the word it shares
+                                                                with the sector before, with the next entry
+                                                                already summed. No case has this layout yet.
+``ppk_ring_node``      ``else`` of ``if (byte_index != 3'd7)``  a ring frame of eight or more bytes with
+                                                                ``ring_in_valid`` held
+``ppk_ring_node``      ``else`` of ``if (!reg_ack)``            not reachable at the stated clocks, where the
+                                                                previous ack falls during ``ANSWER`` and
+                                                                ``SEND``
+``ppk_ring_node``      ``else`` of ``if (!ring_in_valid &&      a frame for another node passing while the
+                       !ring_out_valid)``                       answer is ready
+``ppk_ring_node``      ``if (state == REQUEST &&                a core reset while a ring access waits for its
+                       core_in_reset)``                         ack
+=====================  =======================================  ==============================================
+
+The ring node's arms are missed in the lanes' nodes and in the top's own one. The
+four tests named above have not been written. Note that the bar alone says little
+about this bench: ``ring_reset`` on its own clears 90% at both levels (lane 94.1%
+of lines and 90.7% of branches, top 96.2% and 93.0%). ``make coverage-bad`` shows
+the check failing. It merges ``workload`` alone, which leaves the lane at 92.7% of
+lines and 88.6% of branches and the top at 90.4% and 83.8%, and it passes only when
+the check ends in ``COVERAGE FAIL`` with both levels under the bar.
