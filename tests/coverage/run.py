@@ -74,9 +74,9 @@ def bench_setup(design):
 
 # Build
 
-def build_command(setup, obj_dir):
+def build_command(setup, obj_dir, jobs):
     command = [
-        "verilator", "--cc", "--exe", "--build", "--timing", "-j", "2",
+        "verilator", "--cc", "--exe", "--build", "--timing", "-j", str(jobs),
         "--timescale", setup["timescale"],
         "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
         "--coverage-line", "--x-initial", "unique", "--x-assign", "unique",
@@ -92,9 +92,9 @@ def bench_sources(setup):
     return ["tests/coverage/bench.vlt", "tests/coverage/bench_main.cpp"] + CELL_MODELS + setup["files"]
 
 
-def build(setup, out_dir):
+def build(setup, out_dir, jobs):
     obj_dir = os.path.join(out_dir, "obj")
-    command = build_command(setup, obj_dir)
+    command = build_command(setup, obj_dir, jobs)
     digest = hashlib.sha256(" ".join(command).encode())
     for name in bench_sources(setup):
         with open(os.path.join(REPO, name), "rb") as handle:
@@ -518,7 +518,7 @@ def main():
 
         exclusions = read_rules(args.exclusions)
         notes = read_rules(args.notes)
-        bench = build(lane, os.path.join(REPO, "build", "coverage"))
+        bench = build(lane, os.path.join(REPO, "build", "coverage"), args.jobs)
         data_files = run_all(bench, lane, os.path.join(out_dir, "runs"), args.only, args.jobs)
         merged = os.path.join(out_dir, "merged.dat")
         merge(data_files, merged)
