@@ -782,9 +782,14 @@ points (``serin_ppk.sv``, ``ppk_lane.sv``, ``ppk_pack.sv``,
 ``ppk_sram_256x128.sv``), and Verilator gives no point to the ``?:`` in the bank
 address connections of ``serin_ppk.sv``. Toggle coverage is not measured.
 
-These figures come from ``make coverage`` at commit 951eaac with all 11 runs. The
-step took 2 minutes 25 seconds from an empty build folder on 2 threads, of which
-94 seconds were the build and 49 seconds the runs.
+These figures come from ``make coverage`` at commit 48b4630 with all 11 runs. The
+step took 2 minutes 35 seconds from an empty build folder on 2 threads, of which
+99 seconds were the build and 55 seconds the runs. The sign-off tool's own coverage
+check (``signoff run signoff/NAME.toml --only coverage``, which CI does not run)
+counts the same points before the exclusions other than the constant functions:
+1,191 of 1,210 lines and 589 of 596 branches for ``ppk_lane``, and 1,425 of 1,444
+and 671 of 678 for ``serin_ppk``, where it counts every module once, the lanes'
+modules included.
 
 =============  ========================  ======================  ===============
 Level          Lines                     Branches                Points excluded

@@ -28,7 +28,7 @@ from the commits named beside them.
 | Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (48bea01) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` (48bea01) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` (48bea01) |
-| Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.1% and 97.2% | `make coverage` (951eaac) |
+| Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.1% and 97.2% | `make coverage` (48b4630) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (94975c7) |
 | Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
