@@ -130,6 +130,23 @@ early:
 	signoff run $(LANE_SIGNOFF) --early $(LANE_RESULTS)/3_place.odb -j $(NUM_CORES)
 	signoff run $(TOP_SIGNOFF) --early $(TOP_RESULTS)/1_2_yosys.v -D lane_views=$(LANE_VIEWS) -j $(NUM_CORES)
 
+# Build both levels to GDS, then run sign-off and the project's own hand-off checks
+# signoff exits 0 on PASS and OPEN, so a pending item alone does not stop the target.
+.PHONY: signoff signoff-runs
+
+signoff:
+	$(MAKE) --no-print-directory lane-final
+	$(MAKE) --no-print-directory lane-abstract
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory signoff-runs
+
+signoff-runs:
+	status=0; \
+	signoff run $(LANE_SIGNOFF) -j $(NUM_CORES) || status=1; \
+	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift handoff || status=1; \
+	exit $$status
+
 # Place the lane, synthesize the top and hold both to their constraints, from an empty folder
 # CI has 15 cores, and the function checks take about 6 of them beside this.
 CI_BUILD ?= $(BUILD)/ci
