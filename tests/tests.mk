@@ -5,6 +5,7 @@ CHECKS ?= lock,design,bench,mutants
 CI_OUT = $(CURDIR)/build/ci
 
 .PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
 
 # Run every step, the placed-lane flow beside the function checks
 ci:
@@ -26,6 +27,25 @@ xcheck:
 # Expect the check to fail on a copy of the RTL without the request queue count reset
 xcheck-bad:
 	tests/xcheck/bad_reset.sh
+
+# Shift through every chain of the lane and of the top, routed netlists by default
+SCAN_LANE_NETLIST ?= build/flow/ppk_lane/results/asap7/ppk_lane/base/6_final.v
+SCAN_LANE_REPORT ?= build/flow/ppk_lane/reports/asap7/ppk_lane/base/scan_chains.txt
+SCAN_TOP_NETLIST ?= build/flow/serin_ppk/results/asap7/serin_ppk/base/6_final.v
+SCAN_TOP_REPORT ?= build/flow/serin_ppk/reports/asap7/serin_ppk/base/scan_chains.txt
+
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	tests/scan/run.sh --netlist $(SCAN_LANE_NETLIST) --report $(SCAN_LANE_REPORT) --build build/scan/ppk_lane
+
+scan-shift-top:
+	tests/scan/run.sh --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_LANE_NETLIST) \
+	  --report $(SCAN_TOP_REPORT) --lane-report $(SCAN_LANE_REPORT) --build build/scan/serin_ppk
+
+# Expect the check to fail on a copy of the lane netlist with two chains crossed
+scan-shift-bad:
+	tests/scan/bad_swap.sh --netlist $(SCAN_LANE_NETLIST) --report $(SCAN_LANE_REPORT) --build build/scan/bad
 
 function-lane:
 	signoff run signoff/ppk_lane.toml --only $(CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ppk_lane
