@@ -44,7 +44,7 @@ judge_log=$work_dir/sim/judge.log
 for line in "${expected[@]}"; do
     chain=$(echo "$line" | sed -n 's/^chain \([0-9]*\) .*/\1/p')
     source=$(echo "$line" | sed -n 's/.*\(scan_in\[[0-9]*\] after [0-9]* cycles\)$/\1/p')
-    grep -q "^scan: FAIL chain $chain (.*: follows $source" "$judge_log" \
+    grep "^scan: FAIL chain $chain (" "$judge_log" | grep -qF ": follows $source," \
         || fail "chain $chain was not reported to follow $source"
     echo "scan bad: chain $chain follows $source, as expected"
 done

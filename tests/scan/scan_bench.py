@@ -11,9 +11,9 @@ LANE_MODULE = "ppk_lane"
 CLOCKS = ("clk_core", "clk_ring")
 PERIOD_NS = 10
 MARGIN = 128
-MINIMUM_COMPARED = 256
-FLIP_WORDS = 3
-MINIMUM_TRANSITIONS = 32
+MINIMUM_COMPARED = 384
+FLIP_WORDS = 4
+MINIMUM_TRANSITIONS = 16
 
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;")
 HEADER = ["chain", "clock", "length", "inversions", "last"]
@@ -166,7 +166,7 @@ module scan_tb;
 
   // Shift for {cycles} cycles, tracing scan_in and scan_out while the clocks are low
   // Flip each scan_in bit with a chance of one in {2 ** FLIP_WORDS}. A low-transition fill
-  // keeps the functional logic quiet, which halves the simulation time.
+  // keeps the functional logic quiet and the simulation two to three times faster.
   initial begin
 {chr(10).join(drives)}
     scan_en = 1'b1;
