@@ -176,3 +176,80 @@ that your own driver is timed once. The Makefile does not yet write the block's 
 LEF and Liberty. Both levels have so far been placed only, so the GDS, netlist and
 SPEF views have not been built, and the lane's LEF and Liberty of the first block
 placement were written from the placed lane.
+
+Scan shift check
+----------------
+
+The scan shift check simulates a netlist in Icarus with ``scan_en`` high and
+both clocks running, and compares every chain with the chain report that
+``flow/scripts/scan_insert.tcl`` writes (``scan_chains.txt`` in the level's ORFS
+reports folder). Use it on the routed netlists before you build scan patterns,
+because the patterns must follow the reported lengths and parities. After
+``make lane-final top-final`` run:
+
+.. code-block:: shell
+
+   make scan-shift
+   make scan-shift-bad
+
+``scan-shift`` runs ``scan-shift-lane`` (the lane's 12 chains) and then
+``scan-shift-top`` (all 53 chains of the block). At the block the top's netlist is
+read with the lane's netlist in each of the four lane instances, so the lanes'
+chains are shifted through the block's own pins. Lane i's chains are expected on
+``scan_in[12i+11:12i]`` with the lengths of the lane's report, and chains 48 to 52
+with those of the top's report. To check other netlists, for example ones written
+from a placed database with ``write_verilog``, set these variables:
+
+=====================  ==================================================================
+Variable               Default
+=====================  ==================================================================
+``SCAN_LANE_NETLIST``  ``build/flow/ppk_lane/results/asap7/ppk_lane/base/6_final.v``
+``SCAN_LANE_REPORT``   ``build/flow/ppk_lane/reports/asap7/ppk_lane/base/scan_chains.txt``
+``SCAN_TOP_NETLIST``   ``build/flow/serin_ppk/results/asap7/serin_ppk/base/6_final.v``
+``SCAN_TOP_REPORT``    ``build/flow/serin_ppk/reports/asap7/serin_ppk/base/scan_chains.txt``
+=====================  ==================================================================
+
+The testbench is generated from the netlist's ports. Every input other than the
+clocks, ``scan_en`` and ``scan_in`` is held low, and both clocks run in phase at
+100 MHz. Each ``scan_in`` bit starts at a random value and then flips with a chance
+of one in 16 each cycle, which keeps the functional logic quiet enough for Icarus.
+The shift lasts twice the longest
+chain plus 128 cycles, so every chain shifts out more bits than it holds. A chain
+passes when its ``scan_out`` equals its own ``scan_in`` delayed by exactly the
+reported length on every cycle after that length, inverted when the reported
+inversion count is odd. For a failing chain the check names the ``scan_in``, delay
+and polarity that ``scan_out`` follows instead, if any. The run prints one line
+for each chain and ends with ``SCAN PASS`` or ``SCAN FAIL``. A missing netlist or
+report, a chain without a report entry, an unreadable report line, a failed build
+and a time-out (1,500 s for each step) all fail.
+
+The netlists use the kit's cell models, with the other thresholds mapped to the
+RVT models by ``tests/xcheck/prepare_netlist.py``, and the SRAMs use
+``tb/models/fakeram_256x128.sv``. The sequential models are a copy written at run
+time without their timing sections and with a 10 ps delay on every flop and latch
+output. The simulation has no other delays, so without it a flop at the end of a
+deeper clock tree would take its neighbour's new value on the same edge.
+
+``scan-shift-bad`` copies the lane netlist, swaps the ``SI`` connections of the
+flop 300 places before the end of chain 3 and the flop 500 places before the end
+of chain 7, and runs the check on the copy. It passes only when exactly those two
+chains fail, each following the other's ``scan_in`` after the length that the swap
+gives (619 and 1,019 cycles on the placed lane).
+
+So far the check has been run on placed netlists only, written with
+``write_verilog`` from ``3_place.odb`` of the lane of the ``make flow-ci`` run
+recorded with ``top-place-3`` and of the block of ``top-place-3``. With the check
+of commit 9e10518 all 12 lane chains and all 53 block chains pass. The lane takes
+about 2 minutes and the block about 10 minutes (1 minute to compile, 1 minute to
+load and 8 minutes to shift 1,810 cycles) on one core of a busy 15-core machine.
+The routed netlists have not been checked.
+
+A pass shows that every chain runs from its ``scan_in`` pin to its ``scan_out``
+pin through exactly the reported number of flops, with the reported polarity,
+that no chain is cut or crossed with another, and that the clock gates pass the
+clock while ``scan_en`` is high. It does not show:
+
+- shift timing, which sign-off checks in the ``shift`` and ``shift_eol`` modes
+- capture with ``scan_en`` low, or the fault coverage of any pattern set
+- that each flop is on a chain of its own clock, because both clocks run together
+- the order of the flops within a chain, or the last flop named in the report

@@ -29,6 +29,7 @@ from the commits named beside them.
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` (48bea01) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` (48bea01) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
+| Scan chains shift with their reported length and parity | all 53 | 53 of 53 (placed netlists) | `make scan-shift` on the `flow-ci` lane and `top-place-3` (9e10518) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (94975c7) |
 | Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
 | Scan chain length | about 1,000 flops | 820 at most (lane) | `lane-place-2` (c7eefc9) |
@@ -56,8 +57,8 @@ Open:
   the outbound grant logic (-148 ps).
 - The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
-- Clock tree, routing, GDS, hand-off views, the scan shift simulation, flat
-  timing, and the full `signoff run` of each level.
+- Clock tree, routing, GDS, hand-off views, the scan shift simulation of the
+  routed netlists, flat timing, and the full `signoff run` of each level.
 
 ## Using it
 
@@ -71,6 +72,8 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make lane-place`, `make top-place` | synthesize and place a level |
 | `make lane-abstract` | write the lane's LEF and Liberty views for the top |
 | `make xcheck` | four-state reset check in Icarus |
+| `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
+| `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface
 (`interface.rst`), integration notes (`integration.rst`) and the design review
