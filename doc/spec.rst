@@ -777,7 +777,9 @@ passes from commit 189f541. Both levels have been placed once (``lane-place-1``,
 ``top-place-1``), and the runs are recorded in ``runs/``. The testbench on the
 netlists, equivalence, clock-domain crossings, the clock tree, routing, timing in
 every mode and corner, IR drop and the layout checks have not been run. The scan
-shift simulation, flat timing and the routed clock-layer report are not written yet.
+shift simulation passes on the placed netlists of both levels and has not been run
+on routed netlists. Flat timing and the routed clock-layer report are not written
+yet.
 
 Code coverage
 ~~~~~~~~~~~~~
@@ -823,7 +825,8 @@ points (``serin_ppk.sv``, ``ppk_lane.sv``, ``ppk_pack.sv``,
 ``ppk_sram_256x128.sv``), and Verilator gives no point to the ``?:`` in the bank
 address connections of ``serin_ppk.sv``. Toggle coverage is not measured.
 
-These figures come from ``make coverage`` at commit 48b4630 with all 11 runs. The
+These figures come from ``make coverage`` at commit 87bbc54 (the RTL with the
+registered bank read data and the codeword slice) with all 11 runs. At 48b4630 the
 step took 2 minutes 35 seconds from an empty build folder on 2 threads, of which
 99 seconds were the build and 55 seconds the runs. The sign-off tool's own coverage
 check (``signoff run signoff/NAME.toml --only coverage``, which CI does not run)
@@ -835,8 +838,8 @@ modules included.
 =============  ========================  ======================  ===============
 Level          Lines                     Branches                Points excluded
 =============  ========================  ======================  ===============
-``ppk_lane``   1,191 of 1,207 (98.7%)    589 of 594 (99.2%)      10
-``serin_ppk``  339 of 342 (99.1%)        138 of 142 (97.2%)      2
+``ppk_lane``   1,215 of 1,231 (98.7%)    597 of 602 (99.2%)      10
+``serin_ppk``  356 of 359 (99.2%)        144 of 148 (97.3%)      2
 =============  ========================  ======================  ===============
 
 Every file with points is at 100% except these:
@@ -844,7 +847,7 @@ Every file with points is at 100% except these:
 ===========================  ==========  ================  ================
 File                         Level       Lines             Branches
 ===========================  ==========  ================  ================
-``ppk_merge_aligner.sv``     lane        188 of 201        84 of 85
+``ppk_merge_aligner.sv``     lane        192 of 205        84 of 85
 ``ppk_ring_node.sv``         lane, top   81 of 84 at each  45 of 49 at each
 ===========================  ==========  ================  ================
 
