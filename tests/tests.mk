@@ -32,3 +32,82 @@ function-lane:
 
 function-top:
 	signoff run signoff/serin_ppk.toml --only $(CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/serin_ppk
+
+# ---------------------------------------------------------------------------
+# Hand-off checks on the routed levels
+# ---------------------------------------------------------------------------
+
+.PHONY: handoff flat-timing flat-timing-bad clock-insertion clock-insertion-bad
+.PHONY: cell-mix cell-mix-bad clock-layers clock-layers-bad
+
+HANDOFF ?= $(CURDIR)/build/handoff
+HANDOFF_JOBS ?= 2
+HANDOFF_STAGE ?= 6_final
+LANE_FINAL = $(LANE_RESULTS)/$(HANDOFF_STAGE)
+TOP_FINAL = $(TOP_RESULTS)/$(HANDOFF_STAGE)
+FLAT_INPUTS = --top-netlist $(TOP_FINAL).v --top-spef $(TOP_FINAL).spef \
+  --lane-netlist $(LANE_FINAL).v --lane-spef $(LANE_FINAL).spef --jobs $(HANDOFF_JOBS)
+
+handoff: flat-timing clock-insertion cell-mix clock-layers
+
+flat-timing:
+	mkdir -p $(HANDOFF)
+	python3 tests/handoff/flat_timing.py $(FLAT_INPUTS) --out $(HANDOFF)/flat_timing | tee $(HANDOFF)/flat_timing.log
+
+# Expect negative setup slack with clk_core at 400 ps
+flat-timing-bad:
+	mkdir -p $(HANDOFF)
+	if python3 tests/handoff/flat_timing.py $(FLAT_INPUTS) --out $(HANDOFF)/flat_timing_bad --modes func \
+	  --core-period 400 > $(HANDOFF)/flat_timing_bad.log; then \
+	  cat $(HANDOFF)/flat_timing_bad.log; echo "flat timing passed at 400 ps"; exit 1; fi
+	cat $(HANDOFF)/flat_timing_bad.log
+	grep -q "^fail: func slow setup: WNS -" $(HANDOFF)/flat_timing_bad.log
+	grep -q "^FLAT FAIL" $(HANDOFF)/flat_timing_bad.log
+
+clock-insertion:
+	mkdir -p $(HANDOFF)
+	python3 tests/handoff/clock_insertion.py $(FLAT_INPUTS) --out $(HANDOFF)/clock_insertion | tee $(HANDOFF)/clock_insertion.log
+
+# Expect the insertion delay to break a 100 ps limit
+clock-insertion-bad:
+	mkdir -p $(HANDOFF)
+	if python3 tests/handoff/clock_insertion.py $(FLAT_INPUTS) --out $(HANDOFF)/clock_insertion_bad \
+	  --insertion-max 100 > $(HANDOFF)/clock_insertion_bad.log; then \
+	  cat $(HANDOFF)/clock_insertion_bad.log; echo "clock insertion passed a 100 ps limit"; exit 1; fi
+	cat $(HANDOFF)/clock_insertion_bad.log
+	grep -q "^FAIL insertion at slow" $(HANDOFF)/clock_insertion_bad.log
+
+cell-mix:
+	mkdir -p $(HANDOFF)
+	$(OPENROAD) -python -exit tests/handoff/cell_mix.py -- --lane-db $(LANE_FINAL).odb --top-db $(TOP_FINAL).odb \
+	  | tee $(HANDOFF)/cell_mix.log
+
+# Expect a lane copy with 35% SLVT cells to fail
+cell-mix-bad:
+	mkdir -p $(HANDOFF)/bad
+	$(OPENROAD) -python -exit tests/handoff/doctor_db.py -- --db $(LANE_FINAL).odb \
+	  --out $(HANDOFF)/bad/lane_slvt.odb --slvt-share 35
+	if $(OPENROAD) -python -exit tests/handoff/cell_mix.py -- --lane-db $(HANDOFF)/bad/lane_slvt.odb --lane-only \
+	  > $(HANDOFF)/cell_mix_bad.log; then \
+	  cat $(HANDOFF)/cell_mix_bad.log; echo "cell mix passed 35% SLVT"; exit 1; fi
+	cat $(HANDOFF)/cell_mix_bad.log
+	grep -q "^FAIL lane SLVT share" $(HANDOFF)/cell_mix_bad.log
+	rm -f $(HANDOFF)/bad/lane_slvt.odb
+
+clock-layers:
+	mkdir -p $(HANDOFF)
+	$(OPENROAD) -python -exit tests/handoff/clock_layers.py -- --db $(LANE_FINAL).odb --db $(TOP_FINAL).odb \
+	  | tee $(HANDOFF)/clock_layers.log
+
+# Expect a lane copy with its first clk_core trunk net on M3 to fail on that net
+clock-layers-bad:
+	mkdir -p $(HANDOFF)/bad
+	$(OPENROAD) -python -exit tests/handoff/doctor_db.py -- --db $(LANE_FINAL).odb \
+	  --out $(HANDOFF)/bad/lane_m3.odb --trunk-to-m3 clk_core | tee $(HANDOFF)/clock_layers_bad.log
+	if $(OPENROAD) -python -exit tests/handoff/clock_layers.py -- --db $(HANDOFF)/bad/lane_m3.odb \
+	  >> $(HANDOFF)/clock_layers_bad.log; then \
+	  cat $(HANDOFF)/clock_layers_bad.log; echo "clock layers passed a trunk net on M3"; exit 1; fi
+	cat $(HANDOFF)/clock_layers_bad.log
+	net=$$(sed -n 's/^doctor: rewrote trunk net \(.*\) of clk_core onto M3.*/\1/p' $(HANDOFF)/clock_layers_bad.log); \
+	  grep -F "clk_core trunk net $$net: " $(HANDOFF)/clock_layers_bad.log | grep -q M3
+	rm -f $(HANDOFF)/bad/lane_m3.odb

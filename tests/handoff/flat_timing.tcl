@@ -1,0 +1,32 @@
+# Flat timing of one mode and corner
+
+source [file dirname [info script]]/load_flat.tcl
+
+# Tighten clk_core for the failing run
+if {[info exists ::env(PPK_CORE_PERIOD)]} {
+  create_clock -name clk_core -period $::env(PPK_CORE_PERIOD) [get_ports clk_core]
+  set_propagated_clock [get_clocks clk_core]
+  puts "flat: clk_core period set to $::env(PPK_CORE_PERIOD) ps"
+}
+
+# Check the annotation
+report_parasitic_annotation
+
+# Summarize setup and hold
+set summary_file $::env(PPK_STEM).summary
+set summary [open $summary_file w]
+foreach {check side} {setup max hold min} {
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set violators [sta::endpoint_violation_count $side]
+  puts $summary [format "result %s wns %.2f tns %.2f violators %d" $check $wns $tns $violators]
+}
+close $summary
+
+# Report the worst paths
+set paths $::env(PPK_STEM).paths
+report_checks -path_delay max -group_path_count 20 -format end > $paths
+report_checks -path_delay min -group_path_count 20 -format end >> $paths
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $paths
+puts "flat: wrote $summary_file and $paths"
