@@ -176,3 +176,7 @@ that your own driver is timed once. The Makefile does not yet write the block's 
 LEF and Liberty. Both levels have so far been placed only, so the GDS, netlist and
 SPEF views have not been built, and the lane's LEF and Liberty of the first block
 placement were written from the placed lane.
+
+Once both levels are routed, the checks in *Serin-PPK hand-off checks* time the
+block flat across its lanes in every mode and report the ``clk_core`` insertion
+delay and skew, the cell mix and the clock layers. Run them with ``make handoff``.

@@ -736,4 +736,6 @@ passes from commit 189f541. Both levels have been placed once (``lane-place-1``,
 ``top-place-1``), and the runs are recorded in ``runs/``. The testbench on the
 netlists, equivalence, clock-domain crossings, the clock tree, routing, timing in
 every mode and corner, IR drop and the layout checks have not been run. The scan
-shift simulation, flat timing and the routed clock-layer report are not written yet.
+shift simulation is not written yet. Flat timing, the insertion delay and skew, the
+cell mix and the routed clock-layer report are written (*Serin-PPK hand-off checks*)
+and wait for the routed levels.

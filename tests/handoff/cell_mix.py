@@ -58,7 +58,7 @@ def count(block, level):
             group = "filler"
         if group:
             excluded[group] += 1
-            if group not in ("filler", "tap"):
+            if group == "tie":
                 figures["placed_area"] += area
             continue
         figures["cells"] += 1
@@ -113,7 +113,7 @@ def main():
     judge("lane", lane)
 
     # Judge the lane's utilization
-    # Tap cells and fillers are left out, as in the floorplan check.
+    # Tap cells are left out, as in the floorplan check, and so are decaps, which the kit's flow places as fillers.
     utilization = 100.0 * (lane["placed_area"] + lane["macro_area"]) / lane["core_area"]
     check(utilization <= UTILIZATION_MAX, "lane utilization",
           f"{utilization:.1f}% (cells {lane['placed_area']:.1f} + macros {lane['macro_area']:.1f} um2 "

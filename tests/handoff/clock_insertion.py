@@ -26,9 +26,9 @@ def read_sinks(path):
 
 def read_pair(path):
     fields = Path(path).read_text().split()
-    if len(fields) != 8 or fields[0] != "pair":
+    if len(fields) != 7 or fields[0] != "pair":
         raise ValueError(f"unparsed pair in {path}")
-    return fields[1], float(fields[2]), fields[3], float(fields[4]), fields[5], float(fields[6]), float(fields[7])
+    return fields[1], float(fields[2]), fields[3], float(fields[4]), fields[5], float(fields[6])
 
 
 def main():
@@ -60,15 +60,17 @@ def main():
             continue
         try:
             sinks = read_sinks(stem.with_suffix(".sinks"))
-            latest, late, earliest, early, common, common_late, common_early = read_pair(stem.with_suffix(".pair"))
+            latest, late, earliest, early, common, credit = read_pair(stem.with_suffix(".pair"))
         except (OSError, ValueError) as error:
             failures.append(f"{corner}: {error}")
             continue
 
         # Judge the insertion delay at the slow corner
         by_late = sorted(sinks, key=lambda sink: -sink[2])
-        lanes = sorted({sink[0].split("/")[0] for sink in sinks if "/" in sink[0]})
-        print(f"{corner}: {len(sinks)} clk_core sinks, {len(lanes)} hierarchical instances, mode {mode}")
+        inside = [sink[0].split("/")[0] for sink in sinks if sink[0].count("/") >= 2]
+        lanes = sorted(set(inside))
+        print(f"{corner}: {len(sinks)} clk_core sinks in mode {mode}, {len(sinks) - len(inside)} in the top "
+              f"and {len(inside)} in {', '.join(lanes) or 'no instance'}")
         print(f"{corner}: insertion late {by_late[-1][2]:.1f} to {by_late[0][2]:.1f} ps")
         if corner == "slow":
             ok = by_late[0][2] <= args.insertion_max
@@ -81,7 +83,6 @@ def main():
                 print(f"  latest  {late_arrival:8.1f} ps  {pin} ({cell})")
 
         # Judge the skew
-        credit = common_late - common_early
         skew = late - early - credit
         ok = skew <= args.skew_max
         print(f"{'pass' if ok else 'FAIL'} skew at {corner}: {skew:.1f} ps (at most {args.skew_max:.0f} ps), "

@@ -51,19 +51,18 @@ foreach late_pin $late_path early_pin $early_path {
 
 # Take the smaller rise or fall spread at the common pin
 # A tree with inverters can reach the sinks' rising edge from a fall there.
-set spread {}
-foreach edge {rise fall} {
-  set late [get_property [get_pins -quiet $common] arrival_max_$edge]
-  if {$late eq {}} {
-    set late [get_property [get_ports $common] arrival_max_$edge]
-    set early [get_property [get_ports $common] arrival_min_$edge]
-  } else {
-    set early [get_property [get_pins $common] arrival_min_$edge]
-  }
-  lappend spread [list [expr {$late - $early}] $late $early]
+set common_object [get_pins -quiet $common]
+if {$common_object eq {}} {
+  set common_object [get_ports $common]
 }
-set spread [lindex [lsort -real -index 0 $spread] 0]
+set spreads {}
+foreach edge {rise fall} {
+  set late [get_property $common_object arrival_max_$edge]
+  set early [get_property $common_object arrival_min_$edge]
+  lappend spreads [expr {$late - $early}]
+}
+set spread [tcl::mathfunc::min {*}$spreads]
 set stream [open $::env(PPK_STEM).pair w]
-puts $stream "pair [get_full_name [lindex $latest 0]] [lindex $latest 1] [get_full_name [lindex $earliest 0]] [lindex $earliest 1] $common [lindex $spread 1] [lindex $spread 2]"
+puts $stream "pair [get_full_name [lindex $latest 0]] [lindex $latest 1] [get_full_name [lindex $earliest 0]] [lindex $earliest 1] $common $spread"
 close $stream
 puts "insertion: wrote $::env(PPK_STEM).sinks and $::env(PPK_STEM).pair"

@@ -72,7 +72,7 @@ def enclosure_limits(db):
 
 
 def lateral_runs(net, dbu):
-    """Wire segments of a net as (layer, long side um, centre line um, box)"""
+    """Wire segments of a net as (layer, run um, lower left corner um)"""
     wire = net.getWire()
     if wire is None:
         return None
@@ -86,10 +86,9 @@ def lateral_runs(net, dbu):
             box = shape.shape
             if box.isVia() or box.isViaBox():
                 continue
-            long_side = max(box.getDX(), box.getDY())
-            short_side = min(box.getDX(), box.getDY())
-            runs.append((shape.layer.getName(), long_side, (long_side - short_side) / dbu,
-                         (box.xMin() / dbu, box.yMin() / dbu)))
+            # A segment's shape reaches half its width past either end, so the run is its length less its width.
+            run = abs(box.getDX() - box.getDY())
+            runs.append((shape.layer.getName(), run / dbu, (box.xMin() / dbu, box.yMin() / dbu)))
     return runs
 
 
@@ -143,11 +142,11 @@ def main():
                     broken.append(f"{block.getName()} {clock}: trunk net {name} has no routed wire")
                     continue
                 bad = []
-                for layer, long_side, length, corner in runs:
+                for layer, length, corner in runs:
                     if layer not in CHECKED_LAYERS:
                         continue
                     lengths[layer] += length
-                    if long_side > limits[layer]:
+                    if length * dbu > limits[layer]:
                         bad.append((layer, length, corner))
                         offending[layer] += length
                 if bad:

@@ -48,7 +48,7 @@ def trunk_to_m3(block, clock):
     net, loads = trunk[sorted(trunk)[0]]
     driver = next((iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"), None)
     layer = block.getDb().getTech().findLayer("M3")
-    origin = driver.getInst().getBBox().getBox() if driver else net.getBTerms()[0].getBBox()
+    origin = driver.getInst().getBBox() if driver else net.getBTerms()[0].getBBox()
     start = ((origin.xMin() + origin.xMax()) // 2, (origin.yMin() + origin.yMax()) // 2)
 
     # Replace the wire with one M3 leg to each load
@@ -58,7 +58,7 @@ def trunk_to_m3(block, clock):
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     for iterm in loads:
-        box = iterm.getInst().getBBox().getBox()
+        box = iterm.getInst().getBBox()
         end = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
         encoder.newPath(layer, "ROUTED")
         encoder.addPoint(*start)

@@ -90,6 +90,9 @@ def run_sessions(args, script, sessions, out, extra_env=None):
                                       stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
             except subprocess.TimeoutExpired:
                 code = "time-out"
+        # Fail a session that left a cell unlinked
+        if code == 0 and "Creating black box" in log.read_text():
+            code = "black box"
         print(f"done: {mode} {corner} exit {code}", flush=True)
         return session, (code, log)
 
@@ -97,11 +100,13 @@ def run_sessions(args, script, sessions, out, extra_env=None):
         return dict(pool.map(run, sessions))
 
 
-def tail(path, lines=15):
+def tail(path, lines=8):
+    """Print a log's errors and its last lines"""
     try:
         text = Path(path).read_text().splitlines()
     except OSError:
         return
-    for line in text[-lines:]:
+    errors = [line for line in text if line.startswith("Error")]
+    for line in errors + [line for line in text[-lines:] if line not in errors]:
         print(f"  | {line}")
     sys.stdout.flush()

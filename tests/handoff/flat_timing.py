@@ -11,11 +11,16 @@ import flat
 MODES = ("func", "func_eol", "shift", "shift_eol")
 CORNERS = ("slow", "fast")
 RESULT = re.compile(r"^result (setup|hold) wns (\S+) tns (\S+) violators (\d+)$")
+ANNOTATION = re.compile(r"^annotation unannotated (\d+) partial (\d+)$")
 
 
 def parse_summary(path):
     results = {}
     for line in Path(path).read_text().splitlines():
+        annotation = ANNOTATION.match(line)
+        if annotation:
+            results["annotation"] = (int(annotation.group(1)), int(annotation.group(2)))
+            continue
         match = RESULT.match(line)
         if not match:
             raise ValueError(f"unparsed line in {path}: {line!r}")
@@ -23,8 +28,8 @@ def parse_summary(path):
         if abs(wns) > 1e9:
             raise ValueError(f"{match.group(1)} has no constrained endpoint in {path}")
         results[match.group(1)] = (wns, tns, int(match.group(4)))
-    if set(results) != {"setup", "hold"}:
-        raise ValueError(f"{path} lacks setup or hold")
+    if set(results) != {"setup", "hold", "annotation"}:
+        raise ValueError(f"{path} lacks setup, hold or the annotation count")
     return results
 
 
@@ -33,9 +38,9 @@ def worst_endpoints(paths_file, count=5):
     rows = []
     left = 0
     for line in Path(paths_file).read_text().splitlines():
-        if line.startswith("Endpoint"):
+        if line.split()[:1] == ["Endpoint"] and line.rstrip().endswith("Slack"):
             left = count
-        elif left and line.strip() and not line.startswith("-"):
+        elif left and "VIOLATED" in line:
             rows.append(line)
             left -= 1
     return rows

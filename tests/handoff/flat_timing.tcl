@@ -9,9 +9,6 @@ if {[info exists ::env(PPK_CORE_PERIOD)]} {
   puts "flat: clk_core period set to $::env(PPK_CORE_PERIOD) ps"
 }
 
-# Check the annotation
-report_parasitic_annotation
-
 # Summarize setup and hold
 set summary_file $::env(PPK_STEM).summary
 set summary [open $summary_file w]
@@ -21,6 +18,17 @@ foreach {check side} {setup max hold min} {
   set violators [sta::endpoint_violation_count $side]
   puts $summary [format "result %s wns %.2f tns %.2f violators %d" $check $wns $tns $violators]
 }
+
+# Count the drivers without parasitics
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+puts $summary "annotation unannotated $unannotated partial $partial"
 close $summary
 
 # Report the worst paths
