@@ -50,6 +50,11 @@ fails on any negative slack. It prints WNS, TNS and the violating endpoints of
 each mode, corner and check, and the worst endpoints of every failing one. The
 full path reports are in ``build/handoff/flat_timing/MODE_CORNER.paths``.
 
+The check also fails when a driver with loads has no parasitics or only part of
+them, because a lane SPEF that does not match its instance is read with warnings
+only. Outputs that drive nothing, such as the dummy loads of the clock tree, are
+not counted. A cell that the netlists leave unlinked fails the session too.
+
 Clock insertion delay and skew
 ------------------------------
 

@@ -43,10 +43,12 @@ function-top:
 HANDOFF ?= $(CURDIR)/build/handoff
 HANDOFF_JOBS ?= 2
 HANDOFF_STAGE ?= 6_final
-LANE_FINAL = $(LANE_RESULTS)/$(HANDOFF_STAGE)
-TOP_FINAL = $(TOP_RESULTS)/$(HANDOFF_STAGE)
+LANE_FINAL ?= $(LANE_RESULTS)/$(HANDOFF_STAGE)
+TOP_FINAL ?= $(TOP_RESULTS)/$(HANDOFF_STAGE)
+# Set FLAT_OPTIONS to time another pair of designs (see tests/handoff/flat_timing.py --help)
+FLAT_OPTIONS ?=
 FLAT_INPUTS = --top-netlist $(TOP_FINAL).v --top-spef $(TOP_FINAL).spef \
-  --lane-netlist $(LANE_FINAL).v --lane-spef $(LANE_FINAL).spef --jobs $(HANDOFF_JOBS)
+  --lane-netlist $(LANE_FINAL).v --lane-spef $(LANE_FINAL).spef --jobs $(HANDOFF_JOBS) $(FLAT_OPTIONS)
 
 handoff: flat-timing clock-insertion cell-mix clock-layers
 
@@ -79,15 +81,15 @@ clock-insertion-bad:
 
 cell-mix:
 	mkdir -p $(HANDOFF)
-	$(OPENROAD) -python -exit tests/handoff/cell_mix.py -- --lane-db $(LANE_FINAL).odb --top-db $(TOP_FINAL).odb \
+	$(OPENROAD) -threads 1 -python -exit tests/handoff/cell_mix.py -- --lane-db $(LANE_FINAL).odb --top-db $(TOP_FINAL).odb \
 	  | tee $(HANDOFF)/cell_mix.log
 
 # Expect a lane copy with 35% SLVT cells to fail
 cell-mix-bad:
 	mkdir -p $(HANDOFF)/bad
-	$(OPENROAD) -python -exit tests/handoff/doctor_db.py -- --db $(LANE_FINAL).odb \
+	$(OPENROAD) -threads 1 -python -exit tests/handoff/doctor_db.py -- --db $(LANE_FINAL).odb \
 	  --out $(HANDOFF)/bad/lane_slvt.odb --slvt-share 35
-	if $(OPENROAD) -python -exit tests/handoff/cell_mix.py -- --lane-db $(HANDOFF)/bad/lane_slvt.odb --lane-only \
+	if $(OPENROAD) -threads 1 -python -exit tests/handoff/cell_mix.py -- --lane-db $(HANDOFF)/bad/lane_slvt.odb --lane-only \
 	  > $(HANDOFF)/cell_mix_bad.log; then \
 	  cat $(HANDOFF)/cell_mix_bad.log; echo "cell mix passed 35% SLVT"; exit 1; fi
 	cat $(HANDOFF)/cell_mix_bad.log
@@ -96,15 +98,15 @@ cell-mix-bad:
 
 clock-layers:
 	mkdir -p $(HANDOFF)
-	$(OPENROAD) -python -exit tests/handoff/clock_layers.py -- --db $(LANE_FINAL).odb --db $(TOP_FINAL).odb \
+	$(OPENROAD) -threads 1 -python -exit tests/handoff/clock_layers.py -- --db $(LANE_FINAL).odb --db $(TOP_FINAL).odb \
 	  | tee $(HANDOFF)/clock_layers.log
 
 # Expect a lane copy with its first clk_core trunk net on M3 to fail on that net
 clock-layers-bad:
 	mkdir -p $(HANDOFF)/bad
-	$(OPENROAD) -python -exit tests/handoff/doctor_db.py -- --db $(LANE_FINAL).odb \
+	$(OPENROAD) -threads 1 -python -exit tests/handoff/doctor_db.py -- --db $(LANE_FINAL).odb \
 	  --out $(HANDOFF)/bad/lane_m3.odb --trunk-to-m3 clk_core | tee $(HANDOFF)/clock_layers_bad.log
-	if $(OPENROAD) -python -exit tests/handoff/clock_layers.py -- --db $(HANDOFF)/bad/lane_m3.odb \
+	if $(OPENROAD) -threads 1 -python -exit tests/handoff/clock_layers.py -- --db $(HANDOFF)/bad/lane_m3.odb \
 	  >> $(HANDOFF)/clock_layers_bad.log; then \
 	  cat $(HANDOFF)/clock_layers_bad.log; echo "clock layers passed a trunk net on M3"; exit 1; fi
 	cat $(HANDOFF)/clock_layers_bad.log

@@ -86,7 +86,7 @@ def run_sessions(args, script, sessions, out, extra_env=None):
         print(f"run: {mode} {corner} -> {log}", flush=True)
         with open(log, "w") as stream:
             try:
-                code = subprocess.run(["sta", "-no_splash", "-exit", str(HERE / script)], cwd=ROOT, env=env,
+                code = subprocess.run(["sta", "-threads", "1", "-no_splash", "-exit", str(HERE / script)], cwd=ROOT, env=env,
                                       stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
             except subprocess.TimeoutExpired:
                 code = "time-out"

@@ -79,6 +79,9 @@ def main():
         except (OSError, ValueError) as error:
             failures.append(f"{mode} {corner}: {error}")
             continue
+        unannotated, partial = results["annotation"]
+        if unannotated or partial:
+            failures.append(f"{mode} {corner}: {unannotated} loaded drivers without parasitics, {partial} partly annotated")
         for check in ("setup", "hold"):
             wns, tns, violators = results[check]
             table.append((mode, corner, check, wns, tns, violators))

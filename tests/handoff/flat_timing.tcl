@@ -19,16 +19,34 @@ foreach {check side} {setup max hold min} {
   puts $summary [format "result %s wns %.2f tns %.2f violators %d" $check $wns $tns $violators]
 }
 
-# Count the drivers without parasitics
+# Count the loaded drivers without parasitics
+# Outputs that drive nothing, such as the tree's dummy loads, have no parasitics and are not counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts $annotation
-set unannotated 0
-set partial 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-puts $summary "annotation unannotated $unannotated partial $partial"
+set counts {unannotated 0 partial 0}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found \d+ (unannotated|partially unannotated) drivers} $line -> kind]} {
+    set section [lindex $kind 0]
+    continue
+  }
+  set name [string map {[ \\[ ] \\]} [string trim $line]]
+  if {$section eq "" || $name eq ""} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver ne {}} {
+    set net [get_nets -quiet -of_objects $driver]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net ne {} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    dict incr counts [expr {$section eq "unannotated" ? "unannotated" : "partial"}]
+    puts "flat: $section driver [string trim $line]"
+  }
+}
+puts $summary "annotation unannotated [dict get $counts unannotated] partial [dict get $counts partial]"
 close $summary
 
 # Report the worst paths
