@@ -111,5 +111,5 @@ clock-layers-bad:
 	  cat $(HANDOFF)/clock_layers_bad.log; echo "clock layers passed a trunk net on M3"; exit 1; fi
 	cat $(HANDOFF)/clock_layers_bad.log
 	net=$$(sed -n 's/^doctor: rewrote trunk net \(.*\) of clk_core onto M3.*/\1/p' $(HANDOFF)/clock_layers_bad.log); \
-	  grep -F "clk_core trunk net $$net: " $(HANDOFF)/clock_layers_bad.log | grep -q M3
+	  grep -F "clk_core trunk net $$net: " $(HANDOFF)/clock_layers_bad.log | grep -q " on M3$$"
 	rm -f $(HANDOFF)/bad/lane_m3.odb
