@@ -33,15 +33,20 @@ def parse_summary(path):
     return results
 
 
-def worst_endpoints(paths_file, count=5):
-    """First rows of each endpoint table in the paths report"""
+def worst_endpoints(paths_file, count, violated_only):
+    """First rows of each path group's endpoint table, with the group"""
     rows = []
     left = 0
+    group = ""
     for line in Path(paths_file).read_text().splitlines():
-        if line.split()[:1] == ["Endpoint"] and line.rstrip().endswith("Slack"):
+        if " group " in line and line.startswith(("max_delay", "min_delay")):
+            group = line.strip()
+        elif line.split()[:1] == ["Endpoint"] and line.rstrip().endswith("Slack"):
             left = count
-        elif left and "VIOLATED" in line:
-            rows.append(line)
+        elif not line.strip() or line.startswith(" "):
+            left = 0
+        elif left and line[:1] != "-" and ("VIOLATED" in line or not violated_only):
+            rows.append(f"{group:<32} {line}")
             left -= 1
     return rows
 
@@ -87,8 +92,11 @@ def main():
             table.append((mode, corner, check, wns, tns, violators))
             if wns < 0:
                 failures.append(f"{mode} {corner} {check}: WNS {wns:.2f} ps, {violators} endpoints")
-                for row in worst_endpoints(stem.with_suffix(".paths")):
-                    print(f"  {mode} {corner} | {row}")
+
+        # Print the worst endpoint of each group, and more where one fails
+        failing = results["setup"][0] < 0 or results["hold"][0] < 0
+        for row in worst_endpoints(stem.with_suffix(".paths"), 5 if failing else 1, failing):
+            print(f"  {mode} {corner} | {row}")
 
     # Print the table
     print()
