@@ -144,3 +144,35 @@ Target                   Bad input and expected failure
 ``clock-layers-bad``     a copy of the lane's database whose first ``clk_core`` trunk net
                          is rewritten onto M3, failing on that net
 =======================  =================================================================
+
+Status
+------
+
+No check has run on the routed lane or block yet, because neither level is
+routed. Each check was developed on a small routed pair built outside the
+repository for the purpose: a lane-like module (``ppk_lane_regs``, one clock gate,
+one SRAM and a ``clk_ring`` synchronizer) taken through the flow to
+``6_final``, and a top that places it four times as ``u_lane0`` to ``u_lane3``.
+The top's SPEF came from its global route, because its detailed route did not
+finish in time. On that pair every check reads its inputs and reports, and every
+failing twin fails for its expected reason. The pair itself fails flat timing,
+insertion and skew, because its top tree was balanced against a lane view written
+before the lane's tree was built.
+
+The cell mix was also run on the lane of the current RTL after global routing
+(``5_1_grt.odb`` of the trial flow run, before detailed routing), with
+``--lane-only``:
+
+=======================  =========================================
+Figure                   Lane after global routing
+=======================  =========================================
+standard cells           69,665 (3,833 tap cells left out)
+SLVT share               8.15% (5,679 cells)
+hold buffers             8,457 cells, 6.63% of 9,329 um\ :sup:`2`
+utilization              60.9% of 24,552 um\ :sup:`2`
+=======================  =========================================
+
+Note that both levels' configurations route clocks from M4 up
+(``MIN_CLK_ROUTING_LAYER = M4``). On the development lane routed that way, 13 of
+13 ``clk_core`` trunk nets ran laterally on M4 (34.5 um in all) and on M2 and M3
+near their pins, so the clock-layer check fails for that setting.
