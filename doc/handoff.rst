@@ -125,8 +125,9 @@ inverters and clock gates, and splits the nets of each tree as follows:
 Every routed segment of a trunk net on M1 to M4 must fit in a via pad, that is,
 its long side must not exceed the longest pad of the technology's vias on that
 layer. The report prints those pad sizes, every trunk net with longer runs and
-where they lie, and the trunk wire and the offending length on each layer. A trunk
-net without routed wire fails.
+where they lie, and the trunk wire and the offending length on each layer. A run
+that lies over a cell of its own net is marked as pin access and totalled apart,
+but it fails all the same. A trunk net without routed wire fails.
 
 Failing runs
 ------------
@@ -173,6 +174,21 @@ utilization              60.9% of 24,552 um\ :sup:`2`
 =======================  =========================================
 
 Note that both levels' configurations route clocks from M4 up
-(``MIN_CLK_ROUTING_LAYER = M4``). On the development lane routed that way, 13 of
-13 ``clk_core`` trunk nets ran laterally on M4 (34.5 um in all) and on M2 and M3
-near their pins, so the clock-layer check fails for that setting.
+(``MIN_CLK_ROUTING_LAYER = M4``), and the kit's flow applies that range at the
+floorplan, so a later change needs a new floorplan or a ``set_routing_layers
+-clock`` before global routing. The development lane was routed both ways, and its
+13 ``clk_core`` trunk nets failed the clock-layer check both times:
+
+==============================  =========  =========  =========
+Clock layers                    M2 (um)    M3 (um)    M4 (um)
+==============================  =========  =========  =========
+M4 to M6, lateral runs          1.30       4.31       34.50
+of which over a cell            1.26       3.87       24.24
+M5 to M6, lateral runs          1.26       7.77       5.84
+of which over a cell            1.23       7.33       3.25
+==============================  =========  =========  =========
+
+With clocks kept on M5 and M6, most of what remains is the router's pin access
+at the tree's own buffers, which no layer setting removes. The rule then needs
+either pin access by stacked vias alone or a written waiver for runs over a
+tree cell.

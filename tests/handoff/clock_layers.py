@@ -60,6 +60,11 @@ def trunk_nets(nets, clock):
             if loads and all(tree_input(iterm, {clock}) for iterm in loads)}
 
 
+def overlaps(cell, box):
+    """Whether a segment box touches a cell's outline"""
+    return box[0] <= cell.xMax() and box[2] >= cell.xMin() and box[1] <= cell.yMax() and box[3] >= cell.yMin()
+
+
 def enclosure_limits(db):
     """Longest via pad on each layer, from the technology's vias"""
     # Block vias are left out, because the supply grid's via arrays span whole straps.
@@ -72,7 +77,7 @@ def enclosure_limits(db):
 
 
 def lateral_runs(net, dbu):
-    """Wire segments of a net as (layer, run um, lower left corner um)"""
+    """Wire segments of a net as (layer, run um, box in database units)"""
     wire = net.getWire()
     if wire is None:
         return None
@@ -88,7 +93,7 @@ def lateral_runs(net, dbu):
                 continue
             # A segment's shape reaches half its width past either end, so the run is its length less its width.
             run = abs(box.getDX() - box.getDY())
-            runs.append((shape.layer.getName(), run / dbu, (box.xMin() / dbu, box.yMin() / dbu)))
+            runs.append((shape.layer.getName(), run / dbu, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     return runs
 
 
@@ -136,32 +141,40 @@ def main():
             # Measure the trunk nets on the lower layers
             lengths = defaultdict(float)
             offending = defaultdict(float)
+            at_pins = defaultdict(float)
             for name in sorted(trunk):
                 runs = lateral_runs(trunk[name][0], dbu)
                 if not runs:
                     broken.append(f"{block.getName()} {clock}: trunk net {name} has no routed wire")
                     continue
+                cells = [iterm.getInst() for iterm in trunk[name][0].getITerms()]
                 bad = []
-                for layer, length, corner in runs:
+                for layer, length, box in runs:
                     if layer not in CHECKED_LAYERS:
                         continue
                     lengths[layer] += length
                     if length * dbu > limits[layer]:
-                        bad.append((layer, length, corner))
+                        over = next((cell.getName() for cell in cells if overlaps(cell.getBBox(), box)), None)
+                        bad.append((layer, length, box, over))
                         offending[layer] += length
+                        if over:
+                            at_pins[layer] += length
                 if bad:
                     offenders += 1
-                    total = sum(length for _, length, _ in bad)
+                    total = sum(run[1] for run in bad)
                     print(f"FAIL {block.getName()} {clock} trunk net {name}: {len(bad)} lateral runs, "
-                          f"{total:.3f} um on " + ", ".join(sorted({layer for layer, _, _ in bad})))
-                    for layer, length, corner in bad[:args.show]:
-                        print(f"  {layer} {length:.3f} um at ({corner[0]:.3f}, {corner[1]:.3f})")
+                          f"{total:.3f} um on " + ", ".join(sorted({run[0] for run in bad})))
+                    for layer, length, box, over in bad[:args.show]:
+                        place = f"over {over}" if over else "between cells"
+                        print(f"  {layer} {length:.3f} um at ({box[0] / dbu:.3f}, {box[1] / dbu:.3f}), {place}")
 
             # Print the totals by layer
             print(f"{block.getName()} {clock}: trunk wire on M1 to M4, um: "
                   + ", ".join(f"{layer} {lengths[layer]:.3f}" for layer in CHECKED_LAYERS))
             print(f"{block.getName()} {clock}: of which lateral runs, um: "
-                  + ", ".join(f"{layer} {offending[layer]:.3f}" for layer in CHECKED_LAYERS), flush=True)
+                  + ", ".join(f"{layer} {offending[layer]:.3f}" for layer in CHECKED_LAYERS))
+            print(f"{block.getName()} {clock}: of those over a cell of the net (pin access), um: "
+                  + ", ".join(f"{layer} {at_pins[layer]:.3f}" for layer in CHECKED_LAYERS), flush=True)
 
     for problem in broken:
         print(f"FAIL {problem}")
