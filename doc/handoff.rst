@@ -153,12 +153,13 @@ No check has run on the routed lane or block yet, because neither level is
 routed. Each check was developed on a small routed pair built outside the
 repository for the purpose: a lane-like module (``ppk_lane_regs``, one clock gate,
 one SRAM and a ``clk_ring`` synchronizer) taken through the flow to
-``6_final``, and a top that places it four times as ``u_lane0`` to ``u_lane3``.
-The top's SPEF came from its global route, because its detailed route did not
-finish in time. On that pair every check reads its inputs and reports, and every
-failing twin fails for its expected reason. The pair itself fails flat timing,
-insertion and skew, because its top tree was balanced against a lane view written
-before the lane's tree was built.
+``6_final``, and a top routed to ``6_final`` that places it four times as
+``u_lane0`` to ``u_lane3``. On that pair ``make handoff`` runs in about two
+minutes, every driver with loads is annotated through the four ``read_spef
+-path`` reads, and every failing twin fails for its expected reason. The pair
+itself fails flat timing, insertion and skew, because its top tree was balanced
+against a lane view written before the lane's tree was built, and the top's own
+hold buffers take 20% of its cell area for the same reason.
 
 The cell mix was also run on the lane of the current RTL after global routing
 (``5_1_grt.odb`` of the trial flow run, before detailed routing), with
