@@ -253,3 +253,7 @@ clock while ``scan_en`` is high. It does not show:
 - capture with ``scan_en`` low, or the fault coverage of any pattern set
 - that each flop is on a chain of its own clock, because both clocks run together
 - the order of the flops within a chain, or the last flop named in the report
+
+Once both levels are routed, the checks in *Serin-PPK hand-off checks* time the
+block flat across its lanes in every mode and report the ``clk_core`` insertion
+delay and skew, the cell mix and the clock layers. Run them with ``make handoff``.

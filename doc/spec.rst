@@ -778,8 +778,9 @@ passes from commit 189f541. Both levels have been placed once (``lane-place-1``,
 netlists, equivalence, clock-domain crossings, the clock tree, routing, timing in
 every mode and corner, IR drop and the layout checks have not been run. The scan
 shift simulation passes on the placed netlists of both levels and has not been run
-on routed netlists. Flat timing and the routed clock-layer report are not written
-yet.
+on routed netlists. Flat timing, the insertion delay and skew, the cell mix and the
+routed clock-layer report are written (*Serin-PPK hand-off checks*) and wait for the
+routed levels.
 
 Code coverage
 ~~~~~~~~~~~~~
