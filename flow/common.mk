@@ -44,11 +44,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # Port budgets follow the built tree, so the SDC is read again before timing repair.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Clusters of up to 40 sinks within 80 um take two levels off the lane's register tree,
-# which had seven levels and 340 ps of insertion with the builder's own choice of 20 and 50 um.
-export CTS_CLUSTER_SIZE = 40
-export CTS_CLUSTER_DIAMETER = 80
+# SLVT clock buffers take about a sixth off each level. With LVT buffers the lane's flops
+# arrived 272 to 338 ps after its pin, which with the block's 230 ps to the pin leaves no room
+# under the 595 ps insertion limit. Clusters of 40 sinks within 80 um, tried against the
+# builder's own choice, made the lane 50 ps later, so the builder chooses.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -50,7 +50,7 @@ if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
   set pin [$port getBBox]
   set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set py [expr {[$pin yMin] - 3 * $dbu}]
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
   set step [expr {70 * $dbu}]
 
   # Split the sinks into the lanes and the block's own
@@ -129,7 +129,6 @@ if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
     }
   }
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets $clock_nets]
   detailed_placement
 }

@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # Give each SRAM a buffer of its own beside its clock pin, driven from the parent of the
 # nearest ungated leaf. A leaf net stretched to a bank 170 um away gave that bank 2 ns.
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set count 0
 foreach item $::ppk_detached_clocks {
   lassign $item iterm root
