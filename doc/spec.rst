@@ -633,9 +633,26 @@ workload run's activity.
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The RTL is frozen at commit 427fdcc, whose ``rtl/`` is the design described here.
+From that commit on, a change to the RTL needs a reason from a report, a review
+or a failing test, named in the change. The outlines below are fixed with it.
+
+==================================  ==================================================
+Frozen figure                       Value
+==================================  ==================================================
+lane netlist (``lane-place-3``)     56,199 cells of 7,361 um\ :sup:`2`, and 4 SRAMs of
+                                    5,618 um\ :sup:`2` by their LEF
+lane outline                        131.76 by 192.24 um (25,329 um\ :sup:`2`), core
+                                    129.60 by 190.08 um (24,634 um\ :sup:`2`)
+lane starting utilization           52.7% of the core (53% before the outline is rounded
+                                    to the placement grid)
+block outline                       708.912 by 237.6 um (168,437 um\ :sup:`2`), core
+                                    706.752 by 235.44 um
+==================================  ==================================================
+
 The sizes below come from the first placement of each level. Both rest on an
-unrouted layout and the typical-only SRAM model, so they are estimates, and they
-are replaced at RTL freeze, when the outline is fixed.
+unrouted layout and the typical-only SRAM model, so they are estimates, and the
+frozen figures above replace them.
 
 =============================  ==========  ======  ======================================
 Level                          Cells       Flops   Run
