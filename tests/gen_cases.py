@@ -1141,6 +1141,9 @@ def build_registers(run):
     packer.flush()
     stream = stream_of(packer)
     count.stream_read(1, 1, 6, 0, len(stream["codewords"]), source=stream)
+
+    # Close bf1_up at times, so that the merge finds the next sector staged before it reads a shared word
+    count.up_gates[1] = (48, 16)
     count.finish()
 
 
