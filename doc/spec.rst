@@ -514,9 +514,10 @@ Cycle   Stage
 9       port register
 ======  ====================================================
 
-A word that yields two beats puts the beat behind it one cycle later, at 10
-cycles. A second such word before the beat FIFO has drained would push a beat to
-11 cycles, one over the limit. That case has not been measured.
+A beat that waits in the beat FIFO, behind the second beat of a word or while the
+checker matches a new sector with its request, reaches the port one or two cycles
+later. Two cycles give 11, one over the limit, where they gave 10 before the bank
+read data was registered. The testbench does not measure this latency.
 
 Walker loop
 ~~~~~~~~~~~

@@ -23,11 +23,11 @@ from the commits named beside them.
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` in CI dry run (48bea01) |
-| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload` in CI dry run (48bea01) |
-| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (48bea01) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only mutants` (48bea01) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | `signoff --only mutants` (48bea01) |
+| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
+| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
+| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (8b066df) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` (8b066df) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` (8b066df) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (94975c7) |
 | Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
@@ -54,6 +54,12 @@ Open:
   the lane's input, with a three-cycle walker loop in top slots and a 700 ps lane
   input budget, but neither level has been placed with it yet. `tx_ready` to the
   lanes is combinational after the outbound grant logic (-148 ps).
+- The unpack path now takes 9 cycles to the lane port. A beat that waits two
+  cycles in the beat FIFO takes 11, one over the 10-cycle limit, and the
+  testbench does not measure this latency.
+- At the top, the mutant `next_valid` stuck at 1 in lane 0's deliver entry FIFO
+  survives since the bank read data is registered. The `reads` run caught it
+  before by a timing coincidence, and a run aimed at it is not written yet.
 - The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
 - Clock tree, routing, GDS, hand-off views, the scan shift simulation, flat
