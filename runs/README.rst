@@ -15,8 +15,14 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-place-2``         c7eefc9   placement    +0.4      0.00         -4.4    --        --    59,443 cells, 131 x 192 um
 ``top-place-2``          c7eefc9   placement    -330.9    -27.09       +40.1   --        --    36,640 cells, 709 x 238 um
 ``top-place-3``          c7eefc9   placement    -261.9    -27.3        +40.4   --        --    36,552 cells, 709 x 238 um
+``lane-route-trial``     c7eefc9   global rt.   +0.1      0.00         +10.0   0         --    69,922 nets, 8,457 hold buffers
+``top-cts-trial``        c7eefc9   clock tree   --        --           --      --        --    three clock structures compared
+``lane-place-3``         427fdcc   placement    +2.0      0.00         +11.4   --        --    59,334 cells, 132 x 192 um
+``top-place-4``          427fdcc   placement    -42.7     -0.04        +40.3   --        --    38,360 cells, 709 x 238 um
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `lane-place-2 <lane_place_2.rst>`_, `top-place-2 <top_place_2.rst>`_,
-`top-place-3 <top_place_3.rst>`_.
+`top-place-3 <top_place_3.rst>`_, `lane-route-trial <lane_route_trial.rst>`_,
+`top-cts-trial <top_cts_trial.rst>`_, `lane-place-3 <lane_place_3.rst>`_,
+`top-place-4 <top_place_4.rst>`_.
