@@ -33,10 +33,6 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 # Abstract views are written without a driving cell, which would count into every arc of the model.
 if {![info exists ::env(PPK_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-
-  # Drive the clocks from the chip's clock tree
-  # A BUFx2 gave the clock ports 110 to 160 ps of transition against the 60 ps clock limit.
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports {clk_core clk_ring}]
 }
 
 # Load the outputs

@@ -45,10 +45,6 @@ for {set bit 0} {$bit < 53} {incr bit} {
 # Drive the inputs
 if {![info exists ::env(PPK_VIEW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-
-  # Drive the clocks from the chip's clock tree
-  # A BUFx2 gave the clock ports 110 to 160 ps of transition against the 60 ps clock limit.
-  set_driving_cell -lib_cell BUFx16f_ASAP7_75t_SL -pin Y [get_ports {clk_core clk_ring}]
 }
 
 # Load the outputs

@@ -18,6 +18,33 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: detached [llength $::ppk_detached_clocks] SRAM clock pins"
 
+# Buffer each clock port at its pin
+# The specification drives every input with a BUFx2, which gave the clock ports 110 to 160 ps
+# of transition across the wire to the tree's root (limit 60 ps). A BUFx16f at the pin leaves
+# the BUFx2 only its input to drive. The block's clk_core gets its root below instead.
+foreach name {clk_core clk_ring} {
+  set block [ord::get_db_block]
+  if {$name eq "clk_core" && [info exists ::env(PPK_CLOCK_TRUNK)]} {
+    continue
+  }
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set pin [$port getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] "clkbuf_${name}_pin"]
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set loads [$net getITerms]
+  set branch [odb::dbNet_create $block "${name}_pin_net"]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+}
+detailed_placement
+
 # Lay a chain of repeaters from a net, at most step apart, and return each stage's output net
 proc ppk_chain {block master net x0 y0 x1 y1 step prefix} {
   set stages [expr {max(1, int(ceil(hypot($x1 - $x0, $y1 - $y0) / double($step))))}]
@@ -122,13 +149,14 @@ if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
   puts "pre_cts: clk_core root, lane branches of depth $depth, trunk of [llength $nets] repeaters to [llength $sinks] sinks"
 
   # Give the tree builder the register nets only
-  set clock_nets [list [$::ppk_trunk_end getName] clk_ring]
+  # The builder splits -clk_nets at spaces and looks each name up as written, so the list is joined.
+  set clock_nets [list [$::ppk_trunk_end getName] clk_ring_pin_net]
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
     }
   }
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-    -buf_list $::env(CTS_BUF_LIST) -clk_nets $clock_nets]
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $clock_nets " "]]
   detailed_placement
 }
