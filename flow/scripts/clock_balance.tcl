@@ -70,7 +70,7 @@ foreach iterm [$::ppk_trunk_end getITerms] {
 lassign [[$trunk_driver getInst] getLocation] tx ty
 for {set round 0} {$round < 3} {incr round} {
   set mean [ppk_mean_arrival $registers]
-  set count [expr {int(round(($target - $mean) / $stage_delay))}]
+  set count [expr {int(($target - $mean) / $stage_delay)}]
   puts [format "clock_balance: block registers %.1f ps, %d stages to add" $mean $count]
   if {$count <= 0} {
     break
