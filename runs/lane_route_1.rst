@@ -1,0 +1,61 @@
+lane-route-1: the lane's clock tree and global routing
+======================================================
+
+The lane of ``lane-place-3`` (RTL 427fdcc) was given its clock tree twice and
+then routed globally. Arrivals are rise latencies from the ``clk_core`` port at
+placement parasitics, slow corner, including about 65 to 78 ps for the port's
+BUFx2 driving cell, which the block replaces with its own tree.
+
+Clock tree
+----------
+
+The first tree used clusters of 40 sinks within 80 um and LVT buffers. It came
+out later than the builder's own choice in ``lane-route-trial``, so it was
+discarded::
+
+   310.35  network latency u_pack.u_ingress.skid_data[76]$_DFF_P_/CLK
+   466.25  network latency u_pack.u_buffer.g_bank[0].u_sram.u_macro/clk
+   flops: 47 from 350 to 375 ps, 1,931 from 375 to 400, 6,334 from 400 to 425,
+          1,128 from 425 to 450
+
+The second tree, which the run kept, used SLVT buffers (BUFx12, BUFx8, BUFx4)
+and the builder's clustering. Its latest flop arrived at 372 ps from the port,
+and the view written from it gives a clock tree path of 217 to 306 ps from the
+lane's pin. Hold repair inserted 9,683 buffers, and timing after repair at
+placement parasitics was -27.6 ps setup and -2.9 ps hold. The four SRAMs hang
+on buffers of their own, fed from the parents of leaves 10 to 41 um away.
+
+==============================  ==============  ==============
+Figure                          first tree      second tree
+==============================  ==============  ==============
+clusters                        40 within 80 um builder's choice
+buffers                         LVT             SLVT
+latest flop from the port (ps)  445             372
+hold buffers                    10,327          9,683
+setup after repair (ps)         -33.9           -27.6
+hold after repair (ps)          -9.8            -2.9
+==============================  ==============  ==============
+
+Global routing
+--------------
+
+Before global routing, repair with a 50 um wire limit inserted 377 buffers in
+301 nets. With M2 and M3 reserved at 0.5 and 0.4, the first global route needed
+19 extra iterations and ended without overflow::
+
+   Layer   Resource   Demand   Usage
+   M2      322852     148759   46.08%
+   M3      521688     261570   50.14%
+   M4      522315     87473    16.75%
+   M5      562639     113884   20.24%
+   M6      409660     53882    13.15%
+   Total   2339154    665568   28.45%   overflow 0
+
+Repair at global-route parasitics inserted 321 buffers in 190 nets, after which
+the incremental global route was still working when this record was written.
+
+Not reached in this pass: repair timing at global routing, detailed routing,
+the GDS, the views from the routed lane, and the lane's full ``signoff run``.
+The lane of this run was built before the clock ports were buffered at their
+pins, so its ``clk_core`` port keeps 157 ps of transition at placement
+parasitics.

@@ -12,12 +12,19 @@ the slow corner with end-of-life derates.
 
 ![Placed block](doc/figures/serin_ppk_placed.png)
 
-*The block after placement (run `top-place-3`): lanes 0 to 3 in a row, the eight
+*The block after placement (run `top-place-4`): lanes 0 to 3 in a row, the eight
 banks in the central column, supply nets hidden.*
 
-The design is not signed off. It has been placed at both levels; clock tree,
-routing and the full sign-off run are still to come. The figures below come
-from the commits named beside them.
+![Placed lane](doc/figures/ppk_lane_placed.png)
+
+*One lane after placement (run `lane-place-3`): the pack SRAM pair west, the
+unpack pair east, fabric pins on the east edge.*
+
+The design is not signed off. The RTL is frozen at commit 427fdcc. Both levels
+are placed and have their clock trees. The lane has been routed globally without
+overflow; the block's global routing overflows over the lanes, so neither level
+has a GDS or a full `signoff run` yet. The figures below come from the runs and
+commits named beside them.
 
 ## Targets and results
 
@@ -31,13 +38,16 @@ from the commits named beside them.
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Scan chains shift with their reported length and parity | all 53 | 53 of 53 (placed netlists) | `make scan-shift` on the `flow-ci` lane and `top-place-3` (9e10518) |
-| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (94975c7) |
-| Lane cells | 26,000 planned | 59,443 placed | `lane-place-2` (c7eefc9) |
-| Scan chain length | about 1,000 flops | 820 at most (lane) | `lane-place-2` (c7eefc9) |
-| Placed setup slack, lane, SS `func_eol` | -47 ps or better during RTL work | +0.4 ps | `lane-place-2` (c7eefc9) |
-| Placed setup slack, top, SS `func_eol` | -47 ps or better during RTL work | -261.9 ps | `top-place-3` (c7eefc9 RTL, scan order of the next commit) |
-| SLVT share | at most 28% | 9.2% (lane) | `lane-place-2` (c7eefc9) |
-| Setup and hold after the tree, transition, insertion delay, skew, hold buffers, IR drop, DRC, LVS | the specification's | not run | |
+| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
+| Lane cells | 26,000 planned | 59,334 placed, about 71,800 after the tree and repair | `lane-place-3`, `lane-route-1` (427fdcc) |
+| Block cells without lanes | 14,000 planned | 38,360 placed | `top-place-4` (427fdcc) |
+| Scan chain length | about 1,000 flops | 859 (lane), about 1,110 (block's own) | `lane-place-3`, `top-place-4` (427fdcc) |
+| Placed setup slack, SS `func_eol` | 0 ps after routing | lane +2.0 ps, block -42.7 ps | `lane-place-3`, `top-place-4` (427fdcc) |
+| Setup slack after the tree, placement parasitics | 0 ps | lane -27.6 ps, block -184.4 ps | `lane-route-1`, `top-route-1` (427fdcc) |
+| Global routing overflow | none | lane 0, block 44,527 | `lane-route-1`, `top-route-1` (427fdcc) |
+| Insertion delay, `clk_core` | at most 595 ps | lane pins 203 ps, block registers 506 ps and banks 497 to 518 ps after padding, lanes' view 217 to 306 ps inside (placement parasitics, not flat) | `top-route-1` (427fdcc) |
+| SLVT share | at most 28% | 8.1% (lane, placed) | `lane-place-3` (427fdcc) |
+| Routed timing, skew, hold buffers, IR drop, DRC, LVS, flat timing | the specification's | not run | |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -45,27 +55,37 @@ Figures from `runs/` name their run; the runs and their records are in
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL of both
-levels at full size, the self-checking testbench with all runs passing and the
-mutant bars met at both levels, the four-state reset check, constraints for all
-four modes with early sign-off passing, the ORFS flow of both levels through
-placement with scan stitched, the floorplan check, and placed lane timing.
+levels at full size, frozen at 427fdcc, with the lane and block outlines fixed
+(*Area and outline* in the specification); the self-checking testbench with all
+runs passing and the mutant bars met at both levels; line and branch coverage in
+CI; the four-state reset check; the scan shift simulation of every chain; the
+hand-off checks (flat timing, insertion and skew, cell mix, clock layers), each
+shown failing on a bad input; constraints for all four modes with early sign-off
+passing; the ORFS flow of both levels through the clock tree, with the block's
+own clock root, lane branches and column trunk, SRAMs clocked from the register
+tree and the block padded to the lanes' insertion.
 
 Open:
-- The block misses placed timing (-261.9 ps in `top-place-3`), worst on the bank
-  read data to lanes 0 and 3 (up to 262 ps). The RTL now registers that data at
-  the lane's input, with a three-cycle walker loop in top slots and a 700 ps lane
-  input budget, but neither level has been placed with it yet. `tx_ready` to the
-  lanes is combinational after the outbound grant logic (-148 ps).
+- The block's global routing overflows (44,527 in `top-route-1`), 12,107 of its
+  13,004 congested tiles over the lanes, whose abstracts block M1 to M6. Bus
+  repeaters placed in the channels beside lanes 2 and 3 pull lane 3's buses
+  across lane 2 instead of along the strip. The block has no detailed routing,
+  GDS or sign-off run.
+- The lanes' bank address misses at the block by up to 184 ps after the tree
+  (lane 3 to `u_bank6`, 212 ps of wire against the 110 ps in its 200 ps budget).
+- The lane's detailed routing, GDS, hand-off views from the routed lane and its
+  full `signoff run` were not reached in this pass, and `make signoff` stops at
+  the block's global routing.
 - The unpack path now takes 9 cycles to the lane port. A beat that waits two
-  cycles in the beat FIFO takes 11, one over the 10-cycle limit, and the
-  testbench does not measure this latency.
+  cycles in the beat FIFO takes 11, one over the 10-cycle limit.
 - At the top, the mutant `next_valid` stuck at 1 in lane 0's deliver entry FIFO
-  survives since the bank read data is registered. The `reads` run caught it
-  before by a timing coincidence, and a run aimed at it is not written yet.
-- The lane is 2.3 times its planned cell count; the specification carries the
-  measured size.
-- Clock tree, routing, GDS, hand-off views, the scan shift simulation of the
-  routed netlists, flat timing, and the full `signoff run` of each level.
+  survives since the bank read data is registered.
+- The lane's clock ports are driven by a BUFx2, as the specification's port model
+  says, across the wire to the tree's root (157 ps of transition at placement
+  parasitics). The flow now buffers each clock port at its pin; the lane routed
+  in `lane-route-1` was built before that change.
+- The lane is 2.3 times its planned cell count and the block's own logic 2.7
+  times; the specification carries the measured sizes.
 
 ## Using it
 
@@ -75,13 +95,16 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 30 minutes on 15 cores): model tests, four-state check, coverage, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
+| `make ci` | the test command (about 40 minutes on 15 cores): model tests, four-state check, coverage, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
 | `make lane-place`, `make top-place` | synthesize and place a level |
 | `make lane-abstract` | write the lane's LEF and Liberty views for the top |
 | `make xcheck` | four-state reset check in Icarus |
 | `make coverage` | line and branch coverage of both levels, report in `build/coverage/report.txt` |
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
+| `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
+| `make lane-final`, `make top-final` | take a level to GDS |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift and hand-off checks |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface
 (`interface.rst`), integration notes (`integration.rst`) and the design review
