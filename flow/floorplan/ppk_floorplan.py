@@ -217,6 +217,9 @@ def write_block(args):
 
     # Lanes 0 and 1 face the column with their east edge, lanes 2 and 3 are mirrored
     middle = snap(column_x + column / 2, GRID)
+    channels = " ".join(f"{a:.3f} {b:.3f}" for a, b in [
+        (lane_x[0] + lane_w, lane_x[1]), (lane_x[1] + lane_w, column_x),
+        (column_x + column, lane_x[2]), (lane_x[2] + lane_w, lane_x[3])])
     tcl = f"""# serin_ppk floorplan
 
 source $::env(PROJECT_ROOT)/flow/floorplan/place_by_query.tcl
@@ -233,6 +236,13 @@ place_sram_pair {{u_bank0.* u_bank2.*}} {pair_x[0]:.3f} {top_row}
 place_sram_pair {{u_bank1.* u_bank3.*}} {pair_x[0]:.3f} {bottom_row}
 place_sram_pair {{u_bank4.* u_bank6.*}} {pair_x[1]:.3f} {top_row}
 place_sram_pair {{u_bank5.* u_bank7.*}} {pair_x[1]:.3f} {bottom_row}
+
+# Keep cells out of the channels beside the lanes
+# The channels carry buses only. With cells allowed there, placement put bus repeaters on both
+# sides of lane 2, and global routing took lane 3's buses straight across it (top-route-1).
+foreach {{x0 x1}} {{{channels}}} {{
+  odb::dbBlockage_create [ord::get_db_block] [to_dbu $x0] [to_dbu {lane_y}] [to_dbu $x1] [to_dbu {lane_y + lane_h}]
+}}
 
 # Place the clock at the middle of the north edge
 place_pin -pin_name clk_core -layer M5 -location {{{middle} {height}}} -pin_size {{0.024 0.24}} -force_to_die_boundary
