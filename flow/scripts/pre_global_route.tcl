@@ -1,14 +1,4 @@
-# Global routing layers
-
-# Reserve more of M2 and M3 in the lane
-# In lane-route-trial, M2 and M3 carried 37% and 42% of their capacity against 10 to 12% on
-# M4 to M6, and the first detailed-routing pass ended with 16,024 markers, 14,900 of them on
-# M2 and M3. The placer keeps the floorplan's 0.25, so only the router sees this. The block
-# keeps 0.25, from which its bus strip is sized, and overflowed with these values.
-if {$::env(DESIGN_NAME) eq "ppk_lane"} {
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-}
+# Global routing preparation
 
 # Repeat long wires
 # In lane-route-trial, repair at global routing left the scan outputs at up to 470 ps of
