@@ -52,7 +52,10 @@ Before global routing, repair with a 50 um wire limit inserted 377 buffers in
    Total   2339154    665568   28.45%   overflow 0
 
 Repair at global-route parasitics inserted 321 buffers in 190 nets, after which
-the incremental global route was still working when this record was written.
+the incremental global route ran for over 30 minutes without ending, against
+5 seconds in ``lane-route-trial`` with the platform's 0.25. It was stopped, and
+global routing was started again from the same tree with the platform's
+adjustment, which the flow now keeps at both levels.
 
 Not reached in this pass: repair timing at global routing, detailed routing,
 the GDS, the views from the routed lane, and the lane's full ``signoff run``.
