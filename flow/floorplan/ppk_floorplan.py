@@ -240,8 +240,11 @@ place_sram_pair {{u_bank5.* u_bank7.*}} {pair_x[1]:.3f} {bottom_row}
 # Keep cells out of the channels beside the lanes
 # The channels carry buses only. With cells allowed there, placement put bus repeaters on both
 # sides of lane 2, and global routing took lane 3's buses straight across it (top-route-1).
+# The blockages are soft: hard ones left 189 repair buffers that legalization could not move
+# out of the channels' 190 um length.
 foreach {{x0 x1}} {{{channels}}} {{
-  odb::dbBlockage_create [ord::get_db_block] [to_dbu $x0] [to_dbu {lane_y}] [to_dbu $x1] [to_dbu {lane_y + lane_h}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [to_dbu $x0] [to_dbu {lane_y}] [to_dbu $x1] [to_dbu {lane_y + lane_h}]]
+  $blockage setSoft
 }}
 
 # Place the clock at the middle of the north edge
