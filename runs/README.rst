@@ -19,7 +19,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-cts-trial``        c7eefc9   clock tree   --        --           --      --        --    three clock structures compared
 ``lane-place-3``         427fdcc   placement    +2.0      0.00         +11.4   --        --    59,334 cells, 132 x 192 um
 ``top-place-4``          427fdcc   placement    -42.7     -0.04        +40.3   --        --    38,360 cells, 709 x 238 um
-``lane-route-1``         427fdcc   tree, grt    -27.6     --           -2.9    0         --    9,683 hold buffers, SLVT tree
+``lane-route-1``         427fdcc   tree, grt    +0.1      0.00         -4.4    0         --    9,683 hold buffers, SLVT tree
 ``top-route-1``          427fdcc   tree, grt    -184.4    --           +10.0   44,527    --    stopped, congested over lanes
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 

@@ -57,8 +57,25 @@ the incremental global route ran for over 30 minutes without ending, against
 global routing was started again from the same tree with the platform's
 adjustment, which the flow now keeps at both levels.
 
-Not reached in this pass: repair timing at global routing, detailed routing,
-the GDS, the views from the routed lane, and the lane's full ``signoff run``.
+The second global route, with the platform's 0.25 on every layer, ended without
+overflow and without extra iterations, and the incremental route after repair
+took 19 seconds::
+
+   Layer   Resource   Demand   Usage
+   M2      487148     183845   37.74%
+   M3      680873     293339   43.08%
+   M4      522315     49524    9.48%
+   M5      562639     71222    12.66%
+   M6      409660     47364    11.56%
+   Total   2662635    645294   24.24%   overflow 0
+
+Repair at global-route parasitics (``repair_timing``, 356 s) took setup from 406
+failing endpoints to +0.061 ps, and left hold at -4.4 ps (TNS -48.6 ps) on the
+bank read registers' inputs (``u_locate.u_slot_memory.bank1_word[57]``), where the
+lane's SDC gives the bank read data a minimum input delay of 0 ps from the mean
+clock arrival. At the block the same inputs come from an SRAM's clock-to-output.
+
+Not reached in this pass: detailed routing to the end, the GDS, the views from the routed lane, and the lane's full ``signoff run``.
 The lane of this run was built before the clock ports were buffered at their
 pins, so its ``clk_core`` port keeps 157 ps of transition at placement
 parasitics.
