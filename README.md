@@ -22,7 +22,7 @@ unpack pair east, fabric pins on the east edge.*
 
 The design is not signed off. The RTL is frozen at commit 427fdcc. Both levels
 are placed and have their clock trees. The lane has been routed globally without
-overflow; the block's global routing overflows over the lanes, so neither level
+overflow, with setup met at global-route parasitics; the block's global routing overflows over the lanes, so neither level
 has a GDS or a full `signoff run` yet. The figures below come from the runs and
 commits named beside them.
 
@@ -43,7 +43,7 @@ commits named beside them.
 | Block cells without lanes | 14,000 planned | 38,360 placed | `top-place-4` (427fdcc) |
 | Scan chain length | about 1,000 flops | 859 (lane), about 1,110 (block's own) | `lane-place-3`, `top-place-4` (427fdcc) |
 | Placed setup slack, SS `func_eol` | 0 ps after routing | lane +2.0 ps, block -42.7 ps | `lane-place-3`, `top-place-4` (427fdcc) |
-| Setup slack after the tree, placement parasitics | 0 ps | lane -27.6 ps, block -184.4 ps | `lane-route-1`, `top-route-1` (427fdcc) |
+| Setup slack after the tree and repair | 0 ps | lane +0.1 ps at global-route parasitics (hold -4.4 ps), block -184.4 ps at placement parasitics | `lane-route-1`, `top-route-1` (427fdcc) |
 | Global routing overflow | none | lane 0, block 44,527 | `lane-route-1`, `top-route-1` (427fdcc) |
 | Insertion delay, `clk_core` | at most 595 ps | lane pins 203 ps, block registers 506 ps and banks 497 to 518 ps after padding, lanes' view 217 to 306 ps inside (placement parasitics, not flat) | `top-route-1` (427fdcc) |
 | SLVT share | at most 28% | 8.1% (lane, placed) | `lane-place-3` (427fdcc) |
