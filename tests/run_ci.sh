@@ -36,6 +36,7 @@ step function-lane make --no-print-directory function-lane
 step function-top make --no-print-directory function-top
 step coverage make --no-print-directory coverage
 step coverage-bad make --no-print-directory coverage-bad
+step latency make --no-print-directory latency
 
 echo "ci: waiting for flow-ci"
 wait "$flow"

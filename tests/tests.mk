@@ -4,14 +4,14 @@ SIGNOFF_JOBS ?= 6
 CHECKS ?= lock,design,bench,mutants
 CI_OUT = $(CURDIR)/build/ci
 
-.PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top coverage coverage-bad
+.PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top coverage coverage-bad latency
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
 
 # Run every step, the placed-lane flow beside the function checks
 ci:
 	tests/run_ci.sh
 
-function: model-tests xcheck xcheck-bad coverage coverage-bad
+function: model-tests xcheck xcheck-bad coverage coverage-bad latency
 	$(MAKE) --no-print-directory function-lane
 	$(MAKE) --no-print-directory function-top
 
@@ -62,6 +62,12 @@ coverage:
 # Expect the check to fail with the workload run merged alone
 coverage-bad:
 	tests/coverage/bad_single_run.sh
+
+# Hold every unpack beat without back-pressure to 10 cycles, with the probe beside the bench
+LATENCY_JOBS ?= 2
+
+latency:
+	tests/latency/run.py --jobs $(LATENCY_JOBS)
 
 # ---------------------------------------------------------------------------
 # Hand-off checks on the routed levels
