@@ -1659,7 +1659,7 @@ module serin_ppk_tb;
     check_idle_status();
   endtask
 
-  string lane_zero_phases [] = '{"paced1", "paced3", "paced0", "paced2", "queue", "stall", "boundary"};
+  string lane_zero_phases [] = '{"paced1", "paced3", "paced0", "paced2", "queue", "stall", "boundary", "handover"};
 
   task automatic test_reads();
     run_phase("main", 100000);
@@ -1669,7 +1669,8 @@ module serin_ppk_tb;
     check_counters();
     check_idle_status();
 
-    // Lane 0 with paced and gated requests, stalled responses and records on codeword boundaries
+    // Lane 0 with paced and gated requests, stalled responses, records on codeword boundaries and
+    // one-codeword reads at stepped gaps
     foreach (lane_zero_phases[n]) run_phase(lane_zero_phases[n], 100000);
     check_counters();
     check_idle_status();

@@ -42,6 +42,10 @@ PAUSE = 0x08
 # Request flag: wait until every earlier request of the lane and port is answered
 PACED = 1 << 63
 
+# Sector ends that step through the entry FIFO's hand-over, and cycles that requests are held
+HANDOVER_STEPS = 32
+HANDOVER_HOLD = 600
+
 # Payload source shared with the testbench
 
 
@@ -967,6 +971,29 @@ def build_reads(run):
             edge.stream_read(port, 0, next_tag(port), last + 1, 2, source=stream)
     edge.check_only(0, order_errors=True)
     edge.finish()
+
+    # Lane 0: a read of tiny sectors that fills the entry FIFO while requests are held back, then a
+    # read of one sector per codeword, ending a word earlier every second codeword so that local and
+    # bank slots both step. One of them leaves the entry FIFO in the cycle that the next codeword's
+    # sector enters it, with a stale entry of the first read's tag behind the head.
+    handover = run.phase("handover")
+    packer = model.LanePacker(0)
+    for _ in range(24):
+        add_sector(handover, 0, rng.randrange(1, 9), False, rng, packer)
+    packer.flush()
+    for step in range(HANDOVER_STEPS):
+        length = model.STREAM_BYTES - model.RECORD_OVERHEAD - 16 * (step // 2) - 12
+        add_sector(handover, 0, length, False, rng, packer)
+        packer.flush()
+    stream = stream_of(packer)
+    first_tag = next_tag(1)
+    handover.stream_read(1, 0, first_tag, 0, 1, source=stream)
+    tag = next_tag(1)
+    handover.stream_read(1, 0, tag if tag != first_tag else next_tag(1), 1, HANDOVER_STEPS, source=stream,
+                         delay=2 * HANDOVER_HOLD)
+    handover.request_gates[0] = (HANDOVER_HOLD, 0xFFFF)
+    handover.check_only(0)
+    handover.finish()
 
 
 def small_sectors(phase, lane, count, rng):
