@@ -543,7 +543,8 @@ Cycle   Stage
 A beat that waits in the beat FIFO, behind the second beat of a word or while the
 checker matches a new sector with its request, reaches the port one or two cycles
 later. Two cycles give 11, one over the limit, where they gave 10 before the bank
-read data was registered. The testbench does not measure this latency.
+read data was registered. ``make latency`` measures every beat (see *Unpack
+latency check*) and finds such beats in two runs.
 
 Walker loop
 ~~~~~~~~~~~
@@ -761,7 +762,9 @@ Run                Covers
                    stray beats
 ``reads``          reads that start and end mid-chain, single-codeword reads, a
                    0xFFFF codeword at a read start, a first codeword that holds
-                   only a dropped tail
+                   only a dropped tail, and in lane 0 paced and held requests,
+                   held responses, records on codeword boundaries and an entry
+                   FIFO that takes a push and a pop in one cycle
 ``raw_stream``     back-to-back raw sectors with 256 words in 256 consecutive cycles
                    on each port, and two lanes on one port while one stops
                    mid-codeword
@@ -777,6 +780,8 @@ corners, and the layout checks. Short project scripts cover the rest:
 - a scan shift simulation through every chain
 - a four-state simulation (Icarus) in which no control output is unknown after
   reset
+- the unpack latency of every beat at the lane ports, with a probe inside the
+  lanes (*Unpack latency check*)
 - flat timing across the hierarchy, which also gives the insertion delay and skew
   to the lanes' flops
 - a routed-database report of the clock layers above the leaf buffers
@@ -912,3 +917,70 @@ of lines and 90.7% of branches, top 96.2% and 93.0%). ``make coverage-bad`` show
 the check failing. It merges ``workload`` alone, which leaves the lane at 92.7% of
 lines and 88.6% of branches and the top at 90.4% and 83.8%, and it passes only when
 the check ends in ``COVERAGE FAIL`` with both levels under the bar.
+
+Unpack latency check
+~~~~~~~~~~~~~~~~~~~~
+
+``make latency`` times every beat at the four lanes' ``bf_up`` ports in all 11 runs
+of ``designs/serin_ppk.json`` and fails a run with ``BENCH FAIL`` when a beat takes
+more than 10 cycles. It builds the testbench with a probe
+(``tests/latency/ppk_latency_probe.sv``) as a second top level, which reads each
+lane's merge and checker by hierarchical reference. The sign-off command rejects a
+bench that reaches inside the design, and a netlist has no such names, so the
+probe stays out of the bench files in ``designs/*.json`` and out of the sign-off
+runs. It builds at ``-O0``, which takes about a minute, where ``-O1`` takes over ten.
+The runs then take about a minute in all, against 15 seconds for the sign-off
+build, and the script runs two at a time.
+
+A beat is timed from the cycle in which ``mrd_valid`` requests the last word it
+needs to the cycle in which the beat first stands in the port register. The probe gives every
+beat that the window writes the request of the word in the window at that cycle,
+which is the latest word the beat needs, since a beat that joins bytes of two
+words is written with the second. It pairs window cycles with requests in order,
+and beats with ``beat_pop`` and ``pass`` of the sector checker, which it follows
+through to the port.
+
+Only beats whose path saw no back-pressure are timed. A lane is under back-pressure
+in any cycle in which its port holds a beat with ``bf_up_ready`` low, or in which
+the checker holds an entry at its head while the request queue of that entry's
+port is empty. Every beat in flight from read request to port at such a cycle is
+left out, and so is every beat whose read is requested while anything left out is
+still in flight. Each run prints, for every lane, the worst latency, the beats
+timed and left out, and the count of beats at each latency.
+
+The check fails on the RTL at commit 066d13b (``make latency``, all 11 runs):
+
+=================  ======  ===========  ========  =================================
+Run                Worst   Beats timed  Left out  Beats over 10 cycles
+=================  ======  ===========  ========  =================================
+``header_errors``  11      18,337       0         one in lane 2, one in lane 3
+``reads``          11      62,982       2,535     two in lane 0 (``boundary`` phase)
+=================  ======  ===========  ========  =================================
+
+Each of the four is the second of two beats that one word wrote, and waits two
+cycles in the beat FIFO with one beat queued ahead while the port is free. The
+other runs reach 9 or 10 cycles, and ``flush`` and ``raw_stream`` carry no unpack
+beats. The two failing runs are listed in ``tb/pending`` under
+``unpack_latency:bench``, and ``make latency`` passes while exactly the listed runs
+fail. A listed run that passes stops the step, so its row must then be removed.
+
+Entry FIFO hand-over
+~~~~~~~~~~~~~~~~~~~~
+
+The ``handover`` phase of ``reads`` makes lane 0's entry FIFO take a push and a pop
+in one cycle while it holds one entry, with the new head from another codeword.
+A read of 24 sectors of 1 to 8 bytes fills the FIFO while requests are held back
+for the first 600 cycles, so that every entry beyond the head holds the first
+read's tag. A second read on the same port then carries one sector per codeword,
+each ending one word earlier than the one two codewords before. The sector's last
+beat leaves the FIFO a cycle earlier at every such step, while the next
+codeword's header enters at the same point, so the two meet once in the local
+slots and once in the bank slots. With ``next_valid`` stuck at 1, the checker
+matches the new head against the stale entry behind it, drops the sector and
+answers its request ``NOT_FOUND``, and the run fails.
+
+With this phase, ``signoff run ... --only lock,design,bench,mutants`` at commit
+066d13b catches 30 of 30 mutants at the block (18 of 20 in the control draw), the
+stuck ``next_valid`` of lane 0 among them in ``reads``, and 28 of 30 (19 of 20) at
+the lane. The bench runs take 13.4 seconds in all at the block and 14.7 seconds at
+the lane, and both throughput figures stay at 68.27 GB/s.

@@ -170,7 +170,9 @@ def main():
     failed = []
     for outcome in outcomes:
         verdict = "pass" if outcome["passed"] else ("OPEN" if outcome["name"] in pending else "FAIL")
-        say(f"{verdict} {outcome['name']}: worst {worst_of(outcome['lanes'])} cycles, {outcome['seconds']:.1f} s")
+        worst = worst_of(outcome["lanes"])
+        timing = f"worst {worst} cycles" if worst is not None else "no beat timed"
+        say(f"{verdict} {outcome['name']}: {timing}, {outcome['seconds']:.1f} s")
         for line in outcome["lanes"] + outcome["failures"][:4]:
             print(f"  {line}")
         if not outcome["passed"] and outcome["name"] not in pending:

@@ -25,9 +25,10 @@ from the commits named beside them.
 |---|---|---|---|
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
-| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (8b066df) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` (8b066df) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` (8b066df) |
+| Bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench,mutants` at both levels (066d13b) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
+| Unpack latency, read request to lane port | at most 10 cycles | 11 cycles, 4 beats in `header_errors` and `reads` | `make latency` (066d13b) |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Scan chains shift with their reported length and parity | all 53 | 53 of 53 (placed netlists) | `make scan-shift` on the `flow-ci` lane and `top-place-3` (9e10518) |
@@ -56,12 +57,10 @@ Open:
   the lane's input, with a three-cycle walker loop in top slots and a 700 ps lane
   input budget, but neither level has been placed with it yet. `tx_ready` to the
   lanes is combinational after the outbound grant logic (-148 ps).
-- The unpack path now takes 9 cycles to the lane port. A beat that waits two
-  cycles in the beat FIFO takes 11, one over the 10-cycle limit, and the
-  testbench does not measure this latency.
-- At the top, the mutant `next_valid` stuck at 1 in lane 0's deliver entry FIFO
-  survives since the bank read data is registered. The `reads` run caught it
-  before by a timing coincidence, and a run aimed at it is not written yet.
+- The unpack path now takes 9 cycles to the lane port. `make latency` finds four
+  beats at 11 cycles, one over the 10-cycle limit, each the second of two beats
+  from one word that waits two cycles in the beat FIFO. Its two runs are listed in
+  `tb/pending`.
 - The lane is 2.3 times its planned cell count; the specification carries the
   measured size.
 - Clock tree, routing, GDS, hand-off views, the scan shift simulation of the
@@ -75,11 +74,12 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 30 minutes on 15 cores): model tests, four-state check, coverage, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
+| `make ci` | the test command (about 30 minutes on 15 cores): model tests, four-state check, coverage, unpack latency, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
 | `make lane-place`, `make top-place` | synthesize and place a level |
 | `make lane-abstract` | write the lane's LEF and Liberty views for the top |
 | `make xcheck` | four-state reset check in Icarus |
 | `make coverage` | line and branch coverage of both levels, report in `build/coverage/report.txt` |
+| `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
 
