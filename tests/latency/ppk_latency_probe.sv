@@ -45,8 +45,6 @@ module ppk_latency_lane #(
   int     measured = 0;
   int     excluded = 0;
   int     over = 0;
-  int     stalls = 0;
-  int     holds = 0;
   int     histogram [32];
 
   task automatic take(ref flight_t queue [$], output flight_t entry, input string what);
@@ -104,8 +102,6 @@ module ppk_latency_lane #(
       // Mark back-pressure from the port and from missing requests
       stall = up_valid && !up_ready;
       hold  = entry_valid && mode == 2'd0 && !done_hit && !request_valid[entry_port];
-      stalls += int'(stall);
-      holds += int'(hold);
       if (stall || hold) begin
         pressed = 1'b1;
         taint(words);
@@ -138,6 +134,7 @@ module ppk_latency_lane #(
       // Start a read
       if (request) words.push_back('{cycle, 0, 0, !pressed, 1'b1});
 
+      // Clear the mark once nothing is in flight
       stalled = stall;
       if (words.size() == 0 && beats.size() == 0 && answers.size() == 0 && !stall && !hold) pressed = 1'b0;
     end
