@@ -32,9 +32,10 @@ commits named beside them.
 |---|---|---|---|
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
-| Bench runs | all pass | 11 of 11 | `signoff --only design,bench` (8b066df) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants` (8b066df) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only mutants` (8b066df) |
+| Bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench,mutants` at both levels (066d13b) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
+| Unpack latency, read request to lane port | at most 10 cycles | 11 cycles, 4 beats in `header_errors` and `reads` | `make latency` (066d13b) |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Scan chains shift with their reported length and parity | all 53 | 53 of 53 (placed netlists) | `make scan-shift` on the `flow-ci` lane and `top-place-3` (9e10518) |
@@ -76,10 +77,12 @@ Open:
 - The lane's detailed routing, GDS, hand-off views from the routed lane and its
   full `signoff run` were not reached in this pass, and `make signoff` stops at
   the block's global routing.
-- The unpack path now takes 9 cycles to the lane port. A beat that waits two
-  cycles in the beat FIFO takes 11, one over the 10-cycle limit.
-- At the top, the mutant `next_valid` stuck at 1 in lane 0's deliver entry FIFO
-  survives since the bank read data is registered.
+- The unpack path now takes 9 cycles to the lane port. `make latency` finds four
+  beats at 11 cycles, one over the 10-cycle limit, each the second of two beats
+  from one word that waits two cycles in the beat FIFO. Its two runs are listed in
+  `tb/pending`. A prototype that lets the window take the registered read data
+  directly (8 cycles, worst 10) passes the bench and mutants but has not been
+  placed, so it is not merged.
 - The lane's clock ports are driven by a BUFx2, as the specification's port model
   says, across the wire to the tree's root (157 ps of transition at placement
   parasitics). The flow now buffers each clock port at its pin; the lane routed
@@ -95,11 +98,12 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 40 minutes on 15 cores): model tests, four-state check, coverage, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
+| `make ci` | the test command (about 45 minutes on 15 cores): model tests, four-state check, coverage, unpack latency, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
 | `make lane-place`, `make top-place` | synthesize and place a level |
 | `make lane-abstract` | write the lane's LEF and Liberty views for the top |
 | `make xcheck` | four-state reset check in Icarus |
 | `make coverage` | line and branch coverage of both levels, report in `build/coverage/report.txt` |
+| `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
