@@ -75,6 +75,14 @@ bank read registers' inputs (``u_locate.u_slot_memory.bank1_word[57]``), where t
 lane's SDC gives the bank read data a minimum input delay of 0 ps from the mean
 clock arrival. At the block the same inputs come from an SRAM's clock-to-output.
 
+The cell mix of the global-routed database (``tests/handoff/cell_mix.py
+--lane-only``)::
+
+   lane: 71494 standard cells of 9593.9 um2, excluded 0 filler, 3833 tap, 0 decap, 0 tie
+   pass lane SLVT share: 9.28% (6638 of 71494 cells, at most 28.0%)
+   pass lane hold-buffer area: 7.46% (716.1 of 9593.9 um2, under 10.0%)
+   pass lane utilization: 61.8% (cells 9593.9 + macros 5617.9 um2 of core 24634.4 um2, at most 75.0%)
+
 Not reached in this pass: detailed routing to the end, the GDS, the views from the routed lane, and the lane's full ``signoff run``.
 The lane of this run was built before the clock ports were buffered at their
 pins, so its ``clk_core`` port keeps 157 ps of transition at placement

@@ -47,8 +47,10 @@ commits named beside them.
 | Setup slack after the tree and repair | 0 ps | lane +0.1 ps at global-route parasitics (hold -4.4 ps), block -184.4 ps at placement parasitics | `lane-route-1`, `top-route-1` (427fdcc) |
 | Global routing overflow | none | lane 0, block 44,527 | `lane-route-1`, `top-route-1` (427fdcc) |
 | Insertion delay, `clk_core` | at most 595 ps | lane pins 203 ps, block registers 506 ps and banks 497 to 518 ps after padding, lanes' view 217 to 306 ps inside (placement parasitics, not flat) | `top-route-1` (427fdcc) |
-| SLVT share | at most 28% | 8.1% (lane, placed) | `lane-place-3` (427fdcc) |
-| Routed timing, skew, hold buffers, IR drop, DRC, LVS, flat timing | the specification's | not run | |
+| SLVT share | at most 28% | 9.3% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-route-1`'s `5_1_grt` (427fdcc) |
+| Hold buffers | under 10% of cell area | 7.5% (lane, 9,718 buffers, 716 of 9,594 um2) | `make cell-mix` on `lane-route-1`'s `5_1_grt` (427fdcc) |
+| Lane utilization | 53% at start | 52.7% at floorplan, 61.8% after the tree and repair | `lane-place-3`, `make cell-mix` (427fdcc) |
+| Routed timing, skew, IR drop, DRC, LVS, flat timing, clock layers | the specification's | not run | |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
