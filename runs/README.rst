@@ -21,6 +21,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-place-4``          427fdcc   placement    -42.7     -0.04        +40.3   --        --    38,360 cells, 709 x 238 um
 ``lane-route-1``         427fdcc   tree, grt    +0.1      0.00         -4.4    0         --    9,683 hold buffers, SLVT tree
 ``top-route-1``          427fdcc   tree, grt    -184.4    --           +10.0   44,527    --    stopped, congested over lanes
+``top-place-5``          427fdcc   placement    -508.3    -13.20       +40.0   --        --    40,601 cells, channels blocked
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -28,4 +29,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-place-3 <top_place_3.rst>`_, `lane-route-trial <lane_route_trial.rst>`_,
 `top-cts-trial <top_cts_trial.rst>`_, `lane-place-3 <lane_place_3.rst>`_,
 `top-place-4 <top_place_4.rst>`_, `lane-route-1 <lane_route_1.rst>`_,
-`top-route-1 <top_route_1.rst>`_.
+`top-route-1 <top_route_1.rst>`_, `top-place-5 <top_place_5.rst>`_.
