@@ -22,16 +22,18 @@ unpack pair east, fabric pins on the east edge.*
 
 The design is not signed off. The RTL is frozen at commit 427fdcc. Both levels
 are placed and have their clock trees. The lane has been routed globally without
-overflow, with setup met at global-route parasitics; the block's global routing overflows over the lanes, so neither level
-has a GDS or a full `signoff run` yet. The figures below come from the runs and
-commits named beside them.
+overflow, with setup met at global-route parasitics. The block's global routing
+overflowed over the lanes (`top-route-1`), and the block has been placed again
+with plain channels (`top-place-5`). Neither level has a GDS or a full
+`signoff run` yet. The figures below come from the runs and commits named
+beside them.
 
 ## Targets and results
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
-| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only design,bench` (8b066df) |
+| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench,mutants` (066d13b) |
+| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench,mutants` (066d13b) |
 | Bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench,mutants` at both levels (066d13b) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
@@ -40,7 +42,7 @@ commits named beside them.
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Scan chains shift with their reported length and parity | all 53 | 53 of 53 (placed netlists) | `make scan-shift` on the `flow-ci` lane and `top-place-3` (9e10518) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
-| Lane cells | 26,000 planned | 59,334 placed, about 71,800 after the tree and repair | `lane-place-3`, `lane-route-1` (427fdcc) |
+| Lane cells | 26,000 planned | 59,334 placed, 71,494 after the tree and repair (taps left out) | `lane-place-3`, `lane-route-1` (427fdcc) |
 | Block cells without lanes | 14,000 planned | 38,360 placed | `top-place-4` (427fdcc) |
 | Scan chain length | about 1,000 flops | 859 (lane), about 1,110 (block's own) | `lane-place-3`, `top-place-4` (427fdcc) |
 | Placed setup slack, SS `func_eol` | 0 ps after routing | lane +2.0 ps, block -42.7 ps | `lane-place-3`, `top-place-4` (427fdcc) |
