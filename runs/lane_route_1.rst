@@ -75,6 +75,22 @@ bank read registers' inputs (``u_locate.u_slot_memory.bank1_word[57]``), where t
 lane's SDC gives the bank read data a minimum input delay of 0 ps from the mean
 clock arrival. At the block the same inputs come from an SRAM's clock-to-output.
 
+Detailed routing
+----------------
+
+Detailed routing started at 03:58 with eight threads. Its first pass took
+29 minutes and ended with 18,159 markers, most of them on M2 and M3 (as in
+``lane-route-trial``, 16,024)::
+
+   Viol/Layer     M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   EOL             0    841      0    247      0     79      0      8      0      1
+   Metal Spacing  30    395      0   1081      0     58      0     83      0     35
+   Recheck        23   3542      0   2162      0    445      0     71      0     10
+   Short           0   1706     70    563     15     59     10     64      4     33
+   eolKeepOut      0   5076      0    786      0    364      0     27      0      3
+
+The later passes were still running when this record was written.
+
 The cell mix of the global-routed database (``tests/handoff/cell_mix.py
 --lane-only``)::
 
@@ -83,7 +99,7 @@ The cell mix of the global-routed database (``tests/handoff/cell_mix.py
    pass lane hold-buffer area: 7.46% (716.1 of 9593.9 um2, under 10.0%)
    pass lane utilization: 61.8% (cells 9593.9 + macros 5617.9 um2 of core 24634.4 um2, at most 75.0%)
 
-Not reached in this pass: detailed routing to the end, the GDS, the views from the routed lane, and the lane's full ``signoff run``.
+Not reached in this pass: the end of detailed routing, the GDS, the views from the routed lane, and the lane's full ``signoff run``.
 The lane of this run was built before the clock ports were buffered at their
 pins, so its ``clk_core`` port keeps 157 ps of transition at placement
 parasitics.
