@@ -22,6 +22,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-route-1``         427fdcc   tree, grt    +0.1      0.00         -4.4    0         --    9,683 hold buffers, SLVT tree
 ``top-route-1``          427fdcc   tree, grt    -184.4    --           +10.0   44,527    --    stopped, congested over lanes
 ``top-place-5``          427fdcc   placement    -508.3    -13.20       +40.0   --        --    40,601 cells, channels blocked
+``top-route-2``          427fdcc   tree, grt    -418.2    --           +10.0   open      --    still removing overflow
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -29,4 +30,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-place-3 <top_place_3.rst>`_, `lane-route-trial <lane_route_trial.rst>`_,
 `top-cts-trial <top_cts_trial.rst>`_, `lane-place-3 <lane_place_3.rst>`_,
 `top-place-4 <top_place_4.rst>`_, `lane-route-1 <lane_route_1.rst>`_,
-`top-route-1 <top_route_1.rst>`_, `top-place-5 <top_place_5.rst>`_.
+`top-route-1 <top_route_1.rst>`_, `top-place-5 <top_place_5.rst>`_, `top-route-2 <top_route_2.rst>`_.
