@@ -74,13 +74,17 @@ Open:
 - The block's global routing overflows (44,527 in `top-route-1`), 12,107 of its
   13,004 congested tiles over the lanes, whose abstracts block M1 to M6. Bus
   repeaters placed in the channels beside lanes 2 and 3 pull lane 3's buses
-  across lane 2 instead of along the strip. The block has no detailed routing,
-  GDS or sign-off run.
+  across lane 2 instead of along the strip. Soft blockages now keep the channels
+  plain (`top-place-5`), but global routing of that placement (`top-route-2`)
+  again needed extra iterations, and its setup after the tree fell to -418.2 ps.
+  The block has no detailed routing, GDS or sign-off run.
 - The lanes' bank address misses at the block by up to 184 ps after the tree
   (lane 3 to `u_bank6`, 212 ps of wire against the 110 ps in its 200 ps budget).
-- The lane's detailed routing, GDS, hand-off views from the routed lane and its
-  full `signoff run` were not reached in this pass, and `make signoff` stops at
-  the block's global routing.
+- The lane's detailed routing was in its second pass (18,159 markers after the
+  first) when this pass ended. Its GDS, the hand-off views from the routed lane,
+  the scan shift and hand-off checks on routed netlists, and the full
+  `signoff run` of each level were not reached, so `signoff/pending` has no rows
+  yet. `make signoff` stops at the block's global routing.
 - The unpack path now takes 9 cycles to the lane port. `make latency` finds four
   beats at 11 cycles, one over the 10-cycle limit, each the second of two beats
   from one word that waits two cycles in the beat FIFO. Its two runs are listed in
