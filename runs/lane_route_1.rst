@@ -89,8 +89,8 @@ Detailed routing started at 03:58 with eight threads. Its first pass took
    Short           0   1706     70    563     15     59     10     64      4     33
    eolKeepOut      0   5076      0    786      0    364      0     27      0      3
 
-The second pass had reached 5,416 markers at 80% of the lane at 05:05, and the
-later passes were still running when this record was written.
+The second pass ended with 2,344 markers, and the third had reached 2,176 at
+30% of the lane at 05:17, when this record was written.
 
 The cell mix of the global-routed database (``tests/handoff/cell_mix.py
 --lane-only``)::

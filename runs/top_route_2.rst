@@ -25,8 +25,8 @@ hold buffers                   4,757             6,158
 setup after the tree (ps)      -184.4            -418.2
 =============================  ================  ================
 
-Global routing again needed extra iterations to remove overflow, and was still
-in them when this record was written, so blocking the channels alone has not
+Global routing again needed extra iterations to remove overflow, and was at
+the 19th of 30 when this record was written (05:17), so blocking the channels alone has not
 been shown to cure the congestion over the lanes.
 
 Not reached: the end of global routing, detailed routing, the GDS and the

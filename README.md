@@ -80,8 +80,8 @@ Open:
   The block has no detailed routing, GDS or sign-off run.
 - The lanes' bank address misses at the block by up to 184 ps after the tree
   (lane 3 to `u_bank6`, 212 ps of wire against the 110 ps in its 200 ps budget).
-- The lane's detailed routing was in its second pass (18,159 markers after the
-  first, 5,416 at 80% of the second) when this pass ended. Its GDS, the hand-off views from the routed lane,
+- The lane's detailed routing was in its third pass (18,159 markers after the
+  first, 2,344 after the second) when this pass ended. Its GDS, the hand-off views from the routed lane,
   the scan shift and hand-off checks on routed netlists, and the full
   `signoff run` of each level were not reached, so `signoff/pending` has no rows
   yet. `make signoff` stops at the block's global routing.
