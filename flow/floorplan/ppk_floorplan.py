@@ -258,8 +258,10 @@ for {{set lane 0}} {{$lane < 4}} {{incr lane}} {{
 # Place the codeword ports along the south edge under the column
 spread_pins {{fs0_* fs1_* fs2_* fs3_*}} south {{M5 M7}} {column_x + 2.0:.3f} {column_x + column - 2.0:.3f} 0
 
-# Place the ring, resets and scan on the west edge
-spread_pins {{ring_* clk_ring rst_* scan_*}} west M4 {strip + 2.0:.3f} {lane_y + lane_h - 2.0:.3f} 0
+# Place the ring, resets and scan on the west edge beside the strip
+# Lane 0 lies 0.2 um from the core's west edge, so pins beside it had no room to turn down to
+# the strip: in top-route-2 they were routed over the lane's blocked layers.
+spread_pins {{ring_* clk_ring rst_* scan_*}} west M4 {LANE_MARGIN + 1.0:.3f} {lane_y - 1.0:.3f} 0
 """
     write_if_changed(out / "serin_ppk.tcl", tcl)
 

@@ -8,3 +8,18 @@ estimate_parasitics -placement
 repair_design -max_wire_length 50 -slew_margin 10
 detailed_placement
 global_connect
+
+# Give the vertical layers more of their tracks at the block
+# Lane 0's and lane 3's 628 fabric-edge nets turn down 12 um channels to the strip. At the
+# platform's 0.25 a channel holds about 525 vertical routes per tile row. Global routing of the
+# placed top-place-5 (no tree, 15 iterations) ended with 768 of its 1,795 overflow units in the
+# channels' mouths and most of the rest in lane tiles beside them. With 0.15 on M3 and 0.05 on M5
+# and M7 the channels were clear, and the overflow left (457) was two west-edge nets routed across
+# lanes 1 and 2, whose pins the floorplan now puts beside the strip. M3 keeps more reduction for
+# the cells' pin access.
+if {[info exists ::env(PPK_VERTICAL_ADJUSTMENT)]} {
+  foreach {layer adjustment} $::env(PPK_VERTICAL_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  puts "pre_global_route: layer adjustments $::env(PPK_VERTICAL_ADJUSTMENT)"
+}

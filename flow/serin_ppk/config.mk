@@ -36,3 +36,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Clock trunks take M6 and M7. Leaf nets, which clock flops and SRAMs, route like signals.
 export MIN_CLK_ROUTING_LAYER = M6
+# Channels carry lane 0's and lane 3's buses on vertical layers only (pre_global_route.tcl).
+export PPK_VERTICAL_ADJUSTMENT = M3 0.15 M5 0.05 M7 0.05
