@@ -22,7 +22,10 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-route-1``         427fdcc   tree, grt    +0.1      0.00         -4.4    0         --    9,683 hold buffers, SLVT tree
 ``top-route-1``          427fdcc   tree, grt    -184.4    --           +10.0   44,527    --    stopped, congested over lanes
 ``top-place-5``          427fdcc   placement    -508.3    -13.20       +40.0   --        --    40,601 cells, channels blocked
-``top-route-2``          427fdcc   tree, grt    -418.2    --           +10.0   open      --    still removing overflow
+``top-route-2``          427fdcc   tree, grt    -418.2    --           +10.0   open      --    stopped in extra iteration 20
+``top-grt-probe``        427fdcc   global rt.   --        --           --      1,261     --    channels cleared, 2 nets left
+``top-place-6``          427fdcc   placement    -437.6    -11.66       +0.2    --        --    40,087 cells, west pins moved
+``lane-place-4``         trial     placement    -11.4     -0.08        +11.4   --        --    59,476 cells, latency fix
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -30,4 +33,6 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-place-3 <top_place_3.rst>`_, `lane-route-trial <lane_route_trial.rst>`_,
 `top-cts-trial <top_cts_trial.rst>`_, `lane-place-3 <lane_place_3.rst>`_,
 `top-place-4 <top_place_4.rst>`_, `lane-route-1 <lane_route_1.rst>`_,
-`top-route-1 <top_route_1.rst>`_, `top-place-5 <top_place_5.rst>`_, `top-route-2 <top_route_2.rst>`_.
+`top-route-1 <top_route_1.rst>`_, `top-place-5 <top_place_5.rst>`_, `top-route-2 <top_route_2.rst>`_,
+`top-grt-probe <top_grt_probe.rst>`_, `top-place-6 <top_place_6.rst>`_,
+`lane-place-4 <lane_place_4.rst>`_.

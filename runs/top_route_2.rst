@@ -27,7 +27,8 @@ setup after the tree (ps)      -184.4            -418.2
 
 Global routing again needed extra iterations to remove overflow, and was at
 the 19th of 30 when this record was written (05:17), so blocking the channels alone has not
-been shown to cure the congestion over the lanes.
+been shown to cure the congestion over the lanes. The run stopped in its 20th extra
+iteration and was not continued; ``top-grt-probe`` then found where the overflow lay.
 
 Not reached: the end of global routing, detailed routing, the GDS and the
 block's sign-off run.
