@@ -1,5 +1,7 @@
 include = "signoff/ppk_lane.limits.toml"
 design = "designs/ppk_lane.json"
+# A large design: every tool's time-out is multiplied by this.
+patience = 4
 
 [[macro]]
 name = "fakeram_256x128"

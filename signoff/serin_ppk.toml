@@ -1,5 +1,7 @@
 include = "signoff/serin_ppk.limits.toml"
 design = "designs/serin_ppk.json"
+# A large design: every tool's time-out is multiplied by this.
+patience = 4
 
 [[macro]]
 name = "fakeram_256x128"

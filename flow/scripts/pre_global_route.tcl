@@ -6,7 +6,18 @@
 # wire was too long for the repair's own limit. With 50 um it cleared them.
 estimate_parasitics -placement
 repair_design -max_wire_length 50 -slew_margin 10
+
 detailed_placement
+
+# Take buffers off the lanes' far sides (the block only, lane_crossings.tcl)
+# The legalizer puts repair buffers that land on a lane into the channels beside it, so the
+# nets are searched once the buffers are legal, and legalized again after the moves.
+if {[info exists ::env(PPK_LANE_CROSSINGS)]} {
+  source $::env(PROJECT_ROOT)/flow/scripts/lane_crossings.tcl
+  puts "pre_global_route: [ppk_move_crossings] buffers moved into the strip"
+  detailed_placement
+  puts "pre_global_route: [llength [ppk_lane_crossings]] nets left that must go round a lane"
+}
 global_connect
 
 # Give the vertical layers more of their tracks at the block
@@ -22,4 +33,20 @@ if {[info exists ::env(PPK_VERTICAL_ADJUSTMENT)]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   puts "pre_global_route: layer adjustments $::env(PPK_VERTICAL_ADJUSTMENT)"
+}
+
+# Take the tree builder's non-default rules off the clock nets at the block
+# In top-route-3 global routing kept two tiles at 200 of 24 vertical tracks, each used by one
+# gated-clock root net of the codeword slices with the rule (CTS_NDR_*), while every other
+# tile cleared. The 26 nets with a rule are short roots of the column's gated trees and the
+# block's trunk ends.
+if {[info exists ::env(PPK_CLOCK_NDR_OFF)]} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "pre_global_route: non-default rule taken off $cleared clock nets"
 }

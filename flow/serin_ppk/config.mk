@@ -38,3 +38,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 # Channels carry lane 0's and lane 3's buses on vertical layers only (pre_global_route.tcl).
 export PPK_VERTICAL_ADJUSTMENT = M3 0.15 M5 0.05 M7 0.05
+# Clock nets route without the tree builder's non-default rules (pre_global_route.tcl).
+export PPK_CLOCK_NDR_OFF = 1
+# Buffers between which a net must go round a lane move into the strip (pre_global_route.tcl).
+export PPK_LANE_CROSSINGS = 1
