@@ -7,6 +7,11 @@ patience = 4
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["bf_pk_desc[63]"]
+reason = "descriptor bit 63 is reserved: the interface gives it as 0 and the lane ignores it (doc/interface.rst, descriptor fields)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -42,3 +42,8 @@ export PPK_VERTICAL_ADJUSTMENT = M3 0.15 M5 0.05 M7 0.05
 export PPK_CLOCK_NDR_OFF = 1
 # Buffers between which a net must go round a lane move into the strip (pre_global_route.tcl).
 export PPK_LANE_CROSSINGS = 1
+# No repair at global-route parasitics. The block's setup misses are the lanes' bank addresses to
+# the far banks (-395 ps after the tree's repair), which no resizing reaches, and in top-route-3 the
+# repair at global route was still checking 57,000 nets after 20 minutes. Timing is repaired on the
+# routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
