@@ -12,6 +12,34 @@ what = "unread_input"
 names = ["bf_pk_desc[63]"]
 reason = "descriptor bit 63 is reserved: the interface gives it as 0 and the lane ignores it (doc/interface.rst, descriptor fields)"
 
+# Crossings between clk_core and clk_ring, all at the register ring node (doc/spec.rst, Ring and registers)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.reg_ack", "u_ring_node.reg_req"]
+reason = "the request and acknowledge of the ring's register handshake, each into a two-flop synchronizer (ppk_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.rst_out"]
+reason = "the core reset, seen by the ring node through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.reg_rdata", "u_reg_port.reg_status[1]"]
+to = ["u_ring_node.frame"]
+reason = "the answer is held while reg_ack is high; the ring node loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "the ring node holds the request frame from before reg_req rises until the acknowledge; the register port loads it on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "the lane's number, tied to a constant at the block (rtl/serin_ppk.sv)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -282,7 +282,9 @@ proc scan_drive_port {block buffer bterm net last} {
     error "scan: [$bterm getName] is driven by [$inst getName], not by a tie"
   }
   odb::dbInst_destroy $inst
-  set scan_buffer [odb::dbInst_create $block $buffer "[$bterm getName]_scan_buffer"]
+  # Keep brackets out of the name: in lane-signoff-1 the extracted parasitics of the nets at
+  # scan_out[N]_scan_buffer were not matched to its pins, and 24 nets were judged unextracted.
+  set scan_buffer [odb::dbInst_create $block $buffer "[string map {[ _ ] {}} [$bterm getName]]_scan_buffer"]
   lassign [$last getLocation] x y
   $scan_buffer setLocation $x $y
   $scan_buffer setPlacementStatus PLACED
