@@ -524,7 +524,7 @@ Unpack latency
 ~~~~~~~~~~~~~~
 
 From the merge's read request to the checked beat in the lane's port register the
-unpack path takes 9 cycles, against the 10 allowed.
+unpack path takes 8 cycles, against the 10 allowed.
 
 ======  ====================================================
 Cycle   Stage
@@ -533,18 +533,21 @@ Cycle   Stage
 1       SRAM or bank read
 2       bank read data register at the lane's input, or
         local read data register
-3       merge read data register
-4       window
-5 to 7  CRC fold
-8       compare
-9       port register
+3       window
+4 to 6  CRC fold
+7       compare
+8       port register
 ======  ====================================================
 
-A beat that waits in the beat FIFO, behind the second beat of a word or while the
-checker matches a new sector with its request, reaches the port one or two cycles
-later. Two cycles give 11, one over the limit, where they gave 10 before the bank
-read data was registered. ``make latency`` measures every beat (see *Unpack
-latency check*) and finds such beats in two runs.
+The window takes its word straight from the lane's three read data registers
+through a 3:1 select, and its tag is registered beside them, so the merge keeps
+no read data register of its own. The select and the window's rotate share cycle
+3. Placed alone (``lane-place-4``), the lane then missed setup by 11.4 ps at
+placement parasitics on that path (+2.0 ps before); it has not yet been given a
+clock tree or routed with this change. A beat that waits in the beat FIFO,
+behind the second beat of a word or while the checker matches a new sector with
+its request, reaches the port one or two cycles later, at 10 cycles at most.
+``make latency`` measures every beat (see *Unpack latency check*).
 
 Walker loop
 ~~~~~~~~~~~
@@ -948,21 +951,23 @@ left out, and so is every beat whose read is requested while anything left out i
 still in flight. Each run prints, for every lane, the worst latency, the beats
 timed and left out, and the count of beats at each latency.
 
-The check fails on the RTL at commit 066d13b (``make latency``, all 11 runs):
+With the window fed from the lane's read data registers, every run passes the
+check (``make latency``, all 11 runs):
 
-=================  ======  ===========  ========  =================================
-Run                Worst   Beats timed  Left out  Beats over 10 cycles
-=================  ======  ===========  ========  =================================
-``header_errors``  11      18,337       0         one in lane 2, one in lane 3
-``reads``          11      62,982       2,535     two in lane 0 (``boundary`` phase)
-=================  ======  ===========  ========  =================================
+=================  ======  ===========  ========
+Run                Worst   Beats timed  Left out
+=================  ======  ===========  ========
+``header_errors``  10      18,337       0
+``reads``          10      62,984       2,533
+=================  ======  ===========  ========
 
-Each of the four is the second of two beats that one word wrote, and waits two
-cycles in the beat FIFO with one beat queued ahead while the port is free. The
-other runs reach 9 or 10 cycles, and ``flush`` and ``raw_stream`` carry no unpack
-beats. The two failing runs are listed in ``tb/pending`` under
-``unpack_latency:bench``, and ``make latency`` passes while exactly the listed runs
-fail. A listed run that passes stops the step, so its row must then be removed.
+Four beats reach 10 cycles, one each in lanes 2 and 3 of ``header_errors`` and
+two in lane 0 of ``reads``, the same counts that stood at 11 before. The other
+runs reach 8 or 9 cycles, and ``flush`` and
+``raw_stream`` carry no unpack beats. A run that fails the check stays listed in
+``tb/pending`` under ``unpack_latency:bench``, and ``make latency`` passes while
+exactly the listed runs fail. A listed run that passes stops the step, so its row
+must then be removed.
 
 Entry FIFO hand-over
 ~~~~~~~~~~~~~~~~~~~~
@@ -984,3 +989,5 @@ With this phase, ``signoff run ... --only lock,design,bench,mutants`` at commit
 stuck ``next_valid`` of lane 0 among them in ``reads``, and 28 of 30 (19 of 20) at
 the lane. The bench runs take 13.4 seconds in all at the block and 14.7 seconds at
 the lane, and both throughput figures stay at 68.27 GB/s.
+With the window fed from the lane's read data registers the same check gives the
+same counts at both levels, with ``next_valid`` still caught in ``reads``.

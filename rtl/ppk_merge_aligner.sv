@@ -135,13 +135,10 @@ module ppk_merge_aligner (
   read_tag_t    read_tag;
   logic         memory_valid;
   read_tag_t    memory_tag;
-  logic         held_valid;
-  read_tag_t    held_tag;
   logic         window_valid;
   read_tag_t    window_tag;
   logic [3:0]   window_rotate;
   logic [15:0]  window_lanes;
-  logic [127:0] window_word;
 
   logic [3:0]  free;
 
@@ -551,21 +548,18 @@ module ppk_merge_aligner (
   assign mrd_slot  = read_seq[1:0];
   assign mrd_word  = read_word;
 
-  // Carry the tag past the memory and the read data register
+  // Carry the tag past the memory to the lane's read data register
   always_ff @(posedge clk) begin
     if (rst) begin
       memory_valid <= 1'b0;
-      held_valid   <= 1'b0;
       window_valid <= 1'b0;
     end else begin
       memory_valid <= read_valid;
-      held_valid   <= memory_valid;
-      window_valid <= held_valid;
+      window_valid <= memory_valid;
     end
   end
 
   logic memory_clk;
-  logic held_clk;
   logic window_clk;
 
   ppk_clock_gate u_memory_gate (
@@ -575,16 +569,9 @@ module ppk_merge_aligner (
     .gated_clk   (memory_clk)
   );
 
-  ppk_clock_gate u_held_gate (
-    .clk         (clk),
-    .enable      (memory_valid),
-    .test_enable (scan_en),
-    .gated_clk   (held_clk)
-  );
-
   ppk_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (held_valid),
+    .enable      (memory_valid),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );
@@ -593,16 +580,13 @@ module ppk_merge_aligner (
     memory_tag <= read_tag;
   end
 
-  always_ff @(posedge held_clk) begin
-    held_tag <= memory_tag;
-  end
-
+  // Align the word straight from the lane's bank and local read data registers. The window's
+  // tag is registered beside them, so the word has no register of its own in the merge.
   always_ff @(posedge window_clk) begin
-    window_tag    <= held_tag;
-    window_rotate <= held_tag.start_lane - held_tag.first_byte;
-    window_word   <= mrd_data;
+    window_tag    <= memory_tag;
+    window_rotate <= memory_tag.start_lane - memory_tag.first_byte;
     for (int lane = 0; lane < 16; lane++) begin
-      window_lanes[lane] <= ({1'b0, 4'(lane) - held_tag.start_lane} < held_tag.payload_bytes);
+      window_lanes[lane] <= ({1'b0, 4'(lane) - memory_tag.start_lane} < memory_tag.payload_bytes);
     end
   end
 
@@ -623,7 +607,7 @@ module ppk_merge_aligner (
     .clk            (clk),
     .scan_en        (scan_en),
     .valid          (window_valid),
-    .word           (window_word),
+    .word           (mrd_data),
     .ends           (window_tag.ends),
     .completes      (window_tag.completes),
     .start_lane     (window_tag.start_lane),
@@ -712,6 +696,6 @@ module ppk_merge_aligner (
   end
 
   assign idle = !read_valid && !current_valid && !staged_valid && !summed_valid && !popped_valid
-             && !memory_valid && !held_valid && !window_valid && beat_empty;
+             && !memory_valid && !window_valid && beat_empty;
 
 endmodule
