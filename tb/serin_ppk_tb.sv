@@ -296,6 +296,10 @@ module serin_ppk_tb;
   int core_edge = 0;
   int ring_edge = 0;
   bit core_quiet = 1'b0;
+  // Set at the first edge out of reset. Before it the registers hold their power-up
+  // values, so the port monitors wait for it; check_quiet covers the outputs meanwhile.
+  bit core_started = 1'b0;
+  bit ring_started = 1'b0;
   bit core_cut = 1'b0;
   bit ring_quiet = 1'b0;
   bit ring_cut = 1'b0;
@@ -770,13 +774,18 @@ module serin_ppk_tb;
     end else if (core_edge < 1_000_000) begin
       core_edge++;
     end
+    if (rst_core_n) begin
+      core_started = 1'b1;
+    end
     for (int n = 0; n < 4; n++) begin
       check_quiet(n);
-      observe_pack(n);
-      observe_rx(n);
-      observe_request(n);
-      observe_tx(n);
-      observe_up(n);
+      if (core_started) begin
+        observe_pack(n);
+        observe_rx(n);
+        observe_request(n);
+        observe_tx(n);
+        observe_up(n);
+      end
     end
   end
 
@@ -1153,7 +1162,10 @@ module serin_ppk_tb;
     if ((ring_quiet || (rst_ring_n && ring_edge <= 4)) && ring_out_valid === 1'b1) begin
       fail($sformatf("ring_out_valid high in ring reset (edge %0d)", ring_edge));
     end
-    if (ring_cut) begin
+    if (rst_ring_n) begin
+      ring_started = 1'b1;
+    end
+    if (ring_cut || !ring_started) begin
       ring_count = 0;
       ring_gap_due = 1'b0;
     end else if (ring_out_valid === 1'b1) begin
