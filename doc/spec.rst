@@ -641,6 +641,15 @@ Area and outline
 The RTL is frozen at commit 427fdcc, whose ``rtl/`` is the design described here.
 From that commit on, a change to the RTL needs a reason from a report, a review
 or a failing test, named in the change. The outlines below are fixed with it.
+Changes since the freeze:
+
+=========  ===================================================================
+Commit     Change and the reason for it
+=========  ===================================================================
+bd4d6d9    The merge window takes its word from the lane's read data registers
+           (*Unpack latency*). ``make latency`` failed: four beats took 11 cycles
+           against the 10 allowed.
+=========  ===================================================================
 
 ==================================  ==================================================
 Frozen figure                       Value

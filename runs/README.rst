@@ -26,6 +26,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-grt-probe``        427fdcc   global rt.   --        --           --      1,261     --    channels cleared, 2 nets left
 ``top-place-6``          427fdcc   placement    -437.6    -11.66       +0.2    --        --    40,087 cells, west pins moved
 ``lane-place-4``         trial     placement    -11.4     -0.08        +11.4   --        --    59,476 cells, latency fix
+``top-route-3``          427fdcc   tree, grt    -395.3    --           +9.8    0         --    7,194 hold buffers
+``lane-final-1``         427fdcc   det. route   -8.1      -0.02        -18.0   0         0     GDS, 71,494 cells
+``lane-signoff-1``       427fdcc   sign-off     -7.2      --           -16.2   --        0     FAIL, 19 checks passed
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -35,4 +38,6 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-place-4 <top_place_4.rst>`_, `lane-route-1 <lane_route_1.rst>`_,
 `top-route-1 <top_route_1.rst>`_, `top-place-5 <top_place_5.rst>`_, `top-route-2 <top_route_2.rst>`_,
 `top-grt-probe <top_grt_probe.rst>`_, `top-place-6 <top_place_6.rst>`_,
-`lane-place-4 <lane_place_4.rst>`_.
+`lane-place-4 <lane_place_4.rst>`_,
+`top-route-3 <top_route_3.rst>`_, `lane-final-1 <lane_final_1.rst>`_,
+`lane-signoff-1 <lane_signoff_1.rst>`_.

@@ -53,3 +53,7 @@ the twelve ``scan_out[*]_scan_buffer`` nets were not found by name in the SPEF
 (STA-1650), so those outputs were timed without their wires in the views.
 
 The sign-off run of this database is recorded in ``lane-signoff-1``.
+
+.. image:: ../doc/figures/ppk_lane_routed.png
+
+The routed lane (``save_layout.tcl`` on ``6_final.odb``, supply nets hidden).

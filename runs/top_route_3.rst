@@ -55,3 +55,22 @@ Each attempt started from the same ``4_cts`` database.
       lane_crossings: net71361 crosses u_lane1, wire71361 moved to the strip
       pre_global_route: 5 buffers moved into the strip
       pre_global_route: 0 nets left that must go round a lane
+
+   Global routing then ended without overflow after 12 extra iterations
+   (10 min 40 s)::
+
+      Layer   Resource   Demand   Usage (%)  Max H / Max V / Total Overflow
+      M3      2139020    495191   23.15%     0 / 0 / 0
+      M5      1924061    264419   13.74%     0 / 0 / 0
+      M7      1443601     71962    4.98%     0 / 0 / 0
+      Total   9741887   1777901   18.22%     0 / 0 / 0
+
+   The flow's repair at global-route parasitics that follows was still checking
+   the 57,354 nets for transition after 20 minutes, with the bank address misses
+   ahead of it that resizing cannot reach, and was stopped.
+4. The same global route with that repair skipped (``SKIP_INCREMENTAL_REPAIR``,
+   now in the block's configuration) again ended without overflow (12 extra
+   iterations, 9 min 49 s, 57,069 nets, 1,125,718 um of wire), and detailed
+   routing started from it.
+
+Detailed routing of the block is recorded in ``top-final-1``.

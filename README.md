@@ -15,18 +15,16 @@ the slow corner with end-of-life derates.
 *The block after placement (run `top-place-4`): lanes 0 to 3 in a row, the eight
 banks in the central column, supply nets hidden.*
 
-![Placed lane](doc/figures/ppk_lane_placed.png)
-
-*One lane after placement (run `lane-place-3`): the pack SRAM pair west, the
-unpack pair east, fabric pins on the east edge.*
-
-The design is not signed off. The RTL is frozen at commit 427fdcc. Both levels
-are placed and have their clock trees. The lane has been routed globally without
-overflow, with setup met at global-route parasitics. The block's global routing
-overflowed over the lanes (`top-route-1`), and the block has been placed again
-with plain channels (`top-place-5`). Neither level has a GDS or a full
-`signoff run` yet. The figures below come from the runs and commits named
-beside them.
+The design is not signed off. The lane has been routed to GDS (`lane-final-1`)
+and has had its first full `signoff run` (`lane-signoff-1`): 19 checks passed,
+among them drc, lvs, equiv, rtl, bench, coverage, mutants, clocks and sdc, and
+the misses stand in `signoff/pending` with their figures. The block now routes
+globally without overflow (`top-route-3`); its detailed routing was running when
+these figures were written, and it has no GDS or sign-off run yet. The routed
+lane and the block's runs read the RTL of commit 427fdcc. The unpack latency fix
+and the bench's reset change that followed (commits bd4d6d9 and 38f57e8) have
+not yet been through the flow. The figures below come from the runs and commits
+named beside them.
 
 ## Targets and results
 
@@ -34,25 +32,31 @@ beside them.
 |---|---|---|---|
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench,mutants` (066d13b) |
-| Bench runs | all pass | 11 of 11 | `signoff --only lock,design,bench,mutants` at both levels (066d13b) |
+| Bench runs | all pass | 15 of 15 items | `lane-signoff-1` (427fdcc) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors in `lane-signoff-1`) | `lane-signoff-1` (427fdcc) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
-| Unpack latency, read request to lane port | at most 10 cycles | 11 cycles, 4 beats in `header_errors` and `reads` | `make latency` (066d13b) |
+| Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` on bd4d6d9's RTL, in CI |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
-| Scan chains shift with their reported length and parity | all 53 | 53 of 53 (placed netlists) | `make scan-shift` on the `flow-ci` lane and `top-place-3` (9e10518) |
+| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist; block 53 of 53 on placed netlists | `make scan-shift-lane` on `lane-final-1`; `top-place-3` (9e10518) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
-| Lane cells | 26,000 planned | 59,334 placed, 71,494 after the tree and repair (taps left out) | `lane-place-3`, `lane-route-1` (427fdcc) |
-| Block cells without lanes | 14,000 planned | 38,360 placed | `top-place-4` (427fdcc) |
-| Scan chain length | about 1,000 flops | 859 (lane), about 1,110 (block's own) | `lane-place-3`, `top-place-4` (427fdcc) |
-| Placed setup slack, SS `func_eol` | 0 ps after routing | lane +2.0 ps, block -42.7 ps | `lane-place-3`, `top-place-4` (427fdcc) |
-| Setup slack after the tree and repair | 0 ps | lane +0.1 ps at global-route parasitics (hold -4.4 ps), block -184.4 ps at placement parasitics | `lane-route-1`, `top-route-1` (427fdcc) |
-| Global routing overflow | none | lane 0, block 44,527 | `lane-route-1`, `top-route-1` (427fdcc) |
-| Insertion delay, `clk_core` | at most 595 ps | lane pins 203 ps, block registers 506 ps and banks 497 to 518 ps after padding, lanes' view 217 to 306 ps inside (placement parasitics, not flat) | `top-route-1` (427fdcc) |
-| SLVT share | at most 28% | 9.3% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-route-1`'s `5_1_grt` (427fdcc) |
-| Hold buffers | under 10% of cell area | 7.5% (lane, 9,718 buffers, 716 of 9,594 um2) | `make cell-mix` on `lane-route-1`'s `5_1_grt` (427fdcc) |
-| Lane utilization | 53% at start | 52.7% at floorplan, 61.8% after the tree and repair | `lane-place-3`, `make cell-mix` (427fdcc) |
-| Routed timing, skew, IR drop, DRC, LVS, flat timing, clock layers | the specification's | not run | |
+| Lane sign-off | SIGNOFF PASS | FAIL: gatesim, structure, crossings, power, ir, parasitics, slack, electrical, record | `lane-signoff-1` (427fdcc) |
+| Lane setup slack, SS `func_eol` | 0 ps | registers met in every mode; output `bank1_ce` -7.2 ps | `lane-signoff-1` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | -16.2 ps at FF, 133 endpoints, all on bank read data inputs | `lane-signoff-1` |
+| Lane data transition | at most 90 ps | 102 pins over at SS, worst 151.3 ps (`tx_data[59]`) | `lane-signoff-1` |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-1` |
+| Lane detailed routing | no violations | 0 after 7 iterations | `lane-final-1` |
+| Lane cells | 26,000 planned | 71,494 after the tree and repair (taps, fill and decap left out) | `make cell-mix` on `lane-final-1` |
+| SLVT share | at most 28% | 9.28% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-final-1` |
+| Hold buffers | under 10% of cell area | 7.46% (lane, 716.1 of 9,593.9 um2) | `make cell-mix` on `lane-final-1` |
+| Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `lane-final-1` |
+| Clock trunks above the leaf buffers off M1 to M4 | none | lane: 287 trunk nets with runs on M2 to M4 (604 um, 439 um of it pin access at the nets' own cells) | `clock_layers.py` on `lane-final-1` |
+| Block cells without lanes | 14,000 planned | 40,087 placed | `top-place-6` (427fdcc) |
+| Scan chain length | about 1,000 flops | 859 (lane), 1,107 to 1,108 (block's own) | `lane-place-3`, `top-place-6` |
+| Block setup after the tree | 0 ps | -395.3 ps at placement parasitics, the lanes' bank addresses to far banks | `top-route-3` (427fdcc) |
+| Block global routing overflow | none | 0 | `top-route-3` (427fdcc) |
+| Insertion delay, `clk_core` | at most 595 ps | block registers 480 ps, banks 498 to 518 ps, lane pins 203 ps plus 280 ps inside (placement parasitics, not flat) | `top-route-3`, lane view of `lane-final-1` |
+| Block routed timing, skew, IR drop, DRC, LVS, flat timing | the specification's | not run | |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -60,43 +64,48 @@ Figures from `runs/` name their run; the runs and their records are in
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL of both
-levels at full size, frozen at 427fdcc, with the lane and block outlines fixed
-(*Area and outline* in the specification); the self-checking testbench with all
-runs passing and the mutant bars met at both levels; line and branch coverage in
-CI; the four-state reset check; the scan shift simulation of every chain; the
+levels at full size, frozen at 427fdcc with the lane and block outlines fixed
+(*Area and outline* in the specification), and changed since only for the unpack
+latency miss that `make latency` found; the self-checking testbench with all runs
+passing and the mutant bars met at both levels; line and branch coverage in CI;
+the four-state reset check; the scan shift simulation of every chain; the
 hand-off checks (flat timing, insertion and skew, cell mix, clock layers), each
 shown failing on a bad input; constraints for all four modes with early sign-off
-passing; the ORFS flow of both levels through the clock tree, with the block's
+passing; the ORFS flow of both levels through global routing, with the block's
 own clock root, lane branches and column trunk, SRAMs clocked from the register
-tree and the block padded to the lanes' insertion.
+tree and the block padded to the lanes' insertion; the lane through detailed
+routing, GDS, its hand-off views (written one corner a session) and a full
+sign-off run.
 
 Open:
-- The block's global routing overflows (44,527 in `top-route-1`), 12,107 of its
-  13,004 congested tiles over the lanes, whose abstracts block M1 to M6. Bus
-  repeaters placed in the channels beside lanes 2 and 3 pull lane 3's buses
-  across lane 2 instead of along the strip. Soft blockages now keep the channels
-  plain (`top-place-5`), but global routing of that placement (`top-route-2`)
-  again needed extra iterations, and its setup after the tree fell to -418.2 ps.
-  The block has no detailed routing, GDS or sign-off run.
-- The lanes' bank address misses at the block by up to 184 ps after the tree
-  (lane 3 to `u_bank6`, 212 ps of wire against the 110 ps in its 200 ps budget).
-- The lane's detailed routing was in its third pass (18,159 markers after the
-  first, 2,344 after the second) when this pass ended. Its GDS, the hand-off views from the routed lane,
-  the scan shift and hand-off checks on routed netlists, and the full
-  `signoff run` of each level were not reached, so `signoff/pending` has no rows
-  yet. `make signoff` stops at the block's global routing.
-- The unpack path now takes 9 cycles to the lane port. `make latency` finds four
-  beats at 11 cycles, one over the 10-cycle limit, each the second of two beats
-  from one word that waits two cycles in the beat FIFO. Its two runs are listed in
-  `tb/pending`. A prototype that lets the window take the registered read data
-  directly (8 cycles, worst 10) passes the bench and mutants but has not been
-  placed, so it is not merged.
-- The lane's clock ports are driven by a BUFx2, as the specification's port model
-  says, across the wire to the tree's root (157 ps of transition at placement
-  parasitics). The flow now buffers each clock port at its pin; the lane routed
-  in `lane-route-1` was built before that change.
-- The lane is 2.3 times its planned cell count and the block's own logic 2.7
-  times; the specification carries the measured sizes.
+- Lane sign-off (`lane-signoff-1`, rows in `signoff/pending`): hold at the bank
+  read data inputs (-16.2 ps), `bank1_ce` output setup (-7.2 ps), 102 transition
+  misses, the scan output buffers' bracketed names that broke the parasitics,
+  power and IR checks (the flow now names them without brackets), gate-level
+  runs that failed before reset reached the registers (the bench now waits for
+  reset; a replay of the synthesized netlist's 44 runs passes), and no recorded
+  run. No ECO has been run on the routed lane yet.
+- The block's detailed routing, GDS and sign-off run, and with them the flat
+  timing, insertion and skew checks at the block, and the clock-layer check there.
+- The lanes' bank address and enable miss at the block by up to 395 ps after the
+  tree: the address is the walker's add result, combinational to the lane's pin
+  (`ppk_slot_memory.sv`), and the wire to the far banks takes over 200 ps of the
+  200 ps output budget.
+- The clock-layer check fails on the routed lane: 287 trunk nets have runs on M2
+  to M4, 439 of their 604 um at the nets' own cells (pin access), the rest between
+  cells.
+- The unpack latency fix (commit bd4d6d9) placed at -11.4 ps (`lane-place-4`) and
+  has had no clock tree, routing or sign-off run; the routed lane still has the
+  11-cycle path.
+- The lane ran with the specification's BUFx2 driving its clock ports (the flow
+  buffers them at the pin since `lane-route-1`), and its views lack the scan
+  outputs' wires (STA-1650 on the same bracketed names).
+- The block's four own scan chains hold 1,107 and 1,108 flops, over the floorplan
+  check's 1,100.
+- Three lane mutants survive (`lane-signoff-1`) and have no better test yet.
+- The lane is 2.3 times its planned cell count as placed (2.7 after the tree and
+  repair) and the block's own logic 2.9 times; the specification carries the
+  measured sizes.
 
 ## Using it
 
