@@ -35,7 +35,7 @@ named beside them.
 | Bench runs | all pass | 15 of 15 items | `lane-signoff-1` (427fdcc) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors in `lane-signoff-1`) | `lane-signoff-1` (427fdcc) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
-| Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` on bd4d6d9's RTL, in CI |
+| Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist; block 53 of 53 on placed netlists | `make scan-shift-lane` on `lane-final-1`; `top-place-3` (9e10518) |
