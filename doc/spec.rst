@@ -740,10 +740,16 @@ RTL (713 nets, 34.56 um), so the next floorplan of the block is 2.16 um taller,
 about 728.4 by 244.1 um at 3:1.
 
 The 12 um channel between lanes 0 and 1 gives about 580 vertical tracks on M3, M5
-and M7 after the same reduction, slightly fewer than lane 0's 600 nets, so the
-descent to the strip also uses M7 over the lane edges, which the lanes leave free.
-The global route of the top and its congestion map check both before detailed
-routing.
+and M7 after the same reduction, slightly fewer than lane 0's 600 nets. Global
+routing of ``top-place-5`` overflowed at the channels' mouths, where 628 lane nets
+turn down to the strip, and the router then pushed routes over the lanes
+(``top-grt-probe``). The block therefore reduces M3 by 0.15 and M5 and M7 by 0.05
+instead of 0.25 (``PPK_VERTICAL_ADJUSTMENT``), about 700 vertical tracks a
+channel, and global routing of ``top-place-6`` ended without overflow
+(``top-route-3``). M7 over the lanes adds nothing to the descent, since reaching
+it needs a horizontal run over the lane. The ring, ``clk_ring``, reset and scan
+pins lie on the west edge beside the strip, below lane 0, which leaves 0.2 um to
+the core's edge and no room for their nets to turn down beside it.
 
 Verification
 ------------
