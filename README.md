@@ -102,7 +102,13 @@ Open:
   outputs' wires (STA-1650 on the same bracketed names).
 - The block's four own scan chains hold 1,107 and 1,108 flops, over the floorplan
   check's 1,100.
-- Three lane mutants survive (`lane-signoff-1`) and have no better test yet.
+- Three lane mutants survive (`lane-signoff-1`, and again in CI on a417a74). By
+  reading the RTL each looks equivalent, though none is proven: 15 samples the
+  register port's request fields in other cycles while the handshake holds them
+  stable; 18 changes the merge's held slot select only in cycles whose read data
+  is not used; 101 writes the window's accumulator byte 12 in words where it is not
+  payload, and that byte is rewritten as payload before it is next read. No test
+  kills them.
 - The lane is 2.3 times its planned cell count as placed (2.7 after the tree and
   repair) and the block's own logic 2.9 times; the specification carries the
   measured sizes.
