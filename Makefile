@@ -27,8 +27,8 @@ LANE_VIEWS = $(BUILD)/ppk_lane/views
 # Stage that the lane's views are written from (6_final once routed)
 ABSTRACT_SOURCE ?= 6_final
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final lane-abstract
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final
 
 lane-synth:
 	$(LANE) synth
@@ -51,7 +51,22 @@ lane-cts: lane-place
 lane-route: lane-cts
 	$(LANE) route
 
-lane-final: lane-route
+# Timing ECO on the routed lane (flow/scripts/eco.tcl): transition, setup and hold repaired on
+# parasitics extracted in a session of their own, only changed nets routed again. 5_3_fillcell.odb keeps the routed
+# database from before it, and the result becomes 5_route.odb, which the finish stage reads.
+lane-eco: lane-route
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_route.sdc
+
+$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  PPK_EXTRACT_IN=5_3_fillcell.odb PPK_EXTRACT_SDC=5_1_grt.sdc PPK_EXTRACT_SPEF=$(LANE_RESULTS)/5_4_eco.spef
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco.txt
+
+lane-final: lane-eco
 	$(LANE) finish
 
 # Write one corner a session, from an SDC without driving cells
@@ -87,7 +102,20 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-top-final: top-route
+# Timing ECO on the routed block, as for the lane
+top-eco: top-route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
+	  PPK_EXTRACT_IN=5_3_fillcell.odb PPK_EXTRACT_SDC=5_1_grt.sdc PPK_EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco.txt
+
+top-final: top-eco
 	$(TOP) finish
 
 # ---------------------------------------------------------------------------

@@ -1,0 +1,273 @@
+# Timing ECO on the routed database
+#
+# Reads the routed and filled database with its parasitics, repairs transition, setup and hold
+# against the flow's constraints (func_eol with scan_en free, which covers the
+# functional and shift paths), then routes only what changed and writes
+# PPK_ECO_ODB. Unchanged cells stay where they are: they are locked while the new
+# and resized cells are legalized. Nets whose pins were added, moved or resized
+# lose their wires and are routed again.
+#
+# Settings (environment): PPK_ECO_IN and PPK_ECO_SDC (names in RESULTS_DIR), PPK_ECO_SPEF (from
+# extract_spef.tcl), PPK_ECO_ODB, PPK_ECO_REPORT,
+# PPK_ECO_HOLD_MARGIN (default 15) and PPK_ECO_SETUP_MARGIN (default 5), in the SDC's unit (ps).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PPK_ECO_IN) $::env(PPK_ECO_SDC)
+
+proc ppk_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set hold_margin [ppk_env PPK_ECO_HOLD_MARGIN 15]
+set setup_margin [ppk_env PPK_ECO_SETUP_MARGIN 5]
+set report $::env(PPK_ECO_REPORT)
+set block [ord::get_db_block]
+
+# Annotate both corners with the routed parasitics
+# The SPEF comes from extract_spef.tcl, run in a session of its own: extraction rewrites the
+# wires' order in the database, and detailed routing in the same session then broke nets that
+# the ECO had not changed. The kit has one set of extraction rules for every corner.
+proc ppk_read_spef {spef} {
+  if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc ppk_summary {tag} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  set line [format "%s: setup %.1f ps, hold %.1f ps, slew violations %d, capacitance violations %d" \
+    $tag $setup $hold $slew $cap]
+  puts "ECO $line"
+  return $line
+}
+
+ppk_read_spef $::env(PPK_ECO_SPEF)
+
+# Read the constraints against the built tree
+# Port budgets count from the mean clock arrival, so the SPEF is read before them and
+# again after them (a load set in the SDC is timed wrongly until the SPEF is read again).
+set ::clock_tree_built 1
+source $::env(PPK_SDC)
+set_propagated_clock [all_clocks]
+ppk_read_spef $::env(PPK_ECO_SPEF)
+set before [ppk_summary before]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+# Repair with the extracted parasitics
+# With the routed wires in place the resizer cannot build its trees from the global routes
+# (RSZ-0074), so its moves that rebuild a net's buffering are left out: setup is repaired by
+# sizing, hold by the resizer's hold buffers at the loads, and transition by sizing up the
+# driving buffer or by a buffer beside the load (ppk_fix_slew).
+remove_fillers
+
+# Record every instance's master and place, so that changed cells can be found
+set was [dict create]
+foreach inst [$block getInsts] {
+  set loc [$inst getLocation]
+  dict set was [$inst getName] [list [[$inst getMaster] getName] [lindex $loc 0] [lindex $loc 1] [$inst getOrient]]
+}
+set count_before [dict size $was]
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Pins over their transition limit, as report_check_types lists them
+proc ppk_slew_violators {} {
+  set file [file join $::env(REPORTS_DIR) eco_slew.txt]
+  report_check_types -max_slew -violators > $file
+  set fh [open $file]
+  set pins [list]
+  foreach line [split [read $fh] "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $fh
+  return [lsort -unique $pins]
+}
+
+# The next larger buffer of the same threshold voltage
+set ::ppk_buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+proc ppk_larger_buffer {master} {
+  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
+    return ""
+  }
+  set index [lsearch -exact $::ppk_buffer_steps $size]
+  if {$index < 0 || $index + 1 >= [llength $::ppk_buffer_steps]} {
+    return ""
+  }
+  return "[lindex $::ppk_buffer_steps [expr {$index + 1}]]_$vt"
+}
+
+proc ppk_fix_slew {round} {
+  set sized 0
+  set buffered 0
+  set left 0
+  set done [dict create]
+  foreach name [ppk_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      incr left
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $done [get_full_name $net]]} {
+      continue
+    }
+    dict set done [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set larger ""
+    if {[llength $driver] == 1} {
+      set inst [get_cells -of_objects $driver]
+      set larger [ppk_larger_buffer [get_property [get_lib_cells -of_objects $inst] name]]
+    }
+    if {$larger ne ""} {
+      replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+      incr sized
+    } else {
+      # A buffer beside the loads, named for the round
+      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+      if {[llength $loads] == 0} {
+        incr left
+        continue
+      }
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] -load_pins $loads \
+        -buffer_name "eco_slew_${round}_$buffered" -net_name "eco_slew_net_${round}_$buffered"
+      incr buffered
+    }
+  }
+  puts "ECO transition round $round: $sized buffers sized up, $buffered buffers added, $left pins not mended"
+  return [expr {$sized + $buffered}]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  if {[ppk_fix_slew $round] == 0} {
+    break
+  }
+}
+
+# Legalize the new and resized cells only
+set changed [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $was $name] || [lindex [dict get $was $name] 0] ne $master} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set locked_legalization [expr {![catch {detailed_placement} message]}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $was [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+# Where the new cells find no room among locked ones, the old cells may move too; their nets
+# are then routed again as well.
+if {!$locked_legalization} {
+  puts "ECO: legalization with the old cells locked failed ($message); legalizing all cells"
+  detailed_placement
+}
+check_placement -verbose
+
+# Find every net with a pin on a new, resized or moved cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set loc [$inst getLocation]
+  set moved 1
+  if {[dict exists $was $name]} {
+    lassign [dict get $was $name] master x y orient
+    if {$master eq [[$inst getMaster] getName] && $x == [lindex $loc 0] && $y == [lindex $loc 1] \
+          && $orient eq [$inst getOrient]} {
+      set moved 0
+    }
+  }
+  if {$moved} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND})} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+# Nets that lost a removed cell's pin are touched too
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    dict set touched [$net getName] $net
+  }
+}
+set removed 0
+dict for {name net} $was {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+if {[dict size $touched] <= 60} {
+  puts "ECO nets to route again: [dict keys $touched]"
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "ECO cells: %d before, %d after, %d new or resized, %d removed, %d nets to route again" \
+  $count_before [llength [$block getInsts]] [llength $changed] $removed [dict size $touched]]
+
+# Route what changed
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+set drc_count [detailed_route_num_drvs]
+
+set count_after [llength [$block getInsts]]
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(PPK_ECO_ODB)
+write_sdc -no_timestamp [file rootname $::env(PPK_ECO_ODB)].sdc
+
+# Judge the result on fresh parasitics, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(PPK_ECO_SPEF)]_after.spef
+ppk_read_spef [file rootname $::env(PPK_ECO_SPEF)]_after.spef
+set after [ppk_summary after]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+set fh [open $report w]
+puts $fh "# Timing ECO on $::env(PPK_ECO_IN) (flow/scripts/eco.tcl)"
+puts $fh "hold margin $hold_margin ps, setup margin $setup_margin ps"
+puts $fh $before
+puts $fh $after
+puts $fh [format "cells (fill left out): %d before, %d after, %d new or resized, %d removed; %d nets routed again" \
+  $count_before $count_after [llength $changed] $removed [dict size $touched]]
+puts $fh "detailed routing violations after the ECO: $drc_count"
+close $fh
