@@ -7,6 +7,35 @@ patience = 4
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Crossings between clk_core and clk_ring at the block's register ring node, and its resets
+# (doc/spec.rst, Ring and registers). The lanes' own crossings are listed at their level.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.reg_ack", "u_ring_node.reg_req"]
+reason = "the request and acknowledge of the ring's register handshake, each into a two-flop synchronizer (ppk_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "the block's reset inputs, asserted asynchronously and taken into each domain through a two-flop synchronizer (ppk_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_top.rst_out"]
+reason = "the core reset, seen by the ring node through its own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.reg_rdata", "u_reg_port.reg_status[1]"]
+to = ["u_ring_node.frame"]
+reason = "the answer is held while reg_ack is high; the ring node loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.frame"]
+to = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
+reason = "the ring node holds the request frame from before reg_req rises until the acknowledge; the register port loads it on the synchronized request"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

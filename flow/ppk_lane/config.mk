@@ -28,3 +28,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 # Clock trunks take M5 and M6. Leaf nets, which clock flops and SRAMs, route like signals.
 export MIN_CLK_ROUTING_LAYER = M5
+# Global routing may end with a few overflowing tiles, which detailed routing clears. In
+# lane-final-2, 60 extra iterations left 50 overflow units (34 on M6), all in tiles along the
+# east edge beside the bank read data pins, and the stock arguments then stop the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
