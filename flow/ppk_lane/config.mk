@@ -32,3 +32,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 # lane-final-2, 60 extra iterations left 50 overflow units (34 on M6), all in tiles along the
 # east edge beside the bank read data pins, and the stock arguments then stop the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The second attempt passed the first global route with 82 overflow units and then stopped
+# in the repair's incremental reroute (GRT-0232), whose router advised adjustments of 0.10.
+# M4 to M6 are 13 to 15% used across the lane, so they take 0.10 (pre_global_route.tcl).
+export PPK_VERTICAL_ADJUSTMENT = M4 0.10 M5 0.10 M6 0.10
