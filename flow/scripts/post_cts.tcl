@@ -3,6 +3,12 @@
 # Clock the SRAMs from the register tree
 source $::env(FLOW_SCRIPTS)/sram_clocks.tcl
 
+# Buffer the lane's clk_core at its pin, ahead of the built tree (pin_buffer.tcl)
+if {![info exists ::env(PPK_CLOCK_TRUNK)]} {
+  source $::env(FLOW_SCRIPTS)/pin_buffer.tcl
+  ppk_pin_buffer clk_core
+}
+
 # Balance the block's registers and SRAMs to the lanes
 if {[info exists ::ppk_trunk_end]} {
   source $::env(FLOW_SCRIPTS)/clock_balance.tcl

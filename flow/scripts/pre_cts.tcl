@@ -18,31 +18,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "pre_cts: detached [llength $::ppk_detached_clocks] SRAM clock pins"
 
-# Buffer each clock port at its pin
-# The specification drives every input with a BUFx2, which gave the clock ports 110 to 160 ps
-# of transition across the wire to the tree's root (limit 60 ps). A BUFx16f at the pin leaves
-# the BUFx2 only its input to drive. The block's clk_core gets its root below instead.
-foreach name {clk_core clk_ring} {
-  set block [ord::get_db_block]
-  if {$name eq "clk_core" && [info exists ::env(PPK_CLOCK_TRUNK)]} {
-    continue
-  }
-  set port [$block findBTerm $name]
-  set net [$port getNet]
-  set pin [$port getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] "clkbuf_${name}_pin"]
-  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  set loads [$net getITerms]
-  set branch [odb::dbNet_create $block "${name}_pin_net"]
-  $branch setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-}
+# Buffer clk_ring at its pin (pin_buffer.tcl)
+# clk_core is buffered once the tree is built (post_cts.tcl): buffered ahead of it, the tree
+# builder balanced its clock-gate and register trees with 34 delay buffers in place of 11,
+# which put the lane's last register 85 ps later (lane-final-2). The block's clk_core gets
+# its root below instead.
+source $::env(FLOW_SCRIPTS)/pin_buffer.tcl
+ppk_pin_buffer clk_ring
 detailed_placement
 
 # Lay a chain of repeaters from a net, at most step apart, and return each stage's output net
