@@ -29,6 +29,8 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-route-3``          427fdcc   tree, grt    -395.3    --           +9.8    0         --    7,194 hold buffers
 ``lane-final-1``         427fdcc   det. route   -8.1      -0.02        -18.0   0         0     GDS, 71,494 cells
 ``lane-signoff-1``       427fdcc   sign-off     -7.2      --           -16.2   --        0     FAIL, 19 checks passed
+``lane-final-2``         bd4d6d9   global rt.   -30.6     -0.26        --      0         --    tree of 34 delay buffers, 11,850 hold buffers
+``top-final-1``          427fdcc   tree, grt    -508.6    --           +9.9    0         --    detailed routing killed for memory
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -40,4 +42,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-grt-probe <top_grt_probe.rst>`_, `top-place-6 <top_place_6.rst>`_,
 `lane-place-4 <lane_place_4.rst>`_,
 `top-route-3 <top_route_3.rst>`_, `lane-final-1 <lane_final_1.rst>`_,
-`lane-signoff-1 <lane_signoff_1.rst>`_.
+`lane-signoff-1 <lane_signoff_1.rst>`_,
+`lane-final-2 <lane_final_2.rst>`_, `top-final-1 <top_final_1.rst>`_.

@@ -1,9 +1,11 @@
 lane-final-2: the lane with the unpack latency fix, from synthesis to GDS
 =========================================================================
 
-The lane of commit 4a43413 (RTL of bd4d6d9, the unpack latency fix; scan output
+The lane of commit 2d17547 (RTL of bd4d6d9, the unpack latency fix; scan output
 buffers named without brackets; the clock ports buffered at their pins) was taken
 through the flow from an empty build folder with ``make lane-final NUM_CORES=8``.
+Global routing was run again with the settings that commits 999f1d5 and 724c973
+record, and detailed routing read those.
 
 Placement
 ---------

@@ -15,16 +15,17 @@ the slow corner with end-of-life derates.
 *The block after placement (run `top-place-4`): lanes 0 to 3 in a row, the eight
 banks in the central column, supply nets hidden.*
 
-The design is not signed off. The lane has been routed to GDS (`lane-final-1`)
-and has had its first full `signoff run` (`lane-signoff-1`): 19 checks passed,
-among them drc, lvs, equiv, rtl, bench, coverage, mutants, clocks and sdc, and
-the misses stand in `signoff/pending` with their figures. The block now routes
-globally without overflow (`top-route-3`); its detailed routing was running when
-these figures were written, and it has no GDS or sign-off run yet. The routed
-lane and the block's runs read the RTL of commit 427fdcc. The unpack latency fix
-and the bench's reset change that followed (commits bd4d6d9 and 38f57e8) have
-not yet been through the flow. The figures below come from the runs and commits
-named beside them.
+The design is not signed off. The lane has been routed to GDS once
+(`lane-final-1`, RTL of 427fdcc) and has had one full `signoff run`
+(`lane-signoff-1`): 19 checks passed, among them drc, lvs, equiv, rtl, bench,
+coverage, mutants, clocks and sdc, and the misses stand in `signoff/pending` with
+their figures. Those figures predate the unpack latency fix (bd4d6d9). The runs begun
+at commit 2d17547 (global-routing settings of 999f1d5 and 724c973) started from
+an empty build folder: the lane with the
+fix (`lane-final-2`) reached detailed routing, and the block (`top-final-1`)
+routed globally without overflow at the first attempt; neither reached GDS in
+them, and no sign-off run was made of them. Their records say where each stopped
+and why. The figures below come from the runs and commits named beside them.
 
 ## Targets and results
 
@@ -50,12 +51,13 @@ named beside them.
 | SLVT share | at most 28% | 9.28% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-final-1` |
 | Hold buffers | under 10% of cell area | 7.46% (lane, 716.1 of 9,593.9 um2) | `make cell-mix` on `lane-final-1` |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `lane-final-1` |
+| Lane setup and hold at global routing, with the latency fix | 0 ps | setup -30.6 ps, 249 hold and 287 transition misses at global-route parasitics | `lane-final-2` (2d17547, 724c973) |
 | Clock trunks above the leaf buffers off M1 to M4 | none | lane: 287 trunk nets with runs on M2 to M4 (604 um, 439 um of it pin access at the nets' own cells) | `clock_layers.py` on `lane-final-1` |
-| Block cells without lanes | 14,000 planned | 40,087 placed | `top-place-6` (427fdcc) |
+| Block cells without lanes | 14,000 planned | 40,322 placed | `top-final-1` (2d17547) |
 | Scan chain length | about 1,000 flops | 859 (lane), 1,107 to 1,108 (block's own) | `lane-place-3`, `top-place-6` |
-| Block setup after the tree | 0 ps | -395.3 ps at placement parasitics, the lanes' bank addresses to far banks | `top-route-3` (427fdcc) |
-| Block global routing overflow | none | 0 | `top-route-3` (427fdcc) |
-| Insertion delay, `clk_core` | at most 595 ps | block registers 480 ps, banks 498 to 518 ps, lane pins 203 ps plus 280 ps inside (placement parasitics, not flat) | `top-route-3`, lane view of `lane-final-1` |
+| Block setup after the tree | 0 ps | -508.6 ps at placement parasitics, the lanes' bank addresses to far banks | `top-final-1` (2d17547) |
+| Block global routing overflow | none | 0, at the first attempt | `top-final-1` (2d17547) |
+| Insertion delay, `clk_core` | at most 595 ps | block registers 598.7 ps, banks 607 to 628 ps, lane pins 199 ps plus 406 ps inside (placement parasitics, not flat); was 480 and 498 to 518 ps in `top-route-3` | `top-final-1`, lane view of `lane-final-2` at its tree |
 | Block routed timing, skew, IR drop, DRC, LVS, flat timing | the specification's | not run | |
 
 Figures from `runs/` name their run; the runs and their records are in
@@ -73,9 +75,9 @@ hand-off checks (flat timing, insertion and skew, cell mix, clock layers), each
 shown failing on a bad input; constraints for all four modes with early sign-off
 passing; the ORFS flow of both levels through global routing, with the block's
 own clock root, lane branches and column trunk, SRAMs clocked from the register
-tree and the block padded to the lanes' insertion; the lane through detailed
+tree and the block padded to the lanes' insertion; the lane of 427fdcc through detailed
 routing, GDS, its hand-off views (written one corner a session) and a full
-sign-off run.
+sign-off run (`lane-final-1`, `lane-signoff-1`).
 
 Open:
 - Lane sign-off (`lane-signoff-1`, rows in `signoff/pending`): hold at the bank
@@ -84,22 +86,34 @@ Open:
   power and IR checks (the flow now names them without brackets), gate-level
   runs that failed before reset reached the registers (the bench now waits for
   reset; a replay of the synthesized netlist's 44 runs passes), and no recorded
-  run. No ECO has been run on the routed lane yet.
+  run. These stand for the lane of 427fdcc; the lane with the latency fix has had
+  no sign-off run.
+- The lane with the latency fix (`lane-final-2`) has not reached GDS. Its tree,
+  built with the `clk_core` pin buffer ahead of it, took 34 delay buffers and an
+  insertion of 406 ps (279.5 ps in `lane-final-1`), and its hold repair 11,850
+  buffers, whose crowd at the east-edge read data pins made global routing
+  overflow twice before the M4 to M6 adjustments of 0.10. The flow now adds the
+  pin buffer after the tree (commit 9c33251: 11 delay buffers, last register at
+  331.6 ps on the same placed lane); that flow has not yet routed the lane.
+- The timing ECO stage (`flow/scripts/eco.tcl`, `make lane-eco`, `make top-eco`)
+  has been run only on a small example design of the flow (67 transition misses
+  to 0, routed clean); it has not yet run on either level.
 - The block's detailed routing, GDS and sign-off run, and with them the flat
   timing, insertion and skew checks at the block, and the clock-layer check there.
-- The lanes' bank address and enable miss at the block by up to 395 ps after the
-  tree: the address is the walker's add result, combinational to the lane's pin
-  (`ppk_slot_memory.sv`), and the wire to the far banks takes over 200 ps of the
-  200 ps output budget.
-- The clock-layer check fails on the routed lane: 287 trunk nets have runs on M2
-  to M4, 439 of their 604 um at the nets' own cells (pin access), the rest between
-  cells.
-- The unpack latency fix (commit bd4d6d9) placed at -11.4 ps (`lane-place-4`) and
-  has had no clock tree, routing or sign-off run; the routed lane still has the
-  11-cycle path.
-- The lane ran with the specification's BUFx2 driving its clock ports (the flow
-  buffers them at the pin since `lane-route-1`), and its views lack the scan
-  outputs' wires (STA-1650 on the same bracketed names).
+  In `top-final-1` the block's detailed router (24 to 26 GB) was killed for memory
+  beside the lane's (23 GB): the two levels' detailed routing must run one at a
+  time on a 47 GB machine.
+- The block's insertion delay: against the lane view of `lane-final-2` (406 ps),
+  the block's registers (598.7 ps) and banks (607 to 628 ps) are over the 595 ps
+  limit (`top-final-1`, placement parasitics).
+- The lanes' bank address and enable miss at the block by up to 509 ps after the
+  tree (`top-final-1`): the address is the walker's add result, combinational to
+  the lane's pin (`ppk_slot_memory.sv`), and the wire to the far banks takes over
+  200 ps of the 200 ps output budget. The core reset to the farthest lane
+  (`u_lane3/rst_core`, -369 ps at placement) misses too.
+- The clock-layer check fails on the routed lane of `lane-final-1`: 287 trunk nets
+  have runs on M2 to M4, 439 of their 604 um at the nets' own cells (pin access),
+  the rest between cells.
 - The block's four own scan chains hold 1,107 and 1,108 flops, over the floorplan
   check's 1,100.
 - Three lane mutants survive (`lane-signoff-1`, and again in CI on a417a74). By
@@ -109,6 +123,8 @@ Open:
   is not used; 101 writes the window's accumulator byte 12 in words where it is not
   payload, and that byte is rewritten as payload before it is next read. No test
   kills them.
+- `make signoff` has not yet been run through from a clean checkout: each level's
+  detailed routing alone takes two hours or more here.
 - The lane is 2.3 times its planned cell count as placed (2.7 after the tree and
   repair) and the block's own logic 2.9 times; the specification carries the
   measured sizes.
@@ -130,7 +146,8 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
-| `make lane-final`, `make top-final` | take a level to GDS |
+| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers, only changed nets routed again |
+| `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift and hand-off checks |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface
