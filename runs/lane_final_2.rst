@@ -54,6 +54,18 @@ the tree is built; the clock tree stage of the flow so changed, run on this
 run's placed database (``do-4_1_cts``), gave the same 11 delay buffers and
 331.6 ps. The routed lane of this run keeps the tree of 34.
 
+That clock tree stage, with its timing repair, against this run's::
+
+   figure                               tree of 34    tree of 11 (flow of 9c33251)
+   hold endpoints before repair         6,114         6,202
+   hold buffers inserted                11,850        8,924
+   setup after repair (ps)              -54.79        -35.79
+   hold after repair (ps)               -12.67        +3.07
+   view insertion, slow / fast (ps)     406.3 / 275.4 317.6 / 216.8
+
+The view of the tree of 11 was written from its ``4_1_cts`` database, one corner
+a session, as ``make lane-abstract`` writes them.
+
 Timing repair after the tree::
 
    [INFO RSZ-0046] Found 6114 endpoints with hold violations.
@@ -117,4 +129,8 @@ At global-route parasitics after the repair (``5_global_route.rpt``): setup
 Detailed routing
 ----------------
 
-The first iteration ended with 20,661 violations (40 minutes on 8 threads).
+On 8 threads, with the block's detailed routing beside it for most of the time,
+the first three iterations ended with 20,661, 3,287 and 2,421 violations, in
+about 1 hour 45 minutes; the router held 22 to 23 GB. The run was stopped by hand in the
+fourth iteration: its tree is the one that the flow no longer builds (above), so
+the next run of the lane starts again from the clock tree.

@@ -93,8 +93,10 @@ Open:
   insertion of 406 ps (279.5 ps in `lane-final-1`), and its hold repair 11,850
   buffers, whose crowd at the east-edge read data pins made global routing
   overflow twice before the M4 to M6 adjustments of 0.10. The flow now adds the
-  pin buffer after the tree (commit 9c33251: 11 delay buffers, last register at
-  331.6 ps on the same placed lane); that flow has not yet routed the lane.
+  pin buffer after the tree (commit 9c33251); its clock tree stage on the same
+  placed lane took 11 delay buffers and 8,924 hold buffers, left -35.8 ps setup
+  and +3.1 ps hold, and gave a view insertion of 317.6 ps at the slow corner. That
+  flow has not yet routed the lane.
 - The timing ECO stage (`flow/scripts/eco.tcl`, `make lane-eco`, `make top-eco`)
   has been run only on a small example design of the flow (67 transition misses
   to 0, routed clean); it has not yet run on either level.
@@ -105,7 +107,8 @@ Open:
   time on a 47 GB machine.
 - The block's insertion delay: against the lane view of `lane-final-2` (406 ps),
   the block's registers (598.7 ps) and banks (607 to 628 ps) are over the 595 ps
-  limit (`top-final-1`, placement parasitics).
+  limit (`top-final-1`, placement parasitics). The block has not yet been built
+  against the view of the new tree (317.6 ps).
 - The lanes' bank address and enable miss at the block by up to 509 ps after the
   tree (`top-final-1`): the address is the walker's add result, combinational to
   the lane's pin (`ppk_slot_memory.sv`), and the wire to the far banks takes over
