@@ -19,13 +19,13 @@ The design is not signed off. The lane has been routed to GDS once
 (`lane-final-1`, RTL of 427fdcc) and has had one full `signoff run`
 (`lane-signoff-1`): 19 checks passed, among them drc, lvs, equiv, rtl, bench,
 coverage, mutants, clocks and sdc, and the misses stand in `signoff/pending` with
-their figures. Those figures predate the unpack latency fix (bd4d6d9). The runs begun
-at commit 2d17547 (global-routing settings of 999f1d5 and 724c973) started from
-an empty build folder: the lane with the
-fix (`lane-final-2`) reached detailed routing, and the block (`top-final-1`)
-routed globally without overflow at the first attempt; neither reached GDS in
-them, and no sign-off run was made of them. Their records say where each stopped
-and why. The figures below come from the runs and commits named beside them.
+their figures. Those figures predate the unpack latency fix (bd4d6d9). The runs
+begun at commit 2d17547 (global-routing settings of 999f1d5 and 724c973) started
+from an empty build folder: the lane with the fix (`lane-final-2`) reached
+detailed routing, and the block (`top-final-1`) routed globally without overflow
+at the first attempt; neither reached GDS, and no sign-off run was made of them.
+Their records say where each stopped and why. The figures below come from the
+runs and commits named beside them.
 
 ## Targets and results
 
