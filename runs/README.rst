@@ -31,6 +31,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-signoff-1``       427fdcc   sign-off     -7.2      --           -16.2   --        0     FAIL, 19 checks passed
 ``lane-final-2``         bd4d6d9   global rt.   -30.6     -0.26        --      0         --    tree of 34 delay buffers, 11,850 hold buffers
 ``top-final-1``          427fdcc   tree, grt    -508.6    --           +9.9    0         --    detailed routing killed for memory
+``eco-trial``            --        ECO          -241.6    --           +28.6   --        0     example design, 67 to 0 transition misses
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -43,4 +44,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `lane-place-4 <lane_place_4.rst>`_,
 `top-route-3 <top_route_3.rst>`_, `lane-final-1 <lane_final_1.rst>`_,
 `lane-signoff-1 <lane_signoff_1.rst>`_,
-`lane-final-2 <lane_final_2.rst>`_, `top-final-1 <top_final_1.rst>`_.
+`lane-final-2 <lane_final_2.rst>`_, `top-final-1 <top_final_1.rst>`_,
+`eco-trial <eco_trial.rst>`_.

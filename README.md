@@ -98,8 +98,9 @@ Open:
   and +3.1 ps hold, and gave a view insertion of 317.6 ps at the slow corner. That
   flow has not yet routed the lane.
 - The timing ECO stage (`flow/scripts/eco.tcl`, `make lane-eco`, `make top-eco`)
-  has been run only on a small example design of the flow (67 transition misses
-  to 0, routed clean); it has not yet run on either level.
+  has been run only on a small example design of the flow (`eco-trial`: 67
+  transition misses to 0, routed clean; no hold repair was needed there); it has
+  not yet run on either level.
 - The block's detailed routing, GDS and sign-off run, and with them the flat
   timing, insertion and skew checks at the block, and the clock-layer check there.
   In `top-final-1` the block's detailed router (24 to 26 GB) was killed for memory
