@@ -32,6 +32,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-final-2``         bd4d6d9   global rt.   -30.6     -0.26        --      0         --    tree of 34 delay buffers, 11,850 hold buffers
 ``top-final-1``          427fdcc   tree, grt    -508.6    --           +9.9    0         --    detailed routing killed for memory
 ``eco-trial``            --        ECO          -241.6    --           +28.6   --        0     example design, 67 to 0 transition misses
+``lane-route-2``         bd4d6d9   tree, grt    -1.6      -0.004       --      0         --    11 delay buffers, 9,096 hold buffers
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -45,4 +46,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-route-3 <top_route_3.rst>`_, `lane-final-1 <lane_final_1.rst>`_,
 `lane-signoff-1 <lane_signoff_1.rst>`_,
 `lane-final-2 <lane_final_2.rst>`_, `top-final-1 <top_final_1.rst>`_,
-`eco-trial <eco_trial.rst>`_.
+`eco-trial <eco_trial.rst>`_, `lane-route-2 <lane_route_2.rst>`_.

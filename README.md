@@ -51,7 +51,7 @@ runs and commits named beside them.
 | SLVT share | at most 28% | 9.28% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-final-1` |
 | Hold buffers | under 10% of cell area | 7.46% (lane, 716.1 of 9,593.9 um2) | `make cell-mix` on `lane-final-1` |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `lane-final-1` |
-| Lane setup and hold at global routing, with the latency fix | 0 ps | setup -30.6 ps, 249 hold and 287 transition misses at global-route parasitics | `lane-final-2` (2d17547, 724c973) |
+| Lane setup and hold at global routing, with the latency fix | 0 ps | setup -1.6 ps, 40 hold and 44 transition misses at global-route parasitics (-30.6 ps, 249 and 287 with the tree of `lane-final-2`) | `lane-route-2` (9c33251) |
 | Clock trunks above the leaf buffers off M1 to M4 | none | lane: 287 trunk nets with runs on M2 to M4 (604 um, 439 um of it pin access at the nets' own cells) | `clock_layers.py` on `lane-final-1` |
 | Block cells without lanes | 14,000 planned | 40,322 placed | `top-final-1` (2d17547) |
 | Scan chain length | about 1,000 flops | 859 (lane), 1,107 to 1,108 (block's own) | `lane-place-3`, `top-place-6` |
@@ -95,8 +95,10 @@ Open:
   overflow twice before the M4 to M6 adjustments of 0.10. The flow now adds the
   pin buffer after the tree (commit 9c33251); its clock tree stage on the same
   placed lane took 11 delay buffers and 8,924 hold buffers, left -35.8 ps setup
-  and +3.1 ps hold, and gave a view insertion of 317.6 ps at the slow corner. That
-  flow has not yet routed the lane.
+  and +3.1 ps hold, and gave a view insertion of 317.6 ps at the slow corner.
+  Routed globally (`lane-route-2`), it left -1.6 ps setup, 40 hold and 44
+  transition misses at global-route parasitics; it has not yet been routed in
+  detail.
 - The timing ECO stage (`flow/scripts/eco.tcl`, `make lane-eco`, `make top-eco`)
   has been run only on a small example design of the flow (`eco-trial`: 67
   transition misses to 0, routed clean; no hold repair was needed there); it has
