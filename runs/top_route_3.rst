@@ -73,4 +73,7 @@ Each attempt started from the same ``4_cts`` database.
    iterations, 9 min 49 s, 57,069 nets, 1,125,718 um of wire), and detailed
    routing started from it.
 
-Detailed routing of the block is recorded in ``top-final-1``.
+That detailed routing ran 8 threads and had passed 24,121, 7,385 and 7,122
+violations in its first three iterations, and was in its fourth, when the machine
+it ran on was shut down; nothing of it was kept. ``top-final-1`` built the block
+again from an empty folder.
