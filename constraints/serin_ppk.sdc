@@ -32,7 +32,8 @@ set ring_scan_in {}
 set ring_scan_out {}
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 53} {incr bit} {
+set chain_count [llength [get_ports {scan_in[*]}]]
+for {set bit 0} {$bit < $chain_count} {incr bit} {
   if {$bit in $ring_chains} {
     lappend ring_scan_in "scan_in\[$bit\]"
     lappend ring_scan_out "scan_out\[$bit\]"

@@ -6,7 +6,8 @@ through it and recomputing its budgets. Rows 1 to 11 are the findings of that
 review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 17
 to 22 are faults that the first runs of the design found: the unit and top-level
 testbenches, the four-state check and the first placement of each level. Rows 23
-and 24 come from a later placement of the block. The fix in each row is the design
+and 24 come from a later placement of the block, and rows 25 and 26 from its
+first run through the clock tree. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
@@ -59,9 +60,10 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
      - One ``scan_in`` and one ``scan_out`` pin force a single chain of over 9,000
        flops that mixes both clocks.
      - serious
-     - 53 chains split by clock domain, twelve in each lane (chain 0 on
-       ``clk_ring``) and five at the top (one on ``clk_ring``), each of at most
-       about 900 flops.
+     - 54 chains split by clock domain, twelve in each lane (chain 0 on
+       ``clk_ring``) and six at the top (one on ``clk_ring``), each of at most
+       about 900 flops. The top's sixth chain came when its five reached
+       1,108 flops (``top-final-1``).
      - scan shift simulation through every chain, and the placed-design check of
        chains and pin sides
    * - 6
@@ -234,3 +236,28 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        the same throughput.
      - placed timing of the block (found in ``top-place-3``), ``raw_stream``,
        ``backpressure``, ``workload``
+   * - 25
+     - Placed timing of the block misses by 494 ps at ``u_bank6``'s address
+       (``top-final-1``). The eight banks stood in the column, so lane 3's
+       address, which leaves the walker's adder late in the cycle, went round
+       lane 2 through the strip, about 700 ps of buffered wire against the 110
+       ps that the lane's 200 ps output budget leaves for it. Lane 0's banks
+       missed the same way (-417 ps at ``u_bank0``).
+     - serious
+     - The banks of lanes 0 and 3 stand beside their lanes, across a 20 um
+       channel from the lanes' bank pins, and the column keeps the banks of
+       lanes 1 and 2. The floorplan check holds every bank within 200 um of its
+       lane's bank pins.
+     - ``make check-floorplan-top``, placed timing of the block (found in
+       ``top-final-1``)
+   * - 26
+     - Placed timing of the block misses by 369 ps at ``u_lane3/rst_core``.
+       One core reset stage drove all four lanes, whose reset pins lie up to
+       450 um apart, against the lane's 375 ps input budget.
+     - minor
+     - Each lane takes its core reset from a top stage of its own
+       (``g_lane_reset``), fed by the core synchronizer and placed beside the
+       lane. Reset stages carry a keep attribute, since synthesis merges equal
+       registers. The lanes and the top still leave reset on the fourth edge.
+     - core reset release in the top-level testbench, placed timing of the
+       block (found in ``top-final-1``)

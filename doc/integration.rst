@@ -41,8 +41,8 @@ Pins and budgets
      - 3
      - clock, asynchronous resets
    * - West
-     - ``scan_en``, ``scan_in[52:0]``, ``scan_out[52:0]``
-     - 107
+     - ``scan_en``, ``scan_in[53:0]``, ``scan_out[53:0]``
+     - 109
      - as the SDC gives
 
 Budgets count from the mean clock arrival at the block's port registers. Every
@@ -193,10 +193,10 @@ because the patterns must follow the reported lengths and parities. After
    make scan-shift-bad
 
 ``scan-shift`` runs ``scan-shift-lane`` (the lane's 12 chains) and then
-``scan-shift-top`` (all 53 chains of the block). At the block the top's netlist is
+``scan-shift-top`` (all 54 chains of the block). At the block the top's netlist is
 read with the lane's netlist in each of the four lane instances, so the lanes'
 chains are shifted through the block's own pins. Lane i's chains are expected on
-``scan_in[12i+11:12i]`` with the lengths of the lane's report, and chains 48 to 52
+``scan_in[12i+11:12i]`` with the lengths of the lane's report, and chains 48 to 53
 with those of the top's report. To check other netlists, for example ones written
 from a placed database with ``write_verilog``, set these variables:
 

@@ -208,9 +208,9 @@ port is registered next to its pin.
      - scan shift enable, 0 in functional modes
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 53, 53
+     - 54, 54
      - one pair for each scan chain: bits 12i+11:12i are lane *i*'s, bit 48
-       the top's ``clk_ring`` chain and bits 52:49 its ``clk_core`` chains
+       the top's ``clk_ring`` chain and bits 53:49 its ``clk_core`` chains
 
 ``first``, ``last``, ``lane``, ``tag``, ``index``, ``sor`` and ``eor`` of an
 ``fs`` port are sampled on every word and must stay constant within a codeword.

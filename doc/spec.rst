@@ -292,10 +292,12 @@ Resets
 
 ``rst_core_n`` and ``rst_ring_n`` are synchronized at the top by ``ppk_sync`` in
 their own domains and then pass one ``ppk_reset_stage`` at the top and one in each
-lane. The top and every lane therefore leave reset on the same edge, the fourth
-after the pin rises, and the first transfer can take place on the fifth. Every
-``ready`` and ``valid`` output is low while the logic behind it is in reset, so no
-port accepts a transfer then.
+lane. The core reset has a top stage of its own for each lane (``g_lane_reset``),
+which is placed beside the lane, and one for the top's logic. The top and every
+lane therefore leave reset on the same edge, the fourth after the pin rises, and
+the first transfer can take place on the fifth. Every ``ready`` and ``valid``
+output is low while the logic behind it is in reset, so no port accepts a
+transfer then.
 
 A core reset alone returns every ``clk_core`` register to its reset value and
 loses what is in flight, while the ring keeps answering. A ring reset alone resets
@@ -311,36 +313,45 @@ The block is a 3:1 rectangle with the lanes in a row. From west to east it holds
 ===========================  ==========  ==================================================
 Region                       Width, um   Contents
 ===========================  ==========  ==================================================
-lane 0                       134.8       ``u_lane0``
-channel                      12          lane 0's buses down to the strip
-lane 1                       134.8       ``u_lane1``
+lane 0                       131.3       ``u_lane0``
+bank channel                 20          lane 0's buses down to the strip, its bank wires
+banks 0 and 1                16.7        ``u_bank0`` under ``u_bank1``, pins facing west
+gap                          2.2
+lane 1                       131.3       ``u_lane1``
 channel                      6           lane 1's buses into the column
-fabric column                144.3       eight banks, crossbars, top node, port registers
+fabric column                100.2       banks 2 to 5, crossbars, top node, port registers
 channel                      6           lane 2's buses into the column
-lane 2                       134.8       ``u_lane2``, mirrored about the y axis
-channel                      12          lane 3's buses down to the strip
-lane 3                       134.8       ``u_lane3``, mirrored about the y axis
+lane 2                       131.3       ``u_lane2``, mirrored about the y axis
+gap                          2.2
+banks 6 and 7                16.7        ``u_bank6`` under ``u_bank7``, pins facing east
+bank channel                 20          lane 3's buses down to the strip, its bank wires
+lane 3                       131.3       ``u_lane3``, mirrored about the y axis
 ===========================  ==========  ==================================================
 
 From south to north a bus strip of 34.56 um runs along the south edge under the
-lanes, the lanes take 196.56 um, and an 8 um north channel carries the top clock
-trunk. With a 1.08 um margin on every side the block is 721.9 by 241.9 um. These
-are the sizes of the first placement (``top-place-1``) and are estimates (see
-`Area and outline`_). The lanes and channels are fixed first, and the column takes
-up the width that the 3:1 ratio leaves, but never less than 100 um. All channels
-are plain and at most 12 um wide. The bus strip carries the buses of lane 0 (and lane 3) and
-the west-edge nets to the column, with their repeaters.
+lanes, the lanes take 192.24 um, and an 8 um north channel carries the top clock
+trunk. With a 1.08 um margin on every side the block is 718.0 by 237.6 um
+(``top-final-2``). The lanes, channels and outer banks are fixed first, and the
+column takes up the width that the 3:1 ratio leaves, but never less than 100 um.
+The channels carry buses and their repeaters only. The bus strip carries the buses
+of lane 0 (and lane 3) and the west-edge nets to the column, with their repeaters.
 
 The ``bf<i>`` pins lie on the north edge above lane i, ``clk_core`` at the middle of
 the north edge, and the ``fs<j>`` pins on the south edge under the column on M5 and
 M7. The ring, ``clk_ring``, reset and scan pins lie on the west edge, and their
-nets reach the column through the strip. The fabric column holds the banks in two
-rows of two back-to-back pairs, whose pins face three logic channels that hold the
-crossbars and the top node. The banks of lanes 0 and 1 lie in the column's west
-half and those of lanes 2 and 3 in its east half, so that no lane's bank read data
-crosses the column. Lanes 0 and 3 bring their buses furthest, so their banks face
-the outer channels, and lanes 1 and 2 share the middle one. The south port
+nets reach the column through the strip. Each lane's bank pins lie at the south end
+of its fabric edge, and bank 0 of each lane is the lower of its two. The banks of
+lanes 0 and 3 stand beside their lanes, across a 20 um channel from the bank pins.
+The column holds the banks of lanes 1 and 2 in two rows of one back-to-back pair,
+bank 2 and bank 3 facing lane 1 and bank 4 and bank 5 facing lane 2, with a logic
+channel on each side that holds the crossbars and the top node. The south port
 registers lie under the banks, next to the ``fs`` pins.
+
+A lane's bank address leaves the walker's adder late in the cycle and has 200 ps
+to reach the bank. The floorplan check therefore holds every bank within 200 um of
+its lane's bank pins. With all eight banks in the column (``top-final-1``), lane 3's address
+crossed lane 2 through the strip to ``u_bank6``, about 700 ps of buffered wire,
+and missed by 494 ps at placement.
 
 Inside a lane the pack pair of SRAMs lies west and the unpack pair east, each pair
 back to back with pins facing the logic, about 10 um above the south edge. The port
@@ -379,8 +390,8 @@ Every flop is a scan flop, and no flop has an asynchronous reset because the kit
 scan flops have none. Chains are split by clock domain. A lane's chains hold at
 most about 900 flops, and a lane has twelve (chain 0 on ``clk_ring``, chains 1 to 11 on
 ``clk_core``) on ``scan_in[12i+11:12i]`` and ``scan_out[12i+11:12i]``. The top has
-five, on bit 48 for ``clk_ring`` and bits 49 to 52 for ``clk_core``, so the block
-has 53. The lane was planned with eight chains, but at the measured flop count
+six, on bit 48 for ``clk_ring`` and bits 49 to 53 for ``clk_core``, so the block
+has 54. The lane was planned with eight chains, but at the measured flop count
 (9,356 in ``lane-place-1``) its seven ``clk_core`` chains held 1,326 flops each.
 The kit's scan flop (``SDFHx1``) has a QN output only, so every flop of a chain
 inverts the data it shifts, and a chain of odd length shifts its data out
@@ -388,9 +399,10 @@ inverted. The lengths vary from run to run (even in ``lane-place-1``, three of f
 odd at the top in ``top-place-1``), so scan patterns must follow the parity in
 the run's chain report. Shift runs at 100 MHz on both clocks.
 
-The codeword slices add 1,068 flops to the top. By the RTL's flop count its four
-``clk_core`` chains grow from about 840 flops to about 1,110, which is over the
-planned length of about 1,000. This has not been placed yet.
+The codeword slices added 1,068 flops to the top, and its four ``clk_core``
+chains then held 1,107 to 1,109 flops each (``top-final-1``), over the planned
+length of about 1,000. The top's fifth ``clk_core`` chain brings them to about
+890.
 
 Clock gates (``ppk_clock_gate``) sit on the wide data register groups that load
 only with valid data, and each has its test enable on ``scan_en``. A lane has 43:
@@ -716,8 +728,8 @@ Bus strip and channels
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The lane's ports that face the top, other than the clocks, come to 627 nets, and
-128 more nets leave the west edge (ring, ``clk_ring``, resets, ``scan_en`` and the
-53 scan chains). Under lane 1, where the strip is fullest, it carries 600 of lane
+130 more nets leave the west edge (ring, ``clk_ring``, resets, ``scan_en`` and the
+54 scan chains). Under lane 1, where the strip is fullest, it carries 600 of lane
 0's nets (all but ``lane_id`` and scan) and the 104 west-edge nets that do not end
 at lane 0, 704 in all.
 

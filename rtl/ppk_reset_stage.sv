@@ -6,7 +6,8 @@ module ppk_reset_stage (
   output logic rst_out
 );
 
-  always_ff @(posedge clk) begin
+  // Keep every stage, since synthesis would merge stages that share an input
+  (* keep *) always_ff @(posedge clk) begin
     rst_out <= rst_in;
   end
 

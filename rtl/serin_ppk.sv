@@ -179,13 +179,14 @@ module serin_ppk (
   output logic           ring_out_valid,
   output logic [7:0]     ring_out_data,
   input  logic           scan_en,
-  input  logic [52:0]    scan_in,
-  output logic [52:0]    scan_out
+  input  logic [53:0]    scan_in,
+  output logic [53:0]    scan_out
 );
 
   logic rst_core_sync_n;
   logic rst_ring_sync_n;
   logic rst_core;
+  logic [3:0] rst_lane;
   logic rst_ring;
   logic rst;
   logic rst_node;
@@ -259,7 +260,7 @@ module serin_ppk (
   logic [31:0]       access_rdata;
   logic              access_hit;
 
-  logic [4:0]        unused_scan_in;
+  logic [5:0]        unused_scan_in;
 
   // Synchronize and stage the resets
   // The top's own logic takes one more stage so that it leaves reset with the lanes.
@@ -287,6 +288,16 @@ module serin_ppk (
     .rst_out (rst_ring)
   );
 
+  // Give each lane a core reset stage of its own
+  // One stage for all four lanes sits hundreds of microns from the outer lanes' pins.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_reset
+    ppk_reset_stage u_stage (
+      .clk     (clk_core),
+      .rst_in  (!rst_core_sync_n),
+      .rst_out (rst_lane[lane])
+    );
+  end
+
   ppk_reset_stage u_core_reset_top (
     .clk     (clk_core),
     .rst_in  (rst_core),
@@ -303,7 +314,7 @@ module serin_ppk (
   ppk_lane u_lane0 (
     .clk_core       (clk_core),
     .clk_ring       (clk_ring),
-    .rst_core       (rst_core),
+    .rst_core       (rst_lane[0]),
     .rst_ring       (rst_ring),
     .lane_id        (2'd0),
     .bf_pk_valid    (bf0_pk_valid),
@@ -365,7 +376,7 @@ module serin_ppk (
   ppk_lane u_lane1 (
     .clk_core       (clk_core),
     .clk_ring       (clk_ring),
-    .rst_core       (rst_core),
+    .rst_core       (rst_lane[1]),
     .rst_ring       (rst_ring),
     .lane_id        (2'd1),
     .bf_pk_valid    (bf1_pk_valid),
@@ -427,7 +438,7 @@ module serin_ppk (
   ppk_lane u_lane2 (
     .clk_core       (clk_core),
     .clk_ring       (clk_ring),
-    .rst_core       (rst_core),
+    .rst_core       (rst_lane[2]),
     .rst_ring       (rst_ring),
     .lane_id        (2'd2),
     .bf_pk_valid    (bf2_pk_valid),
@@ -489,7 +500,7 @@ module serin_ppk (
   ppk_lane u_lane3 (
     .clk_core       (clk_core),
     .clk_ring       (clk_ring),
-    .rst_core       (rst_core),
+    .rst_core       (rst_lane[3]),
     .rst_ring       (rst_ring),
     .lane_id        (2'd3),
     .bf_pk_valid    (bf3_pk_valid),
@@ -919,8 +930,8 @@ module serin_ppk (
   assign ring_out_data  = ring_data[4];
 
   // Scan chains are stitched in the flow
-  assign unused_scan_in  = scan_in[52:48];
-  assign scan_out[52:48] = 5'd0;
+  assign unused_scan_in  = scan_in[53:48];
+  assign scan_out[53:48] = 6'd0;
 
 endmodule
 

@@ -110,8 +110,8 @@ module serin_ppk_tb;
   logic         ring_out_valid;
   logic [7:0]   ring_out_data;
   logic         scan_en = 1'b0;
-  logic [52:0]  scan_in = '0;
-  logic [52:0]  scan_out;
+  logic [53:0]  scan_in = '0;
+  logic [53:0]  scan_out;
 
   serin_ppk dut (
       .clk_core(clk_core),

@@ -31,6 +31,15 @@ proc fix_macro {inst x y orient} {
   puts "floorplan: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
 }
 
+# Place one SRAM by name at a lower-left corner
+proc place_sram {pattern x y orient} {
+  set found [find_srams $pattern]
+  if {[llength $found] != 1} {
+    error "floorplan: $pattern matches [llength $found] SRAMs, not 1"
+  }
+  fix_macro [lindex $found 0] [to_dbu $x 0.054] [to_dbu $y 2.16] $orient
+}
+
 # Place two SRAMs back to back, the first by name with its pins west and the second east
 # The y origin is kept on a multiple of 2.16 um, so M4 pins stay on M4 tracks and rows.
 proc place_sram_pair {patterns x y} {

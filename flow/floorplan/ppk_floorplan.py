@@ -25,6 +25,8 @@ BLOCK_RATIO = 3.0
 NORTH_CHANNEL = 8.0
 LANE_CHANNEL = 12.0
 COLUMN_CHANNEL = 6.0
+BANK_CHANNEL = 20.0
+BANK_GAP = 2.16
 COLUMN_WIDTH = 100.0
 PORT_BAND = 20.0
 WEST_NETS = 94
@@ -185,29 +187,38 @@ def write_block(args):
 
     # Stack the block: strip, lanes, north channel; the column needs two rows of banks
     lane_w, lane_h = lane_size
+    sram_w, sram_h = sram_size
     height = strip + lane_h + NORTH_CHANNEL
-    bank_rows = 2 * sram_size[1] + 3 * SRAM_HALO + PORT_BAND + NORTH_CHANNEL
+    bank_rows = 2 * sram_h + 3 * SRAM_HALO + PORT_BAND + NORTH_CHANNEL
     height = snap(max(height, bank_rows), 4 * ROW)
-    column = max(COLUMN_WIDTH, BLOCK_RATIO * height - 4 * lane_w - 2 * LANE_CHANNEL - 2 * COLUMN_CHANNEL)
-    column = snap(column, GRID)
-    width = snap(4 * lane_w + 2 * LANE_CHANNEL + 2 * COLUMN_CHANNEL + column, GRID)
 
+    # Set the outer lanes' banks beside them, pins facing the lane across a channel
+    outer = BANK_CHANNEL + sram_w + BANK_GAP
+    column = max(COLUMN_WIDTH, BLOCK_RATIO * height - 4 * lane_w - 2 * outer - 2 * COLUMN_CHANNEL)
+    column = snap(column, GRID)
+    lane_y = snap(height + LANE_MARGIN - NORTH_CHANNEL - lane_h, ROW)
+    lane_x = [LANE_MARGIN]
+    lane_x.append(lane_x[0] + lane_w + outer)
+    column_x = round(lane_x[1] + lane_w + COLUMN_CHANNEL, 3)
+    lane_x.append(column_x + column + COLUMN_CHANNEL)
+    lane_x.append(lane_x[2] + lane_w + outer)
+    lane_x = [snap(x, GRID) for x in lane_x]
+
+    # Widen the core to the last lane, which the grid may have pushed east
+    width = snap(max(4 * lane_w + 2 * outer + 2 * COLUMN_CHANNEL + column, lane_x[3] + lane_w - LANE_MARGIN), GRID)
     height = round(height + 2 * LANE_MARGIN, 3)
     width = round(width + 2 * LANE_MARGIN, 3)
     print(f"floorplan: block {width} x {height} um ({width / height:.2f}:1), column {column} um")
-    lane_y = snap(height - LANE_MARGIN - NORTH_CHANNEL - lane_h, ROW)
-    lane_x = [LANE_MARGIN]
-    lane_x.append(lane_x[0] + lane_w + LANE_CHANNEL)
-    column_x = round(lane_x[1] + lane_w + COLUMN_CHANNEL, 3)
-    lane_x.append(column_x + column + COLUMN_CHANNEL)
-    lane_x.append(lane_x[2] + lane_w + LANE_CHANNEL)
-    lane_x = [snap(x, GRID) for x in lane_x]
+    outer_x = [lane_x[0] + lane_w + BANK_CHANNEL, lane_x[3] - BANK_CHANNEL - sram_w]
 
-    # Two rows of two back-to-back pairs, three logic channels between them
-    channel = (column - 4 * sram_size[0]) / 3
-    pair_x = [column_x + channel, column_x + 2 * channel + 2 * sram_size[0]]
-    top_row = snap_down(height - LANE_MARGIN - NORTH_CHANNEL - sram_size[1] - SRAM_HALO, ROW)
-    bottom_row = snap_down(top_row - sram_size[1] - SRAM_HALO, ROW)
+    # Stack the outer banks from the lane's south corner, where its bank pins lie, bank 0 lowest
+    outer_rows = [snap(lane_y + SRAM_HALO, 2.16)]
+    outer_rows.append(snap(outer_rows[0] + sram_h + SRAM_HALO, 2.16))
+
+    # Put one back-to-back pair in each row of the column, between two logic channels
+    pair_x = column_x + (column - 2 * sram_w) / 2
+    top_row = snap_down(height - LANE_MARGIN - NORTH_CHANNEL - sram_h - SRAM_HALO, ROW)
+    bottom_row = snap_down(top_row - sram_h - SRAM_HALO, ROW)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -215,11 +226,11 @@ def write_block(args):
         f"export DIE_AREA = 0 0 {width} {height}\n"
         f"export CORE_AREA = {LANE_MARGIN} {LANE_MARGIN} {round(width - LANE_MARGIN, 3)} {round(height - LANE_MARGIN, 3)}\n")
 
-    # Lanes 0 and 1 face the column with their east edge, lanes 2 and 3 are mirrored
+    # Lanes 0 and 1 face east, lanes 2 and 3 are mirrored
     middle = snap(column_x + column / 2, GRID)
     channels = " ".join(f"{a:.3f} {b:.3f}" for a, b in [
-        (lane_x[0] + lane_w, lane_x[1]), (lane_x[1] + lane_w, column_x),
-        (column_x + column, lane_x[2]), (lane_x[2] + lane_w, lane_x[3])])
+        (lane_x[0] + lane_w, outer_x[0]), (lane_x[1] + lane_w, column_x),
+        (column_x + column, lane_x[2]), (outer_x[1] + sram_w, lane_x[3])])
     tcl = f"""# serin_ppk floorplan
 
 source $::env(PROJECT_ROOT)/flow/floorplan/place_by_query.tcl
@@ -230,12 +241,16 @@ place_macro -macro_name u_lane1 -location {{{lane_x[1]} {lane_y}}} -orientation 
 place_macro -macro_name u_lane2 -location {{{lane_x[2]} {lane_y}}} -orientation MY
 place_macro -macro_name u_lane3 -location {{{lane_x[3]} {lane_y}}} -orientation MY
 
-# Place the banks of lanes 0 and 1 in the west half and of lanes 2 and 3 in the east half
-# Lanes 0 and 3 bring their buses furthest, along the strip, so their banks face the outer channels. Lanes 1 and 2 share the middle one.
-place_sram_pair {{u_bank0.* u_bank2.*}} {pair_x[0]:.3f} {top_row}
-place_sram_pair {{u_bank1.* u_bank3.*}} {pair_x[0]:.3f} {bottom_row}
-place_sram_pair {{u_bank4.* u_bank6.*}} {pair_x[1]:.3f} {top_row}
-place_sram_pair {{u_bank5.* u_bank7.*}} {pair_x[1]:.3f} {bottom_row}
+# Place the banks of lanes 0 and 3 beside them, facing their bank pins
+# In the column the lane's bank address took about 700 ps of wire to lane 3's far bank (top-final-1).
+place_sram u_bank0.* {outer_x[0]:.3f} {outer_rows[0]:.3f} R0
+place_sram u_bank1.* {outer_x[0]:.3f} {outer_rows[1]:.3f} R0
+place_sram u_bank6.* {outer_x[1]:.3f} {outer_rows[0]:.3f} MY
+place_sram u_bank7.* {outer_x[1]:.3f} {outer_rows[1]:.3f} MY
+
+# Place the banks of lanes 1 and 2 in the column, back to back, bank 0 of each lane lowest
+place_sram_pair {{u_bank2.* u_bank4.*}} {pair_x:.3f} {bottom_row}
+place_sram_pair {{u_bank3.* u_bank5.*}} {pair_x:.3f} {top_row}
 
 # Keep cells out of the channels beside the lanes
 # The channels carry buses only. With cells allowed there, placement put bus repeaters on both

@@ -114,8 +114,8 @@ module xcheck_tb;
   logic        ring_out_valid;
   logic [7:0]  ring_out_data;
   logic        scan_en;
-  logic [52:0] scan_in;
-  logic [52:0] scan_out;
+  logic [53:0] scan_in;
+  logic [53:0] scan_out;
 
   `LANE_SIGNALS(0)
   `LANE_SIGNALS(1)
