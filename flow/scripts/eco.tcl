@@ -118,15 +118,19 @@ proc ppk_fix_slew {round} {
   set left 0
   set done [dict create]
   foreach name [ppk_slew_violators] {
+    # Take a port's net by its name, since get_nets -of_objects accepts no port (STA-0100)
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      set net ""
     }
-    if {$pin eq ""} {
+    if {$net eq ""} {
       incr left
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net eq "" || [dict exists $done [get_full_name $net]]} {
       continue
     }

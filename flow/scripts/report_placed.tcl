@@ -10,8 +10,16 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(PPK_ODB)
 set ::env(PPK_MODE) func_eol
-source $::env(PPK_SDC)
+
+# Time a database with its clock tree built by propagated clocks, when PPK_TREE_BUILT is 1
+set tree_built [expr {[info exists ::env(PPK_TREE_BUILT)] && $::env(PPK_TREE_BUILT)}]
+set ::clock_tree_built $tree_built
 source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(PPK_SDC)
 estimate_parasitics -placement
 set report [open $::env(PPK_REPORT) w]
 
@@ -51,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-puts $report "mode func_eol, $corner corner, scan_en held at 0, placement parasitics"
+puts $report "mode func_eol, $corner corner, scan_en held at 0, placement parasitics[expr {$tree_built ? ", clocks propagated" : ""}]"
 puts $report [format "cells %d (flops %d, clock gates %d, SLVT %.1f%%)" $cells $flops $gates [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell area %.0f um2, macros %d (%.0f um2), core %.0f um2, utilization %.1f%%" \
   $area $macros $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
