@@ -6,8 +6,8 @@ through it and recomputing its budgets. Rows 1 to 11 are the findings of that
 review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 17
 to 22 are faults that the first runs of the design found: the unit and top-level
 testbenches, the four-state check and the first placement of each level. Rows 23
-and 24 come from a later placement of the block, and rows 25 and 26 from its
-first run through the clock tree. The fix in each row is the design
+and 24 come from a later placement of the block, and rows 25 to 27 from its
+runs through the clock tree. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
@@ -261,3 +261,18 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        registers. The lanes and the top still leave reset on the fourth edge.
      - core reset release in the top-level testbench, placed timing of the
        block (found in ``top-final-1``)
+   * - 27
+     - After the tree, the addresses of ``u_bank1`` and ``u_bank7`` miss by 99
+       and 86 ps and ``u_lane0/tx_ready`` by 116 ps (``top-final-2``). The
+       SRAM's address and enable pins lie at the top of its pin edge, 130 to
+       150 um above the lanes' bank pins, and the codeword slice's ready flop,
+       which both the lane and the slice's own logic read, was placed with the
+       slice's logic.
+     - serious
+     - Every bank is flipped about the x axis, which puts its address and
+       enable at the bottom. The slice drives the lane's ready from a copy of
+       its ready flop, which serves the lane alone. Placed again
+       (``top-place-7``), the block misses by 58 ps at ``u_lane0/tx_ready``
+       and by 7.5 ps at ``u_bank7``, against 211 ps and 190 ps.
+     - placed timing of the block, ``make check-floorplan-top`` (found in
+       ``top-final-2``)

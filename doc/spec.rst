@@ -106,7 +106,9 @@ up the throughput margin (see `Throughput`_).
 Each lane's ``tx_*`` stream enters the top through a two-entry register slice
 (``ppk_codeword_skid``), and the crossbar arbitrates among the slices' head words.
 The lane's ``tx_ready`` is driven by a register of the slice that is high while
-the slice's second entry is free, so the grant logic never reaches the lane. While
+the slice's second entry is free, so the grant logic never reaches the lane. That
+register has a twin that serves only the slice's own logic, so the one that drives
+``tx_ready`` can be placed toward the lane. While
 the crossbar takes a word every cycle, the slice passes one word a cycle. When the
 crossbar stops, the word already under way waits in the second entry, and the
 slice resumes without a gap. A first word at the head therefore still means that
@@ -340,7 +342,9 @@ The ``bf<i>`` pins lie on the north edge above lane i, ``clk_core`` at the middl
 the north edge, and the ``fs<j>`` pins on the south edge under the column on M5 and
 M7. The ring, ``clk_ring``, reset and scan pins lie on the west edge, and their
 nets reach the column through the strip. Each lane's bank pins lie at the south end
-of its fabric edge, and bank 0 of each lane is the lower of its two. The banks of
+of its fabric edge, and bank 0 of each lane is the lower of its two. Every bank
+is flipped about the x axis, so that its address and enable pins, which lie at one
+end of the SRAM's pin edge, face down toward the lane's bank pins. The banks of
 lanes 0 and 3 stand beside their lanes, across a 20 um channel from the bank pins.
 The column holds the banks of lanes 1 and 2 in two rows of one back-to-back pair,
 bank 2 and bank 3 facing lane 1 and bank 4 and bank 5 facing lane 2, with a logic
@@ -348,10 +352,12 @@ channel on each side that holds the crossbars and the top node. The south port
 registers lie under the banks, next to the ``fs`` pins.
 
 A lane's bank address leaves the walker's adder late in the cycle and has 200 ps
-to reach the bank. The floorplan check therefore holds every bank within 200 um of
-its lane's bank pins. With all eight banks in the column (``top-final-1``), lane 3's address
+to reach the bank. The floorplan check therefore holds every bank's address pins
+within 200 um of its lane's. With all eight banks in the column (``top-final-1``), lane 3's address
 crossed lane 2 through the strip to ``u_bank6``, about 700 ps of buffered wire,
-and missed by 494 ps at placement.
+and missed by 494 ps at placement. With the banks beside their lanes but not yet
+flipped, the upper banks' addresses came from 130 to 150 um below the pins and
+missed by up to 99 ps after the tree (``top-final-2``).
 
 Inside a lane the pack pair of SRAMs lies west and the unpack pair east, each pair
 back to back with pins facing the logic, about 10 um above the south edge. The port

@@ -30,9 +30,10 @@ module ppk_codeword_skid (
   logic                 head_clk;
   logic                 spare_clk;
   logic [WORD_BITS-1:0] spare;
+  logic                 ready;
 
   // Take a word while the spare entry is free
-  assign take       = in_valid && in_ready;
+  assign take       = in_valid && ready;
   assign pop        = out_valid && out_ready;
   assign head_load  = !out_valid || pop;
   assign head_fill  = head_load && (spare_valid || take);
@@ -40,18 +41,35 @@ module ppk_codeword_skid (
   assign spare_next = spare_fill || (spare_valid && !head_load);
 
   // Keep ready low through reset
-  // in_ready is its own flop rather than the inverse of spare_valid, so that it is low while rst is high.
+  // ready is its own flop rather than the inverse of spare_valid, so that it is low while rst is high.
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid   <= 1'b0;
       spare_valid <= 1'b0;
-      in_ready    <= 1'b0;
     end else begin
       if (head_load) begin
         out_valid <= spare_valid || take;
       end
       spare_valid <= spare_next;
-      in_ready    <= !spare_next;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !spare_next;
+    end
+  end
+
+  // Drive the lane's ready from a copy of its own
+  // The copy can be placed at the lane's pin, away from the slice's logic. Both copies carry a
+  // keep attribute, since synthesis would merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !spare_next;
     end
   end
 

@@ -31,18 +31,29 @@ proc fix_macro {inst x y orient} {
   puts "floorplan: [$inst getName] at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient"
 }
 
+# Snap an SRAM's y origin so that its M4 pins lie on M4 tracks
+# The pins sit 0.012 um past the 48 nm grid from the SRAM's bottom edge, so an SRAM flipped
+# about the x axis starts 0.024 um past a multiple of 2.16 um.
+proc sram_y {y orient} {
+  set y [to_dbu $y 2.16]
+  if {$orient in {MX R180}} {
+    set y [expr {$y + [to_dbu 0.024]}]
+  }
+  return $y
+}
+
 # Place one SRAM by name at a lower-left corner
 proc place_sram {pattern x y orient} {
   set found [find_srams $pattern]
   if {[llength $found] != 1} {
     error "floorplan: $pattern matches [llength $found] SRAMs, not 1"
   }
-  fix_macro [lindex $found 0] [to_dbu $x 0.054] [to_dbu $y 2.16] $orient
+  fix_macro [lindex $found 0] [to_dbu $x 0.054] [sram_y $y $orient] $orient
 }
 
 # Place two SRAMs back to back, the first by name with its pins west and the second east
-# The y origin is kept on a multiple of 2.16 um, so M4 pins stay on M4 tracks and rows.
-proc place_sram_pair {patterns x y} {
+# Flipped, their address and enable pins lie at the bottom instead of the top.
+proc place_sram_pair {patterns x y {flipped 0}} {
   set pair {}
   foreach pattern $patterns {
     lappend pair {*}[find_srams $pattern]
@@ -51,10 +62,11 @@ proc place_sram_pair {patterns x y} {
     error "floorplan: $patterns match [llength $pair] SRAMs, not 2"
   }
   set west [lindex $pair 0]
+  set orients [expr {$flipped ? {MX R180} : {R0 MY}}]
   set x [to_dbu $x 0.054]
-  set y [to_dbu $y 2.16]
-  fix_macro $west $x $y R0
-  fix_macro [lindex $pair 1] [expr {$x + [[$west getMaster] getWidth]}] $y MY
+  set y [sram_y $y [lindex $orients 0]]
+  fix_macro $west $x $y [lindex $orients 0]
+  fix_macro [lindex $pair 1] [expr {$x + [[$west getMaster] getWidth]}] $y [lindex $orients 1]
 }
 
 # Order port names by bus and bit

@@ -243,14 +243,17 @@ place_macro -macro_name u_lane3 -location {{{lane_x[3]} {lane_y}}} -orientation 
 
 # Place the banks of lanes 0 and 3 beside them, facing their bank pins
 # In the column the lane's bank address took about 700 ps of wire to lane 3's far bank (top-final-1).
-place_sram u_bank0.* {outer_x[0]:.3f} {outer_rows[0]:.3f} R0
-place_sram u_bank1.* {outer_x[0]:.3f} {outer_rows[1]:.3f} R0
-place_sram u_bank6.* {outer_x[1]:.3f} {outer_rows[0]:.3f} MY
-place_sram u_bank7.* {outer_x[1]:.3f} {outer_rows[1]:.3f} MY
+# Every bank is flipped about the x axis, which puts its address and enable pins at its bottom
+# edge, nearer the lane's bank pins: at the top edge, u_bank1's address missed by 99 ps after the
+# tree (top-final-2).
+place_sram u_bank0.* {outer_x[0]:.3f} {outer_rows[0]:.3f} MX
+place_sram u_bank1.* {outer_x[0]:.3f} {outer_rows[1]:.3f} MX
+place_sram u_bank6.* {outer_x[1]:.3f} {outer_rows[0]:.3f} R180
+place_sram u_bank7.* {outer_x[1]:.3f} {outer_rows[1]:.3f} R180
 
 # Place the banks of lanes 1 and 2 in the column, back to back, bank 0 of each lane lowest
-place_sram_pair {{u_bank2.* u_bank4.*}} {pair_x:.3f} {bottom_row}
-place_sram_pair {{u_bank3.* u_bank5.*}} {pair_x:.3f} {top_row}
+place_sram_pair {{u_bank2.* u_bank4.*}} {pair_x:.3f} {bottom_row} 1
+place_sram_pair {{u_bank3.* u_bank5.*}} {pair_x:.3f} {top_row} 1
 
 # Keep cells out of the channels beside the lanes
 # The channels carry buses only. With cells allowed there, placement put bus repeaters on both

@@ -216,9 +216,10 @@ def check_top_banks(block, boxes):
         bank = banks[number]
         lane = lanes[number // 2]
         bank_box = boxes[bank.getName()]
-        read_pins = pin_box(block, [i for i in bank.getITerms() if i.getMTerm().getName().startswith("rd_out")])
-        lane_pins = pin_box(block, [i for i in lane.getITerms() if i.getMTerm().getName().startswith(f"bank{number % 2}_rdata")])
-        (bx, by), (lx, ly) = box_center(read_pins), box_center(lane_pins)
+        # Measure from the lane's address pins, whose path ends late in the cycle
+        address_pins = pin_box(block, [i for i in bank.getITerms() if i.getMTerm().getName().startswith("addr_in")])
+        lane_pins = pin_box(block, [i for i in lane.getITerms() if i.getMTerm().getName().startswith(f"bank{number % 2}_addr")])
+        (bx, by), (lx, ly) = box_center(address_pins), box_center(lane_pins)
         distance = abs(bx - lx) + abs(by - ly)
         faces_west = bx < (bank_box[0] + bank_box[2]) / 2
         edge = bank_box[0] if faces_west else bank_box[2]
@@ -242,7 +243,7 @@ def check_top_banks(block, boxes):
         outer_ok = lane_number not in OUTER_LANES or faces_west == (lane_number in LANES_WEST)
         ok = channel >= BANK_CHANNEL_MIN and side_ok and outer_ok and distance <= BANK_DISTANCE_MAX
         check(ok, f"bank {number}", f"{bank.getName()} {bank.getOrient()}, pins face {'west' if faces_west else 'east'} onto "
-              f"{channel:.1f} um, {'west' if west_half else 'east'} half, {distance:.1f} um from u_lane{lane_number}'s bank{number % 2}_rdata")
+              f"{channel:.1f} um, {'west' if west_half else 'east'} half, {distance:.1f} um from u_lane{lane_number}'s bank{number % 2}_addr")
 
 
 def clock_root(iterm):

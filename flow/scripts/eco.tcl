@@ -244,7 +244,23 @@ if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) 
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# Route every net again from its guide where the router finds a pin without access
+# On the lane the ECO's routing stopped in its third iteration with DRT-1231 on the scan enable
+# pin of a flop that it had not changed (lane-final-3).
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  puts "ECO: detailed routing stopped ($message); routing every signal net again from its guide"
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "ECO: $rerouted nets lose their wires"
+  detailed_route {*}$route_args
+}
 set drc_count [detailed_route_num_drvs]
 
 set count_after [llength [$block getInsts]]
