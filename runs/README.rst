@@ -33,6 +33,10 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-final-1``          427fdcc   tree, grt    -508.6    --           +9.9    0         --    detailed routing killed for memory
 ``eco-trial``            --        ECO          -241.6    --           +28.6   --        0     example design, 67 to 0 transition misses
 ``lane-route-2``         bd4d6d9   tree, grt    -1.6      -0.004       --      0         --    11 delay buffers, 9,096 hold buffers
+``lane-final-3``         bd4d6d9   det. route   -15.1     -0.10        -25.3   0         0     GDS, 74,629 cells, ECO stopped (DRT-1231)
+``lane-signoff-2``       bd4d6d9   sign-off     -15.1     -0.10        -25.3   --        0     slack and electrical open
+``top-final-2``          95fc87f   det. route   -116.3    -1.20        +28.2   0         0     GDS, outer banks beside the lanes
+``top-place-7``          61c0fc8   clock tree   -10.1     -0.02        +25.6   --        --    flipped banks, 2,525 hold buffers
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -46,4 +50,6 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-route-3 <top_route_3.rst>`_, `lane-final-1 <lane_final_1.rst>`_,
 `lane-signoff-1 <lane_signoff_1.rst>`_,
 `lane-final-2 <lane_final_2.rst>`_, `top-final-1 <top_final_1.rst>`_,
-`eco-trial <eco_trial.rst>`_, `lane-route-2 <lane_route_2.rst>`_.
+`eco-trial <eco_trial.rst>`_, `lane-route-2 <lane_route_2.rst>`_,
+`lane-final-3 <lane_final_3.rst>`_ (with ``lane-signoff-2``), `top-final-2 <top_final_2.rst>`_,
+`top-place-7 <top_place_7.rst>`_.

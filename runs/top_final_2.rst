@@ -1,0 +1,110 @@
+top-final-2: the block with its outer banks beside the lanes
+============================================================
+
+``top-final-1`` missed by 494 ps at ``u_bank6``'s address: lane 3's bank address,
+which leaves the walker's adder late in the cycle, went round lane 2 through the
+strip to the column, about 700 ps of buffered wire. It also missed by 369 ps at
+``u_lane3/rst_core``, which one reset stage drove for all four lanes, and its
+four ``clk_core`` scan chains held 1,107 to 1,109 flops. Commit 95fc87f answers
+all three: the banks of lanes 0 and 3 stand across a 20 um channel from their
+lanes' bank pins, each lane has a core reset stage of its own
+(``g_lane_reset``), and the top has a sixth scan chain. The block was built from
+synthesis against the lane's views written from ``lane-route-2``'s global
+routing (``ABSTRACT_SOURCE=5_1_grt``, insertion 317.6 ps at the slow corner):
+``make top-place``, then ``do-4_1_cts do-4_cts do-5_1_grt`` and detailed routing
+on 8 threads, all with the block's own WORK_HOME.
+
+Placement
+---------
+
+::
+
+   mode func_eol, slow corner, scan_en held at 0, placement parasitics
+   cells 35198 (flops 4511, clock gates 8, SLVT 12.1%)
+   cell area 4732 um2, macros 12 (112222 um2), core 168534 um2, utilization 69.4%
+   setup WNS -210.7 ps, TNS -1887.0 ps, hold WNS 1.3 ps
+
+   u_lane0/tx_ready (ppk_lane)                   399.22  609.88 -210.66 (VIOLATED)
+   u_bank1.u_macro/addr_in[6] (fakeram_256x128)  859.50 1049.64 -190.14 (VIOLATED)
+   u_bank7.u_macro/addr_in[6] (fakeram_256x128)  859.50 1031.68 -172.18 (VIOLATED)
+
+The core reset no longer appears among the misses. The floorplan check holds
+every bank within 200 um of its lane's address pins. The same check fails on
+``top-final-1``'s placed block at six banks (258.8 to 358.7 um), and on this one
+at banks 3 and 5 (209 um), whose address pins lie at the top of the SRAM.
+
+The scan chains (``scan_chains.txt``)::
+
+   49     clk_core  886     886         u_rx_port2.entry\[22\]$_DFFE_PP_
+   50     clk_core  887     887         u_inbound_xbar.write_data\[306\]$_DFFE_PP_
+   ...
+   53     clk_core  887     887         u_inbound_xbar.slot_offset\[62\]$_DFFE_PP_
+   48     clk_ring  77      77          u_ring_node.send_count\[0\]$_SDFFE_PP0P_
+
+Clock tree
+----------
+
+::
+
+   clock_balance: lane pins 190.0 ps, lane insertion 317.6 ps, target 482.6 ps
+   clock_balance: block registers 480.6 ps, 0 stages to add
+   clock_balance: u_bank0.u_macro/clk at 485.8 ps ... u_bank2.u_macro/clk at 516.6 ps
+   [INFO RSZ-0046] Found 3684 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7174 hold buffers.
+
+Every register and bank is within the 595 ps insertion limit at the tree's own
+estimate, against 598.7 ps and up to 628.3 ps in ``top-final-1``. The flow's
+report after the tree counts the port budgets from the clock's source, not from
+the registers' mean arrival that the SDC names once the tree is built, so it
+shows the lanes' ``bf`` outputs 475 ps late. ``report_placed.tcl`` with
+``PPK_TREE_BUILT=1`` times the same database with the SDC's budgets::
+
+   mode func_eol, slow corner, scan_en held at 0, placement parasitics, clocks propagated
+   setup WNS -116.3 ps, TNS -1200.9 ps, hold WNS 28.2 ps
+
+   u_lane0/tx_ready (ppk_lane)                   839.78  956.11 -116.32 (VIOLATED)
+   u_bank1.u_macro/addr_in[6] (fakeram_256x128) 1285.93 1384.88  -98.95 (VIOLATED)
+   u_bank7.u_macro/addr_in[5] (fakeram_256x128) 1280.96 1366.53  -85.57 (VIOLATED)
+
+``u_bank1`` stands above ``u_bank0``, and the SRAM's address pins lie 78 to 80 um
+up its pin edge, so its address comes about 145 um up the channel from the lane's
+pins. The slice register that drives ``tx_ready`` also feeds the slice's own logic,
+and was placed with it, about 400 um from lane 0's pin. ``top-place-7`` tries the
+fixes.
+
+Global routing
+--------------
+
+No overflow at the first attempt; 24% less wire than ``top-final-1``::
+
+   Total         10108456       1340439           13.26%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 853726 um
+
+Detailed routing
+----------------
+
+Started once the lane's ECO routing had ended, so that the two never ran side by
+side::
+
+   [INFO DRT-0199]   Number of violations = 15068.     (iteration 0, 24 min, 20.4 GB)
+   [INFO DRT-0199]   Number of violations = 3742.
+   [INFO DRT-0199]   Number of violations = 3177.
+   [INFO DRT-0199]   Number of violations = 205.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:33:13, elapsed time = 01:09:55, memory = 18238.61 (MB), peak = 21145.44 (MB)
+
+The lane's detailed routing had needed 24.2 GB; the two were never run together.
+
+Finish
+------
+
+The block went from its clean detailed routing to fill and GDS without the ECO
+stage (``do-6_1_fill`` to ``do-gds``, 4 threads, 20 minutes), since the lane's ECO
+routing had just stopped with DRT-1231 and the fallback was not yet tried. The
+GDS merges the lane's GDS of ``lane-final-3``. The flow's final report reads the
+flow SDC as written after the tree, with the port budgets counted from the clock's
+source (``wns max -543.48``, 559 setup and 1,048 hold endpoints), so its timing is
+not the block's; the sign-off run times it against the registers' mean arrival.
+The flow's own static drop estimate, fed over every top strap: 1.54% on VDD and
+1.57% on VSS.

@@ -12,52 +12,54 @@ the slow corner with end-of-life derates.
 
 ![Placed block](doc/figures/serin_ppk_placed.png)
 
-*The block after placement (run `top-place-4`): lanes 0 to 3 in a row, the eight
-banks in the central column, supply nets hidden.*
+*The block after placement (run `top-final-2`): lanes 0 to 3 in a row, the banks of
+lanes 0 and 3 beside them, those of lanes 1 and 2 in the central column, supply
+nets hidden.*
 
-The design is not signed off. The lane has been routed to GDS once
-(`lane-final-1`, RTL of 427fdcc) and has had one full `signoff run`
-(`lane-signoff-1`): 19 checks passed, among them drc, lvs, equiv, rtl, bench,
-coverage, mutants, clocks and sdc, and the misses stand in `signoff/pending` with
-their figures. Those figures predate the unpack latency fix (bd4d6d9). The runs
-begun at commit 2d17547 (global-routing settings of 999f1d5 and 724c973) started
-from an empty build folder: the lane with the fix (`lane-final-2`) reached
-detailed routing, and the block (`top-final-1`) routed globally without overflow
-at the first attempt; neither reached GDS, and no sign-off run was made of them.
-Their records say where each stopped and why. The figures below come from the
-runs and commits named beside them.
+The design is not signed off. The lane with the unpack latency fix (RTL of
+bd4d6d9) has been routed to GDS (`lane-final-3`, zero routing violations) and has
+had a full `signoff run` (`lane-signoff-2`): its open checks are setup (-15.1 ps),
+hold at the bank read data inputs (-25.3 ps at FF), 89 transition misses and one
+clock pin's transition at the typical corner. The first three are what the timing
+ECO stage is meant to repair; that stage's routing stopped on
+the lane with DRT-1231 and has not yet completed. The block of commit 95fc87f
+(outer banks beside their lanes, a core reset stage for each lane, six scan chains
+of its own) has been routed in detail without violations and taken to GDS
+(`top-final-2`); it has had no `signoff run` yet. Its timing after the tree missed
+by 116 ps, and commit 61c0fc8 (flipped banks, a ready flop for the lane) brings
+that to -10.1 ps at the same stage (`top-place-7`), which has not been routed. The
+figures below come from the runs and commits named beside them.
 
 ## Targets and results
 
 | Target | Limit | Result | Run (commit) |
 |---|---|---|---|
-| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench,mutants` (066d13b) |
-| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench,mutants` (066d13b) |
-| Bench runs | all pass | 15 of 15 items | `lane-signoff-1` (427fdcc) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 (survivors in `lane-signoff-1`) | `lane-signoff-1` (427fdcc) |
+| Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
+| Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
+| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-2`; block `--only lock,design,bench` (61c0fc8) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, with survivors 15, 18 and 101 as in `lane-signoff-1` | `lane-signoff-2` |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
-| Control outputs known after reset | none unknown | none of 34,159 samples | `make xcheck` (189f541) |
-| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist; block 53 of 53 on placed netlists | `make scan-shift-lane` on `lane-final-1`; `top-place-3` (9e10518) |
+| Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
+| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-1`; block 53 of 53 on placed netlists (`top-place-3`); not yet run on `lane-final-3` or the block's 54 chains | `make scan-shift-lane` (9e10518) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
-| Lane sign-off | SIGNOFF PASS | FAIL: gatesim, structure, crossings, power, ir, parasitics, slack, electrical, record | `lane-signoff-1` (427fdcc) |
-| Lane setup slack, SS `func_eol` | 0 ps | registers met in every mode; output `bank1_ce` -7.2 ps | `lane-signoff-1` |
-| Lane hold slack, SS and FF, fresh and aged | 0 ps | -16.2 ps at FF, 133 endpoints, all on bank read data inputs | `lane-signoff-1` |
-| Lane data transition | at most 90 ps | 102 pins over at SS, worst 151.3 ps (`tx_data[59]`) | `lane-signoff-1` |
-| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-1` |
-| Lane detailed routing | no violations | 0 after 7 iterations | `lane-final-1` |
-| Lane cells | 26,000 planned | 71,494 after the tree and repair (taps, fill and decap left out) | `make cell-mix` on `lane-final-1` |
+| Lane sign-off | SIGNOFF PASS | FAIL: 20 passed; clocks (one pin at TT), slack and electrical in `signoff/pending`; gatesim, power, ir, parasitics and record failed only on stale pending rows, since removed | `lane-signoff-2` (61c0fc8, lane RTL bd4d6d9) |
+| Lane setup slack, SS `func_eol` | 0 ps | -15.1 ps, 14 endpoints inside the merge | `lane-signoff-2` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | -25.3 ps at FF `func_eol`, 180 endpoints, on the bank read data inputs | `lane-signoff-2` |
+| Lane data transition | at most 90 ps | 89 pins over at SS, worst 148.2 ps | `lane-signoff-2` |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-2` |
+| Lane detailed routing | no violations | 0 after 9 iterations (1 h 30 min, 24.2 GB) | `lane-final-3` |
+| Lane cells | 26,000 planned | 74,629 routed (taps, fill and decap left out); 71,494 in `lane-final-1` | `lane-final-3`; `make cell-mix` on `lane-final-1` |
 | SLVT share | at most 28% | 9.28% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-final-1` |
 | Hold buffers | under 10% of cell area | 7.46% (lane, 716.1 of 9,593.9 um2) | `make cell-mix` on `lane-final-1` |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `lane-final-1` |
-| Lane setup and hold at global routing, with the latency fix | 0 ps | setup -1.6 ps, 40 hold and 44 transition misses at global-route parasitics (-30.6 ps, 249 and 287 with the tree of `lane-final-2`) | `lane-route-2` (9c33251) |
 | Clock trunks above the leaf buffers off M1 to M4 | none | lane: 287 trunk nets with runs on M2 to M4 (604 um, 439 um of it pin access at the nets' own cells) | `clock_layers.py` on `lane-final-1` |
-| Block cells without lanes | 14,000 planned | 40,322 placed | `top-final-1` (2d17547) |
-| Scan chain length | about 1,000 flops | 859 (lane), 1,107 to 1,108 (block's own) | `lane-place-3`, `top-place-6` |
-| Block setup after the tree | 0 ps | -508.6 ps at placement parasitics, the lanes' bank addresses to far banks | `top-final-1` (2d17547) |
-| Block global routing overflow | none | 0, at the first attempt | `top-final-1` (2d17547) |
-| Insertion delay, `clk_core` | at most 595 ps | block registers 598.7 ps, banks 607 to 628 ps, lane pins 199 ps plus 406 ps inside (placement parasitics, not flat); was 480 and 498 to 518 ps in `top-route-3` | `top-final-1`, lane view of `lane-final-2` at its tree |
+| Block cells without lanes | 14,000 planned | 35,198 placed, 42,877 after the tree | `top-final-2` (95fc87f) |
+| Scan chain length | about 1,000 flops | 859 (lane), 886 to 887 (block's own five `clk_core` chains) | `lane-place-3`, `top-final-2` |
+| Block setup after the tree | 0 ps | -10.1 ps (`top-place-7`, 61c0fc8); -116.3 ps in `top-final-2` (95fc87f) | placement parasitics, clocks propagated |
+| Block detailed routing | no violations | 0 after 6 iterations (1 h 10 min, 21.1 GB) | `top-final-2` (95fc87f) |
+| Insertion delay, `clk_core` | at most 595 ps | block registers 480.6 ps, banks 480.5 to 516.6 ps, lane pins 190 ps plus 317.6 ps inside (the tree's estimate, not flat) | `top-final-2` |
 | Block routed timing, skew, IR drop, DRC, LVS, flat timing | the specification's | not run | |
 
 Figures from `runs/` name their run; the runs and their records are in
@@ -66,74 +68,57 @@ Figures from `runs/` name their run; the runs and their records are in
 ## What is closed and what is open
 
 Closed: the specification and interface, the reference model, the full RTL of both
-levels at full size, frozen at 427fdcc with the lane and block outlines fixed
-(*Area and outline* in the specification), and changed since only for the unpack
-latency miss that `make latency` found; the self-checking testbench with all runs
-passing and the mutant bars met at both levels; line and branch coverage in CI;
-the four-state reset check; the scan shift simulation of every chain; the
-hand-off checks (flat timing, insertion and skew, cell mix, clock layers), each
-shown failing on a bad input; constraints for all four modes with early sign-off
-passing; the ORFS flow of both levels through global routing, with the block's
-own clock root, lane branches and column trunk, SRAMs clocked from the register
-tree and the block padded to the lanes' insertion; the lane of 427fdcc through detailed
-routing, GDS, its hand-off views (written one corner a session) and a full
-sign-off run (`lane-final-1`, `lane-signoff-1`).
+levels at full size; the self-checking testbench with all runs passing and the
+mutant bars met at both levels; line and branch coverage in CI; the four-state
+reset check; the scan shift simulation of every chain; the hand-off checks (flat
+timing, insertion and skew, cell mix, clock layers), each shown failing on a bad
+input; constraints for all four modes with early sign-off passing; the ORFS flow
+of both levels through detailed routing and GDS, with the block's own clock root,
+lane branches and column trunk, SRAMs clocked from the register tree and the block
+padded to the lanes' insertion; the lane with the latency fix through GDS, its
+hand-off views (written one corner a session) and a full sign-off run
+(`lane-final-3`, `lane-signoff-2`).
+
+The RTL was frozen at 427fdcc with the lane and block outlines fixed (*Area and
+outline* in the specification). It has changed since for the unpack latency miss
+that `make latency` found (bd4d6d9, lane), and for three block misses, each with
+its report line in the design review (rows 25 to 27): the core reset to the far
+lanes (95fc87f), the block's four 1,108-flop chains (95fc87f, a sixth scan chain
+port) and `u_lane0/tx_ready` after the tree (61c0fc8, a second ready flop in the
+codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
+um).
 
 Open:
-- Lane sign-off (`lane-signoff-1`, rows in `signoff/pending`): hold at the bank
-  read data inputs (-16.2 ps), `bank1_ce` output setup (-7.2 ps), 102 transition
-  misses, the scan output buffers' bracketed names that broke the parasitics,
-  power and IR checks (the flow now names them without brackets), gate-level
-  runs that failed before reset reached the registers (the bench now waits for
-  reset; a replay of the synthesized netlist's 44 runs passes), and no recorded
-  run. These stand for the lane of 427fdcc; the lane with the latency fix has had
-  no sign-off run.
-- The lane with the latency fix (`lane-final-2`) has not reached GDS. Its tree,
-  built with the `clk_core` pin buffer ahead of it, took 34 delay buffers and an
-  insertion of 406 ps (279.5 ps in `lane-final-1`), and its hold repair 11,850
-  buffers, whose crowd at the east-edge read data pins made global routing
-  overflow twice before the M4 to M6 adjustments of 0.10. The flow now adds the
-  pin buffer after the tree (commit 9c33251); its clock tree stage on the same
-  placed lane took 11 delay buffers and 8,924 hold buffers, left -35.8 ps setup
-  and +3.1 ps hold, and gave a view insertion of 317.6 ps at the slow corner.
-  Routed globally (`lane-route-2`), it left -1.6 ps setup, 40 hold and 44
-  transition misses at global-route parasitics; it has not yet been routed in
-  detail.
-- The timing ECO stage (`flow/scripts/eco.tcl`, `make lane-eco`, `make top-eco`)
-  has been run only on a small example design of the flow (`eco-trial`: 67
-  transition misses to 0, routed clean; no hold repair was needed there); it has
-  not yet run on either level.
-- The block's detailed routing, GDS and sign-off run, and with them the flat
-  timing, insertion and skew checks at the block, and the clock-layer check there.
-  In `top-final-1` the block's detailed router (24 to 26 GB) was killed for memory
-  beside the lane's (23 GB): the two levels' detailed routing must run one at a
-  time on a 47 GB machine.
-- The block's insertion delay: against the lane view of `lane-final-2` (406 ps),
-  the block's registers (598.7 ps) and banks (607 to 628 ps) are over the 595 ps
-  limit (`top-final-1`, placement parasitics). The block has not yet been built
-  against the view of the new tree (317.6 ps).
-- The lanes' bank address and enable miss at the block by up to 509 ps after the
-  tree (`top-final-1`): the address is the walker's add result, combinational to
-  the lane's pin (`ppk_slot_memory.sv`), and the wire to the far banks takes over
-  200 ps of the 200 ps output budget. The core reset to the farthest lane
-  (`u_lane3/rst_core`, -369 ps at placement) misses too.
+- Lane sign-off (`lane-signoff-2`, rows in `signoff/pending`): setup -15.1 ps
+  (14 endpoints inside the merge), hold -25.3 ps at FF on the bank read data
+  inputs (180 endpoints), 89 transition misses, and one clock pin at 101.2 ps
+  against the 60 ps clock transition limit at TT (not yet diagnosed). The timing ECO stage found the
+  same figures on the routed lane and repaired them in place (2,474 new or resized
+  cells), but its detailed routing stopped in the third iteration with DRT-1231 on
+  a pin of a cell that it had not changed. `flow/scripts/eco.tcl` now routes every
+  signal net again from its guide when that happens; that path has not been run.
+- The block's sign-off run, and with it the flat timing, insertion and skew
+  checks at the block, the scan shift of its 54 chains and the clock-layer check
+  there. `top-final-2` (95fc87f) is routed and at GDS without the ECO; its setup
+  after the tree was -116.3 ps at placement parasitics.
+- The block of 61c0fc8 (`top-place-7`: -10.1 ps after the tree, 2,525 hold
+  buffers) has not been routed. Its lanes' `bf_ur_port` outputs miss by up to
+  10.1 ps against the block's budget at placement parasitics.
+- The two levels' detailed routing cannot run side by side here (20 to 25 GB each
+  of 47 GB), and the lane's ECO routing took as long and as much memory as a
+  first routing.
 - The clock-layer check fails on the routed lane of `lane-final-1`: 287 trunk nets
   have runs on M2 to M4, 439 of their 604 um at the nets' own cells (pin access),
-  the rest between cells.
-- The block's four own scan chains hold 1,107 and 1,108 flops, over the floorplan
-  check's 1,100.
-- Three lane mutants survive (`lane-signoff-1`, and again in CI on a417a74). By
-  reading the RTL each looks equivalent, though none is proven: 15 samples the
-  register port's request fields in other cycles while the handshake holds them
-  stable; 18 changes the merge's held slot select only in cycles whose read data
-  is not used; 101 writes the window's accumulator byte 12 in words where it is not
-  payload, and that byte is rewritten as payload before it is next read. No test
-  kills them.
-- `make signoff` has not yet been run through from a clean checkout: each level's
-  detailed routing alone takes two hours or more here.
-- The lane is 2.3 times its planned cell count as placed (2.7 after the tree and
-  repair) and the block's own logic 2.9 times; the specification carries the
-  measured sizes.
+  the rest between cells. It has not been run on `lane-final-3`.
+- Three lane mutants survive (`lane-signoff-1`, `lane-signoff-2`, and CI on a417a74). By reading
+  the RTL each looks equivalent, though none is proven: 15 samples the register
+  port's request fields in other cycles while the handshake holds them stable; 18
+  changes the merge's held slot select only in cycles whose read data is not used;
+  101 writes the window's accumulator byte 12 in words where it is not payload, and
+  that byte is rewritten as payload before it is next read. No test kills them.
+- `make signoff` has not yet been run through from a clean checkout.
+- The lane is 2.3 times its planned cell count as placed (2.9 after routing) and
+  the block's own logic 2.5 times; the specification carries the measured sizes.
 
 ## Using it
 
