@@ -7,6 +7,11 @@ patience = 4
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["fs0_rx_first", "fs1_rx_first", "fs2_rx_first", "fs3_rx_first"]
+reason = "the read ports delimit codewords by rx_last alone, and rx_first is kept for the interface (doc/interface.rst, codeword ports)"
+
 # Crossings between clk_core and clk_ring at the block's register ring node, and its resets
 # (doc/spec.rst, Ring and registers). The lanes' own crossings are listed at their level.
 [[crossing]]
@@ -35,6 +40,13 @@ scheme = "qualified"
 from = ["u_ring_node.frame"]
 to = ["u_reg_port.access_addr", "u_reg_port.access_wdata", "u_reg_port.access_write"]
 reason = "the ring node holds the request frame from before reg_req rises until the acknowledge; the register port loads it on the synchronized request"
+
+# The lanes' chain inputs, which the crossing search sees as the block's pins reaching a macro
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the lanes' scan chain inputs; in the functional modes scan_en is 0, so the lanes' scan flops take their functional inputs and never capture scan_in"
 
 [[inserted]]
 hold = { scan_en = 0 }
