@@ -108,3 +108,40 @@ source (``wns max -543.48``, 559 setup and 1,048 hold endpoints), so its timing 
 not the block's; the sign-off run times it against the registers' mean arrival.
 The flow's own static drop estimate, fed over every top strap: 1.54% on VDD and
 1.57% on VSS.
+
+Sign-off (first block run, in progress)
+---------------------------------------
+
+``signoff run signoff/serin_ppk.toml -j 4 --record`` was started on this layout
+from a worktree of commit 95fc87f, so that the RTL it reads is the RTL of the
+layout (``build`` linked to this build folder). At the time of this record these
+checks had ended::
+
+   PASS lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl
+   FAIL structure, crossings, macros, electrical, slack, lvs
+
+- structure: ``fs<j>_rx_first`` are unread by design, and crossings: the block's
+  ``scan_in`` pins reach the lanes' ``scan_in`` pins. Both are now listed in
+  ``signoff/serin_ppk.toml`` with their reasons (5ad221a), after this run began.
+- macros: 12 differences between the lane's current LEF and the one that the
+  layout was made with (obstructions on the threshold-voltage layers and more).
+  The block was placed and routed against views written from the lane's global
+  routing (``5_1_grt``), and the views were rewritten from the routed lane
+  (``lane-final-3``) before the block's GDS merged the routed lane.
+- lvs: 16 shorts, among them ``net56881 to the inside of u_lane2 to
+  u_bank6.wdata[109]``. The block's wires were routed against the unrouted lane's
+  abstract, and the routed lane's GDS now lies under them.
+- electrical: 372 pins over the 90 ps transition limit at SS, worst the SRAM clock
+  buffers ``clkbuf_sram_1/A`` (519.8 ps) and ``clkbuf_sram_7/A`` (434.4 ps).
+  ``sram_clocks.tcl`` hangs each bank's clock buffer on the nearest stage of the
+  column trunk; for the banks beside lanes 0 and 3 that net crossed lane 1 or 2,
+  and ``lane_crossings.tcl`` moved the buffers into the strip, so the trunk nets
+  carry long detours (``clkbuf_trunk_1`` drives 103 fF).
+- slack: setup -543.5 ps at SS in ``func_eol`` (526 endpoints), worst from the
+  slice's ready flop to ``u_lane0/tx_ready``; output hold on the lanes' ``bf_up``
+  outputs (-67.4 ps at FF, 772 endpoints) and hold from the lanes' ``tx_data`` into
+  the slices (-33.6 ps at FF, 231 endpoints). No ECO was run on the block.
+
+The block must be built again against the routed lane's views (now in the build
+folder), with the outer banks' clocks taken from the lanes' branches in the north
+channel, before its sign-off figures mean much.

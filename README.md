@@ -25,8 +25,10 @@ ECO stage is meant to repair; that stage's routing stopped on
 the lane with DRT-1231 and has not yet completed. The block of commit 95fc87f
 (outer banks beside their lanes, a core reset stage for each lane, six scan chains
 of its own) has been routed in detail without violations and taken to GDS
-(`top-final-2`); it has had no `signoff run` yet. Its timing after the tree missed
-by 116 ps, and commit 61c0fc8 (flipped banks, a ready flop for the lane) brings
+(`top-final-2`). Its first `signoff run`, still running at this commit, fails
+lvs (16 shorts, since the block was routed against the unrouted lane's abstract),
+macros, electrical and slack (-543.5 ps). Its timing after the tree missed by
+116 ps, and commit 61c0fc8 (flipped banks, a ready flop for the lane) brings
 that to -10.1 ps at the same stage (`top-place-7`), which has not been routed. The
 figures below come from the runs and commits named beside them.
 
@@ -60,7 +62,8 @@ figures below come from the runs and commits named beside them.
 | Block setup after the tree | 0 ps | -10.1 ps (`top-place-7`, 61c0fc8); -116.3 ps in `top-final-2` (95fc87f) | placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 after 6 iterations (1 h 10 min, 21.1 GB) | `top-final-2` (95fc87f) |
 | Insertion delay, `clk_core` | at most 595 ps | block registers 480.6 ps, banks 480.5 to 516.6 ps, lane pins 190 ps plus 317.6 ps inside (the tree's estimate, not flat) | `top-final-2` |
-| Block routed timing, skew, IR drop, DRC, LVS, flat timing | the specification's | not run | |
+| Block sign-off | SIGNOFF PASS | first run in progress: lock, size, placement, design, grid, equiv, power, parasitics, corners and rtl pass; structure and crossings fail (since listed), macros and lvs fail on the lane's stale abstract (16 shorts), electrical on the SRAM clock buffers (519.8 ps), slack -543.5 ps setup at SS | `top-final-2` (95fc87f) |
+| Block flat timing, insertion and skew, IR drop, DRC | the specification's | not yet run to the end | |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -97,10 +100,17 @@ Open:
   cells), but its detailed routing stopped in the third iteration with DRT-1231 on
   a pin of a cell that it had not changed. `flow/scripts/eco.tcl` now routes every
   signal net again from its guide when that happens; that path has not been run.
-- The block's sign-off run, and with it the flat timing, insertion and skew
-  checks at the block, the scan shift of its 54 chains and the clock-layer check
-  there. `top-final-2` (95fc87f) is routed and at GDS without the ECO; its setup
-  after the tree was -116.3 ps at placement parasitics.
+- The block's sign-off (`top-final-2`, 95fc87f, routed and at GDS without the
+  ECO). Its placement and routing read lane views written from the lane's global
+  routing, whose abstract left the lane's upper layers open, and the routed lane's
+  GDS then shorted 16 of the block's nets (lvs, macros). The banks beside lanes 0
+  and 3 take their clocks from buffers that `sram_clocks.tcl` hangs on the column
+  trunk; their nets cross lane 1 or 2, `lane_crossings.tcl` moves the buffers into
+  the strip, and their inputs reach 519.8 ps of transition. Setup misses by 543.5
+  ps at `u_lane0/tx_ready`. The block must be built again against the routed
+  lane's views, with the outer banks clocked from the lanes' branches in the north
+  channel. Flat timing, insertion and skew at the block, the scan shift of its 54
+  chains and the clock-layer check there have not been run to the end.
 - The block of 61c0fc8 (`top-place-7`: -10.1 ps after the tree, 2,525 hold
   buffers) has not been routed. Its lanes' `bf_ur_port` outputs miss by up to
   10.1 ps against the block's budget at placement parasitics.
