@@ -145,3 +145,27 @@ checks had ended::
 The block must be built again against the routed lane's views (now in the build
 folder), with the outer banks' clocks taken from the lanes' branches in the north
 channel, before its sign-off figures mean much.
+
+Hand-off checks
+---------------
+
+``make -k handoff HANDOFF_JOBS=2`` on ``lane-final-3`` and this block (the flow's
+SPEF of each, the block's SDC of the current commit, which equals 95fc87f's)::
+
+   fail: func_eol slow setup: WNS -612.54 ps, 2454 endpoints
+   fail: func_eol fast hold: WNS -136.18 ps, 2099 endpoints
+   FLAT FAIL
+   FAIL insertion at slow: 736.9 ps (at most 595 ps)
+   FAIL skew at slow: 410.4 ps (at most 100 ps), late 736.9 at u_rx_port0.entry[19]$_DFFE_PP_/CLK less early 312.1 at u_bank3.u_macro/clk
+   pass block SLVT share: 11.61% (38374 of 330423 cells, at most 28.0%)
+   pass block hold-buffer area: 7.22% (3165.9 of 43836.8 um2, under 10.0%)
+   CELL MIX PASS
+   CLOCK LAYERS FAIL: 497 trunk nets with lateral runs on M1 to M4, 0 other problems
+
+The routed tree is far from the tree stage's estimate (registers at 480.6 ps). In
+the routed path to the slice's ready flop, ``clkbuf_trunk_2`` and ``clkbuf_trunk_3``
+take 100 ps each at FF, driving 90 and 103 fF: the column trunk's nets carry the
+detours to the outer banks' clock buffers in the strip. ``u_bank3`` hangs on an
+early stage. Of the 497 trunk nets with runs on M1 to M4, 272 are the lane's (600
+um of lateral runs in its ``clk_core`` trunk, 440 um of them over the nets' own
+cells).

@@ -53,17 +53,19 @@ figures below come from the runs and commits named beside them.
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-2` |
 | Lane detailed routing | no violations | 0 after 9 iterations (1 h 30 min, 24.2 GB) | `lane-final-3` |
 | Lane cells | 26,000 planned | 74,629 routed (taps, fill and decap left out); 71,494 in `lane-final-1` | `lane-final-3`; `make cell-mix` on `lane-final-1` |
-| SLVT share | at most 28% | 9.28% (lane, 6,638 of 71,494 cells) | `make cell-mix` on `lane-final-1` |
-| Hold buffers | under 10% of cell area | 7.46% (lane, 716.1 of 9,593.9 um2) | `make cell-mix` on `lane-final-1` |
-| Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `lane-final-1` |
-| Clock trunks above the leaf buffers off M1 to M4 | none | lane: 287 trunk nets with runs on M2 to M4 (604 um, 439 um of it pin access at the nets' own cells) | `clock_layers.py` on `lane-final-1` |
+| SLVT share | at most 28% | lane 11.75%, block 11.61% | `make cell-mix` on `lane-final-3`, `top-final-2` |
+| Hold buffers | under 10% of cell area | lane 6.94%, top 9.11%, block 7.22% | `make cell-mix` on `lane-final-3`, `top-final-2` |
+| Lane utilization | 53% at start | 52.7% at floorplan, 61.7% routed | `lane-place-3`, `make cell-mix` on `lane-final-3` |
+| Clock trunks above the leaf buffers off M1 to M4 | none | 497 trunk nets with runs on M2 to M4, 272 of them the lane's (600 um, 440 um of it over the nets' own cells) | `make clock-layers` on `lane-final-3`, `top-final-2` |
 | Block cells without lanes | 14,000 planned | 35,198 placed, 42,877 after the tree | `top-final-2` (95fc87f) |
 | Scan chain length | about 1,000 flops | 859 (lane), 886 to 887 (block's own five `clk_core` chains) | `lane-place-3`, `top-final-2` |
 | Block setup after the tree | 0 ps | -10.1 ps (`top-place-7`, 61c0fc8); -116.3 ps in `top-final-2` (95fc87f) | placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 after 6 iterations (1 h 10 min, 21.1 GB) | `top-final-2` (95fc87f) |
 | Insertion delay, `clk_core` | at most 595 ps | block registers 480.6 ps, banks 480.5 to 516.6 ps, lane pins 190 ps plus 317.6 ps inside (the tree's estimate, not flat) | `top-final-2` |
 | Block sign-off | SIGNOFF PASS | first run in progress: lock, size, placement, design, grid, equiv, power, parasitics, corners and rtl pass; structure and crossings fail (since listed), macros and lvs fail on the lane's stale abstract (16 shorts), electrical on the SRAM clock buffers (519.8 ps), slack -543.5 ps setup at SS | `top-final-2` (95fc87f) |
-| Block flat timing, insertion and skew, IR drop, DRC | the specification's | not yet run to the end | |
+| Block flat timing | 0 ps in every mode | setup -612.5 ps (SS `func_eol`), hold -136.2 ps (FF) | `make handoff` on `top-final-2` and `lane-final-3` |
+| Insertion and skew, `clk_core`, flat | at most 595 ps and 100 ps | 736.9 ps and 410.4 ps at SS (column trunk loaded by the outer banks' clock buffers) | `make handoff` on `top-final-2` |
+| Block IR drop | the block's 1.5% share | 1.60% on VDD at `u_lane1` | `top-final-2` sign-off run |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -109,17 +111,19 @@ Open:
   the strip, and their inputs reach 519.8 ps of transition. Setup misses by 543.5
   ps at `u_lane0/tx_ready`. The block must be built again against the routed
   lane's views, with the outer banks clocked from the lanes' branches in the north
-  channel. Flat timing, insertion and skew at the block, the scan shift of its 54
-  chains and the clock-layer check there have not been run to the end.
+  channel. On this block, flat timing misses by 612.5 ps (setup) and 136.2 ps
+  (hold), and the flat insertion is 736.9 ps with 410.4 ps of skew, since the
+  column trunk carries the detours to those clock buffers. The scan shift of its
+  54 chains has not been run.
 - The block of 61c0fc8 (`top-place-7`: -10.1 ps after the tree, 2,525 hold
   buffers) has not been routed. Its lanes' `bf_ur_port` outputs miss by up to
   10.1 ps against the block's budget at placement parasitics.
 - The two levels' detailed routing cannot run side by side here (20 to 25 GB each
   of 47 GB), and the lane's ECO routing took as long and as much memory as a
   first routing.
-- The clock-layer check fails on the routed lane of `lane-final-1`: 287 trunk nets
-  have runs on M2 to M4, 439 of their 604 um at the nets' own cells (pin access),
-  the rest between cells. It has not been run on `lane-final-3`.
+- The clock-layer check fails at both levels (`lane-final-3`, `top-final-2`): 497
+  trunk nets have runs on M2 to M4, 272 of them in the lane, where 440 of their 600
+  um lie over the nets' own cells (pin access) and the rest between cells.
 - Three lane mutants survive (`lane-signoff-1`, `lane-signoff-2`, and CI on a417a74). By reading
   the RTL each looks equivalent, though none is proven: 15 samples the register
   port's request fields in other cycles while the handshake holds them stable; 18
