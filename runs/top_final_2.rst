@@ -169,3 +169,7 @@ detours to the outer banks' clock buffers in the strip. ``u_bank3`` hangs on an
 early stage. Of the 497 trunk nets with runs on M1 to M4, 272 are the lane's (600
 um of lateral runs in its ``clk_core`` trunk, 440 um of them over the nets' own
 cells).
+
+``make scan-shift`` on the routed netlists passes all 54 chains through the
+block's pins (the lanes' 48 with ``lane-final-3``'s netlist in each instance, and
+the block's own six of 77 and 886 to 887 flops), and the lane's 12 alone.

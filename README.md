@@ -44,7 +44,7 @@ figures below come from the runs and commits named beside them.
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
-| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-1`; block 53 of 53 on placed netlists (`top-place-3`); not yet run on `lane-final-3` or the block's 54 chains | `make scan-shift-lane` (9e10518) |
+| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-3` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-2` and `lane-final-3` | `make scan-shift` (fefde54) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
 | Lane sign-off | SIGNOFF PASS | FAIL: 20 passed; clocks (one pin at TT), slack and electrical in `signoff/pending`; gatesim, power, ir, parasitics and record failed only on stale pending rows, since removed | `lane-signoff-2` (61c0fc8, lane RTL bd4d6d9) |
 | Lane setup slack, SS `func_eol` | 0 ps | -15.1 ps, 14 endpoints inside the merge | `lane-signoff-2` |
@@ -58,7 +58,7 @@ figures below come from the runs and commits named beside them.
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.7% routed | `lane-place-3`, `make cell-mix` on `lane-final-3` |
 | Clock trunks above the leaf buffers off M1 to M4 | none | 497 trunk nets with runs on M2 to M4, 272 of them the lane's (600 um, 440 um of it over the nets' own cells) | `make clock-layers` on `lane-final-3`, `top-final-2` |
 | Block cells without lanes | 14,000 planned | 35,198 placed, 42,877 after the tree | `top-final-2` (95fc87f) |
-| Scan chain length | about 1,000 flops | 859 (lane), 886 to 887 (block's own five `clk_core` chains) | `lane-place-3`, `top-final-2` |
+| Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-3`), block 886 to 887 (its own five `clk_core` chains, `top-final-2`) | chain reports |
 | Block setup after the tree | 0 ps | -10.1 ps (`top-place-7`, 61c0fc8); -116.3 ps in `top-final-2` (95fc87f) | placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 after 6 iterations (1 h 10 min, 21.1 GB) | `top-final-2` (95fc87f) |
 | Insertion delay, `clk_core` | at most 595 ps | block registers 480.6 ps, banks 480.5 to 516.6 ps, lane pins 190 ps plus 317.6 ps inside (the tree's estimate, not flat) | `top-final-2` |
@@ -113,8 +113,8 @@ Open:
   lane's views, with the outer banks clocked from the lanes' branches in the north
   channel. On this block, flat timing misses by 612.5 ps (setup) and 136.2 ps
   (hold), and the flat insertion is 736.9 ps with 410.4 ps of skew, since the
-  column trunk carries the detours to those clock buffers. The scan shift of its
-  54 chains has not been run.
+  column trunk carries the detours to those clock buffers. Its 54 chains shift
+  through its pins (`make scan-shift`).
 - The block of 61c0fc8 (`top-place-7`: -10.1 ps after the tree, 2,525 hold
   buffers) has not been routed. Its lanes' `bf_ur_port` outputs miss by up to
   10.1 ps against the block's budget at placement parasitics.
