@@ -117,8 +117,9 @@ from a worktree of commit 95fc87f, so that the RTL it reads is the RTL of the
 layout (``build`` linked to this build folder). At the time of this record these
 checks had ended::
 
-   PASS lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl
-   FAIL structure, crossings, macros, electrical, slack, lvs
+   PASS lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl,
+        coverage, routing, bench, gatesim
+   FAIL structure, crossings, macros, electrical, slack, lvs, ir
 
 - structure: ``fs<j>_rx_first`` are unread by design, and crossings: the block's
   ``scan_in`` pins reach the lanes' ``scan_in`` pins. Both are now listed in
@@ -141,6 +142,10 @@ checks had ended::
   slice's ready flop to ``u_lane0/tx_ready``; output hold on the lanes' ``bf_up``
   outputs (-67.4 ps at FF, 772 endpoints) and hold from the lanes' ``tx_data`` into
   the slices (-33.6 ps at FF, 231 endpoints). No ECO was run on the block.
+- ir: 1.60% on VDD and 1.51% on VSS at ``u_lane1``, against the block's 1.5% share
+  of the drop, fed over the block's M9 pin shapes.
+
+drc, mutants, clocks, sdc, constrained, exceptions and levels had not ended.
 
 The block must be built again against the routed lane's views (now in the build
 folder), with the outer banks' clocks taken from the lanes' branches in the north
