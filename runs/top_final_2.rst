@@ -118,8 +118,8 @@ layout (``build`` linked to this build folder). At the time of this record these
 checks had ended::
 
    PASS lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl,
-        coverage, routing, bench, gatesim
-   FAIL structure, crossings, macros, electrical, slack, lvs, ir
+        coverage, routing, bench, gatesim, exceptions, constrained, sdc
+   FAIL structure, crossings, macros, electrical, slack, lvs, ir, clocks
 
 - structure: ``fs<j>_rx_first`` are unread by design, and crossings: the block's
   ``scan_in`` pins reach the lanes' ``scan_in`` pins. Both are now listed in
@@ -145,7 +145,12 @@ checks had ended::
 - ir: 1.60% on VDD and 1.51% on VSS at ``u_lane1``, against the block's 1.5% share
   of the drop, fed over the block's M9 pin shapes.
 
-drc, mutants, clocks, sdc, constrained, exceptions and levels had not ended.
+- clocks: port skew 133.4 ps at SS against 46.9 ps at ``u_rx_port0.entry[19]``
+  (clocked at 675.7 ps against a mean of 542.3 ps), and 7 clock pins over the
+  60 ps clock transition limit at TT (worst 230.8 ps at the same flop).
+
+sdc, constrained and exceptions passed as well; drc, mutants and levels had not
+ended.
 
 The block must be built again against the routed lane's views (now in the build
 folder), with the outer banks' clocks taken from the lanes' branches in the north

@@ -62,7 +62,7 @@ figures below come from the runs and commits named beside them.
 | Block setup after the tree | 0 ps | -10.1 ps (`top-place-7`, 61c0fc8); -116.3 ps in `top-final-2` (95fc87f) | placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 after 6 iterations (1 h 10 min, 21.1 GB) | `top-final-2` (95fc87f) |
 | Insertion delay, `clk_core` | at most 595 ps | block registers 480.6 ps, banks 480.5 to 516.6 ps, lane pins 190 ps plus 317.6 ps inside (the tree's estimate, not flat) | `top-final-2` |
-| Block sign-off | SIGNOFF PASS | first run in progress: lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl, coverage, routing, bench and gatesim pass; structure and crossings fail (since listed), macros and lvs fail on the lane's stale abstract (16 shorts), electrical on the SRAM clock buffers (519.8 ps), slack -543.5 ps setup at SS, ir 1.60% | `top-final-2` (95fc87f) |
+| Block sign-off | SIGNOFF PASS | first run in progress: lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl, coverage, routing, bench, gatesim, exceptions, constrained and sdc pass; structure and crossings fail (since listed), macros and lvs fail on the lane's stale abstract (16 shorts), electrical on the SRAM clock buffers (519.8 ps), slack -543.5 ps setup at SS, ir 1.60%, clocks (port skew 133.4 ps) | `top-final-2` (95fc87f) |
 | Block flat timing | 0 ps in every mode | setup -612.5 ps (SS `func_eol`), hold -136.2 ps (FF) | `make handoff` on `top-final-2` and `lane-final-3` |
 | Insertion and skew, `clk_core`, flat | at most 595 ps and 100 ps | 736.9 ps and 410.4 ps at SS (column trunk loaded by the outer banks' clock buffers) | `make handoff` on `top-final-2` |
 | Block IR drop | the block's 1.5% share | 1.60% on VDD at `u_lane1` | `top-final-2` sign-off run |
