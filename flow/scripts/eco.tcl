@@ -9,7 +9,9 @@
 #
 # Settings (environment): PPK_ECO_IN and PPK_ECO_SDC (names in RESULTS_DIR), PPK_ECO_SPEF (from
 # extract_spef.tcl), PPK_ECO_ODB, PPK_ECO_REPORT,
-# PPK_ECO_HOLD_MARGIN (default 15) and PPK_ECO_SETUP_MARGIN (default 5), in the SDC's unit (ps).
+# PPK_ECO_HOLD_MARGIN (default 15) and PPK_ECO_SETUP_MARGIN (default 5), in the SDC's unit (ps),
+# PPK_ECO_ACCESS_PINS (pins that an earlier run's routing found without access, DRT-1231, whose
+# neighbours' nets are opened before the first routing) and PPK_ECO_ACCESS_HALO (default 3 um).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PPK_ECO_IN) $::env(PPK_ECO_SDC)
@@ -83,6 +85,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# Register clock pins far out on a tree net (clock_sinks.tcl): the lane's
+# merge_late_source[1] had 107.8 ps of clock transition at SS in lane-signoff-2
+source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
+set clock_sink_nets [ppk_rehang_far_clock_pins 60]
 
 # Pins over their transition limit, as report_check_types lists them
 proc ppk_slew_violators {} {
@@ -213,6 +220,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Clock nets whose register pins moved are touched too
+foreach net $clock_sink_nets {
+  dict set touched [$net getName] $net
+}
 # Nets that lost a removed cell's pin are touched too
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
@@ -244,22 +255,91 @@ if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) 
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# Route every net again from its guide where the router finds a pin without access
+# Where the router finds a pin without access (DRT-1231), the nets of that cell and of its
+# neighbours lose their wires too, and routing runs again, up to four times.
 # On the lane the ECO's routing stopped in its third iteration with DRT-1231 on the scan enable
-# pin of a flop that it had not changed (lane-final-3).
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+# pin of a flop that it had not changed (lane-final-3). Routing every signal net again from its
+# guide (the first fallback) had not ended its first iteration after 8 minutes at 23 GB, so only
+# the cells within PPK_ECO_ACCESS_HALO (default 3 um) of the named pins are opened.
+proc ppk_access_pins {text} {
+  set pins [list]
+  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
   }
-  puts "ECO: detailed routing stopped ($message); routing every signal net again from its guide"
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+  return [lsort -unique $pins]
+}
+
+proc ppk_open_around {block pins halo_um} {
+  set halo [expr {int($halo_um * [$block getDbUnitsPerMicron])}]
+  set boxes [list]
+  foreach pin $pins {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    # The router prints the database's name, brackets escaped
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    # A glob pattern names the cell where the shell or make would mangle its name
+    if {$inst eq "NULL"} {
+      foreach other [$block getInsts] {
+        if {[string match $inst_name [string map {\\ ""} [$other getName]]]} {
+          set inst $other
+          break
+        }
+      }
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $pin, whose cell $inst_name is not in the database"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set opened [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach b $boxes {
+      lassign $b x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && !([$net getSigType] in {POWER GROUND}) && [$net getWire] ne "NULL"} {
+            dict set opened [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  dict for {name net} $opened {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
-  puts "ECO: $rerouted nets lose their wires"
-  detailed_route {*}$route_args
+  return [dict size $opened]
+}
+
+set halo_um [ppk_env PPK_ECO_ACCESS_HALO 3]
+set access_pins [ppk_env PPK_ECO_ACCESS_PINS ""]
+if {[llength $access_pins] > 0} {
+  set count [ppk_open_around $block $access_pins $halo_um]
+  puts "ECO: $count nets within $halo_um um of $access_pins lose their wires before routing"
+}
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![string match *DRT-1231* $message] || $attempt >= 4} {
+    error "ECO: detailed routing stopped: $message"
+  }
+  set pins [ppk_access_pins $text]
+  if {[llength $pins] == 0} {
+    error "ECO: DRT-1231 without a pin name in the router's output"
+  }
+  lappend access_pins {*}$pins
+  set count [ppk_open_around $block $pins $halo_um]
+  puts "ECO: detailed routing stopped with DRT-1231 on $pins; $count nets within $halo_um um lose their wires"
 }
 set drc_count [detailed_route_num_drvs]
 
@@ -290,4 +370,5 @@ puts $fh $after
 puts $fh [format "cells (fill left out): %d before, %d after, %d new or resized, %d removed; %d nets routed again" \
   $count_before $count_after [llength $changed] $removed [dict size $touched]]
 puts $fh "detailed routing violations after the ECO: $drc_count"
+puts $fh "pins without access point (DRT-1231), routed again with their neighbours' nets: [llength $access_pins] [join $access_pins { }]"
 close $fh

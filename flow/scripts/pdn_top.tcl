@@ -19,8 +19,12 @@ add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -off
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
 
 # Lay the M8 and M9 mesh
-add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 2.0
-add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 0.4 -pitch 20.0 -offset 2.0
+# The block's M9 straps are its supply pins. At a 20 um pitch the M8 straps carried up to 3.2 mA
+# each from the M9 crossings to the lanes' centre columns, and the drop reached 1.60% on VDD at
+# lane 1 against the block's 1.5% (top-final-2, ir). At 10 um the M8 runs between feeds halve;
+# no signal routes above M7, so the denser mesh takes no routing tracks.
+add_pdn_stripe -grid block -layer M8 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid block -layer M9 -width 1.6 -spacing 0.4 -pitch 10.0 -offset 2.0
 
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}

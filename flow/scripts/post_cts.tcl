@@ -19,6 +19,13 @@ if {[info exists ::ppk_trunk_end]} {
 set ::clock_tree_built 1
 source $::env(PPK_SDC)
 estimate_parasitics -placement
+
+# Give register clock pins left far out on a tree net a leaf or a repeater (clock_sinks.tcl)
+source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
+if {[llength [ppk_rehang_far_clock_pins 60]] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew
 report_clock_min_period
 

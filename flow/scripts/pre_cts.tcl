@@ -103,6 +103,9 @@ if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
     set depth [expr {max($depth, [llength [dict get $chains $side]])}]
   }
 
+  # The branches' stages also clock the banks beside lanes 0 and 3 (sram_clocks.tcl)
+  set ::ppk_branch_nets [concat [dict get $chains west] [dict get $chains east]]
+
   # Tap each lane from its nearest stage, padded to the common depth
   foreach iterm $lanes {
     set x [[$iterm getBBox] xCenter]

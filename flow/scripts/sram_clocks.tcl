@@ -47,10 +47,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Whether a run across from (x, y) to px passes over a hardened block
+# Bank 0's pin lies nearer the column trunk than the north channel, but a trunk stage reaches it
+# only across lane 1.
+proc ppk_run_crosses_lane {x y px} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$y > [$box yMin] && $y < [$box yMax] && [$box xMax] > min($x, $px) && [$box xMin] < max($x, $px)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Give each SRAM a buffer of its own beside its clock pin, driven from the parent of the
 # nearest ungated leaf. A leaf net stretched to a bank 170 um away gave that bank 2 ns.
 set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set chain_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set count 0
 foreach item $::ppk_detached_clocks {
   lassign $item iterm root
@@ -71,17 +88,34 @@ foreach item $::ppk_detached_clocks {
   }
   set parent [[$best findITerm A] getNet]
 
-  # Take the nearest stage of the block's trunk instead, where there is one
-  if {[info exists ::ppk_trunk_nets]} {
+  # Take the nearest stage of the block's trunk or of the lanes' branches instead, where there
+  # are any. The banks beside lanes 0 and 3 stand between two lanes: hung on the column trunk,
+  # their clock nets crossed lane 1 or 2, were moved round it into the strip
+  # (lane_crossings.tcl) and reached 519.8 ps of transition (top-final-2). A branch stage in
+  # the north channel reaches them down the channel beside the bank.
+  set stages {}
+  foreach name {ppk_trunk_nets ppk_branch_nets} {
+    if {[info exists ::$name]} {
+      lappend stages {*}[set ::$name]
+    }
+  }
+  set stage_x ""
+  set stage_y ""
+  if {[llength $stages] > 0} {
     set best_distance ""
-    foreach net $::ppk_trunk_nets {
+    foreach net $stages {
       foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
           lassign [[$other getInst] getLocation] x y
+          if {[ppk_run_crosses_lane $x $y $px]} {
+            continue
+          }
           set distance [expr {abs($x - $px) + abs($y - $py)}]
           if {$best_distance eq "" || $distance < $best_distance} {
             set parent $net
             set best_distance $distance
+            set stage_x $x
+            set stage_y $y
           }
         }
       }
@@ -95,6 +129,16 @@ foreach item $::ppk_detached_clocks {
   } else {
     set x [expr {[$box xMax] + 2 * $dbu}]
   }
+
+  # Repeat a far stage down the bank's side, one repeater each 70 um (ppk_chain, pre_cts.tcl)
+  if {$stage_y ne "" && abs($stage_y - $py) > 70 * $dbu} {
+    set chain [ppk_chain $block $chain_buffer $parent $x $stage_y $x $py [expr {70 * $dbu}] \
+      "clkbuf_sram_${count}_chain"]
+    puts [format "post_cts: %d repeaters from %s down to %s" [llength $chain] [$parent getName] \
+      [[$iterm getInst] getName]]
+    set parent [lindex $chain end]
+  }
+
   set buffer [odb::dbInst_create $block $sram_buffer "clkbuf_sram_$count"]
   $buffer setLocation $x $py
   $buffer setPlacementStatus PLACED
