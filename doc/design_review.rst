@@ -6,8 +6,9 @@ through it and recomputing its budgets. Rows 1 to 11 are the findings of that
 review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 17
 to 22 are faults that the first runs of the design found: the unit and top-level
 testbenches, the four-state check and the first placement of each level. Rows 23
-and 24 come from a later placement of the block, and rows 25 to 27 from its
-runs through the clock tree. The fix in each row is the design
+and 24 come from a later placement of the block, rows 25 to 27 from its
+runs through the clock tree, and rows 28 to 30 from the first sign-off runs of
+both levels. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
@@ -276,3 +277,42 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        and by 7.5 ps at ``u_bank7``, against 211 ps and 190 ps.
      - placed timing of the block, ``make check-floorplan-top`` (found in
        ``top-final-2``)
+   * - 28
+     - The clock buffers of the banks beside lanes 0 and 3 (``clkbuf_sram_0``,
+       ``_1``, ``_6`` and ``_7``) hung on the column trunk. Their nets crossed
+       lane 1 or 2 and were moved round it into the strip, and their inputs
+       reached 519.8 ps of transition at SS (``top-final-2``). The trunk carried
+       the detours, and the flat insertion was 736.9 ps with 410.4 ps of skew.
+     - serious
+     - Each bank's clock comes from the nearest stage of the trunk or of the
+       lanes' branches in the north channel that reaches it without crossing a
+       lane, repeated down the bank's channel every 70 um
+       (``sram_clocks.tcl``). The outer banks hang on ``clkbuf_west_4`` and
+       ``clkbuf_east_4``. After the tree of ``top-final-3`` the banks arrive at
+       448 to 494 ps against a target of 464.6 ps.
+     - electrical and clocks in the block's sign-off, ``make handoff``
+       (found in ``top-final-2``)
+   * - 29
+     - A register that stands apart from the others can be left by the tree
+       builder on a net of an upper level of the tree. The lane's
+       ``merge_late_source[1]`` had 101.2 ps of clock transition at TT
+       (``lane-signoff-2``), and the block's ``u_rx_port0.entry[19]`` had 230.8
+       ps and arrived 133.4 ps after the mean of the port registers
+       (``top-final-2``), against limits of 60 ps and 46.9 ps.
+     - minor
+     - After the tree, and again in the ECO, a register clock pin over 60 ps
+       moves to the nearest leaf of the same gate or root, or gets a repeater a
+       quarter of the way along its wire where no leaf register lies within 15
+       um (``clock_sinks.tcl``). The block's first tree of ``top-final-3`` moved
+       25 pins.
+     - clocks in the sign-off of both levels (found in ``lane-signoff-2`` and
+       ``top-final-2``)
+   * - 30
+     - The block's static drop reached 1.60% on VDD at lane 1 against its 1.5%
+       share (``top-final-2``). The drop analysis draws each lane's current at
+       the lane's centre column, and the M8 straps carried up to 3.2 mA each
+       from the M9 crossings 20 um apart.
+     - minor
+     - The M8 and M9 mesh has a 10 um pitch (``pdn_top.tcl``). No signal
+       routes above M7, so the mesh takes no routing tracks.
+     - ir in the block's sign-off (found in ``top-final-2``)

@@ -53,7 +53,7 @@ set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ppk_lane" *]
 set target [expr {[ppk_mean_arrival $lane_pins] + $insertion - 25.0}]
 puts [format "clock_balance: lane pins %.1f ps, lane insertion %.1f ps, target %.1f ps" [ppk_mean_arrival $lane_pins] $insertion $target]
 
-# Pad the trunk until the block's own registers reach the target
+# Collect the block's own registers
 set registers {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "is_register_clock == 1"] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -61,6 +61,33 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_core -edge_triggered
     lappend registers $pin
   }
 }
+# Split off the registers behind clock gates, which are padded at their gates
+source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
+set gated [dict create]
+foreach pin $registers {
+  set iterm [sta::sta_to_db_pin $pin]
+  set top [ppk_net_above [$iterm getNet]]
+  foreach other [$top getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      dict lappend gated [[$other getInst] getName] $pin
+    }
+  }
+}
+set behind_gates [dict create]
+dict for {name pins} $gated {
+  foreach pin $pins {
+    dict set behind_gates [get_full_name $pin] 1
+  }
+}
+set ungated {}
+foreach pin $registers {
+  if {![dict exists $behind_gates [get_full_name $pin]]} {
+    lappend ungated $pin
+  }
+}
+puts "clock_balance: [llength $ungated] registers on the tree, [dict size $behind_gates] behind [dict size $gated] clock gates"
+
+# Pad the trunk until the registers on the tree reach the target
 set trunk_driver [lindex [$::ppk_trunk_end getITerms] 0]
 foreach iterm [$::ppk_trunk_end getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -69,7 +96,7 @@ foreach iterm [$::ppk_trunk_end getITerms] {
 }
 lassign [[$trunk_driver getInst] getLocation] tx ty
 for {set round 0} {$round < 3} {incr round} {
-  set mean [ppk_mean_arrival $registers]
+  set mean [ppk_mean_arrival $ungated]
   set count [expr {int(($target - $mean) / $stage_delay)}]
   puts [format "clock_balance: block registers %.1f ps, %d stages to add" $mean $count]
   if {$count <= 0} {
@@ -77,6 +104,37 @@ for {set round 0} {$round < 3} {incr round} {
   }
   ppk_delay $block [$trunk_driver getNet] $count $tx $ty "clkbuf_pad_${round}"
   estimate_parasitics -placement
+}
+
+# Pad each clock gate until its registers reach the target
+# The tree builder does not balance a gate's branch against the rest of the tree, so the gates
+# are measured and padded like the trunk.
+dict for {name pins} $gated {
+  set gate [$block findInst $name]
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] gx gy
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [ppk_mean_arrival $pins]
+    set count [expr {int(($target - $mean) / $stage_delay)}]
+    if {$count <= 0} {
+      break
+    }
+    set net [$clock_pin getNet]
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_gate_[$gate getId]_${round}_$stage"]
+      $buffer setLocation $gx $gy
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "clkbuf_gate_[$gate getId]_${round}_${stage}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+  }
+  puts [format "clock_balance: %s, %d registers at %.1f ps" $name [llength $pins] [ppk_mean_arrival $pins]]
 }
 
 # Pad each SRAM's own buffer to the target
