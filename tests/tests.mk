@@ -6,6 +6,7 @@ CI_OUT = $(CURDIR)/build/ci
 
 .PHONY: ci function model-tests xcheck xcheck-bad function-lane function-top coverage coverage-bad latency
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
+.PHONY: mutant-proofs
 
 # Run every step, the placed-lane flow beside the function checks
 ci:
@@ -68,6 +69,12 @@ LATENCY_JOBS ?= 2
 
 latency:
 	tests/latency/run.py --jobs $(LATENCY_JOBS)
+
+# Prove the lane's surviving mutants unobservable, and expect the cases beside them to fail
+MUTANT_JOBS ?= 2
+
+mutant-proofs:
+	tests/mutants/run.py --jobs $(MUTANT_JOBS)
 
 # ---------------------------------------------------------------------------
 # Hand-off checks on the routed levels
