@@ -368,7 +368,7 @@ that lanes 1 and 2 reach the column straight across a 6 um channel.
 
 Lanes route on M1 to M6 and the top up to M7. The power grid has M1 and M2 rails,
 M5 and M6 straps in the lanes and in the top's cell areas, and an M8 and M9 mesh
-over the whole block that reaches the lanes through via stacks. M5 straps cover the
+at a 10 um pitch over the whole block that reaches the lanes through via stacks. M5 straps cover the
 M4 supply pins of every SRAM.
 
 Clocking and scan
@@ -379,7 +379,10 @@ its trunk on M6 along the north channel to each lane's clock pin and on M7 down
 the column to the banks and the top registers. Inside a lane the trunk runs on M5
 and M6 to the leaf buffers. Above the leaf buffers no clock segment uses M1 to M4
 except in via stacks. The top's own sinks are balanced to the lanes' total
-insertion delay. ``clk_ring`` (5.0 ns, asynchronous) enters on the west edge and
+insertion delay, each clock gate's branch on its own. Each bank has a clock buffer
+beside its clock pin: the column's banks take it from the column trunk, and the
+banks of lanes 0 and 3 from the north channel's branch, repeated down the channel
+beside the bank, so that no bank clock crosses a lane. ``clk_ring`` (5.0 ns, asynchronous) enters on the west edge and
 has a small tree of its own.
 
 Data crosses between the two clocks only at the register handshake and at the

@@ -1,0 +1,87 @@
+top-final-3: the block against the routed lane, outer banks clocked from the branches
+=====================================================================================
+
+``top-final-2`` was placed and routed against lane views written from the lane's
+global routing, whose abstract left the lane's upper layers open, and the routed
+lane's GDS then shorted 16 of its nets. Its outer banks took their clocks across
+lanes 1 and 2 from the column trunk (519.8 ps at ``clkbuf_sram_1/A``), one port
+register hung far out on an upper tree net (230.8 ps of clock transition, 133.4
+ps of port skew), and the static drop reached 1.60% on VDD. This run builds the
+block of commit 61c0fc8's RTL and floorplan (flipped banks, a ready flop for the
+lane) against the views of the routed lane (``lane-final-3``, insertion 296.0 ps
+at SS), with the flow changes of bad5103 and f8dcb8e:
+
+- ``sram_clocks.tcl`` clocks each bank from the nearest trunk or branch stage
+  that reaches it without crossing a lane, repeated down the bank's channel.
+- ``clock_sinks.tcl`` moves register clock pins over 60 ps to a nearby leaf, or
+  gives them a repeater.
+- ``clock_balance.tcl`` pads the clock gates as well as the trunk.
+- ``pdn_top.tcl`` lays the M8 and M9 mesh at 10 um instead of 20 um.
+
+The run has a WORK_HOME of its own (``build/flowy``) with a copy of the lane's
+views, 6 threads up to global routing and 8 for detailed routing.
+
+Placement
+---------
+
+::
+
+   mode func_eol, slow corner, scan_en held at 0, placement parasitics
+   cells 37126 (flops 4515, clock gates 8, SLVT 11.3%)
+   cell area 4874 um2, macros 12 (112222 um2), core 168534 um2, utilization 69.5%
+   setup WNS -44.5 ps, TNS -68.7 ps, hold WNS -0.3 ps
+
+   u_lane0/tx_ready (ppk_lane)                     406.87  451.37  -44.50 (VIOLATED)
+   u_bank1.u_macro/addr_in[5] (fakeram_256x128)    859.50  872.36  -12.86 (VIOLATED)
+   u_bank7.u_macro/addr_in[5] (fakeram_256x128)    859.50  870.84  -11.34 (VIOLATED)
+
+The block's six scan chains hold 887 and 888 flops on ``clk_core`` and 77 on
+``clk_ring``.
+
+Clock tree
+----------
+
+The first tree hung banks 0 and 6 on the column trunk again: with the banks
+flipped, their clock pins lie near the lanes' south corners, nearer the trunk's
+third stage than the north channel, and the stage search did not yet leave out
+runs across a lane. With that rule (``ppk_run_crosses_lane``), every outer bank
+hangs on a branch stage and 2 or 3 repeaters down its channel::
+
+   post_cts: 3 repeaters from clkbuf_west_4_net down to u_bank0.u_macro
+   post_cts: 2 repeaters from clkbuf_west_4_net down to u_bank1.u_macro
+   post_cts: 3 repeaters from clkbuf_east_4_net down to u_bank6.u_macro
+   post_cts: 2 repeaters from clkbuf_east_4_net down to u_bank7.u_macro
+   clock_balance: lane pins 193.6 ps, lane insertion 296.0 ps, target 464.6 ps
+   clock_balance: 3382 registers on the tree, 1056 behind 8 clock gates
+   clock_balance: block registers 465.6 ps, 0 stages to add
+   clock_balance: g_codeword_skid\[0\].u_skid.u_head_gate.u_icg, 132 registers at 469.8 ps
+   ...
+   clock_balance: u_bank0.u_macro/clk at 448.2 ps ... u_bank3.u_macro/clk at 494.3 ps
+   clock_sinks: 25 register clock pins moved to a leaf or given a repeater
+   [INFO RSZ-0032] Inserted 1526 hold buffers.
+
+The slices' gated registers were within 18 ps of the target, so no gate was
+padded. Of the 25 pins over 60 ps, 24 moved to a leaf whose nearest register is
+0.5 to 2.1 um away, and lane 1's ``clk_ring`` pin got a repeater. Timed with the
+SDC's budgets (``report_placed.tcl``, ``PPK_TREE_BUILT=1``)::
+
+   mode func_eol, slow corner, scan_en held at 0, placement parasitics, clocks propagated
+   cells 43250 (flops 4515, clock gates 8, SLVT 11.6%)
+   setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 10.6 ps
+
+against -116.3 ps and 7,174 hold buffers in ``top-final-2``.
+
+Global routing
+--------------
+
+No overflow; ``pre_global_route.tcl`` moved no buffer into the strip, since no net
+now has to go round a lane::
+
+   Total         10046687       1370229           13.64%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 872202 um
+
+At global-route parasitics the flow's report misses by 138.0 ps (TNS -9.38 ns),
+worst from lane 0's ``tx_data`` into slice 0's ``out_data`` across about 230 um
+of repeated wire. At placement parasitics these paths met. In ``top-final-2`` the
+same paths passed sign-off by 8 to 20 ps, so detailed routing went ahead and the
+figure is judged at sign-off.
