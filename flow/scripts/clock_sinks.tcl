@@ -5,10 +5,9 @@
 # u_locate.u_slot_memory.merge_late_source[1] hung 60 um below its level-5 buffer and had 101 ps
 # of clock transition at TT (lane-signoff-2, limit 60); the block's u_rx_port0.entry[19] had 231
 # ps and was 134 ps late against the other port registers (top-final-2). Each such pin is moved
-# to the leaf net whose nearest register is closest to it, among the nets below the same clock
-# gate or root through buffers only, so that it keeps its clock and gating and shares a leaf's
-# arrival. Where no register of those leaves stands within 15 um, the pin gets a repeater
-# a quarter of the way along its wire instead.
+# to the leaf net whose buffer is closest to it, among the nets below the same clock gate or root
+# through buffers only, so that it keeps its clock and gating and shares a leaf's arrival. The
+# pins of a net that have no such buffer within 15 um share a chain of repeaters instead.
 
 # The output net of each buffer below a net, through buffers only
 proc ppk_nets_below {net} {
@@ -73,6 +72,13 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
   set block [ord::get_db_block]
   set changed [dict create]
   set moved 0
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Collect the pins over the limit and the nets that carry them
+  set over {}
+  set hot [dict create]
+  set apart [dict create]
+  set apart_nets [dict create]
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit_ps} { continue }
@@ -80,14 +86,26 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
     if {$iterm eq "NULL" || $iterm eq ""} {
       error "clock_sinks: no database pin for [get_full_name $pin]"
     }
+    lappend over [list $pin $iterm $slew]
+    dict set hot [[$iterm getNet] getName] 1
+  }
+
+  # Take the leaf whose driver is nearest, leaving out nets that carry a slow pin
+  # Judged by the nearest register alone, the block's first tree of top-final-3 moved ring
+  # registers onto a leaf whose buffer stood 45 um away, and 38 of its pins then had 110 ps.
+  foreach item $over {
+    lassign $item pin iterm slew
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] ok px py
     set best ""
     set best_distance ""
     foreach leaf [ppk_nets_below [ppk_net_above $net]] {
-      if {$leaf eq $net} { continue }
-      foreach sink [ppk_register_sinks $leaf] {
-        lassign [$sink getAvgXY] ok x y
+      if {$leaf eq $net || [dict exists $hot [$leaf getName]] || [llength [ppk_register_sinks $leaf]] == 0} {
+        continue
+      }
+      foreach other [$leaf getITerms] {
+        if {![$other isOutputSignal]} { continue }
+        lassign [[$other getInst] getLocation] x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$best_distance eq "" || $distance < $best_distance} {
           set best $leaf
@@ -95,19 +113,25 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
         }
       }
     }
-    set dbu [$block getDbUnitsPerMicron]
     if {$best ne "" && $best_distance <= 15 * $dbu} {
       $iterm disconnect
       $iterm connect $best
       dict set changed [$net getName] $net
       dict set changed [$best getName] $best
       incr moved
-      puts [format "clock_sinks: %s at %.1f ps moved from %s to %s, whose nearest register is %.1f um away" \
+      puts [format "clock_sinks: %s at %.1f ps moved from %s to %s, whose buffer is %.1f um away" \
         [get_full_name $pin] $slew [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
       continue
     }
-    # With no leaf register within 15 um, a repeater between the net's driver and the
-    # pin splits the wire, a quarter of the way from the driver
+    dict lappend apart [$net getName] $iterm
+    dict set apart_nets [$net getName] $net
+  }
+
+  # Give the pins of each net that have no leaf buffer within 15 um one chain of repeaters
+  # from the net's driver to their centre, one each 25 um
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  dict for {name iterms} $apart {
+    set net [dict get $apart_nets $name]
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -118,23 +142,41 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
       error "clock_sinks: [$net getName] has no driver"
     }
     lassign [$driver getAvgXY] ok dx dy
-    set name "clkbuf_sink_$::ppk_sink_count"
-    incr ::ppk_sink_count
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL] $name]
-    $buffer setLocation [expr {(3 * $dx + $px) / 4}] [expr {(3 * $dy + $py) / 4}]
-    $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block "${name}_net"]
-    $out setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $iterm connect $out
+    set cx 0
+    set cy 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $iterms]}]
+    set cy [expr {$cy / [llength $iterms]}]
+    set stages [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / (25.0 * $dbu))))}]
+    set input $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      # Skip the names that an earlier stage gave
+      while {[$block findInst "clkbuf_sink_$::ppk_sink_count"] ne "NULL"} {
+        incr ::ppk_sink_count
+      }
+      set buffer_name "clkbuf_sink_$::ppk_sink_count"
+      incr ::ppk_sink_count
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation [expr {$dx + ($cx - $dx) * $stage / $stages}] [expr {$dy + ($cy - $dy) * $stage / $stages}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block "${buffer_name}_net"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      dict set changed [$output getName] $output
+      set input $output
+    }
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $input
+      incr moved
+    }
     dict set changed [$net getName] $net
-    dict set changed [$out getName] $out
-    incr moved
-    puts [format "clock_sinks: %s at %.1f ps on %s, nearest leaf register %s um away, given repeater %s" \
-      [get_full_name $pin] $slew [$net getName] \
-      [expr {$best eq "" ? "-" : [format %.1f [expr {$best_distance / double($dbu)}]]}] $name]
+    puts [format "clock_sinks: %d pins of %s given %d repeaters toward their centre" [llength $iterms] $name $stages]
   }
   puts "clock_sinks: $moved register clock pins moved to a leaf or given a repeater"
   return [dict values $changed]
