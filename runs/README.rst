@@ -37,6 +37,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-signoff-2``       bd4d6d9   sign-off     -15.1     -0.10        -25.3   --        0     slack and electrical open
 ``top-final-2``          95fc87f   det. route   -116.3    -1.20        +28.2   0         0     GDS, outer banks beside the lanes
 ``top-place-7``          61c0fc8   clock tree   -10.1     -0.02        +25.6   --        --    flipped banks, 2,525 hold buffers
+``lane-eco-1``           bd4d6d9   ECO          +8.3      0.00         +11.8   --        open  repair only, routing stopped
+``top-final-3``          61c0fc8   clock tree   0.0       0.00         +10.6   --        --    branch-fed banks, 1,526 hold buffers
+``top-final-3``          61c0fc8   sign-off     -134.2    -7.92        -1.2    0         0     GDS, 47,476 cells, ir passes
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,

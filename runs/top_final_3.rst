@@ -85,3 +85,101 @@ worst from lane 0's ``tx_data`` into slice 0's ``out_data`` across about 230 um
 of repeated wire. At placement parasitics these paths met. In ``top-final-2`` the
 same paths passed sign-off by 8 to 20 ps, so detailed routing went ahead and the
 figure is judged at sign-off.
+
+Detailed routing
+----------------
+
+Started once the lane's ECO routing had been stopped (``lane-eco-1``), 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 14985.
+   [INFO DRT-0199]   Number of violations = 3031.
+   [INFO DRT-0199]   Number of violations = 2354.
+   [INFO DRT-0199]   Number of violations = 126.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 10:09:39, elapsed time = 01:24:49, memory = 18427.20 (MB), peak = 21434.66 (MB)
+
+Fill, the final report and the GDS took 12 minutes. The flow's own static drop,
+fed over every top strap, is 1.39% on VDD (1.54% in ``top-final-2``).
+
+Sign-off
+--------
+
+``signoff run signoff/serin_ppk.toml -j 6 --record``, on this layout with
+``build/flow/serin_ppk`` linked to this run's folder and the lane's views of
+``lane-final-3``. At this record these checks had ended::
+
+   PASS lock, size, placement, structure, design, grid, equiv, crossings, coverage,
+        parasitics, bench, macros, rtl, corners, power, ir, gatesim, routing,
+        exceptions, constrained, sdc
+   FAIL electrical, slack, clocks
+
+Structure, crossings, macros and ir failed on ``top-final-2``, as did the port
+skew in clocks. lvs, drc, mutants and levels had not ended.
+
+=====================================  ======================  ======================
+Item                                   ``top-final-2``         ``top-final-3``
+=====================================  ======================  ======================
+setup, SS ``func_eol``                 -543.5 ps, 526 ends     -134.2 ps, 243 ends
+hold, FF                               -67.4 ps (outputs)      -1.2 ps, 3 ends
+transition over 90 ps, SS              372 pins, 519.8 ps      226 pins, 131.3 ps
+clock transition over 60 ps, TT        7 pins, 230.8 ps        38 pins, 109.7 ps
+port skew                              133.4 ps                pass
+IR drop, VDD and VSS                   1.60% and 1.51%         1.21% and 1.15%
+macros (lane LEF)                      12 differences          pass
+=====================================  ======================  ======================
+
+- slack: the worst paths start at lane 0's and lane 3's ``tx_data`` and end at
+  the codeword slices in the column, about 230 um away, through chains of BUFx2
+  and BUFx3 repeaters that ``repair_design -max_wire_length 50`` placed before
+  global routing (711 ps of wire and repeaters on the worst path). At placement
+  parasitics the same paths met, so the tree's repair left them alone. The next
+  misses are from the slices' ``out_page`` to the transmit ports (-60.2 ps) and
+  from lanes 0 and 3 to the addresses of banks 1 and 7 (-75.6 ps)::
+
+     u_lane0/tx_data[115] (ppk_lane)           0.5168    0.6968 ^
+     wire50579/Y (BUFx3_ASAP7_75t_L) ... place36029/Y (BUFx2_ASAP7_75t_L)
+     g_codeword_skid[0].u_skid.out_data[115]$_DFF_P_/D          1.4081   data arrival time
+                                                                -0.1342   slack (VIOLATED)
+
+- clocks: ``clock_sinks.tcl`` moved four ring registers onto a leaf whose
+  buffer stood 45 um from them (it judged leaves by their nearest register), and
+  38 of that tree's clock pins then reached 110 ps. The rule now takes only
+  leaves whose buffer lies within 15 um and gives the other slow pins of a net
+  one chain of repeaters (1bd62eb).
+
+Hand-off checks
+---------------
+
+``make -k handoff HANDOFF_JOBS=2`` on this block and ``lane-final-3``::
+
+   fail: func slow setup: WNS -83.76 ps, 956 endpoints
+   fail: func_eol slow setup: WNS -141.53 ps, 1662 endpoints
+   fail: func_eol fast hold: WNS -1.22 ps, 3 endpoints
+   pass insertion at slow: 510.6 ps (at most 595 ps)
+   fail: skew 151.8 ps at slow
+   fail: skew 116.3 ps at fast
+   CELL MIX PASS
+   CLOCK LAYERS FAIL: 563 trunk nets with lateral runs on M1 to M4, 0 other problems
+
+against -612.5 ps and -136.2 ps of flat slack and 736.9 ps and 410.4 ps of flat
+insertion and skew on ``top-final-2``. The skew lies between lane 3's flops (510.6
+ps) and lane 1's (351.2 ps). ``make scan-shift-top``: 54 of 54 chains pass through
+the block's pins on the routed netlists.
+
+ECO
+---
+
+``make .../5_4_eco.odb`` (6 threads) on this layout, beside the sign-off run::
+
+   ECO before: setup -134.2 ps, hold -1.2 ps, slew violations 226, capacitance violations 0
+       final |       0 |    1308 |        0 |      0 |     0 |    +0.0% |  -23.319 |    -3821.2 |      -46.6 |      5 | u_bank1.u_macro/addr_in[5]
+   [INFO RSZ-0051] Resized 1308 instances: 1206 up, 0 up match, 0 down, 102 VT
+   ECO cells: 56418 before, 57661 after, 2039 new or resized, 0 removed, 3676 nets to route again
+
+Sizing the repeater chains took setup from -134.2 to -23.3 ps at the ECO's own
+parasitics, with five endpoints left at the banks' addresses. Its clock-pin step
+ran with the earlier rule and moved three more ring registers onto the same slow
+leaf. Its routing had not ended at this record.

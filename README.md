@@ -10,26 +10,25 @@ level with eight codeword banks, the crossbars to four flash-side ports and a
 register ring. It is built in ASAP7 with OpenROAD-flow-scripts for 1,066.7 MHz at
 the slow corner with end-of-life derates.
 
-![Placed block](doc/figures/serin_ppk_placed.png)
+![Routed block](doc/figures/serin_ppk_routed.png)
 
-*The block after placement (run `top-final-2`): lanes 0 to 3 in a row, the banks of
-lanes 0 and 3 beside them, those of lanes 1 and 2 in the central column, supply
-nets hidden.*
+*The block after detailed routing (run `top-final-3`): lanes 0 to 3 in a row, the
+banks of lanes 0 and 3 beside them, those of lanes 1 and 2 in the central column,
+the top's logic in the strip below the lanes, supply nets hidden.*
 
 The design is not signed off. The lane with the unpack latency fix (RTL of
-bd4d6d9) has been routed to GDS (`lane-final-3`, zero routing violations) and has
-had a full `signoff run` (`lane-signoff-2`): its open checks are setup (-15.1 ps),
-hold at the bank read data inputs (-25.3 ps at FF), 89 transition misses and one
-clock pin's transition at the typical corner. The first three are what the timing
-ECO stage is meant to repair; that stage's routing stopped on
-the lane with DRT-1231 and has not yet completed. The block of commit 95fc87f
-(outer banks beside their lanes, a core reset stage for each lane, six scan chains
-of its own) has been routed in detail without violations and taken to GDS
-(`top-final-2`). Its first `signoff run`, still running at this commit, fails
-lvs (16 shorts, since the block was routed against the unrouted lane's abstract),
-macros, electrical and slack (-543.5 ps). Its timing after the tree missed by
-116 ps, and commit 61c0fc8 (flipped banks, a ready flop for the lane) brings
-that to -10.1 ps at the same stage (`top-place-7`), which has not been routed. The
+bd4d6d9) is routed to GDS (`lane-final-3`) and has had a full `signoff run`
+(`lane-signoff-2`), whose open checks are setup (-15.1 ps), hold at the bank read
+data inputs (-25.3 ps at FF), 89 transition misses and one clock pin's
+transition. The timing ECO repaired all of them at its own parasitics
+(`lane-eco-1`), but its routing needs about two hours alone on the machine and
+was stopped for the block. The block of commit 61c0fc8's RTL, built against the
+routed lane's views with the outer banks clocked from the lanes' branches
+(`top-final-3`, flow of f8dcb8e), routed without violations and is at GDS. Its
+`signoff run` (`top-final-3`, started on this layout) passes structure,
+crossings, macros and ir, which failed on `top-final-2`, and fails on setup (-134.2 ps from lane 0's `tx_data` into the
+codeword slices), three hold endpoints (-1.2 ps at FF) and 226 transition misses.
+Its timing ECO brought setup to -23.3 ps at its own parasitics before routing. The
 figures below come from the runs and commits named beside them.
 
 ## Targets and results
@@ -39,7 +38,7 @@ figures below come from the runs and commits named beside them.
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-2`; block `--only lock,design,bench` (61c0fc8) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, with survivors 15, 18 and 101 as in `lane-signoff-1` | `lane-signoff-2` |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, with survivors 15, 18 and 101; 15 and 18 proven unobservable, 101 neither killed nor proved | `lane-signoff-2`; `make mutant-proofs` (2a14588) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
@@ -53,19 +52,19 @@ figures below come from the runs and commits named beside them.
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-2` |
 | Lane detailed routing | no violations | 0 after 9 iterations (1 h 30 min, 24.2 GB) | `lane-final-3` |
 | Lane cells | 26,000 planned | 74,629 routed (taps, fill and decap left out); 71,494 in `lane-final-1` | `lane-final-3`; `make cell-mix` on `lane-final-1` |
-| SLVT share | at most 28% | lane 11.75%, block 11.61% | `make cell-mix` on `lane-final-3`, `top-final-2` |
-| Hold buffers | under 10% of cell area | lane 6.94%, top 9.11%, block 7.22% | `make cell-mix` on `lane-final-3`, `top-final-2` |
+| SLVT share | at most 28% | lane 11.75%, block 11.58% | `make cell-mix` on `lane-final-3`, `top-final-3` |
+| Hold buffers | under 10% of cell area | lane 6.94%, top 6.68%, block 6.90% | `make cell-mix` on `lane-final-3`, `top-final-3` |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.7% routed | `lane-place-3`, `make cell-mix` on `lane-final-3` |
-| Clock trunks above the leaf buffers off M1 to M4 | none | 497 trunk nets with runs on M2 to M4, 272 of them the lane's (600 um, 440 um of it over the nets' own cells) | `make clock-layers` on `lane-final-3`, `top-final-2` |
-| Block cells without lanes | 14,000 planned | 35,198 placed, 42,877 after the tree | `top-final-2` (95fc87f) |
-| Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-3`), block 886 to 887 (its own five `clk_core` chains, `top-final-2`) | chain reports |
-| Block setup after the tree | 0 ps | -10.1 ps (`top-place-7`, 61c0fc8); -116.3 ps in `top-final-2` (95fc87f) | placement parasitics, clocks propagated |
-| Block detailed routing | no violations | 0 after 6 iterations (1 h 10 min, 21.1 GB) | `top-final-2` (95fc87f) |
-| Insertion delay, `clk_core` | at most 595 ps | block registers 480.6 ps, banks 480.5 to 516.6 ps, lane pins 190 ps plus 317.6 ps inside (the tree's estimate, not flat) | `top-final-2` |
-| Block sign-off | SIGNOFF PASS | first run in progress: lock, size, placement, design, grid, equiv, power, parasitics, corners, rtl, coverage, routing, bench, gatesim, exceptions, constrained and sdc pass; structure and crossings fail (since listed), macros and lvs fail on the lane's stale abstract (16 shorts), electrical on the SRAM clock buffers (519.8 ps), slack -543.5 ps setup at SS, ir 1.60%, clocks (port skew 133.4 ps) | `top-final-2` (95fc87f) |
-| Block flat timing | 0 ps in every mode | setup -612.5 ps (SS `func_eol`), hold -136.2 ps (FF) | `make handoff` on `top-final-2` and `lane-final-3` |
-| Insertion and skew, `clk_core`, flat | at most 595 ps and 100 ps | 736.9 ps and 410.4 ps at SS (column trunk loaded by the outer banks' clock buffers) | `make handoff` on `top-final-2` |
-| Block IR drop | the block's 1.5% share | 1.60% on VDD at `u_lane1` | `top-final-2` sign-off run |
+| Clock trunks above the leaf buffers off M1 to M4 | none | 563 trunk nets with runs on M2 to M4, 272 of them the lane's (the lane's 600 um, 440 um of it over the nets' own cells) | `make clock-layers` on `lane-final-3`, `top-final-3` |
+| Block cells without lanes | 14,000 planned | 37,126 placed, 43,250 after the tree, 47,476 routed | `top-final-3` |
+| Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-3`), block 887 to 888 (its own five `clk_core` chains, `top-final-3`) | chain reports |
+| Block setup after the tree | 0 ps | 0.0 ps, hold +10.6 ps, 1,526 hold buffers (`top-final-3`); -116.3 ps in `top-final-2` | placement parasitics, clocks propagated |
+| Block detailed routing | no violations | 0 after 8 iterations (1 h 25 min, 21.4 GB) | `top-final-3` |
+| Insertion delay, `clk_core` | at most 595 ps | 510.6 ps at SS, flat, to `u_lane3`'s flops (736.9 ps in `top-final-2`) | `make handoff` on `top-final-3` and `lane-final-3` |
+| Block sign-off | SIGNOFF PASS | FAIL so far: lock, size, placement, structure, design, grid, equiv, crossings, coverage, parasitics, bench, macros, rtl, corners, power, ir, gatesim, routing, exceptions, constrained and sdc pass; slack (-134.2 ps setup at SS, -1.2 ps hold at FF), electrical (226 pins at SS) and clocks (38 ring clock pins at TT, 109.7 ps) fail; drc, lvs, mutants and levels had not ended at this commit | `top-final-3` (61c0fc8 RTL, flow f8dcb8e) |
+| Block flat timing | 0 ps in every mode | setup -141.5 ps (SS `func_eol`, 1,662 endpoints), hold -1.2 ps (FF, 3 endpoints); -612.5 and -136.2 ps on `top-final-2` | `make handoff` on `top-final-3` and `lane-final-3` |
+| Skew, `clk_core`, flat | at most 100 ps | 151.8 ps at SS, 116.3 ps at FF (410.4 ps on `top-final-2`) | `make handoff` on `top-final-3` |
+| Block IR drop | the block's 1.5% share | pass: 1.21% on VDD, 1.15% on VSS (1.60% on `top-final-2`, M8 and M9 mesh at 20 um) | `top-final-3` sign-off run |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -82,7 +81,9 @@ of both levels through detailed routing and GDS, with the block's own clock root
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane with the latency fix through GDS, its
 hand-off views (written one corner a session) and a full sign-off run
-(`lane-final-3`, `lane-signoff-2`).
+(`lane-final-3`, `lane-signoff-2`); the block against the routed lane's views
+through GDS and its sign-off run (`top-final-3`), with its IR drop, crossings,
+structure, macros, gate-level simulation and routing checks passing.
 
 The RTL was frozen at 427fdcc with the lane and block outlines fixed (*Area and
 outline* in the specification). It has changed since for the unpack latency miss
@@ -96,40 +97,38 @@ um).
 Open:
 - Lane sign-off (`lane-signoff-2`, rows in `signoff/pending`): setup -15.1 ps
   (14 endpoints inside the merge), hold -25.3 ps at FF on the bank read data
-  inputs (180 endpoints), 89 transition misses, and one clock pin at 101.2 ps
-  against the 60 ps clock transition limit at TT (not yet diagnosed). The timing ECO stage found the
-  same figures on the routed lane and repaired them in place (2,474 new or resized
-  cells), but its detailed routing stopped in the third iteration with DRT-1231 on
-  a pin of a cell that it had not changed. `flow/scripts/eco.tcl` now routes every
-  signal net again from its guide when that happens; that path has not been run.
-- The block's sign-off (`top-final-2`, 95fc87f, routed and at GDS without the
-  ECO). Its placement and routing read lane views written from the lane's global
-  routing, whose abstract left the lane's upper layers open, and the routed lane's
-  GDS then shorted 16 of the block's nets (lvs, macros). The banks beside lanes 0
-  and 3 take their clocks from buffers that `sram_clocks.tcl` hangs on the column
-  trunk; their nets cross lane 1 or 2, `lane_crossings.tcl` moves the buffers into
-  the strip, and their inputs reach 519.8 ps of transition. Setup misses by 543.5
-  ps at `u_lane0/tx_ready`. The block must be built again against the routed
-  lane's views, with the outer banks clocked from the lanes' branches in the north
-  channel. On this block, flat timing misses by 612.5 ps (setup) and 136.2 ps
-  (hold), and the flat insertion is 736.9 ps with 410.4 ps of skew, since the
-  column trunk carries the detours to those clock buffers. Its 54 chains shift
-  through its pins (`make scan-shift`).
-- The block of 61c0fc8 (`top-place-7`: -10.1 ps after the tree, 2,525 hold
-  buffers) has not been routed. Its lanes' `bf_ur_port` outputs miss by up to
-  10.1 ps against the block's budget at placement parasitics.
-- The two levels' detailed routing cannot run side by side here (20 to 25 GB each
-  of 47 GB), and the lane's ECO routing took as long and as much memory as a
-  first routing.
-- The clock-layer check fails at both levels (`lane-final-3`, `top-final-2`): 497
-  trunk nets have runs on M2 to M4, 272 of them in the lane, where 440 of their 600
-  um lie over the nets' own cells (pin access) and the rest between cells.
-- Three lane mutants survive (`lane-signoff-1`, `lane-signoff-2`, and CI on a417a74). By reading
-  the RTL each looks equivalent, though none is proven: 15 samples the register
-  port's request fields in other cycles while the handshake holds them stable; 18
-  changes the merge's held slot select only in cycles whose read data is not used;
-  101 writes the window's accumulator byte 12 in words where it is not payload, and
-  that byte is rewritten as payload before it is next read. No test kills them.
+  inputs (180 endpoints), 89 transition misses, and one clock pin,
+  `merge_late_source[1]`, at 101.2 ps against the 60 ps clock transition limit.
+  That flop stands 45 um from any other register of its tree and was left on a
+  level-5 tree net; `clock_sinks.tcl` now gives such pins a leaf or a repeater.
+  The timing ECO (`lane-eco-1`) reached setup +8.3 ps and hold +11.8 ps at its
+  own parasitics, sized or buffered every transition miss and gave the clock pin
+  a repeater, and its DRT-1231 fallback now opens only the nets round the named
+  pin. Its routing takes 25 minutes and 25.5 GB an
+  iteration, as long as a first routing, and was stopped so that the block could
+  route: it must run again to the end, alone on the machine, followed by the
+  lane's finish, views and sign-off.
+- Block sign-off (`top-final-3`, rows in `signoff/pending`): setup -134.2 ps at SS
+  in `func_eol` (243 endpoints), from lane 0's and lane 3's `tx_data` into the
+  codeword slices in the column, across about 230 um of small repeaters that the
+  placement parasitics had timed as met; from the slices to the transmit ports
+  (-60 ps) and to the banks of lanes 0 and 3 (-75 ps). Hold misses at three scan
+  inputs by 1.2 ps at FF, and 226 pins miss the 90 ps transition limit at SS.
+  The block's ECO (`make top-eco`, started after this run) sized 1,308 cells and
+  reached -23.3 ps at its own parasitics; its routing had not ended at this
+  commit.
+- The flat skew of `clk_core` is 151.8 ps at SS against 100 ps (`make handoff`):
+  lane 3's flops arrive up to 510.6 ps and lane 1's from 351.2 ps.
+- The two levels' detailed routing cannot run side by side here (21 to 25 GB each
+  of 47 GB), and an ECO's routing takes as long as a first routing.
+- The clock-layer check fails at both levels (`lane-final-3`, `top-final-3`): 563
+  trunk nets have runs on M2 to M4, 272 of them in the lane. Most runs are under
+  0.5 um and lie over the nets' own cells (pin access).
+- Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
+  `bf_up_bytes` marks that byte invalid, which the interface leaves undefined, so no
+  legal test kills it, and its proof at the merge level did not end in 25 minutes.
+  Mutants 15 and 18 are proven unobservable (`make mutant-proofs`): 15 under the
+  interface's 20 ns core reset, 18 with `scan_en` at 0.
 - `make signoff` has not yet been run through from a clean checkout.
 - The lane is 2.3 times its planned cell count as placed (2.9 after routing) and
   the block's own logic 2.5 times; the specification carries the measured sizes.
@@ -150,6 +149,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
+| `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 15 and 18, with three cases that must fail |
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
 | `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers, only changed nets routed again |
 | `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
