@@ -182,4 +182,11 @@ ECO
 Sizing the repeater chains took setup from -134.2 to -23.3 ps at the ECO's own
 parasitics, with five endpoints left at the banks' addresses. Its clock-pin step
 ran with the earlier rule and moved three more ring registers onto the same slow
-leaf. Its routing had not ended at this record.
+leaf. Its routing stopped in the first iteration with DRT-1231 on a cell that it
+had not changed, and the fallback opened the nets round that pin and began again::
+
+   [ERROR DRT-1231] Pin u_rx_port1.entry\[278\]$_DFFE_PP_/SE does not have access point
+   ECO: detailed routing stopped with DRT-1231 on {u_rx_port1.entry\[278\]$_DFFE_PP_/SE}; 340 nets within 3 um lose their wires
+
+The run was stopped in that second attempt's first iteration, so that the
+sign-off run could finish on the machine; the ECO has to be run again, alone.

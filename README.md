@@ -28,7 +28,8 @@ routed lane's views with the outer banks clocked from the lanes' branches
 `signoff run` (`top-final-3`, started on this layout) passes structure,
 crossings, macros and ir, which failed on `top-final-2`, and fails on setup (-134.2 ps from lane 0's `tx_data` into the
 codeword slices), three hold endpoints (-1.2 ps at FF) and 226 transition misses.
-Its timing ECO brought setup to -23.3 ps at its own parasitics before routing. The
+Its timing ECO brought setup to -23.3 ps at its own parasitics before routing,
+which was stopped unfinished. The
 figures below come from the runs and commits named beside them.
 
 ## Targets and results
@@ -115,8 +116,10 @@ Open:
   (-60 ps) and to the banks of lanes 0 and 3 (-75 ps). Hold misses at three scan
   inputs by 1.2 ps at FF, and 226 pins miss the 90 ps transition limit at SS.
   The block's ECO (`make top-eco`, started after this run) sized 1,308 cells and
-  reached -23.3 ps at its own parasitics; its routing had not ended at this
-  commit.
+  reached -23.3 ps at its own parasitics. Its routing met DRT-1231 on an untouched
+  cell, its fallback opened the 340 nets round that pin and began again, and it
+  was then stopped so that the sign-off run could finish: it has to run again,
+  alone on the machine.
 - The flat skew of `clk_core` is 151.8 ps at SS against 100 ps (`make handoff`):
   lane 3's flops arrive up to 510.6 ps and lane 1's from 351.2 ps.
 - The two levels' detailed routing cannot run side by side here (21 to 25 GB each
