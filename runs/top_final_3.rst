@@ -113,11 +113,12 @@ Sign-off
 
    PASS lock, size, placement, structure, design, grid, equiv, crossings, coverage,
         parasitics, bench, macros, rtl, corners, power, ir, gatesim, routing,
-        exceptions, constrained, sdc
+        exceptions, constrained, sdc, mutants
    FAIL electrical, slack, clocks
 
 Structure, crossings, macros and ir failed on ``top-final-2``, as did the port
-skew in clocks. lvs, drc, mutants and levels had not ended.
+skew in clocks. drc (about 180 of its windows done after 75 minutes), lvs and
+levels had not ended.
 
 =====================================  ======================  ======================
 Item                                   ``top-final-2``         ``top-final-3``

@@ -62,7 +62,7 @@ figures below come from the runs and commits named beside them.
 | Block setup after the tree | 0 ps | 0.0 ps, hold +10.6 ps, 1,526 hold buffers (`top-final-3`); -116.3 ps in `top-final-2` | placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 after 8 iterations (1 h 25 min, 21.4 GB) | `top-final-3` |
 | Insertion delay, `clk_core` | at most 595 ps | 510.6 ps at SS, flat, to `u_lane3`'s flops (736.9 ps in `top-final-2`) | `make handoff` on `top-final-3` and `lane-final-3` |
-| Block sign-off | SIGNOFF PASS | FAIL so far: lock, size, placement, structure, design, grid, equiv, crossings, coverage, parasitics, bench, macros, rtl, corners, power, ir, gatesim, routing, exceptions, constrained and sdc pass; slack (-134.2 ps setup at SS, -1.2 ps hold at FF), electrical (226 pins at SS) and clocks (38 ring clock pins at TT, 109.7 ps) fail; drc, lvs, mutants and levels had not ended at this commit | `top-final-3` (61c0fc8 RTL, flow f8dcb8e) |
+| Block sign-off | SIGNOFF PASS | FAIL so far: lock, size, placement, structure, design, grid, equiv, crossings, coverage, parasitics, bench, macros, rtl, corners, power, ir, gatesim, routing, exceptions, constrained, sdc and mutants pass; slack (-134.2 ps setup at SS, -1.2 ps hold at FF), electrical (226 pins at SS) and clocks (38 ring clock pins at TT, 109.7 ps) fail; drc (about half of its windows done), lvs and levels had not ended at this commit | `top-final-3` (61c0fc8 RTL, flow f8dcb8e) |
 | Block flat timing | 0 ps in every mode | setup -141.5 ps (SS `func_eol`, 1,662 endpoints), hold -1.2 ps (FF, 3 endpoints); -612.5 and -136.2 ps on `top-final-2` | `make handoff` on `top-final-3` and `lane-final-3` |
 | Skew, `clk_core`, flat | at most 100 ps | 151.8 ps at SS, 116.3 ps at FF (410.4 ps on `top-final-2`) | `make handoff` on `top-final-3` |
 | Block IR drop | the block's 1.5% share | pass: 1.21% on VDD, 1.15% on VSS (1.60% on `top-final-2`, M8 and M9 mesh at 20 um) | `top-final-3` sign-off run |
