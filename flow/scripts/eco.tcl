@@ -11,7 +11,14 @@
 # extract_spef.tcl), PPK_ECO_ODB, PPK_ECO_REPORT,
 # PPK_ECO_HOLD_MARGIN (default 15) and PPK_ECO_SETUP_MARGIN (default 5), in the SDC's unit (ps),
 # PPK_ECO_ACCESS_PINS (pins that an earlier run's routing found without access, DRT-1231, whose
-# neighbours' nets are opened before the first routing) and PPK_ECO_ACCESS_HALO (default 3 um).
+# neighbours' nets are opened before the first routing), PPK_ECO_ACCESS_HALO (default 3 um),
+# PPK_ECO_CHAINS (slack limit in ps for rebuild_chains.tcl; unset, no chain is rebuilt),
+# PPK_ECO_CHAIN_SEGMENT (default 60 um), PPK_ECO_CHAIN_CELL (default BUFx6f_ASAP7_75t_L),
+# PPK_ECO_CHAIN_MIN (fewest buffers in a chain, default 4), PPK_ECO_HOLD_KEEP_SETUP (1: hold
+# repair may not break setup), PPK_ECO_SKEW_PINS and PPK_ECO_SKEW_CELL (clock pins that get a
+# delay buffer, and its cell), PPK_ECO_SECOND_PASS (1: setup and hold repaired again after the
+# transition repair) and
+# PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PPK_ECO_IN) $::env(PPK_ECO_SDC)
@@ -82,9 +89,64 @@ foreach inst [$block getInsts] {
 set count_before [dict size $was]
 
 global_route -start_incremental
+
+# Long repeater chains on failing paths are laid again (rebuild_chains.tcl), when
+# PPK_ECO_CHAINS gives the slack limit in ps below which a path's chains are rebuilt
+set chain_net_names [list]
+set chain_limit [ppk_env PPK_ECO_CHAINS ""]
+if {$chain_limit ne ""} {
+  source $::env(FLOW_SCRIPTS)/rebuild_chains.tcl
+  set chain_nets [ppk_rebuild_chains $chain_limit [ppk_env PPK_ECO_CHAIN_SEGMENT 60] \
+                    [ppk_env PPK_ECO_CHAIN_CELL BUFx6f_ASAP7_75t_L] [ppk_env PPK_ECO_CHAIN_MIN 4] 5000]
+  set chain_net_names [lmap net $chain_nets {$net getName}]
+  # The changed nets lost their extracted parasitics: estimate each from its placement, as the
+  # resizer leaves them bare in this session. (Setting the estimate's source to placement for the
+  # whole session gave 1,292 hold endpoints under the margin on the block, against 5.)
+  foreach name $chain_net_names {
+    set net [sta::find_net $name]
+    if {$net eq "NULL"} {
+      error "ECO: rebuilt chain's net $name not found by the timer"
+    }
+    est::estimate_parasitic_net $net
+  }
+}
+
+# Useful skew at macros: PPK_ECO_SKEW_PINS names clock pins that get a delay buffer
+# (PPK_ECO_SKEW_CELL, default BUFx2_ASAP7_75t_R) beside them, for macros whose inputs miss setup
+# while their outputs and their inputs' hold have room
+foreach name [ppk_env PPK_ECO_SKEW_PINS ""] {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "ECO: skew pin $name not found"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set net [$pin net]
+  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */[ppk_env PPK_ECO_SKEW_CELL BUFx2_ASAP7_75t_R]] 0] \
+                -load_pins $pin -location $xy -buffer_name eco_skew -net_name eco_skew_net]
+  est::estimate_parasitic_net $net
+  est::estimate_parasitic_net [[$buffer find_pin Y] net]
+  puts "ECO: [get_full_name $buffer] delays the clock of $name"
+}
+
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+if {[ppk_env PPK_ECO_DEBUG 0]} {
+  report_checks -path_delay min -group_path_count 30 -format end
+  report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout}
+}
+# PPK_ECO_HOLD_KEEP_SETUP = 1 lets hold repair add no delay that breaks setup: on the block, with
+# the repeater chains rebuilt, hold repair at a 15 ps margin laid 1,300 buffers, and setup fell
+# from -23.3 to -73.4 ps at the ECO's parasitics
+set hold_args [list -hold_margin $hold_margin]
+if {![ppk_env PPK_ECO_HOLD_KEEP_SETUP 0]} {
+  lappend hold_args -allow_setup_violations
+}
+repair_timing -hold {*}$hold_args
+# New nets carry estimated parasitics from here on, the others the routed ones
+set repaired [ppk_summary "after repair (new nets estimated)"]
 
 # Register clock pins far out on a tree net (clock_sinks.tcl): the lane's
 # merge_late_source[1] had 107.8 ps of clock transition at SS in lane-signoff-2
@@ -152,14 +214,31 @@ proc ppk_fix_slew {round} {
       replace_cell $inst [lindex [get_lib_cells */$larger] 0]
       incr sized
     } else {
-      # A buffer beside the loads, named for the round
+      # A strong buffer beside the driver, which then drives a short wire only, named for the
+      # round. (With a buffer beside the loads and the driver's net left with its extracted
+      # parasitics, such nets on the block got a new buffer each round, four in a row, 110 ps.)
       set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
       if {[llength $loads] == 0} {
         incr left
         continue
       }
-      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] -load_pins $loads \
-        -buffer_name "eco_slew_${round}_$buffered" -net_name "eco_slew_net_${round}_$buffered"
+      set location [list]
+      if {[llength $driver] == 1} {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm ne "NULL"} {
+          set box [$iterm getBBox]
+          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+          set location [list -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+        }
+      }
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] \
+        -load_pins $loads {*}$location -buffer_name "eco_slew_${round}_$buffered" \
+        -net_name "eco_slew_net_${round}_$buffered"]
+      # Both nets are estimated from their placement: the driver's net kept its extracted long
+      # wire otherwise, and the next round buffered it again
+      est::estimate_parasitic_net $net
+      est::estimate_parasitic_net [[$buffer find_pin Y] net]
       incr buffered
     }
   }
@@ -167,10 +246,19 @@ proc ppk_fix_slew {round} {
   return [expr {$sized + $buffered}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   if {[ppk_fix_slew $round] == 0} {
     break
   }
+}
+
+# Setup and hold once more, since the transition repair and the moved clock pins change delays
+# (on the block, bank 1's address went from +5.2 to -19.1 ps between the first repair and here)
+if {[ppk_env PPK_ECO_SECOND_PASS 0]} {
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
+  repair_timing -hold {*}$hold_args
+  set repaired [ppk_summary "after the second repair (new nets estimated)"]
 }
 
 # Legalize the new and resized cells only
@@ -224,6 +312,13 @@ foreach inst [$block getInsts] {
 foreach net $clock_sink_nets {
   dict set touched [$net getName] $net
 }
+# Nets of rebuilt chains are touched too
+foreach name $chain_net_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 # Nets that lost a removed cell's pin are touched too
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} { continue }
@@ -247,6 +342,18 @@ foreach net [dict values $touched] {
 }
 puts [format "ECO cells: %d before, %d after, %d new or resized, %d removed, %d nets to route again" \
   $count_before [llength [$block getInsts]] [llength $changed] $removed [dict size $touched]]
+
+# PPK_ECO_STOP_BEFORE_ROUTE = 1 ends the run here, to judge the repair without routing
+if {[ppk_env PPK_ECO_STOP_BEFORE_ROUTE 0]} {
+  set fh [open $report w]
+  puts $fh "# Timing ECO on $::env(PPK_ECO_IN) (flow/scripts/eco.tcl), stopped before routing"
+  puts $fh $before
+  puts $fh $repaired
+  close $fh
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay max -group_path_count 4 -fields {cap slew fanout}
+  exit 0
+}
 
 # Route what changed
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
@@ -366,6 +473,7 @@ set fh [open $report w]
 puts $fh "# Timing ECO on $::env(PPK_ECO_IN) (flow/scripts/eco.tcl)"
 puts $fh "hold margin $hold_margin ps, setup margin $setup_margin ps"
 puts $fh $before
+puts $fh $repaired
 puts $fh $after
 puts $fh [format "cells (fill left out): %d before, %d after, %d new or resized, %d removed; %d nets routed again" \
   $count_before $count_after [llength $changed] $removed [dict size $touched]]
