@@ -112,9 +112,10 @@ top-eco: top-route
 
 # At the block, the repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); hold is repaired to a 5 ps
-# margin without breaking setup; and the clocks of banks 1 and 7 get a delay buffer, since their
-# addresses from lanes 0 and 3 missed setup by up to 75.6 ps while their read data had 122 ps of
-# setup slack and their inputs 37.8 ps of hold slack at FF (top-final-3 sign-off).
+# margin without breaking setup, and both are repaired again after the transition repair; the
+# clocks of banks 1 and 7 get a delay buffer, since their addresses from lanes 0 and 3 missed
+# setup by up to 75.6 ps while their read data had 122 ps of setup slack and their inputs 37.8 ps
+# of hold slack at FF (top-final-3 sign-off).
 # PPK_ECO_ACCESS_PINS names the pins that earlier ECO routings found without access (DRT-1231):
 # lane-eco-1 on the lane, top-final-3's ECO on the block.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
@@ -124,7 +125,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco.txt PPK_ECO_CHAINS=10 \
-	  PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk u_bank7.u_macro/clk' \
+	  PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SECOND_PASS=1 PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk u_bank7.u_macro/clk' \
 	  PPK_ECO_ACCESS_PINS='u_rx_port1.entry?278??_DFFE_PP_/SE'
 
 top-final: top-eco
