@@ -7,8 +7,8 @@ review, and rows 12 to 16 are cases found by a second reading of the plan. Rows 
 to 22 are faults that the first runs of the design found: the unit and top-level
 testbenches, the four-state check and the first placement of each level. Rows 23
 and 24 come from a later placement of the block, rows 25 to 27 from its
-runs through the clock tree, and rows 28 to 30 from the first sign-off runs of
-both levels. The fix in each row is the design
+runs through the clock tree, rows 28 to 30 from the first sign-off runs of
+both levels, and row 31 from the block's timing ECO. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
@@ -316,3 +316,26 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
      - The M8 and M9 mesh has a 10 um pitch (``pdn_top.tcl``). No signal
        routes above M7, so the mesh takes no routing tracks.
      - ir in the block's sign-off (found in ``top-final-2``)
+   * - 31
+     - The block missed setup by 134.2 ps at SS (``top-final-3`` sign-off, 243
+       endpoints). Lanes 0 and 3's ``tx_data`` reached the codeword slices
+       through chains of up to 16 BUFx2 and BUFx3 cells, about 13 um apart over
+       220 to 270 um, which placement's repair had laid at placement parasitics
+       (711 ps from the lane's pin to the flop), and the tree's repair only
+       sized them. The addresses of banks 1 and 7 from lanes 0 and 3 missed by
+       up to 75.6 ps: the lanes drive them 934 ps after their clock pin. In the
+       ECO, the transition repair stacked up to four buffers in a row beside a
+       load whose driver kept its extracted long wire in the timer, and hold
+       repair at a 15 ps margin broke setup again by up to 50 ps.
+     - serious
+     - The block's ECO (``eco.tcl``) rebuilds each chain of four or more
+       single-fanout buffers on a path under 10 ps of slack as BUFx6f cells
+       every 60 um (``rebuild_chains.tcl``: 125 chains, 1,528 buffers replaced
+       by 382), delays the clocks of banks 1 and 7 by one BUFx2 (their read data
+       had 122 ps of setup slack and their inputs 37.8 ps of hold slack at FF),
+       buffers a transition miss at its driver and estimates both nets again,
+       repairs hold to a 5 ps margin without breaking setup, and repairs setup
+       and hold once more after the transition repair. Stopped before routing,
+       it reached +5.2 ps setup, +5.3 ps hold and no transition miss at its own
+       parasitics.
+     - slack and electrical in the block's sign-off (found in ``top-final-3``)
