@@ -52,7 +52,7 @@ lane-route: lane-cts
 	$(LANE) route
 
 # Timing ECO on the routed lane (flow/scripts/eco.tcl): transition, setup and hold repaired on
-# parasitics extracted in a session of their own, only changed nets routed again. 5_3_fillcell.odb keeps the routed
+# parasitics extracted in a session of their own, every signal net routed again from its guide. 5_3_fillcell.odb keeps the routed
 # database from before it, and the result becomes 5_route.odb, which the finish stage reads.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
@@ -66,6 +66,7 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.t
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco.txt \
+	  PPK_ECO_SECOND_PASS=1 PPK_ECO_REROUTE_ALL=1 \
 	  PPK_ECO_ACCESS_PINS='u_deliver.u_requests.entries?65??_DFF_P_/SE'
 
 lane-final: lane-eco
@@ -117,7 +118,9 @@ top-eco: top-route
 # setup by up to 75.6 ps while their read data had 122 ps of setup slack and their inputs 37.8 ps
 # of hold slack at FF (top-final-3 sign-off).
 # PPK_ECO_ACCESS_PINS names the pins that earlier ECO routings found without access (DRT-1231):
-# lane-eco-1 on the lane, top-final-3's ECO on the block.
+# lane-eco-1 on the lane, top-final-3's ECO on the block. Both levels route every signal net
+# again from its guide (PPK_ECO_REROUTE_ALL): routing only the changed nets took the lane
+# 3.3 hours to one violation that did not clear (lane-eco-2).
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/rebuild_chains.tcl flow/scripts/clock_sinks.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
@@ -126,7 +129,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco.txt PPK_ECO_CHAINS=10 \
 	  PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SECOND_PASS=1 PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk u_bank7.u_macro/clk' \
-	  PPK_ECO_ACCESS_PINS='u_rx_port1.entry?278??_DFFE_PP_/SE'
+	  PPK_ECO_REROUTE_ALL=1 PPK_ECO_ACCESS_PINS='u_rx_port1.entry?278??_DFFE_PP_/SE'
 
 top-final: top-eco
 	$(TOP) finish

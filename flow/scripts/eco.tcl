@@ -18,7 +18,9 @@
 # repair may not break setup), PPK_ECO_SKEW_PINS and PPK_ECO_SKEW_CELL (clock pins that get a
 # delay buffer, and its cell), PPK_ECO_SECOND_PASS (1: setup and hold repaired again after the
 # transition repair) and
-# PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database).
+# PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
+# PPK_ECO_REROUTE_ALL (1: every signal net is routed again from its guide, not only the changed
+# ones) and DETAILED_ROUTE_END_ITERATION (last router iteration).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PPK_ECO_IN) $::env(PPK_ECO_SDC)
@@ -426,7 +428,23 @@ proc ppk_open_around {block pins halo_um} {
 
 set halo_um [ppk_env PPK_ECO_ACCESS_HALO 3]
 set access_pins [ppk_env PPK_ECO_ACCESS_PINS ""]
-if {[llength $access_pins] > 0} {
+# PPK_ECO_REROUTE_ALL = 1: every signal net loses its wires and is routed again from its
+# guide. On the lane, routing only the changed nets (lane-eco-2: 4,906 nets and 397 round an
+# access pin) took 3.3 hours to reach one violation that stayed for 20 more iterations; the
+# lane's first routing, of every net, took 1.5 hours and ended clean.
+set reroute_all [ppk_env PPK_ECO_REROUTE_ALL 0]
+if {$reroute_all} {
+  set opened 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr opened
+    }
+  }
+  puts "ECO: every signal net ($opened) loses its wires and is routed again from its guide"
+} elseif {[llength $access_pins] > 0} {
   set count [ppk_open_around $block $access_pins $halo_um]
   puts "ECO: $count nets within $halo_um um of $access_pins lose their wires before routing"
 }
@@ -477,6 +495,6 @@ puts $fh $repaired
 puts $fh $after
 puts $fh [format "cells (fill left out): %d before, %d after, %d new or resized, %d removed; %d nets routed again" \
   $count_before $count_after [llength $changed] $removed [dict size $touched]]
-puts $fh "detailed routing violations after the ECO: $drc_count"
+puts $fh "detailed routing violations after the ECO: $drc_count (every signal net routed again: $reroute_all)"
 puts $fh "pins without access point (DRT-1231), routed again with their neighbours' nets: [llength $access_pins] [join $access_pins { }]"
 close $fh
