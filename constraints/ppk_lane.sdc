@@ -52,7 +52,7 @@ set_output_delay {*}$core -min 0 $fabric_outputs
 # Budget the ports that face the top
 # Derived from the top's paths, in ps at the slow corner:
 #
-#   Port                       Dir  Max   Derivation
+#   Port                       Dir  Max   Derivation (every minimum is 0 but the read data's)
 #   bank0/1_rdata              in   700   bank clock-to-output 218 x 1.10 = 240, wire and repeaters 460
 #   bank0/1_ce, bank0/1_addr   out  200   bank setup 50 x 1.10 = 55, address mux 35, wire 110
 #   tx_*                       out  470   half the period for the outbound crossbar and its wire
@@ -69,8 +69,12 @@ set_output_delay {*}$core -min 0 $fabric_outputs
 # read data crosses up to about 300 um of the column (291 um from u_bank0 to lane 0 in
 # top-place-3) and ends in a flop next to the lane's pin. The 237 ps left in the period then
 # cover the setup uncertainty (28), the flop setup (30) and the wire from the pin to the flop.
+# The read data's minimum is the bank's clock-to-output at the early derate, 218 x 0.90 = 196,
+# less 96 for a bank clocked ahead of the lane's registers (the top balances the banks' clock
+# pins to the lanes' registers). With 0 here, hold repair at FF put up to 40 ps of buffers on
+# paths that had 25.6 ps of setup slack at SS, and setup fell to -146.9 ps (lane-eco-2).
 set_input_delay {*}$core -max 700 $bank_read_data
-set_input_delay {*}$core -min 0 $bank_read_data
+set_input_delay {*}$core -min 100 $bank_read_data
 set_output_delay {*}$core -max 200 $bank_address
 set_output_delay {*}$core -min 0 $bank_address
 set_output_delay {*}$core -max 470 $codeword_out

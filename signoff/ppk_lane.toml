@@ -77,7 +77,8 @@ load_ff = 4
 
 [[timing.port]]
 name = "bank*_rdata*"
-input_ns = [0.0, 0.700]
+# minimum: bank clock-to-output 218 ps x 0.90, less 96 ps for a bank clocked ahead of the lane's registers
+input_ns = [0.100, 0.700]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
