@@ -62,6 +62,32 @@ timed on the old extraction: the 25.9 ps lost between the estimate and the
 extraction is that difference. Hold fell from the 15 ps margin to 5.0 ps for the
 same reason.
 
-A second round on this database (``lane-eco-4``) repairs what is left and
-routes only the nets that it changes. The sign-off run on this database is
-``lane-signoff-3``.
+Sign-off (lane-signoff-3)
+-------------------------
+
+``signoff run signoff/ppk_lane.toml -j 4 --record`` on this database and its views,
+18:42 to 19:55::
+
+   SIGNOFF FAIL ppk_lane (not signed off): 24 passed; failed: clocks; open: slack, electrical
+   fail setup/func_eol/SS: -0.017678 ns (at least 0), u_locate.u_slot_memory.merge_late_source[1]$_DFF_P_/QN
+        to u_deliver.u_merge.u_beats.entries[1025]$_DFF_P_/D; 203 of 19278 endpoints miss, by 1.377 ns in all
+   fail slew/func/SS: 35 pins over; worst _58078_/C 0.1166 ns (at most 0.09)
+   fail slew/func/TT: 18 pins over; worst _58078_/C 0.1117 ns (at most 0.09)
+   FAIL  clocks       32 of 33 items passed
+        fail pending/*: nothing fails under the pending row ppk_lane:clocks: remove the row
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+
+Every hold item passes (worst +5.0 ps), and the clock pin that
+``lane-signoff-2`` found over the clock transition limit is within it: the
+``clocks`` check fails only on its stale pending row, since removed. Sign-off's
+setup figure equals the ECO's own after extraction (-17.7 ps).
+
+A second round on this database (``lane-eco-4``: setup margin 10 ps, hold margin
+5 ps without breaking setup, changed nets only, at most 20 router iterations)
+reached setup +10.1 ps and hold +6.2 ps at its own estimates, with 9 transition
+misses left after its second setup pass; its routing of 1,217 changed and 402
+opened nets had 4,427 violations after the first iteration (19.7 minutes) and
+544 after the second, and was still running at the commit of this record.
