@@ -17,20 +17,20 @@ banks of lanes 0 and 3 beside them, those of lanes 1 and 2 in the central column
 the top's logic in the strip below the lanes, supply nets hidden.*
 
 The design is not signed off. The lane with the unpack latency fix (RTL of
-bd4d6d9) is routed to GDS (`lane-final-3`) and has had a full `signoff run`
-(`lane-signoff-2`), whose open checks are setup (-15.1 ps), hold at the bank read
-data inputs (-25.3 ps at FF), 89 transition misses and one clock pin's
-transition. The timing ECO repaired all of them at its own parasitics
-(`lane-eco-1`), but its routing needs about two hours alone on the machine and
-was stopped for the block. The block of commit 61c0fc8's RTL, built against the
-routed lane's views with the outer banks clocked from the lanes' branches
-(`top-final-3`, flow of f8dcb8e), routed without violations and is at GDS. Its
-`signoff run` (`top-final-3`, started on this layout) passes structure,
-crossings, macros and ir, which failed on `top-final-2`, and fails on setup (-134.2 ps from lane 0's `tx_data` into the
-codeword slices), three hold endpoints (-1.2 ps at FF) and 226 transition misses.
-Its timing ECO brought setup to -23.3 ps at its own parasitics before routing,
-which was stopped unfinished. The
-figures below come from the runs and commits named beside them.
+bd4d6d9) went through a timing ECO on its routed database with every net routed
+again (`lane-eco-3`: 0 routing violations, GDS, views) after its bank read data
+budget got a 100 ps minimum (commit 2c00752). Its full `signoff run`
+(`lane-signoff-3`, flow of 2c00752) passes hold, clocks, drc, lvs, gatesim,
+mutants and 18 more checks, and leaves setup (-17.7 ps, 203 endpoints in the
+merge) and 35 transition misses open. A second ECO round (`lane-eco-4`) reached
++10.1 ps at its own estimates and was still routing at this commit. The block of
+commit 61c0fc8's RTL (`top-final-3`, flow of f8dcb8e) is at GDS against
+`lane-final-3`'s views; its `signoff run` fails on setup (-134.2 ps from lane 0's
+`tx_data` into the codeword slices), three hold endpoints (-1.2 ps at FF) and 226
+transition misses. Its ECO reached +5.2 ps setup and +5.3 ps hold before routing
+(`top-eco-trials`), and has not been routed: the block's and the lane's
+detailed routing cannot share the machine, and the lane came first. The figures
+below come from the runs and commits named beside them.
 
 ## Targets and results
 
@@ -38,21 +38,21 @@ figures below come from the runs and commits named beside them.
 |---|---|---|---|
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
-| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-2`; block `--only lock,design,bench` (61c0fc8) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, with survivors 15, 18 and 101; 15 and 18 proven unobservable, 101 neither killed nor proved | `lane-signoff-2`; `make mutant-proofs` (2a14588) |
+| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-3`; block `--only lock,design,bench` (61c0fc8) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, survivors 15 and 18 (both proven unobservable); 101 survived in `lane-signoff-2`, neither killed nor proved | `lane-signoff-3`; `make mutant-proofs` (2a14588) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-3` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-2` and `lane-final-3` | `make scan-shift` (fefde54) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
-| Lane sign-off | SIGNOFF PASS | FAIL: 20 passed; clocks (one pin at TT), slack and electrical in `signoff/pending`; gatesim, power, ir, parasitics and record failed only on stale pending rows, since removed | `lane-signoff-2` (61c0fc8, lane RTL bd4d6d9) |
-| Lane setup slack, SS `func_eol` | 0 ps | -15.1 ps, 14 endpoints inside the merge | `lane-signoff-2` |
-| Lane hold slack, SS and FF, fresh and aged | 0 ps | -25.3 ps at FF `func_eol`, 180 endpoints, on the bank read data inputs | `lane-signoff-2` |
-| Lane data transition | at most 90 ps | 89 pins over at SS, worst 148.2 ps | `lane-signoff-2` |
-| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-2` |
-| Lane detailed routing | no violations | 0 after 9 iterations (1 h 30 min, 24.2 GB) | `lane-final-3` |
-| Lane cells | 26,000 planned | 74,629 routed (taps, fill and decap left out); 71,494 in `lane-final-1` | `lane-final-3`; `make cell-mix` on `lane-final-1` |
+| Lane sign-off | SIGNOFF PASS | FAIL: 24 passed; slack and electrical open in `signoff/pending`; clocks failed only on its stale pending row, since removed | `lane-signoff-3` (2c00752, lane RTL bd4d6d9) |
+| Lane setup slack, SS `func_eol` | 0 ps | -17.7 ps, 203 endpoints inside the merge (-15.1 ps in `lane-signoff-2`) | `lane-signoff-3` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +5.0 ps (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-3` |
+| Lane data transition | at most 90 ps | 35 pins over at SS, worst 116.6 ps (89 in `lane-signoff-2`) | `lane-signoff-3` |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-3` |
+| Lane detailed routing | no violations | 0 after 7 iterations of the ECO's full routing (1 h 1 min on 14 threads, 26.8 GB) | `lane-eco-3` |
+| Lane cells | 26,000 planned | 76,806 after the ECO (taps, fill and decap left out); 74,629 in `lane-final-3` | `lane-eco-3` |
 | SLVT share | at most 28% | lane 11.75%, block 11.58% | `make cell-mix` on `lane-final-3`, `top-final-3` |
 | Hold buffers | under 10% of cell area | lane 6.94%, top 6.68%, block 6.90% | `make cell-mix` on `lane-final-3`, `top-final-3` |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.7% routed | `lane-place-3`, `make cell-mix` on `lane-final-3` |
@@ -82,7 +82,7 @@ of both levels through detailed routing and GDS, with the block's own clock root
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane with the latency fix through GDS, its
 hand-off views (written one corner a session) and a full sign-off run
-(`lane-final-3`, `lane-signoff-2`); the block against the routed lane's views
+(`lane-final-3`, `lane-signoff-2`), its timing ECO with every net routed again to GDS and views, and a second sign-off run with hold, clocks, drc and lvs passing (`lane-eco-3`, `lane-signoff-3`); the block against the routed lane's views
 through GDS and its sign-off run (`top-final-3`), with its IR drop, crossings,
 structure, macros, gate-level simulation and routing checks passing.
 
@@ -96,30 +96,21 @@ codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
 um).
 
 Open:
-- Lane sign-off (`lane-signoff-2`, rows in `signoff/pending`): setup -15.1 ps
-  (14 endpoints inside the merge), hold -25.3 ps at FF on the bank read data
-  inputs (180 endpoints), 89 transition misses, and one clock pin,
-  `merge_late_source[1]`, at 101.2 ps against the 60 ps clock transition limit.
-  That flop stands 45 um from any other register of its tree and was left on a
-  level-5 tree net; `clock_sinks.tcl` now gives such pins a leaf or a repeater.
-  The timing ECO (`lane-eco-1`) reached setup +8.3 ps and hold +11.8 ps at its
-  own parasitics, sized or buffered every transition miss and gave the clock pin
-  a repeater, and its DRT-1231 fallback now opens only the nets round the named
-  pin. Its routing takes 25 minutes and 25.5 GB an
-  iteration, as long as a first routing, and was stopped so that the block could
-  route: it must run again to the end, alone on the machine, followed by the
-  lane's finish, views and sign-off.
+- Lane sign-off (`lane-signoff-3`, rows in `signoff/pending`): setup -17.7 ps
+  at SS in `func_eol` (203 endpoints, from `merge_late_source[1]` into the merge's
+  beat entries) and 35 pins over the 90 ps transition limit at SS. The ECO's
+  repair had reached +8.2 ps, and routing every net again afterwards moved the
+  parasitics it had timed. The second round (`lane-eco-4`: changed nets only) was
+  routing at this commit; its finish, views and sign-off come after.
 - Block sign-off (`top-final-3`, rows in `signoff/pending`): setup -134.2 ps at SS
   in `func_eol` (243 endpoints), from lane 0's and lane 3's `tx_data` into the
   codeword slices in the column, across about 230 um of small repeaters that the
   placement parasitics had timed as met; from the slices to the transmit ports
   (-60 ps) and to the banks of lanes 0 and 3 (-75 ps). Hold misses at three scan
   inputs by 1.2 ps at FF, and 226 pins miss the 90 ps transition limit at SS.
-  The block's ECO (`make top-eco`, started after this run) sized 1,308 cells and
-  reached -23.3 ps at its own parasitics. Its routing met DRT-1231 on an untouched
-  cell, its fallback opened the 340 nets round that pin and began again, and it
-  was then stopped so that the sign-off run could finish: it has to run again,
-  alone on the machine.
+  The block's ECO (`top-eco-trials`) reached +5.2 ps setup and +5.3 ps hold
+  before routing; it has not been routed, and it must run again against the
+  lane's new views once the lane closes.
 - The flat skew of `clk_core` is 151.8 ps at SS against 100 ps (`make handoff`):
   lane 3's flops arrive up to 510.6 ps and lane 1's from 351.2 ps.
 - The two levels' detailed routing cannot run side by side here (21 to 25 GB each
