@@ -85,9 +85,5 @@ Every hold item passes (worst +5.0 ps), and the clock pin that
 ``clocks`` check fails only on its stale pending row, since removed. Sign-off's
 setup figure equals the ECO's own after extraction (-17.7 ps).
 
-A second round on this database (``lane-eco-4``: setup margin 10 ps, hold margin
-5 ps without breaking setup, changed nets only, at most 20 router iterations)
-reached setup +10.1 ps and hold +6.2 ps at its own estimates, with 9 transition
-misses left after its second setup pass; its routing of 1,217 changed and 402
-opened nets had 4,427 violations after the first iteration (19.7 minutes) and
-544 after the second, and was still running at the commit of this record.
+A second round on this database followed (``lane-eco-4``): setup -5.6 ps and 32
+transition misses after its routing.

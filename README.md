@@ -22,8 +22,9 @@ again (`lane-eco-3`: 0 routing violations, GDS, views) after its bank read data
 budget got a 100 ps minimum (commit 2c00752). Its full `signoff run`
 (`lane-signoff-3`, flow of 2c00752) passes hold, clocks, drc, lvs, gatesim,
 mutants and 18 more checks, and leaves setup (-17.7 ps, 203 endpoints in the
-merge) and 35 transition misses open. A second ECO round (`lane-eco-4`) reached
-+10.1 ps at its own estimates and was still routing at this commit. The block of
+merge) and 35 transition misses open. A second ECO round (`lane-eco-4`, changed
+nets only) routed clean and reached -5.6 ps setup and 32 transition misses at its
+own timer after extraction; its sign-off had not run at this commit. The block of
 commit 61c0fc8's RTL (`top-final-3`, flow of f8dcb8e) is at GDS against
 `lane-final-3`'s views; its `signoff run` fails on setup (-134.2 ps from lane 0's
 `tx_data` into the codeword slices), three hold endpoints (-1.2 ps at FF) and 226
@@ -100,8 +101,10 @@ Open:
   at SS in `func_eol` (203 endpoints, from `merge_late_source[1]` into the merge's
   beat entries) and 35 pins over the 90 ps transition limit at SS. The ECO's
   repair had reached +8.2 ps, and routing every net again afterwards moved the
-  parasitics it had timed. The second round (`lane-eco-4`: changed nets only) was
-  routing at this commit; its finish, views and sign-off come after.
+  parasitics it had timed. The second round (`lane-eco-4`: changed nets only)
+  reached -5.6 ps and 32 transition misses after routing: the placement
+  estimates of its changed nets were 15.7 ps optimistic. Its finish, views and
+  sign-off come after this commit.
 - Block sign-off (`top-final-3`, rows in `signoff/pending`): setup -134.2 ps at SS
   in `func_eol` (243 endpoints), from lane 0's and lane 3's `tx_data` into the
   codeword slices in the column, across about 230 um of small repeaters that the
