@@ -43,5 +43,24 @@ Findings
   25 ps on setup and a transition limit some 20% under the 90 ps for the repair's
   own check are the next settings to try, or the repair judged after a global
   route of the changed nets rather than from placement estimates.
-- The finish, views and sign-off of this database were started after the landing
-  commit of this record.
+
+Sign-off (lane-signoff-4)
+-------------------------
+
+Finish (fill, final report, GDS, 12 threads) 20:12 to 20:19, views (one corner a
+session) to 20:22, then ``signoff run signoff/ppk_lane.toml -j 8 --record``, 20:22
+to 20:53::
+
+   SIGNOFF OPEN ppk_lane (not signed off): 25 passed; open: slack, electrical
+   fail slew/func/SS: 32 pins over; worst _58078_/C 0.1168 ns (at most 0.09), _54307_/C 0.1167 ns (at most 0.09)
+   fail slew/func/TT: 19 pins over; worst _58078_/C 0.1134 ns (at most 0.09)
+   fail setup/func_eol/SS: -0.005645 ns (at least 0), u_locate.u_slot_memory.merge_late_source[0]$_DFF_P_/QN
+        to u_deliver.u_merge.u_beats.entries[1089]$_DFF_P_/D; 12 of 19278 endpoints miss, by 0.02144 ns in all
+   PASS  clocks       32 of 32 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+
+Sign-off's setup figure equals the ECO's own after extraction. Every check but
+slack (one item of 72) and electrical (12 transition items of 25) passes. The
+lane's views in ``build/flow/ppk_lane/views`` are now this database's; the block
+(``top-final-3``) was built against ``lane-final-3``'s.

@@ -23,8 +23,8 @@ budget got a 100 ps minimum (commit 2c00752). Its full `signoff run`
 (`lane-signoff-3`, flow of 2c00752) passes hold, clocks, drc, lvs, gatesim,
 mutants and 18 more checks, and leaves setup (-17.7 ps, 203 endpoints in the
 merge) and 35 transition misses open. A second ECO round (`lane-eco-4`, changed
-nets only) routed clean and reached -5.6 ps setup and 32 transition misses at its
-own timer after extraction; its sign-off had not run at this commit. The block of
+nets only) routed clean, and its `signoff run` (`lane-signoff-4`) is OPEN with 25
+checks passing: setup -5.6 ps (12 endpoints) and 32 transition misses remain. The block of
 commit 61c0fc8's RTL (`top-final-3`, flow of f8dcb8e) is at GDS against
 `lane-final-3`'s views; its `signoff run` fails on setup (-134.2 ps from lane 0's
 `tx_data` into the codeword slices), three hold endpoints (-1.2 ps at FF) and 226
@@ -47,11 +47,11 @@ below come from the runs and commits named beside them.
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-3` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-2` and `lane-final-3` | `make scan-shift` (fefde54) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
-| Lane sign-off | SIGNOFF PASS | FAIL: 24 passed; slack and electrical open in `signoff/pending`; clocks failed only on its stale pending row, since removed | `lane-signoff-3` (2c00752, lane RTL bd4d6d9) |
-| Lane setup slack, SS `func_eol` | 0 ps | -17.7 ps, 203 endpoints inside the merge (-15.1 ps in `lane-signoff-2`) | `lane-signoff-3` |
-| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +5.0 ps (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-3` |
-| Lane data transition | at most 90 ps | 35 pins over at SS, worst 116.6 ps (89 in `lane-signoff-2`) | `lane-signoff-3` |
-| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-3` |
+| Lane sign-off | SIGNOFF PASS | OPEN: 25 passed; slack and electrical open in `signoff/pending` | `lane-signoff-4` (2c00752, lane RTL bd4d6d9) |
+| Lane setup slack, SS `func_eol` | 0 ps | -5.6 ps, 12 endpoints inside the merge (-17.7 ps in `lane-signoff-3`) | `lane-signoff-4` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +6.1 ps (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-4` |
+| Lane data transition | at most 90 ps | 32 pins over at SS, worst 116.8 ps (35 in `lane-signoff-3`, 89 in `lane-signoff-2`) | `lane-signoff-4` |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-4` |
 | Lane detailed routing | no violations | 0 after 7 iterations of the ECO's full routing (1 h 1 min on 14 threads, 26.8 GB) | `lane-eco-3` |
 | Lane cells | 26,000 planned | 76,806 after the ECO (taps, fill and decap left out); 74,629 in `lane-final-3` | `lane-eco-3` |
 | SLVT share | at most 28% | lane 11.75%, block 11.58% | `make cell-mix` on `lane-final-3`, `top-final-3` |
@@ -97,14 +97,14 @@ codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
 um).
 
 Open:
-- Lane sign-off (`lane-signoff-3`, rows in `signoff/pending`): setup -17.7 ps
+- Lane sign-off (`lane-signoff-3` and `-4`, rows in `signoff/pending`): setup -17.7 ps
   at SS in `func_eol` (203 endpoints, from `merge_late_source[1]` into the merge's
   beat entries) and 35 pins over the 90 ps transition limit at SS. The ECO's
   repair had reached +8.2 ps, and routing every net again afterwards moved the
   parasitics it had timed. The second round (`lane-eco-4`: changed nets only)
-  reached -5.6 ps and 32 transition misses after routing: the placement
-  estimates of its changed nets were 15.7 ps optimistic. Its finish, views and
-  sign-off come after this commit.
+  reached -5.6 ps (12 endpoints) and 32 transition misses at sign-off
+  (`lane-signoff-4`): the placement estimates of its changed nets were 15.7 ps
+  optimistic. Every other lane check passes there.
 - Block sign-off (`top-final-3`, rows in `signoff/pending`): setup -134.2 ps at SS
   in `func_eol` (243 endpoints), from lane 0's and lane 3's `tx_data` into the
   codeword slices in the column, across about 230 um of small repeaters that the
