@@ -60,6 +60,12 @@ to 20:53::
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
 
+A read of ``6_final.odb`` for the pins over the limit: ``_58078_/C`` (116.8 ps)
+is one of 23 loads of ``eco_slew_net_4_040279``, driven by the ECO's BUFx12f
+placed at the old driver; ``_55200_/C`` is one of 6 loads of another ECO
+buffer (BUFx8). A stronger buffer at the driver does not mend a long net's far
+loads: such a net needs its loads split between buffers placed among them.
+
 Sign-off's setup figure equals the ECO's own after extraction. Every check but
 slack (one item of 72) and electrical (12 transition items of 25) passes. The
 lane's views in ``build/flow/ppk_lane/views`` are now this database's; the block
