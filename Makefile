@@ -15,14 +15,15 @@ OPENROAD ?= openroad
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ppk_lane/config.mk WORK_HOME=$(BUILD)/ppk_lane
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/serin_ppk/config.mk WORK_HOME=$(BUILD)/serin_ppk PPK_LANE_VIEWS=$(BUILD)/ppk_lane/views
+TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/serin_ppk/config.mk WORK_HOME=$(BUILD)/serin_ppk PPK_LANE_VIEWS=$(LANE_VIEWS)
 LANE_RESULTS = $(BUILD)/ppk_lane/results/asap7/ppk_lane/base
 LANE_REPORTS = $(BUILD)/ppk_lane/reports/asap7/ppk_lane/base
 LANE_LOGS = $(BUILD)/ppk_lane/logs/asap7/ppk_lane/base
 TOP_RESULTS = $(BUILD)/serin_ppk/results/asap7/serin_ppk/base
 TOP_REPORTS = $(BUILD)/serin_ppk/reports/asap7/serin_ppk/base
 TOP_LOGS = $(BUILD)/serin_ppk/logs/asap7/serin_ppk/base
-LANE_VIEWS = $(BUILD)/ppk_lane/views
+# The lane's views, which the top reads (LANE_VIEWS=... builds the top against another set)
+LANE_VIEWS ?= $(BUILD)/ppk_lane/views
 
 # Stage that the lane's views are written from (6_final once routed)
 ABSTRACT_SOURCE ?= 6_final
@@ -54,6 +55,10 @@ lane-route: lane-cts
 # Timing ECO on the routed lane (flow/scripts/eco.tcl): transition, setup and hold repaired on
 # parasitics extracted in a session of their own, every signal net routed again from its guide. 5_3_fillcell.odb keeps the routed
 # database from before it, and the result becomes 5_route.odb, which the finish stage reads.
+# Margins: setup is repaired to 25 ps and transitions to 80% of the limit, since lane-eco-4's
+# estimates of changed nets came out 15.7 ps optimistic in setup and with 9 transition misses
+# against 32 after extraction; hold to 10 ps without breaking setup (lane-eco-4 held +6.1 ps
+# after routing with 5 ps, its estimate +6.2 ps).
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
 	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
@@ -66,6 +71,7 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.t
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco.txt \
+	  PPK_ECO_SETUP_MARGIN=25 PPK_ECO_HOLD_MARGIN=10 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
 	  PPK_ECO_SECOND_PASS=1 PPK_ECO_REROUTE_ALL=1 \
 	  PPK_ECO_ACCESS_PINS='u_deliver.u_requests.entries?65??_DFF_P_/SE'
 

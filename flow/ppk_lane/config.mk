@@ -23,6 +23,12 @@ export PPK_UTILIZATION = 53
 # Placement
 export PLACE_DENSITY = 0.62
 
+# Timing repair
+# Setup is repaired to 20 ps over zero at the clock tree and global routing: lane-final-3 lost
+# 13.5 ps between global routing (-1.6 ps) and detailed routing (-15.1 ps), and its ECO's
+# placement estimates of changed nets came out 15.7 ps optimistic (lane-eco-4).
+export SETUP_SLACK_MARGIN = 20
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

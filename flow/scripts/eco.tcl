@@ -17,7 +17,9 @@
 # PPK_ECO_CHAIN_MIN (fewest buffers in a chain, default 4), PPK_ECO_HOLD_KEEP_SETUP (1: hold
 # repair may not break setup), PPK_ECO_SKEW_PINS and PPK_ECO_SKEW_CELL (clock pins that get a
 # delay buffer, and its cell), PPK_ECO_SECOND_PASS (1: setup and hold repaired again after the
-# transition repair) and
+# transition repair), PPK_ECO_SLEW_TARGET (share of the transition limit that the transition
+# repair works to, default 1.0), PPK_ECO_SLEW_SPAN (widest group of loads, half perimeter, that
+# one buffer drives, default 20 um), PPK_ECO_SLEW_VT (threshold voltage of its buffers, default L),
 # PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
 # PPK_ECO_REROUTE_ALL (1: every signal net is routed again from its guide, not only the changed
 # ones) and DETAILED_ROUTE_END_ITERATION (last router iteration).
@@ -183,11 +185,82 @@ proc ppk_larger_buffer {master} {
   return "[lindex $::ppk_buffer_steps [expr {$index + 1}]]_$vt"
 }
 
+# A pin's place in microns, or "" (ports and pins without a database twin)
+proc ppk_pin_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split loads {pin x y} into groups by halving the longer side of their bounding box, until a
+# group spans at most span_um (half perimeter) and has at most count loads
+proc ppk_split_loads {loads span_um count} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ($width + $height <= $span_um && [llength $loads] <= $count)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [ppk_split_loads [lrange $sorted 0 [expr {$half - 1}]] $span_um $count] \
+                 [ppk_split_loads [lrange $sorted $half end] $span_um $count]]
+}
+
+proc ppk_centroid {loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1]}]
+    set y [expr {$y + [lindex $load 2]}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+proc ppk_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# A buffer driving the given load pins, at xy, named for the round
+proc ppk_slew_buffer {net loads xy round index} {
+  set vt [ppk_env PPK_ECO_SLEW_VT L]
+  set cell [expr {[llength $loads] > 6 ? "BUFx6f_ASAP7_75t_$vt" : "BUFx4f_ASAP7_75t_$vt"}]
+  set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+  if {$lib_cell eq ""} {
+    error "ECO: buffer cell $cell is not in the libraries read"
+  }
+  set buffer [insert_buffer -buffer_cell $lib_cell \
+    -load_pins [lmap load $loads {lindex $load 0}] -location $xy -buffer_name "eco_slew_${round}_$index" \
+    -net_name "eco_slew_net_${round}_$index"]
+  set new_net [[$buffer find_pin Y] net]
+  est::estimate_parasitic_net $new_net
+  # The round's list of violators was taken before this net existed: its loads are judged again
+  # in the next round, on the new net's estimate
+  dict set ::ppk_slew_done [get_full_name $new_net] 1
+  return $buffer
+}
+
+# Transition repair of one round
+# A net over its limit is mended by where its loads lie. Loads spread over more than 20 um
+# (PPK_ECO_SLEW_SPAN) or more than 12 loads are split into groups, and each group more than
+# 8 um from the driver gets a buffer at its centre (a lone load, halfway to it). A net whose
+# loads lie together far from the driver (25 um or more) gets a repeater halfway. Otherwise a driving buffer is sized up, or another driver gets a strong
+# buffer beside it. In lane-eco-4 the repair only sized up or added buffers at the driver: a
+# BUFx12f at the driver of a 23-load net left its far loads at up to 116.8 ps after routing.
+# The driver's net is estimated from its placement once changed (with its extracted long wire
+# left on, the next round buffered it again).
+set ::ppk_slew_split 0
+set ::ppk_slew_repeaters 0
 proc ppk_fix_slew {round} {
   set sized 0
   set buffered 0
   set left 0
-  set done [dict create]
+  set ::ppk_slew_done [dict create]
   foreach name [ppk_slew_violators] {
     # Take a port's net by its name, since get_nets -of_objects accepts no port (STA-0100)
     set pin [get_pins -quiet $name]
@@ -202,56 +275,111 @@ proc ppk_fix_slew {round} {
       incr left
       continue
     }
-    if {$net eq "" || [dict exists $done [get_full_name $net]]} {
+    if {[dict exists $::ppk_slew_done [get_full_name $net]]} {
       continue
     }
-    dict set done [get_full_name $net] 1
+    dict set ::ppk_slew_done [get_full_name $net] 1
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    set larger ""
+    set driver_xy ""
     if {[llength $driver] == 1} {
-      set inst [get_cells -of_objects $driver]
-      set larger [ppk_larger_buffer [get_property [get_lib_cells -of_objects $inst] name]]
+      set driver_xy [ppk_pin_xy $driver]
     }
-    if {$larger ne ""} {
-      replace_cell $inst [lindex [get_lib_cells */$larger] 0]
-      incr sized
-    } else {
-      # A strong buffer beside the driver, which then drives a short wire only, named for the
-      # round. (With a buffer beside the loads and the driver's net left with its extracted
-      # parasitics, such nets on the block got a new buffer each round, four in a row, 110 ps.)
-      set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
-      if {[llength $loads] == 0} {
-        incr left
-        continue
+    set loads [list]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set xy [ppk_pin_xy $load]
+      if {$xy ne ""} {
+        lappend loads [list $load {*}$xy]
       }
-      set location [list]
-      if {[llength $driver] == 1} {
-        set iterm [sta::sta_to_db_pin $driver]
-        if {$iterm ne "NULL"} {
-          set box [$iterm getBBox]
-          set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-          set location [list -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                                             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+    }
+    if {[llength $loads] == 0} {
+      incr left
+      continue
+    }
+    if {$driver_xy eq ""} {
+      set driver_xy [ppk_centroid $loads]
+    }
+    set groups [ppk_split_loads $loads [ppk_env PPK_ECO_SLEW_SPAN 20.0] 12]
+    set far_groups [list]
+    foreach group $groups {
+      if {[ppk_distance [ppk_centroid $group] $driver_xy] > 8.0} {
+        lappend far_groups $group
+      }
+    }
+    set changed 0
+    if {[llength $groups] > 1 && [llength $far_groups] > 0} {
+      foreach group $far_groups {
+        # A lone load gets its buffer halfway to it: beside the load it would only add a delay
+        set xy [ppk_centroid $group]
+        if {[llength $group] == 1} {
+          set xy [list [expr {([lindex $xy 0] + [lindex $driver_xy 0]) / 2.0}] \
+                       [expr {([lindex $xy 1] + [lindex $driver_xy 1]) / 2.0}]]
         }
+        ppk_slew_buffer $net $group $xy $round $buffered
+        incr buffered
+        incr ::ppk_slew_split
+        set changed 1
       }
-      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] \
-        -load_pins $loads {*}$location -buffer_name "eco_slew_${round}_$buffered" \
-        -net_name "eco_slew_net_${round}_$buffered"]
-      # Both nets are estimated from their placement: the driver's net kept its extracted long
-      # wire otherwise, and the next round buffered it again
-      est::estimate_parasitic_net $net
-      est::estimate_parasitic_net [[$buffer find_pin Y] net]
+    } elseif {[llength $groups] == 1 && [ppk_distance [ppk_centroid $loads] $driver_xy] >= 25.0} {
+      set centre [ppk_centroid $loads]
+      set half [list [expr {([lindex $centre 0] + [lindex $driver_xy 0]) / 2.0}] \
+                     [expr {([lindex $centre 1] + [lindex $driver_xy 1]) / 2.0}]]
+      ppk_slew_buffer $net $loads $half $round $buffered
       incr buffered
+      incr ::ppk_slew_repeaters
+      set changed 1
+    } else {
+      set larger ""
+      if {[llength $driver] == 1} {
+        set inst [get_cells -of_objects $driver]
+        set larger [ppk_larger_buffer [get_property [get_lib_cells -of_objects $inst] name]]
+      }
+      if {$larger ne ""} {
+        replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+        incr sized
+        set changed 1
+      } elseif {[llength $loads] == 1 && [string match "eco_slew_*" \
+                  [get_full_name [get_cells -of_objects [lindex $loads 0 0]]]]} {
+        # The driver's own output is over the target with one of these buffers beside it: another
+        # buffer would only lengthen the chain
+        incr left
+      } else {
+        ppk_slew_buffer $net $loads $driver_xy $round $buffered
+        incr buffered
+        set changed 1
+      }
+    }
+    if {$changed} {
+      est::estimate_parasitic_net $net
     }
   }
-  puts "ECO transition round $round: $sized buffers sized up, $buffered buffers added, $left pins not mended"
+  puts "ECO transition round $round: $sized buffers sized up, $buffered buffers added, $left pins not mended\
+    (so far $::ppk_slew_split buffers among split loads, $::ppk_slew_repeaters halfway repeaters)"
   return [expr {$sized + $buffered}]
 }
 
+# PPK_ECO_SLEW_TARGET (default 1.0) scales the design's transition limit during this repair:
+# the repair works on estimated wires, which routing lengthens (lane-eco-4: 9 misses at its
+# estimates, 32 after extraction). The limit is read from PPK_SDC and set back afterwards, so
+# the written SDC keeps it.
+set slew_target [ppk_env PPK_ECO_SLEW_TARGET 1.0]
+set slew_limit ""
+if {$slew_target != 1.0} {
+  set fh [open $::env(PPK_SDC)]
+  set sdc_text [read $fh]
+  close $fh
+  if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc_text -> slew_limit]} {
+    error "ECO: PPK_ECO_SLEW_TARGET is set, but $::env(PPK_SDC) sets no transition limit on the design"
+  }
+  set_max_transition [expr {$slew_limit * $slew_target}] [current_design]
+  puts "ECO transition repair to [expr {$slew_limit * $slew_target}] (limit $slew_limit)"
+}
 for {set round 0} {$round < 6} {incr round} {
   if {[ppk_fix_slew $round] == 0} {
     break
   }
+}
+if {$slew_limit ne ""} {
+  set_max_transition $slew_limit [current_design]
 }
 
 # Setup and hold once more, since the transition repair and the moved clock pins change delays
