@@ -79,7 +79,9 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
   set hot [dict create]
   set apart [dict create]
   set apart_nets [dict create]
+  set arrival_of [dict create]
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
+    dict set arrival_of [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew <= $limit_ps} { continue }
     set iterm [sta::sta_to_db_pin $pin]
@@ -127,11 +129,38 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
     dict set apart_nets [$net getName] $net
   }
 
-  # Give the pins of each net that have no leaf buffer within 15 um one chain of repeaters
-  # from the net's driver to their centre, one each 25 um
+  # Give the pins of each net that have no leaf buffer within 15 um one chain of repeaters, one
+  # each 25 um, to their centre from the buffer of their tree whose output, with the chain's
+  # stages at about 30 ps each, gives the arrival nearest to that of the net's other registers
+  # (or of its driver's output). Chained from their own net's driver, as before, the lane's
+  # u_locate.u_slot_memory.merge_late_source[1] got four stages below its leaf and was clocked
+  # 416.7 ps after the pin against 271 ps at the flops it launches to, the lane's worst setup
+  # path at global routing (-4.9 ps).
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  set stage_ps 30.0
   dict for {name iterms} $apart {
     set net [dict get $apart_nets $name]
+    set cx 0
+    set cy 0
+    set names {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      incr cx $x
+      incr cy $y
+      lappend names [[$iterm getInst] getName]
+    }
+    set cx [expr {$cx / [llength $iterms]}]
+    set cy [expr {$cy / [llength $iterms]}]
+    # The arrival to match
+    set total 0.0
+    set count 0
+    foreach other [ppk_register_sinks $net] {
+      set other_name [[$other getInst] getName]
+      if {[lsearch -exact $names $other_name] < 0 && [dict exists $arrival_of $other_name]} {
+        set total [expr {$total + [dict get $arrival_of $other_name]}]
+        incr count
+      }
+    }
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
@@ -141,18 +170,46 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
     if {$driver eq ""} {
       error "clock_sinks: [$net getName] has no driver"
     }
-    lassign [$driver getAvgXY] ok dx dy
-    set cx 0
-    set cy 0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] ok x y
-      incr cx $x
-      incr cy $y
+    if {$count > 0} {
+      set target [expr {$total / $count}]
+    } else {
+      set out [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      if {[llength $out] != 1} {
+        error "clock_sinks: [$net getName] has no other register and its driver's pin is not found"
+      }
+      set target [get_property $out arrival_max_rise]
     }
-    set cx [expr {$cx / [llength $iterms]}]
-    set cy [expr {$cy / [llength $iterms]}]
+    # The tap: a buffer output of the same tree (the pins' own net among them)
+    set best ""
+    set best_error ""
+    foreach candidate [concat [list [ppk_net_above $net]] [ppk_nets_below [ppk_net_above $net]]] {
+      foreach other [$candidate getITerms] {
+        if {![$other isOutputSignal]} { continue }
+        set inst [$other getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+        set out [get_pins -quiet [$inst getName]/Y]
+        if {[llength $out] != 1} { continue }
+        lassign [$other getAvgXY] ok ox oy
+        set candidate_stages [expr {max(1, int(ceil((abs($cx - $ox) + abs($cy - $oy)) / (25.0 * $dbu))))}]
+        set estimate [expr {[get_property $out arrival_max_rise] + $candidate_stages * $stage_ps}]
+        set error [expr {abs($estimate - $target)}]
+        if {$best_error eq "" || $error < $best_error} {
+          set best [list $candidate $other $estimate]
+          set best_error $error
+        }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best tap driver estimate
+      puts [format "clock_sinks: pins of %s tapped from %s, about %.1f ps against %.1f ps" \
+        $name [$tap getName] $estimate $target]
+    } else {
+      set tap $net
+    }
+    lassign [$driver getAvgXY] ok dx dy
     set stages [expr {max(1, int(ceil((abs($cx - $dx) + abs($cy - $dy)) / (25.0 * $dbu))))}]
-    set input $net
+    set input $tap
+    dict set changed [$tap getName] $tap
     for {set stage 1} {$stage <= $stages} {incr stage} {
       # Skip the names that an earlier stage gave
       while {[$block findInst "clkbuf_sink_$::ppk_sink_count"] ne "NULL"} {
