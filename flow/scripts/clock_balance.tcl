@@ -50,6 +50,55 @@ if {![regexp {pin\("clk_core"\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\
   error "clock_balance: no max_clock_tree_path on clk_core in the lane's slow view"
 }
 set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == ppk_lane" *] -filter "name == clk_core"]
+
+# Bring the lanes' clock pins to the latest of them
+# The branches give every lane pin the same number of stages, but the stages to lanes 0 and 3
+# drive 70 um of wire each and the pads of lanes 1 and 2 none, so lanes 0 and 3 were clocked
+# about 30 ps later, and the flat skew of top-final-3 (151.8 ps at SS) ran from lane 3's flops
+# to lane 1's. Each earlier lane pin gets delay buffers of its own beside it.
+set latest 0.0
+foreach pin $lane_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+foreach pin $lane_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set lane [$iterm getInst]
+  # Beside the net's driver, which the branch put in the channel by the pin
+  set x ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      lassign [[$other getInst] getLocation] x y
+    }
+  }
+  if {$x eq ""} {
+    error "clock_balance: the net of [get_full_name $pin] has no driving cell"
+  }
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  for {set round 0} {$round < 3} {incr round} {
+    set count [expr {int(($latest - [get_property $pin arrival_max_rise]) / $stage_delay + 0.5)}]
+    if {$count <= 0} {
+      break
+    }
+    set net [$iterm getNet]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_lane_[$lane getName]_${round}_$stage"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "clkbuf_lane_[$lane getName]_${round}_${stage}_net"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+    }
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+  }
+}
+foreach pin $lane_pins {
+  puts [format "clock_balance: %s at %.1f ps (latest %.1f ps)" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] $latest]
+}
+
 set target [expr {[ppk_mean_arrival $lane_pins] + $insertion - 25.0}]
 puts [format "clock_balance: lane pins %.1f ps, lane insertion %.1f ps, target %.1f ps" [ppk_mean_arrival $lane_pins] $insertion $target]
 

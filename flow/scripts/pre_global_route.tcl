@@ -9,6 +9,23 @@ repair_design -max_wire_length 50 -slew_margin 10
 
 detailed_placement
 
+# Lay long repeater chains again (the block only, rebuild_chains.tcl)
+# PPK_GRT_CHAINS gives the setup slack in ps, at placement parasitics, under which a path's
+# chains of four or more single-load buffers are laid again with BUFx6f every 45 um (under
+# the 50 um wire limit above, so that the repair leaves them alone). Global
+# routing of the block put lane 0's tx_data through 19 BUFx2 and BUFx3 over 265 um into the
+# codeword slices, -156.6 ps at global-route parasitics where placement had timed -26.5 ps
+# (top-place-8).
+if {[info exists ::env(PPK_GRT_CHAINS)]} {
+  source $::env(FLOW_SCRIPTS)/rebuild_chains.tcl
+  estimate_parasitics -placement
+  puts "pre_global_route: setup [format %.1f [sta::worst_slack -max]] ps before the chains"
+  ppk_rebuild_chains $::env(PPK_GRT_CHAINS) 45 BUFx6f_ASAP7_75t_L 4 5000 1
+  detailed_placement
+  estimate_parasitics -placement
+  puts "pre_global_route: setup [format %.1f [sta::worst_slack -max]] ps after the chains"
+}
+
 # Take buffers off the lanes' far sides (the block only, lane_crossings.tcl)
 # The legalizer puts repair buffers that land on a lane into the channels beside it, so the
 # nets are searched once the buffers are legal, and legalized again after the moves.
@@ -50,3 +67,8 @@ if {[info exists ::env(PPK_CLOCK_NDR_OFF)]} {
   }
   puts "pre_global_route: non-default rule taken off $cleared clock nets"
 }
+
+# Estimate every net once more after the edits above
+# The flow's repair at global routing otherwise stops with EST-0104 (inconsistent parasitics
+# state) on nets edited here without the estimator (top-place-8).
+estimate_parasitics -placement

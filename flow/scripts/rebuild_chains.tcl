@@ -15,6 +15,9 @@
 #   them again.
 #
 # Hold on these paths is repaired afterwards by the ECO's hold repair, as for any other path.
+#
+# Before global routing (pre_global_route.tcl, PPK_GRT_CHAINS), the same is done at placement
+# parasitics, with reestimate = 1.
 
 proc ppk_chain_is_buffer {inst} {
   set cell [$inst liberty_cell]
@@ -53,7 +56,7 @@ proc ppk_chain_fanout {pin} {
   return $count
 }
 
-proc ppk_rebuild_chains {slack_limit seg_um cell min_count max_paths} {
+proc ppk_rebuild_chains {slack_limit seg_um cell min_count max_paths {reestimate 0}} {
   # Collect the chains first, since removing buffers changes the paths
   set chains [dict create]
   set path_ends [find_timing_paths -path_delay max -group_path_count $max_paths \
@@ -158,6 +161,11 @@ proc ppk_rebuild_chains {slack_limit seg_um cell min_count max_paths} {
       }
     }
     incr removed [llength $names]
+    # With estimated parasitics, the resizer refuses to insert buffers while the deleted cells'
+    # nets are left unestimated (EST-0104), so reestimate = 1 estimates the placement again
+    if {$reestimate} {
+      estimate_parasitics -placement
+    }
     set load_net [$load net]
     if {$load_net eq "NULL"} {
       error "rebuild_chains: [get_full_name $load] lost its net"

@@ -26,6 +26,11 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 
+# Timing repair
+# Setup is repaired to 20 ps over zero at the clock tree: top-final-3 met setup there (0.0 ps)
+# and came to sign-off at -134.2 ps.
+export SETUP_SLACK_MARGIN = 20
+
 # Clock tree
 # The block builds its own root, lane branches and column trunk ahead of the tree builder.
 export PPK_CLOCK_TRUNK = 1
@@ -42,8 +47,10 @@ export PPK_VERTICAL_ADJUSTMENT = M3 0.15 M5 0.05 M7 0.05
 export PPK_CLOCK_NDR_OFF = 1
 # Buffers between which a net must go round a lane move into the strip (pre_global_route.tcl).
 export PPK_LANE_CROSSINGS = 1
-# No repair at global-route parasitics. The block's setup misses are the lanes' bank addresses to
-# the far banks (-395 ps after the tree's repair), which no resizing reaches, and in top-route-3 the
-# repair at global route was still checking 57,000 nets after 20 minutes. Timing is repaired on the
-# routed database instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Long repeater chains on paths under 60 ps of setup slack at placement are laid again before
+# global routing (pre_global_route.tcl), and the flow's repair then runs at global-route
+# parasitics. On top-place-8's global routing the chains took setup from -156.6 to -51.4 ps, and
+# setup repair at global-route parasitics to -0.4 ps. (Without the chains, in top-route-3, that
+# repair was still checking 57,000 nets after 20 minutes, so it had been left out.)
+export PPK_GRT_CHAINS = 60
+export SKIP_INCREMENTAL_REPAIR = 0
