@@ -59,10 +59,14 @@ lane-route: lane-cts
 # estimates of changed nets came out 15.7 ps optimistic in setup and with 9 transition misses
 # against 32 after extraction; hold to 10 ps without breaking setup (lane-eco-4 held +6.1 ps
 # after routing with 5 ps, its estimate +6.2 ps).
+# A second round repairs what the first left after its routing, on that routing's extraction,
+# and routes only the nets that it changes: lane-final-4's first round ended at +19.4 ps setup
+# and +4.8 ps hold with 19 pins over the transition limit, most of them at its own new buffers'
+# inputs and at output ports.
 lane-eco: lane-route
-	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_4_eco.odb
-	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
-	cp $(LANE_RESULTS)/5_4_eco.sdc $(LANE_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_5_eco.odb
+	cp $(LANE_RESULTS)/5_5_eco.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_5_eco.sdc $(LANE_RESULTS)/5_route.sdc
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/clock_sinks.tcl
@@ -74,6 +78,14 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.t
 	  PPK_ECO_SETUP_MARGIN=25 PPK_ECO_HOLD_MARGIN=10 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
 	  PPK_ECO_SECOND_PASS=1 PPK_ECO_REROUTE_ALL=1 \
 	  PPK_ECO_ACCESS_PINS='u_deliver.u_requests.entries?65??_DFF_P_/SE'
+
+$(LANE_RESULTS)/5_5_eco.odb: $(LANE_RESULTS)/5_4_eco.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+	cp $(LANE_RESULTS)/5_4_eco_after.spef $(LANE_RESULTS)/5_5_eco.spef
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  PPK_ECO_IN=5_4_eco.odb PPK_ECO_SDC=5_4_eco.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_5_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco2.txt \
+	  PPK_ECO_SETUP_MARGIN=25 PPK_ECO_HOLD_MARGIN=10 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
+	  PPK_ECO_SECOND_PASS=1 DETAILED_ROUTE_END_ITERATION=20
 
 lane-final: lane-eco
 	$(LANE) finish

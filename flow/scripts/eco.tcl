@@ -172,17 +172,35 @@ proc ppk_slew_violators {} {
   return [lsort -unique $pins]
 }
 
-# The next larger buffer of the same threshold voltage
-set ::ppk_buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
-proc ppk_larger_buffer {master} {
-  if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> size vt]} {
+# The next larger cell of the same function and threshold voltage, by area, that the flow may
+# use (DONT_USE_CELLS), or "". Cells of one function share the name before the drive
+# (NAND2x1, NAND2x1p5, NAND2x2). (sta::find_equiv_cells crashed here on the example design.)
+proc ppk_larger_cell {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_(ASAP7_75t_[A-Z]+)$} $master -> function vt]} {
     return ""
   }
-  set index [lsearch -exact $::ppk_buffer_steps $size]
-  if {$index < 0 || $index + 1 >= [llength $::ppk_buffer_steps]} {
+  set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$lib_cell eq ""} {
     return ""
   }
-  return "[lindex $::ppk_buffer_steps [expr {$index + 1}]]_$vt"
+  set area [get_property $lib_cell area]
+  set best ""
+  set best_area ""
+  foreach other [get_lib_cells -quiet */${function}x*_$vt] {
+    set name [get_property $other name]
+    if {![regexp "^${function}x\[0-9p\]+f?_${vt}\$" $name]} { continue }
+    set usable 1
+    foreach pattern [ppk_env DONT_USE_CELLS ""] {
+      if {[string match $pattern $name]} { set usable 0 }
+    }
+    if {!$usable} { continue }
+    set other_area [get_property $other area]
+    if {$other_area > $area && ($best eq "" || $other_area < $best_area)} {
+      set best $name
+      set best_area $other_area
+    }
+  }
+  return $best
 }
 
 # A pin's place in microns, or "" (ports and pins without a database twin)
@@ -249,9 +267,11 @@ proc ppk_slew_buffer {net loads xy round index} {
 # A net over its limit is mended by where its loads lie. Loads spread over more than 20 um
 # (PPK_ECO_SLEW_SPAN) or more than 12 loads are split into groups, and each group more than
 # 8 um from the driver gets a buffer at its centre (a lone load, halfway to it). A net whose
-# loads lie together far from the driver (25 um or more) gets a repeater halfway. Otherwise a driving buffer is sized up, or another driver gets a strong
-# buffer beside it. In lane-eco-4 the repair only sized up or added buffers at the driver: a
-# BUFx12f at the driver of a 23-load net left its far loads at up to 116.8 ps after routing.
+# loads lie together far from the driver (25 um or more) gets a repeater halfway. Otherwise the
+# driver is sized up (the next larger cell of its function and threshold voltage), or gets a
+# strong buffer beside it. In lane-eco-4 the repair only sized up or added buffers at the
+# driver: a BUFx12f at the driver of a 23-load net left its far loads at up to 116.8 ps after
+# routing.
 # The driver's net is estimated from its placement once changed (with its extracted long wire
 # left on, the next round buffered it again).
 set ::ppk_slew_split 0
@@ -292,7 +312,20 @@ proc ppk_fix_slew {round} {
       }
     }
     if {[llength $loads] == 0} {
-      incr left
+      # A net that drives output ports only (their loads come from the constraints): its
+      # driving buffer is sized up. In lane-final-4 the repair had left ring_out_data[0] at
+      # 102 ps, since it looked for cell pins among the loads only.
+      set larger ""
+      if {[llength $driver] == 1} {
+        set inst [get_cells -of_objects $driver]
+        set larger [ppk_larger_cell [get_property [get_lib_cells -of_objects $inst] name]]
+      }
+      if {$larger ne ""} {
+        replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+        incr sized
+      } else {
+        incr left
+      }
       continue
     }
     if {$driver_xy eq ""} {
@@ -331,7 +364,7 @@ proc ppk_fix_slew {round} {
       set larger ""
       if {[llength $driver] == 1} {
         set inst [get_cells -of_objects $driver]
-        set larger [ppk_larger_buffer [get_property [get_lib_cells -of_objects $inst] name]]
+        set larger [ppk_larger_cell [get_property [get_lib_cells -of_objects $inst] name]]
       }
       if {$larger ne ""} {
         replace_cell $inst [lindex [get_lib_cells */$larger] 0]
@@ -352,7 +385,7 @@ proc ppk_fix_slew {round} {
       est::estimate_parasitic_net $net
     }
   }
-  puts "ECO transition round $round: $sized buffers sized up, $buffered buffers added, $left pins not mended\
+  puts "ECO transition round $round: $sized cells sized up, $buffered buffers added, $left pins not mended\
     (so far $::ppk_slew_split buffers among split loads, $::ppk_slew_repeaters halfway repeaters)"
   return [expr {$sized + $buffered}]
 }
