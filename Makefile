@@ -63,10 +63,12 @@ lane-route: lane-cts
 # and routes only the nets that it changes: lane-final-4's first round ended at +19.4 ps setup
 # and +4.8 ps hold with 19 pins over the transition limit, most of them at its own new buffers'
 # inputs and at output ports.
+# Where the second round's routing ends with violations, the nets round them are routed again
+# (flow/scripts/route_fix.tcl; lane-final-4's second round stopped at 9).
 lane-eco: lane-route
-	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_5_eco.odb
-	cp $(LANE_RESULTS)/5_5_eco.odb $(LANE_RESULTS)/5_route.odb
-	cp $(LANE_RESULTS)/5_5_eco.sdc $(LANE_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_6_fix.odb
+	cp $(LANE_RESULTS)/5_6_fix.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_6_fix.sdc $(LANE_RESULTS)/5_route.sdc
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/clock_sinks.tcl
@@ -86,6 +88,11 @@ $(LANE_RESULTS)/5_5_eco.odb: $(LANE_RESULTS)/5_4_eco.odb flow/scripts/eco.tcl fl
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_5_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco2.txt \
 	  PPK_ECO_SETUP_MARGIN=25 PPK_ECO_HOLD_MARGIN=10 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
 	  PPK_ECO_SECOND_PASS=1 DETAILED_ROUTE_END_ITERATION=20
+
+$(LANE_RESULTS)/5_6_fix.odb: $(LANE_RESULTS)/5_5_eco.odb flow/scripts/route_fix.tcl
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix \
+	  PPK_FIX_IN=5_5_eco.odb PPK_FIX_SDC=5_5_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_6_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix.txt
 
 lane-final: lane-eco
 	$(LANE) finish
