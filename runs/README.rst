@@ -46,6 +46,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-signoff-3``       bd4d6d9   sign-off     -17.7     -1.38        +5.0    --        0     FAIL: setup and 35 transitions; hold, drc, lvs pass
 ``lane-eco-4``           bd4d6d9   ECO, det rt  -5.6      --           +6.1    --        0     second round, 1,619 nets routed again, 32 transitions
 ``lane-signoff-4``       bd4d6d9   sign-off     -5.6      -0.02        +6.1    --        0     OPEN: setup and 32 transitions; 25 checks pass
+``top-place-8``          61c0fc8   global rt.   -28.9     -0.03        +10.1   0         --    chains laid again, repair at global routing (-156.6 ps without)
+``lane-final-4``         61c0fc8   ECO, det rt  +10.7     0.00         +7.0    --        0     rebuilt; two ECO rounds and a route fix, 2 transitions
+``lane-signoff-5``       61c0fc8   sign-off     +10.7     0.00         +7.0    --        0     OPEN: 26 checks pass, 2 transition misses
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -62,4 +65,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `eco-trial <eco_trial.rst>`_, `lane-route-2 <lane_route_2.rst>`_,
 `lane-final-3 <lane_final_3.rst>`_ (with ``lane-signoff-2``), `top-final-2 <top_final_2.rst>`_,
 `top-place-7 <top_place_7.rst>`_, `lane-eco-1 <lane_eco_1.rst>`_, `top-final-3 <top_final_3.rst>`_,
-`top-eco-trials <top_eco_trials.rst>`_, `lane-eco-2 <lane_eco_2.rst>`_, `lane-eco-3 <lane_eco_3.rst>`_ (with ``lane-signoff-3``), `lane-eco-4 <lane_eco_4.rst>`_ (with ``lane-signoff-4``).
+`top-eco-trials <top_eco_trials.rst>`_, `lane-eco-2 <lane_eco_2.rst>`_, `lane-eco-3 <lane_eco_3.rst>`_ (with ``lane-signoff-3``), `lane-eco-4 <lane_eco_4.rst>`_ (with ``lane-signoff-4``),
+`top-place-8 <top_place_8.rst>`_, `lane-final-4 <lane_final_4.rst>`_ (with ``lane-signoff-5``).
