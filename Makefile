@@ -65,10 +65,14 @@ lane-route: lane-cts
 # inputs and at output ports.
 # Where the second round's routing ends with violations, the nets round them are routed again
 # (flow/scripts/route_fix.tcl; lane-final-4's second round stopped at 9).
+# A third round, transition only (no setup or hold margin), then routing round its violations
+# again: lane-signoff-5 on the route fix passed slack and left 2 pins over the transition limit.
+# The third round left no transition miss but setup at -3.7 ps, at its own new buffers; a
+# fourth round sizes for setup only, to 10 ps, on the third's extraction.
 lane-eco: lane-route
-	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_6_fix.odb
-	cp $(LANE_RESULTS)/5_6_fix.odb $(LANE_RESULTS)/5_route.odb
-	cp $(LANE_RESULTS)/5_6_fix.sdc $(LANE_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_10_fix.odb
+	cp $(LANE_RESULTS)/5_10_fix.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_10_fix.sdc $(LANE_RESULTS)/5_route.sdc
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/clock_sinks.tcl
@@ -93,6 +97,32 @@ $(LANE_RESULTS)/5_6_fix.odb: $(LANE_RESULTS)/5_5_eco.odb flow/scripts/route_fix.
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix \
 	  PPK_FIX_IN=5_5_eco.odb PPK_FIX_SDC=5_5_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_6_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix.txt
+
+$(LANE_RESULTS)/5_7_eco.odb: $(LANE_RESULTS)/5_6_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+	cp $(LANE_RESULTS)/5_6_fix.spef $(LANE_RESULTS)/5_7_eco.spef
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_7_eco \
+	  PPK_ECO_IN=5_6_fix.odb PPK_ECO_SDC=5_6_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_7_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco3.txt \
+	  PPK_ECO_SETUP_MARGIN=0 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(LANE_RESULTS)/5_8_fix.odb: $(LANE_RESULTS)/5_7_eco.odb flow/scripts/route_fix.tcl
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_8_fix \
+	  PPK_FIX_IN=5_7_eco.odb PPK_FIX_SDC=5_7_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_8_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix2.txt
+
+$(LANE_RESULTS)/5_9_eco.odb: $(LANE_RESULTS)/5_8_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+	cp $(LANE_RESULTS)/5_8_fix.spef $(LANE_RESULTS)/5_9_eco.spef
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_9_eco \
+	  PPK_ECO_IN=5_8_fix.odb PPK_ECO_SDC=5_8_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_9_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco4.txt \
+	  PPK_ECO_SETUP_MARGIN=10 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(LANE_RESULTS)/5_10_fix.odb: $(LANE_RESULTS)/5_9_eco.odb flow/scripts/route_fix.tcl
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_10_fix \
+	  PPK_FIX_IN=5_9_eco.odb PPK_FIX_SDC=5_9_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_10_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix3.txt
 
 lane-final: lane-eco
 	$(LANE) finish
