@@ -49,6 +49,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-place-8``          61c0fc8   global rt.   -28.9     -0.03        +10.1   0         --    chains laid again, repair at global routing (-156.6 ps without)
 ``lane-final-4``         61c0fc8   ECO, det rt  +10.7     0.00         +7.0    --        0     rebuilt; two ECO rounds and a route fix, 2 transitions
 ``lane-signoff-5``       61c0fc8   sign-off     +10.7     0.00         +7.0    --        0     OPEN: 26 checks pass, 2 transition misses
+``lane-signoff-6``       61c0fc8   sign-off     +12.9     0.00         +6.8    --        0     PASS: 27 checks, after ECO rounds 3 and 4
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -66,4 +67,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `lane-final-3 <lane_final_3.rst>`_ (with ``lane-signoff-2``), `top-final-2 <top_final_2.rst>`_,
 `top-place-7 <top_place_7.rst>`_, `lane-eco-1 <lane_eco_1.rst>`_, `top-final-3 <top_final_3.rst>`_,
 `top-eco-trials <top_eco_trials.rst>`_, `lane-eco-2 <lane_eco_2.rst>`_, `lane-eco-3 <lane_eco_3.rst>`_ (with ``lane-signoff-3``), `lane-eco-4 <lane_eco_4.rst>`_ (with ``lane-signoff-4``),
-`top-place-8 <top_place_8.rst>`_, `lane-final-4 <lane_final_4.rst>`_ (with ``lane-signoff-5``).
+`top-place-8 <top_place_8.rst>`_, `lane-final-4 <lane_final_4.rst>`_ (with ``lane-signoff-5`` and ``-6``).

@@ -128,3 +128,56 @@ Sign-off (lane-signoff-5)
 Setup and hold pass in every mode at both corners, for the first time on the lane; the
 sign-off's transition figures equal the flow's own after the route fix. The only open
 item is the two pins, held in ``signoff/pending``.
+
+ECO, third and fourth rounds
+----------------------------
+
+The Makefile's ``5_7_eco.odb`` to ``5_10_fix.odb`` rules (commit aa2a030), run by their
+command lines from copies of the working tree, 9 and 14 threads, 02:29 to 03:26.
+
+Third round, on the route fix's database and extraction, transition only (setup and hold
+margins 0, no second pass). From ``reports/.../eco3.txt``::
+
+   before: setup 10.7 ps, hold 7.0 ps, slew violations 2, capacitance violations 0
+   after: setup -3.7 ps, hold 7.0 ps, slew violations 0, capacitance violations 0
+   cells (fill left out): 74545 before, 74559 after, 19 new or resized, 0 removed; 36 nets routed again
+   detailed routing violations after the ECO: 0 (every signal net routed again: 0)
+
+Its 14 new buffers (4 among split loads, 8 halfway repeaters) and sized cells mended both
+pins, and one path through its changed nets lost 14.4 ps after routing that its estimate
+had not shown. (The finish stage that followed it was stopped; its ``6_final`` files were
+written over by the fourth round's.)
+
+Fourth round, setup sizing to 10 ps on the third round's extraction. From
+``reports/.../eco4.txt``::
+
+   before: setup -3.7 ps, hold 6.9 ps, slew violations 0, capacitance violations 0
+   after repair (new nets estimated): setup 13.3 ps, hold 6.9 ps, slew violations 0, capacitance violations 0
+   after: setup 12.9 ps, hold 6.8 ps, slew violations 0, capacitance violations 0
+   cells (fill left out): 74559 before, 74559 after, 3 new or resized, 0 removed; 8 nets routed again
+   detailed routing violations after the ECO: 0 (every signal net routed again: 0)
+
+Three resized cells and eight nets routed again; the route fix after it found no
+violation and wrote the database unchanged (setup +12.9 ps, hold +7.1 ps at its own
+session's constraints). Finish and views followed, 03:18 to 03:27; the views in
+``build/flow/ppk_lane/views`` and the layout picture are this database's from here on.
+
+Sign-off (lane-signoff-6)
+-------------------------
+
+``signoff run signoff/ppk_lane.toml -j 14 --record`` at commit aa2a030 (signoff 1.6d,
+no lane row in ``signoff/pending``), 03:30 to 03:46::
+
+   SIGNOFF PASS ppk_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  ir           2 of 2 items passed
+
+The lane partition is signed off on this database. Not run on it yet: the project's
+scan shift simulation, the hand-off checks and the cell mix, and the block against its
+views.

@@ -16,14 +16,13 @@ the slow corner with end-of-life derates.
 banks of lanes 0 and 3 beside them, those of lanes 1 and 2 in the central column,
 the top's logic in the strip below the lanes, supply nets hidden.*
 
-The design is not signed off. The lane was built again from synthesis on an empty
-build folder (`lane-final-4`, RTL of 61c0fc8): setup repaired to +20 ps at the clock
-tree and at global routing, a far register's clock tapped where its neighbours'
-arrival lies, two ECO rounds and a routing pass round the router's last violations.
-Its full `signoff run` (`lane-signoff-5`, commit 5f78933) is OPEN with 26 checks
-passing, setup and hold in every mode among them (+10.7 ps and +7.0 ps); 2 pins over
-the 90 ps transition limit at SS stay open. A third, transition-only ECO round was
-started after it; its result is not in this commit. The block of commit 61c0fc8's RTL
+The lane partition `ppk_lane` is signed off: `signoff run` gives SIGNOFF PASS with 27
+checks passing (`lane-signoff-6`, commit aa2a030). It was built again from synthesis on
+an empty build folder (`lane-final-4`, RTL of 61c0fc8): setup repaired to +20 ps at the
+clock tree and at global routing, a far register's clock tapped where its neighbours'
+arrival lies, four ECO rounds and two routing passes round the router's last
+violations; setup +12.9 ps, hold +6.8 ps, no transition miss. The block is not signed
+off: the block of commit 61c0fc8's RTL
 (`top-final-3`, flow of f8dcb8e) is at GDS against `lane-final-3`'s views; its `signoff
 run` fails on setup (-134.2 ps from lane 0's `tx_data` into the codeword slices), three
 hold endpoints (-1.2 ps at FF) and 226 transition misses. The block's flow now lays
@@ -38,7 +37,7 @@ and commits named beside them.
 |---|---|---|---|
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
-| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-5`; block `--only lock,design,bench` (61c0fc8) |
+| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-6`; block `--only lock,design,bench` (61c0fc8) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, survivors 15 and 18 (both proven unobservable); 101 survived in `lane-signoff-2`, neither killed nor proved | `lane-signoff-3`; `make mutant-proofs` (2a14588) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
@@ -46,13 +45,13 @@ and commits named beside them.
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-3` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-2` and `lane-final-3` | `make scan-shift` (fefde54) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
-| Lane sign-off | SIGNOFF PASS | OPEN: 26 passed; electrical open in `signoff/pending` (25 passed in `lane-signoff-4`) | `lane-signoff-5` (5f78933, RTL 61c0fc8) |
-| Lane setup slack, SS `func_eol` | 0 ps | pass, +10.7 ps in every mode (-5.6 ps in `lane-signoff-4`) | `lane-signoff-5` |
-| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +7.0 ps (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-5` |
-| Lane data transition | at most 90 ps | 2 pins over at SS, worst 106.0 ps; none at TT and FF (32 at SS in `lane-signoff-4`) | `lane-signoff-5` |
-| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-5` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (OPEN with 26 in `lane-signoff-5`) | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
+| Lane setup slack, SS `func_eol` | 0 ps | pass, +12.9 ps at the flow's extraction (-5.6 ps in `lane-signoff-4`) | `lane-signoff-6`, `lane-final-4` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +6.8 ps at the flow's extraction (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-6`, `lane-final-4` |
+| Lane data transition | at most 90 ps | pass, none over (2 in `lane-signoff-5`, 32 in `lane-signoff-4`) | `lane-signoff-6` |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-6` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
-| Lane cells | 26,000 planned | 74,545 after the second ECO round (taps, fill and decap left out); 76,806 in `lane-eco-3` | `lane-final-4` |
+| Lane cells | 26,000 planned | 74,559 after the fourth ECO round (taps, fill and decap left out); 76,806 in `lane-eco-3` | `lane-final-4` |
 | SLVT share | at most 28% | lane 11.75%, block 11.58% | `make cell-mix` on `lane-final-3`, `top-final-3` |
 | Hold buffers | under 10% of cell area | lane 6.94%, top 6.68%, block 6.90% | `make cell-mix` on `lane-final-3`, `top-final-3` |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.7% routed | `lane-place-3`, `make cell-mix` on `lane-final-3` |
@@ -82,7 +81,7 @@ of both levels through detailed routing and GDS, with the block's own clock root
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane with the latency fix through GDS, its
 hand-off views (written one corner a session) and a full sign-off run
-(`lane-final-3`, `lane-signoff-2`), its timing ECO with every net routed again to GDS and views, and a second sign-off run with hold, clocks, drc and lvs passing (`lane-eco-3`, `lane-signoff-3`); the lane rebuilt from synthesis with setup and hold met at sign-off in every mode and corner (`lane-final-4`, `lane-signoff-5`); the block against the routed lane's views
+(`lane-final-3`, `lane-signoff-2`), its timing ECO with every net routed again to GDS and views, and a second sign-off run with hold, clocks, drc and lvs passing (`lane-eco-3`, `lane-signoff-3`); the lane rebuilt from synthesis and signed off, SIGNOFF PASS (`lane-final-4`, `lane-signoff-6`); the block against the routed lane's views
 through GDS and its sign-off run (`top-final-3`), with its IR drop, crossings,
 structure, macros, gate-level simulation and routing checks passing.
 
@@ -96,11 +95,6 @@ codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
 um).
 
 Open:
-- Lane sign-off (`lane-signoff-5`, row in `signoff/pending`): 2 pins over the 90 ps
-  transition limit at SS, `eco_slew_0_4337752/A` (106.0 ps, the input of a repeater
-  that the second ECO round laid along a long net) and `wire36772/Y` (96.0 ps). The
-  ECO's transition repair judges the nets it changes on placement estimates, which
-  routing lengthens; a third, transition-only round was running at this commit.
 - The lane's scan shift, hand-off checks and cell mix have not been run on
   `lane-final-4`'s netlist; the figures of those rows are `lane-final-3`'s.
 - Block sign-off (`top-final-3`, rows in `signoff/pending`): setup -134.2 ps at SS
