@@ -160,22 +160,25 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Timing ECO on the routed block, as for the lane
+# Timing ECO on the routed block: one round, then routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_4_eco.odb
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_fix.odb
+	cp $(TOP_RESULTS)/5_5_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_5_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
-# At the block, the repeater chains that placement laid on failing paths are laid again
-# (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); hold is repaired to a 5 ps
-# margin without breaking setup, and both are repaired again after the transition repair; the
-# clocks of banks 1 and 7 get a delay buffer, since their addresses from lanes 0 and 3 missed
-# setup by up to 75.6 ps while their read data had 122 ps of setup slack and their inputs 37.8 ps
-# of hold slack at FF (top-final-3 sign-off).
-# PPK_ECO_ACCESS_PINS names the pins that earlier ECO routings found without access (DRT-1231):
-# lane-eco-1 on the lane, top-final-3's ECO on the block. Both levels route every signal net
-# again from its guide (PPK_ECO_REROUTE_ALL): routing only the changed nets took the lane
-# 3.3 hours to one violation that did not clear (lane-eco-2).
+# The repeater chains that placement laid on failing paths are laid again
+# (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
+# transitions to 80% of the limit, hold to 5 ps without breaking setup, and setup and hold
+# again after the transition repair. Only the changed nets are routed again, and the nets
+# round the router's last violations once more (flow/scripts/route_fix.tcl): at the lane that
+# took 20 minutes a round, where routing every signal net again took 29 (lane-final-4), and
+# top-final-3's full routing in its ECO had not ended when it was stopped. top-final-4: from
+# +4.9 ps setup, +1.6 ps hold and 86 transition misses to +13.6 ps, +4.9 ps and none; its
+# routing stayed at 316 violations, which the route fix (20,889 nets) took to 0, at +13.8 ps
+# and +5.7 ps.
+# PPK_ECO_ACCESS_PINS names the pin that top-final-3's ECO routing found without access (DRT-1231).
+# The delay buffers on the clocks of banks 1 and 7 (top-final-3's ECO) are left out: their
+# addresses had 46 ps of setup slack at placement in top-final-4.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/rebuild_chains.tcl flow/scripts/clock_sinks.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
@@ -183,8 +186,14 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco.txt PPK_ECO_CHAINS=10 \
-	  PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SECOND_PASS=1 PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk u_bank7.u_macro/clk' \
-	  PPK_ECO_REROUTE_ALL=1 PPK_ECO_ACCESS_PINS='u_rx_port1.entry?278??_DFFE_PP_/SE'
+	  PPK_ECO_SETUP_MARGIN=20 PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
+	  PPK_ECO_SECOND_PASS=1 DETAILED_ROUTE_END_ITERATION=20 \
+	  PPK_ECO_ACCESS_PINS='u_rx_port1.entry?278??_DFFE_PP_/SE'
+
+$(TOP_RESULTS)/5_5_fix.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_5_fix \
+	  PPK_FIX_IN=5_4_eco.odb PPK_FIX_SDC=5_4_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_5_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix.txt
 
 top-final: top-eco
 	$(TOP) finish

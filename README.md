@@ -43,7 +43,7 @@ and commits named beside them.
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
-| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-3` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-2` and `lane-final-3` | `make scan-shift` (fefde54) |
+| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-2` and `lane-final-3` | `make scan-shift-lane` on `lane-final-4` (7b2e632); `make scan-shift` (fefde54) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels | `make early` (c0fa2da) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (OPEN with 26 in `lane-signoff-5`) | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
 | Lane setup slack, SS `func_eol` | 0 ps | pass, +12.9 ps at the flow's extraction (-5.6 ps in `lane-signoff-4`) | `lane-signoff-6`, `lane-final-4` |
@@ -52,10 +52,10 @@ and commits named beside them.
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-6` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
 | Lane cells | 26,000 planned | 74,559 after the fourth ECO round (taps, fill and decap left out); 76,806 in `lane-eco-3` | `lane-final-4` |
-| SLVT share | at most 28% | lane 11.75%, block 11.58% | `make cell-mix` on `lane-final-3`, `top-final-3` |
-| Hold buffers | under 10% of cell area | lane 6.94%, top 6.68%, block 6.90% | `make cell-mix` on `lane-final-3`, `top-final-3` |
-| Lane utilization | 53% at start | 52.7% at floorplan, 61.7% routed | `lane-place-3`, `make cell-mix` on `lane-final-3` |
-| Clock trunks above the leaf buffers off M1 to M4 | none | 563 trunk nets with runs on M2 to M4, 272 of them the lane's (the lane's 600 um, 440 um of it over the nets' own cells) | `make clock-layers` on `lane-final-3`, `top-final-3` |
+| SLVT share | at most 28% | lane 12.03% (`lane-final-4`), block 11.58% (`top-final-3`) | `cell_mix.py --lane-only` on `lane-final-4`; `make cell-mix` on `lane-final-3`, `top-final-3` |
+| Hold buffers | under 10% of cell area | lane 6.59% (`lane-final-4`); top 6.68%, block 6.90% (`top-final-3`) | `cell_mix.py --lane-only` on `lane-final-4`; `make cell-mix` on `lane-final-3`, `top-final-3` |
+| Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `cell_mix.py --lane-only` on `lane-final-4` |
+| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: the lane 285 trunk nets with runs on M2 to M4 (`clk_core` 689 um of lateral runs, 475 um of it over the nets' own cells); the block 291 on `top-final-3` | `clock_layers.py` on `lane-final-4`; `make clock-layers` on `top-final-3` |
 | Block cells without lanes | 14,000 planned | 37,126 placed, 43,250 after the tree, 47,476 routed | `top-final-3` |
 | Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-3`), block 887 to 888 (its own five `clk_core` chains, `top-final-3`) | chain reports |
 | Block setup after the tree | 0 ps | 0.0 ps, hold +10.6 ps, 1,526 hold buffers (`top-final-3`); -116.3 ps in `top-final-2` | placement parasitics, clocks propagated |
@@ -95,8 +95,9 @@ codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
 um).
 
 Open:
-- The lane's scan shift, hand-off checks and cell mix have not been run on
-  `lane-final-4`'s netlist; the figures of those rows are `lane-final-3`'s.
+- The lane's flat timing and insertion checks need the block's routed netlist and have
+  not been run with `lane-final-4`; its scan shift (12 of 12 chains), cell mix and
+  clock-layer check were run on it.
 - Block sign-off (`top-final-3`, rows in `signoff/pending`): setup -134.2 ps at SS
   in `func_eol` (243 endpoints), from lane 0's and lane 3's `tx_data` into the
   codeword slices in the column, across about 230 um of small repeaters that the
@@ -113,9 +114,10 @@ Open:
   lane 3's flops arrive up to 510.6 ps and lane 1's from 351.2 ps.
 - The two levels' detailed routing cannot run side by side here (21 to 25 GB each
   of 47 GB), and an ECO's routing takes as long as a first routing.
-- The clock-layer check fails at both levels (`lane-final-3`, `top-final-3`): 563
-  trunk nets have runs on M2 to M4, 272 of them in the lane. Most runs are under
-  0.5 um and lie over the nets' own cells (pin access).
+- The clock-layer check fails at both levels: 285 trunk nets of `lane-final-4` and
+  291 of `top-final-3` have runs on M2 to M4. Most runs are under 0.5 um and lie
+  over the nets' own cells (pin access); the flow sets MIN_CLK_ROUTING_LAYER to M5,
+  and the router's pin access below it is not constrained.
 - Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
   `bf_up_bytes` marks that byte invalid, which the interface leaves undefined, so no
   legal test kills it, and its proof at the merge level did not end in 25 minutes.
