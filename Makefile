@@ -127,13 +127,19 @@ $(LANE_RESULTS)/5_10_fix.odb: $(LANE_RESULTS)/5_9_eco.odb flow/scripts/route_fix
 lane-final: lane-eco
 	$(LANE) finish
 
-# Write one corner a session, from an SDC without driving cells
+# Write one corner a session, from an SDC without driving cells, then move each pin's setup
+# and hold checks by what the derates take from them (flow/scripts/view_derates.tcl, a session
+# of its own), since write_timing_model leaves the derates out
 lane-abstract:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner PPK_CORNER=$$corner \
 	    PPK_ODB=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb PPK_SPEF=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).spef \
 	    PPK_VIEWS=$(LANE_VIEWS) PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/view_derates.tcl RUN_LOG_NAME_STEM=view_derates_$$corner PPK_CORNER=$$corner \
+	    PPK_ODB=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb PPK_SPEF=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).spef \
+	    PPK_VIEW_LIB=$(LANE_VIEWS)/ppk_lane_$$corner.lib PPK_VIEW_DERATE_REPORT=$(LANE_VIEWS)/ppk_lane_$$corner.derates.txt \
+	    PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
 	done
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/ppk_lane_synth.v
 	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/ppk_lane.gds)
