@@ -166,11 +166,11 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Timing ECO on the routed block: one round, then routing round its violations again
+# Timing ECO on the routed block: two rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_5_fix.odb
-	cp $(TOP_RESULTS)/5_5_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_5_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_fix.odb
+	cp $(TOP_RESULTS)/5_7_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_7_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -200,6 +200,29 @@ $(TOP_RESULTS)/5_5_fix.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/route_fix.tc
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_5_fix \
 	  PPK_FIX_IN=5_4_eco.odb PPK_FIX_SDC=5_4_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_5_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix.txt
+
+# Second round, on the route fix's extraction: setup to 15 ps, hold to 5 ps without breaking
+# setup, transitions to 80% of the limit, and chains of three or more buffers on paths under
+# 10 ps laid again. top-final-4's first round ran against views whose checks left the derates
+# out; with the views' checks derated (view_derates.tcl), lane 3's tx_ready read about -35 ps
+# in flat timing of that database. top-final-4's second round: from -28.8 ps setup and -8.0 ps
+# hold to -8.2 ps and -7.3 ps after its route fix (no routing violation), lane 3's tx_ready
+# met; left are the block's bf_up_ready and bf_pk_valid inputs into lanes 0 and 3 (setup) and
+# bf_ur_port[1] into lanes 1 and 2 (hold), which repair_timing did not mend (RSZ-0062, RSZ-0064).
+$(TOP_RESULTS)/5_6_eco.odb: $(TOP_RESULTS)/5_5_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
+    flow/scripts/rebuild_chains.tcl
+	cp $(TOP_RESULTS)/5_5_fix.spef $(TOP_RESULTS)/5_6_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_6_eco \
+	  PPK_ECO_IN=5_5_fix.odb PPK_ECO_SDC=5_5_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_6_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco2.txt \
+	  PPK_ECO_CHAINS=10 PPK_ECO_CHAIN_MIN=3 \
+	  PPK_ECO_SETUP_MARGIN=15 PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
+	  PPK_ECO_SECOND_PASS=1 DETAILED_ROUTE_END_ITERATION=20
+
+$(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_7_fix \
+	  PPK_FIX_IN=5_6_eco.odb PPK_FIX_SDC=5_6_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_7_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix2.txt
 
 top-final: top-eco
 	$(TOP) finish
