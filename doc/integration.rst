@@ -172,10 +172,14 @@ default is ``func_eol``). It sources the clock definitions and the grade's set-u
 script, which applies the derates of the mode, and it takes the port budgets from
 the mean clock arrival through the sign-off tool's SDC procedures. The Liberty views
 are written one corner to a session and without a driving cell on the inputs, so
-that your own driver is timed once. The Makefile does not yet write the block's own
-LEF and Liberty. Both levels have so far been placed only, so the GDS, netlist and
-SPEF views have not been built, and the lane's LEF and Liberty of the first block
-placement were written from the placed lane.
+that your own driver is timed once. OpenSTA's ``write_timing_model`` leaves the
+derates out, so each input pin's setup and hold values are then moved by what the
+``func_eol`` derates take from the lane's own paths behind that pin (in a session of
+its own a corner, ``flow/scripts/view_derates.tcl``; the figures of each pin are in
+``ppk_lane_CORNER.derates.txt`` beside the views). Apply your derates to the views'
+clock-to-output arcs as to any cell, and none to their checks. In the other modes the
+checks are pessimistic by the difference in derates. The Makefile does not yet write
+the block's own LEF and Liberty.
 
 Scan shift check
 ----------------
