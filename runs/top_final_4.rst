@@ -211,8 +211,12 @@ func_eol    fast    hold    -45.43    -53.67      3
 ==========  ======  ======  ========  ==========  =========
 
 The setup endpoints lie in lane 0's ``u_pack.u_buffer.queue[0]``, from lane 0's
-``tx_ready``, which the corrected view times at -2.8 ps: the view reads about 12 ps
-optimistic on that pin, which was not traced further. The hold misses are
+``tx_ready``, which the corrected view times at -2.8 ps. In the flat path, the lane's
+input buffer ``input712`` (BUFx3) shows 53.9 ps from the output of the block's chain
+buffer ``ppk_chain_3_161206`` (10.3 fF net); through the view, the block's wire to the
+pin takes 10.2 ps and the lane's own session gives that buffer 30.5 ps from an ideal edge
+at the pin. The views' checks are scalars, written without an input transition, so the
+slow edge that the block's long net brings is not in them. The hold misses are
 ``scan_out[48]`` and the two lane inputs above (-5.1 and -3.1 ps inside the lanes).
 ``clock_insertion.py``: insertion 439.8 to 548.8 ps at SS (pass), skew 169.6 ps at SS and
 103.7 ps at FF (fail), from lane 0's ``merge_late_source[1]`` at 371.6 ps, whose clock

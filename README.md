@@ -116,8 +116,12 @@ Open:
   `bf0_up_ready` (-8.2 ps behind a BUFx6f input buffer) the lane's budget on the fabric
   inputs must leave the block room, which is a change of the lane's constraints.
 - Flat timing (`make flat-timing`) fails on `top-final-4`: setup -14.5 ps into lane 0
-  from `tx_ready` (193 endpoints), where the derate-corrected view reads -2.8 ps, so the
-  views remain about 12 ps optimistic on that pin (not traced further); hold -5.1 ps at
+  from `tx_ready` (193 endpoints), where the derate-corrected view reads -2.8 ps. In
+  the flat path the lane's input buffer behind that pin takes 53.9 ps from the block's
+  chain buffer, against 10.2 ps of block wire and 30.5 ps in the lane's own session: the
+  views' checks are scalars written with an ideal edge at the pin, and the block's
+  10.3 fF net brings a slow one. Writing the views with a set input transition is the
+  next change; hold -5.1 ps at
   FF inside lanes 1 and 2 (the pins above); and -63.4 ps at `scan_out[48]`, which the
   flat design times against a mean `clk_ring` arrival that includes the lanes' ring
   registers (the lanes' ring registers are clocked about 300 ps after the block's own).
