@@ -47,7 +47,7 @@ figures below come from the runs and commits named beside them.
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-6`; `top-signoff-3` |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, survivors 15 and 18 (both proven unobservable); 101 survived in `lane-signoff-2`, neither killed nor proved | `lane-signoff-3`; `make mutant-proofs` (2a14588) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff --only lock,design,bench,mutants` (066d13b) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `top-signoff-3`; `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
@@ -67,7 +67,7 @@ figures below come from the runs and commits named beside them.
 | Block cells without lanes | 14,000 planned | 36,852 placed, 46,925 after the first ECO round (taps, fill and decap left out) | `top-final-4`, `make cell-mix` |
 | Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-3`), block 887 to 888 (its own five `clk_core` chains, `top-final-3`) | chain reports |
 | Block setup after the tree | 0 ps | -13.6 ps, hold +10.0 ps, 5,062 hold buffers (`top-final-4`); -6.4 ps at global routing, 1 endpoint | placement parasitics, clocks propagated |
-| Block detailed routing | no violations | 0 after 7 iterations (24 min on 13 threads, 23.3 GB); each ECO round's routing and route fix end at 0 | `top-final-4` |
+| Block detailed routing | no violations | 0 after 7 iterations (24 min on 13 threads, 23.3 GB); 0 after each ECO round and its route fix (the first round's routing stopped at 316, which the route fix cleared) | `top-final-4` |
 | Insertion delay, `clk_core` | at most 595 ps | 548.8 ps at SS, flat (to `u_lane2`'s flops) | `make clock-insertion` on `top-final-4` (second ECO round) and `lane-final-4` |
 | Block sign-off | SIGNOFF PASS | OPEN: 28 checks pass, slack open in `signoff/pending` (setup -7.9 ps at SS `func_eol`, 4 endpoints; hold -7.5 ps at FF `func_eol`, 3 endpoints), against the derate-corrected lane views. Against the earlier views, whose checks left the derates out, SIGNOFF PASS with 29 checks (`top-signoff-2`, e897d2d) | `top-signoff-3` (9d605bc, RTL 61c0fc8) |
 | Block flat timing | 0 ps in every mode | FAIL: setup -14.5 ps (SS `func_eol`, 193 endpoints, into lane 0 from `tx_ready`); hold -5.1 ps at FF inside lanes 1 and 2 (2 endpoints) and -63.4 ps at `scan_out[48]` against the mean `clk_ring` arrival of the flat design; -34.5 ps setup before the second ECO round | `make flat-timing` on `top-final-4` and `lane-final-4` |
