@@ -65,7 +65,7 @@ figures below come from the runs and commits named beside them.
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `cell_mix.py --lane-only` on `lane-final-4` |
 | Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 591 trunk nets with runs on M2 to M4, 285 of them the lane's (`clk_core` 689 um of lateral runs in the lane, 475 um of it over the nets' own cells; the top's 555 um, 426 um of it over own cells) | `make clock-layers` on `lane-final-4` and `top-final-4`'s first ECO round (b433d36) |
 | Block cells without lanes | 14,000 planned | 36,852 placed, 46,925 after the first ECO round (taps, fill and decap left out) | `top-final-4`, `make cell-mix` |
-| Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-3`), block 887 to 888 (its own five `clk_core` chains, `top-final-3`) | chain reports |
+| Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-4`), block 887 to 888 (its own five `clk_core` chains, `top-final-4`) | chain reports, `make scan-shift` |
 | Block setup after the tree | 0 ps | -13.6 ps, hold +10.0 ps, 5,062 hold buffers (`top-final-4`); -6.4 ps at global routing, 1 endpoint | placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 after 7 iterations (24 min on 13 threads, 23.3 GB); 0 after each ECO round and its route fix (the first round's routing stopped at 316, which the route fix cleared) | `top-final-4` |
 | Insertion delay, `clk_core` | at most 595 ps | 548.8 ps at SS, flat (to `u_lane2`'s flops) | `make clock-insertion` on `top-final-4` (second ECO round) and `lane-final-4` |
