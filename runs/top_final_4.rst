@@ -216,7 +216,11 @@ input buffer ``input712`` (BUFx3) shows 53.9 ps from the output of the block's c
 buffer ``ppk_chain_3_161206`` (10.3 fF net); through the view, the block's wire to the
 pin takes 10.2 ps and the lane's own session gives that buffer 30.5 ps from an ideal edge
 at the pin. The views' checks are scalars, written without an input transition, so the
-slow edge that the block's long net brings is not in them. The hold misses are
+slow edge that the block's long net brings is not in them. Written again in a ``/var/cache`` sta
+session with ``set_input_transition 40`` on the lane's inputs (SS, ``func_eol``, no
+derate step), the view's ``tx_ready`` setup check grows from 245.0 to 259.1 ps (rise)
+and its hold check falls from 56.4 to 42.3 ps: about the 12 ps that flat timing finds.
+A realistic edge for setup with an ideal one for hold is the change to make next. The hold misses are
 ``scan_out[48]`` and the two lane inputs above (-5.1 and -3.1 ps inside the lanes).
 ``clock_insertion.py``: insertion 439.8 to 548.8 ps at SS (pass), skew 169.6 ps at SS and
 103.7 ps at FF (fail), from lane 0's ``merge_late_source[1]`` at 371.6 ps, whose clock
