@@ -230,3 +230,14 @@ On the first round's database (b433d36): ``make scan-shift-top`` passed 54 of 54
 (the block's own: 77 flops on ``clk_ring``, 887 to 888 on ``clk_core``), ``make cell-mix``
 passed (SLVT 10.59% at the top and 11.82% in the block, hold buffers 6.59%), and
 ``make clock-layers`` failed on 591 trunk nets (285 in the lane, 306 at the top).
+
+Third round, tried
+------------------
+
+A third round was started at 09:21 from a copy of the working tree with two options that
+are not in the repository: named cells sized (lane 0's ``tx_ready`` chain buffers to SLVT,
+``input208`` of ``bf0_pk_valid`` to BUFx4f) and a BUFx2 before ``u_lane2/bf_ur_port[1]`` and
+``u_lane1/bf_ur_port[1]``. openroad stopped with signal 11 in the parasitics estimator
+(``computeAverageCutResistance``) while estimating the nets of the first swapped cell, whose
+pin list, taken from the timer, likely held its supply pins. It was not run again in this
+session; the Makefile's ECO ends with the second round.
