@@ -238,6 +238,8 @@ A third round was started at 09:21 from a copy of the working tree with two opti
 are not in the repository: named cells sized (lane 0's ``tx_ready`` chain buffers to SLVT,
 ``input208`` of ``bf0_pk_valid`` to BUFx4f) and a BUFx2 before ``u_lane2/bf_ur_port[1]`` and
 ``u_lane1/bf_ur_port[1]``. openroad stopped with signal 11 in the parasitics estimator
-(``computeAverageCutResistance``) while estimating the nets of the first swapped cell, whose
-pin list, taken from the timer, likely held its supply pins. It was not run again in this
-session; the Makefile's ECO ends with the second round.
+(``computeAverageCutResistance``) while estimating the nets of the first swapped cell, and
+again at 09:32 with only its signal pins' nets estimated. The script calls the estimator
+there before any repair; the slew repair, whose estimates run clean, calls it only after
+repair_timing. A swapped cell keeps its wires and needs no estimate; the new buffers' nets
+do. Not run again in this session; the Makefile's ECO ends with the second round.
