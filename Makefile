@@ -128,19 +128,26 @@ lane-final: lane-eco
 	$(LANE) finish
 
 # Write one corner a session, from an SDC without driving cells, then move each pin's setup
-# and hold checks by what the derates take from them (flow/scripts/view_derates.tcl, a session
-# of its own), since write_timing_model leaves the derates out
+# and hold checks by what the derates take from them and make each a table over the pin's input
+# transition (flow/scripts/view_derates.tcl, a session of its own), since write_timing_model
+# leaves the derates out and times the checks from an ideal edge. The three corners run side by
+# side, each in sessions of its own (view_derates.tcl takes about 14 minutes a corner on the
+# routed lane).
 lane-abstract:
 	mkdir -p $(LANE_VIEWS)
+	pids=""; \
 	for corner in slow typical fast; do \
-	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner PPK_CORNER=$$corner \
+	  ( $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner PPK_CORNER=$$corner \
 	    PPK_ODB=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb PPK_SPEF=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).spef \
-	    PPK_VIEWS=$(LANE_VIEWS) PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
+	    PPK_VIEWS=$(LANE_VIEWS) PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) && \
 	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/view_derates.tcl RUN_LOG_NAME_STEM=view_derates_$$corner PPK_CORNER=$$corner \
 	    PPK_ODB=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb PPK_SPEF=$(LANE_RESULTS)/$(ABSTRACT_SOURCE).spef \
 	    PPK_VIEW_LIB=$(LANE_VIEWS)/ppk_lane_$$corner.lib PPK_VIEW_DERATE_REPORT=$(LANE_VIEWS)/ppk_lane_$$corner.derates.txt \
-	    PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) || exit 1; \
-	done
+	    PPK_TREE_BUILT=$(if $(filter 3_%,$(ABSTRACT_SOURCE)),0,1) ) & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status -ne 0 ]; then echo "lane-abstract: a corner's views failed"; exit 1; fi
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/ppk_lane_synth.v
 	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/ppk_lane.gds)
 
@@ -168,9 +175,9 @@ top-route: top-cts
 
 # Timing ECO on the routed block: two rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_fix.odb
-	cp $(TOP_RESULTS)/5_7_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_7_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_9_fix.odb
+	cp $(TOP_RESULTS)/5_9_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_9_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -223,6 +230,40 @@ $(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tc
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_7_fix \
 	  PPK_FIX_IN=5_6_eco.odb PPK_FIX_SDC=5_6_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_7_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix2.txt
+
+# Third round, on the second round's extraction, against the lane views whose checks are tables
+# over the input transition (view_derates.tcl). Left after the second round (top-signoff-3):
+# setup -7.9 ps at SS into lanes 0 and 3 from the block's fabric inputs (bf0_up_ready through
+# its input buffer, already BUFx6f_SL) and hold -7.5 ps at FF into bf_ur_port[1] of lanes 1 and
+# 2; with the table views also lane 3's tx_ready (-15.1 ps at SS on a first try of this round,
+# 10 ps of it a transition buffer that the repair put after the ready flop at 80% of the limit).
+# Lanes 0 and 3 clock their registers about 40 ps ahead of the block's own (the mean arrival
+# that the port budgets count from), and their outputs had 22.6 and 19.4 ps of setup room at SS.
+# The buffer before each of their clock pins is made weaker: BUFx2_R delays lane 0's clock by
+# 16.1 ps at SS and 4.6 ps at FF, BUFx3_R lane 3's by about 12 and 3 ps. The repeaters of the
+# block's tx_ready nets to lanes 0 and 3 go to SLVT, and each lane's bf_ur_port[1] gets a BUFx2_R
+# before it. In sta on top-signoff-3's database and parasitics with these changes and the table
+# views, every mode: setup at least +1.5 ps at SS (lane 3's bf_up_ready; lane 0's +2.2 ps) at
+# every lane pin, hold at least +4.2 ps at FF but at bf_ur_port[1], which the buffers take
+# from -5.7 to about +5 ps. Transitions are repaired to the limit itself here.
+$(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+	cp $(TOP_RESULTS)/5_7_fix.spef $(TOP_RESULTS)/5_8_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_8_eco \
+	  PPK_ECO_IN=5_7_fix.odb PPK_ECO_SDC=5_7_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco3.txt \
+	  PPK_ECO_SIZE_CELLS='clkbuf_west_5=BUFx2_ASAP7_75t_R clkbuf_east_5=BUFx3_ASAP7_75t_R \
+	    ppk_chain_2_161205=BUFx6f_ASAP7_75t_SL ppk_chain_2_261204=BUFx6f_ASAP7_75t_SL ppk_chain_3_161206=BUFx12f_ASAP7_75t_SL \
+	    ppk_chain_0_161201=BUFx12f_ASAP7_75t_SL ppk_chain_0_261200=BUFx6f_ASAP7_75t_SL \
+	    ppk_chain_1_161203=BUFx6f_ASAP7_75t_SL ppk_chain_1_261202=BUFx6f_ASAP7_75t_SL' \
+	  PPK_ECO_HOLD_PINS='u_lane0/bf_ur_port[1] u_lane1/bf_ur_port[1] u_lane2/bf_ur_port[1] u_lane3/bf_ur_port[1]' \
+	  PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
+	  PPK_ECO_SETUP_MARGIN=5 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_9_fix \
+	  PPK_FIX_IN=5_8_eco.odb PPK_FIX_SDC=5_8_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
 
 top-final: top-eco
 	$(TOP) finish

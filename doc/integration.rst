@@ -176,7 +176,12 @@ that your own driver is timed once. OpenSTA's ``write_timing_model`` leaves the
 derates out, so each input pin's setup and hold values are then moved by what the
 ``func_eol`` derates take from the lane's own paths behind that pin (in a session of
 its own a corner, ``flow/scripts/view_derates.tcl``; the figures of each pin are in
-``ppk_lane_CORNER.derates.txt`` beside the views). Apply your derates to the views'
+``ppk_lane_CORNER.derates.txt`` beside the views). The same script makes each check a
+table over the input pin's transition (0, 20, 40 and 80 ps), timed again with each
+transition set on the lane's inputs, since ``write_timing_model`` times its scalar checks
+from an ideal edge: a slow edge lengthens the lane's setup checks (lane 0's ``tx_ready`` by
+about 12 ps at 32 ps of transition at SS) and shortens most hold checks. The clock pin's
+own transition is not in the tables. Apply your derates to the views'
 clock-to-output arcs as to any cell, and none to their checks. In the other modes the
 checks are pessimistic by the difference in derates. The Makefile does not yet write
 the block's own LEF and Liberty.

@@ -20,6 +20,8 @@
 # transition repair), PPK_ECO_SLEW_TARGET (share of the transition limit that the transition
 # repair works to, default 1.0), PPK_ECO_SLEW_SPAN (widest group of loads, half perimeter, that
 # one buffer drives, default 20 um), PPK_ECO_SLEW_VT (threshold voltage of its buffers, default L),
+# PPK_ECO_SIZE_CELLS (instance=master pairs sized first), PPK_ECO_HOLD_PINS and PPK_ECO_HOLD_CELL
+# (data pins that get delay buffers, pin or pin=cell,cell,..., and the default cell),
 # PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
 # PPK_ECO_REROUTE_ALL (1: every signal net is routed again from its guide, not only the changed
 # ones) and DETAILED_ROUTE_END_ITERATION (last router iteration).
@@ -135,6 +137,60 @@ foreach name [ppk_env PPK_ECO_SKEW_PINS ""] {
   puts "ECO: [get_full_name $buffer] delays the clock of $name"
 }
 
+# Named cells sized: PPK_ECO_SIZE_CELLS lists instance=master pairs, for cells that the repair
+# leaves alone, such as the buffer before a lane's clock pin (a weaker one delays that lane's
+# clock) or the block's input buffers into a lane's pins (RSZ-0062). A sized cell keeps its
+# wires and their extracted parasitics. (Estimating its nets here, before any repair_timing,
+# stopped openroad with signal 11 in the parasitics estimator, computeAverageCutResistance.)
+foreach pair [ppk_env PPK_ECO_SIZE_CELLS ""] {
+  lassign [split $pair =] name master
+  set inst [get_cells -quiet $name]
+  set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {[llength $inst] != 1 || $lib_cell eq ""} {
+    error "ECO: cannot size $name to $master"
+  }
+  set old [get_property [get_lib_cells -of_objects $inst] name]
+  replace_cell $inst $lib_cell
+  puts "ECO: $name sized from $old to $master"
+}
+
+# Hold at named data pins: PPK_ECO_HOLD_PINS lists pins that get delay buffers beside them,
+# for hold misses that the resizer's repair leaves (RSZ-0064) on paths with setup room, such as
+# a lane's inputs fed by one input buffer from the block's pins. An entry is a pin, which gets
+# one PPK_ECO_HOLD_CELL (default BUFx2_ASAP7_75t_R), or pin=cell,cell,... for a chain of those
+# cells, the first nearest the driver. The new nets are estimated after repair_timing, once the
+# estimator is set up.
+set hold_index 0
+set hold_nets [list]
+foreach entry [ppk_env PPK_ECO_HOLD_PINS ""] {
+  set cells [ppk_env PPK_ECO_HOLD_CELL BUFx2_ASAP7_75t_R]
+  set name $entry
+  if {[string first = $entry] >= 0} {
+    lassign [split $entry =] name cell_list
+    set cells [split $cell_list ,]
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "ECO: hold pin $name not found"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  foreach cell $cells {
+    set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
+    if {$lib_cell eq ""} {
+      error "ECO: hold cell $cell is not in the libraries read"
+    }
+    lappend hold_nets [get_full_name [$pin net]]
+    set buffer [insert_buffer -buffer_cell $lib_cell -load_pins $pin -location $xy \
+                  -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index]
+    lappend hold_nets [get_full_name [[$buffer find_pin Y] net]]
+    puts "ECO: [get_full_name $buffer] ($cell) delays the data at $name"
+    incr hold_index
+  }
+}
+
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup" -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -skip_size_down
 if {[ppk_env PPK_ECO_DEBUG 0]} {
@@ -149,6 +205,9 @@ if {![ppk_env PPK_ECO_HOLD_KEEP_SETUP 0]} {
   lappend hold_args -allow_setup_violations
 }
 repair_timing -hold {*}$hold_args
+foreach name [lsort -unique $hold_nets] {
+  est::estimate_parasitic_net [get_nets $name]
+}
 # New nets carry estimated parasitics from here on, the others the routed ones
 set repaired [ppk_summary "after repair (new nets estimated)"]
 
