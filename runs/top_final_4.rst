@@ -231,15 +231,120 @@ On the first round's database (b433d36): ``make scan-shift-top`` passed 54 of 54
 passed (SLVT 10.59% at the top and 11.82% in the block, hold buffers 6.59%), and
 ``make clock-layers`` failed on 591 trunk nets (285 in the lane, 306 at the top).
 
-Third round, tried
-------------------
+Third round
+-----------
 
-A third round was started at 09:21 from a copy of the working tree with two options that
-are not in the repository: named cells sized (lane 0's ``tx_ready`` chain buffers to SLVT,
-``input208`` of ``bf0_pk_valid`` to BUFx4f) and a BUFx2 before ``u_lane2/bf_ur_port[1]`` and
-``u_lane1/bf_ur_port[1]``. openroad stopped with signal 11 in the parasitics estimator
-(``computeAverageCutResistance``) while estimating the nets of the first swapped cell, and
-again at 09:32 with only its signal pins' nets estimated. The script calls the estimator
-there before any repair; the slew repair, whose estimates run clean, calls it only after
-repair_timing. A swapped cell keeps its wires and needs no estimate; the new buffers' nets
-do. Not run again in this session; the Makefile's ECO ends with the second round.
+A first attempt at 09:21 stopped twice with signal 11 in the
+parasitics estimator (``computeAverageCutResistance``), called on the nets of a cell that the
+script had just sized, before any repair_timing. ``eco.tcl`` now sizes named cells without
+estimating their nets (they keep their wires and extracted parasitics) and estimates the new
+hold buffers' nets only after repair_timing (commit 91a810b).
+
+The choice of edits came from sta on ``top-signoff-3``'s own database and parasitics
+(``build/signoff/serin_ppk/layout/final.odb`` and ``parasitics/SS.spef``, ``FF.spef``, the
+SDC read as sign-off reads it, an sta session in ``/var/cache`` that is not in the
+repository), with each lane pin's worst setup and hold slack listed in all four modes.
+Lanes 0 and 3 clock their registers about 40 ps ahead of the block's own registers, from
+which the port budgets count, and their outputs had 22.6 and 19.4 ps of setup room at SS.
+Swapping the BUFx16f before each lane's clock pin (``clkbuf_west_5``, ``clkbuf_east_5``,
+fanout 1) for a weaker cell in that session, against the views of the time (scalar checks):
+
+==================  ===============  ===============  ==============================
+Cell                lane 0 pin, SS   lane 0 pin, FF   lane 0: bf_up_ready setup / worst input hold
+==================  ===============  ===============  ==============================
+BUFx16f_SL (was)    179.2 ps         121.0 ps         -7.9 / +3.0 ps
+BUFx4f_L            181.5 ps         119.7 ps         -5.5 / +4.3 ps
+BUFx2_L             186.4 ps         121.9 ps         -1.1 / +2.1 ps
+BUFx2_R             195.2 ps         125.6 ps         +6.4 / -1.6 ps
+HB1xp67_L           201.8 ps         129.4 ps         +12.3 / -5.4 ps
+==================  ===============  ===============  ==============================
+
+(the worst input hold is ``bf_ur_port[1]``, which gets its own delay buffer; the next pins,
+``bf_pk_desc[*]``, keep at least +3.3 ps with BUFx2_R). The first run of the new rules
+(14:30 to 14:50, lane 3 on BUFx2_L, two BUFx2_L before ``bf_ur_port[1]`` of lanes 1 and 2,
+transitions repaired to 80% of the limit) went from -8.2/-7.3 ps to -2.9/+2.4 ps at the
+flow's extraction, with 26 nets routed again and no violation. Its one miss, lane 3's
+``tx_ready``, came from a BUFx4f that the transition repair put after the ready flop
+(``g_codeword_skid[3].u_skid.in_ready``, 60.8 ps of transition at SS against the 72 ps target),
+about 10 ps.
+
+Views with checks over the input transition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``view_derates.tcl`` now times every lane input again with 20, 40 and 80 ps of transition
+set on the inputs and writes each check as a table over the constrained pin's transition
+(commit 91a810b); ``make lane-abstract`` runs the three corners side by side. Written from
+``lane-final-4``'s ``6_final`` (14:30 to 14:44, 14 minutes a corner, one thread each)::
+
+   slow: view_derates: 711 pins, 2828 checks made tables over 0, 20, 40, 80 ps; setup up to 60.8 ps (tx_ready), hold up to 37.7 ps (rst_core) added by the derates
+
+``tx_ready`` at SS (from ``ppk_lane_slow.derates.txt``): setup +0, +7.6, +15.4, +28.1 ps and hold
++0, -6.9, -13.4, -23.1 ps at 0, 20, 40 and 80 ps. On the first attempt's database, the table
+views moved lane 3's ``tx_ready`` from -2.9 to -15.1 ps and lane 0's from +11.3 to -2.1 ps;
+every other lane pin kept at least +1.2 ps. The earlier views are kept as
+``views_scalar`` beside them in the build folder.
+
+With the table views the second attempt's edits (all in rule ``5_8_eco``): lane 0's clock
+buffer to BUFx2_R and lane 3's to BUFx3_R (between BUFx2_L and BUFx2_R: lane 3's
+``bf_up_ready`` +5.4 ps, ``tx_data[121]`` +6.7 ps at SS, worst input hold +4.2 ps at FF), the
+seven L repeaters of the ``tx_ready`` nets to lanes 0 and 3 to SLVT, one BUFx2_R before each
+lane's ``bf_ur_port[1]``, transitions repaired to the limit itself. The same sta session
+predicted at least +1.5 ps of setup at SS and +4.2 ps of hold at FF at every lane pin but
+``bf_ur_port[1]``. From ``reports/.../eco3.txt`` (15:10 to 15:30, 12 threads)::
+
+   before: setup -16.3 ps, hold -5.6 ps, slew violations 0, capacitance violations 0
+   after repair (new nets estimated): setup 2.0 ps, hold 4.3 ps, slew violations 0, capacitance violations 0
+   after: setup 1.9 ps, hold 4.5 ps, slew violations 0, capacitance violations 0
+   cells (fill left out): 56075 before, 56079 after, 13 new or resized, 0 removed; 23 nets routed again
+   detailed routing violations after the ECO: 0 (every signal net routed again: 0)
+
+(before: -16.3 ps is the second round's database read with the table views). The route fix
+(``5_9_fix``) found no violation and wrote the database unchanged; ``do-finish do-gds``
+15:31 to 15:42.
+
+Sign-off of the third round (``top-signoff-4``, ``top-signoff-5``)
+-----------------------------------------------------------------
+
+``signoff run signoff/serin_ppk.toml -j 12 --record`` on the third round's database with the
+table views (15:42, ``top-signoff-4``) passed slack (72 of 72 items) and failed only on the
+pending row (``nothing fails under the pending row serin_ppk:slack: remove the row``); it
+was stopped after 16 minutes, the row was removed, and the whole run started again
+(``top-signoff-5``, ``-j 13``, 16:01 to 16:36)::
+
+   PASS  slack        72 of 72 items passed, 430 s
+   PASS  clocks       32 of 32 items passed, 963 s
+   PASS  drc          3 of 3 items passed, 1659 s
+   SIGNOFF PASS serin_ppk: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``): setup +2.1 ps at SS in ``func_eol`` (+21.7 ps in
+``func``), hold +4.3 ps at FF in ``func_eol`` (+8.7 ps in ``func``), drc 0, IR drop 1.215%,
+clock skew 87.0 ps, port skew 72.6 ps, clock slew 53.1 ps, 47,145 placed cells, 246.2 mW.
+
+Hand-off checks of the third round
+----------------------------------
+
+``make flat-timing`` (both routed netlists and SPEFs, lane views not used)::
+
+   func       slow   setup       30.05         0.00         0
+   func_eol   slow   setup       -4.96       -56.98        29
+   func_eol   slow   hold       -63.39       -63.39         1
+   func_eol   fast   hold       -45.43       -45.43         1
+   FLAT FAIL
+
+The setup endpoints are lane 0's ``u_deliver.u_checker.skid_response[*]`` from
+``bf0_up_ready`` (-14.5 ps and 193 endpoints before). The flat design's port budget counts
+from a mean ``clk_core`` arrival over every register, the lanes' included (495.4 ps at SS),
+where the block's own timing, with the lanes as views, counts from the mean over the
+block's own registers (484.8 ps): 10.6 ps of the miss. The hold miss in every mode is
+``scan_out[48]``, as before; the misses inside lanes 1 and 2 are gone.
+
+``make clock-insertion``: insertion 455.3 to 548.8 ps at SS (pass); skew 155.5 ps at SS and
+104.1 ps at FF (fail; 169.6 and 103.7 ps before). The earliest sink is now ``u_bank0``'s
+clock pin (385.7 ps), against lane 2's ``local_word[109]`` (548.8 ps); the late arrivals
+alone spread 93.5 ps at SS.
+
+``make cell-mix``: pass (SLVT 10.53% at the top, 11.81% in the block; hold buffers 6.86% at
+the top, 6.62% in the block). ``make clock-layers``: fail, 593 trunk nets with lateral runs
+on M2 to M4 (591 before; the two rerouted lane clock nets). ``make scan-shift-top``: 54 of
+54 chains pass.
+
