@@ -12,7 +12,7 @@ the slow corner with end-of-life derates.
 
 ![Routed block](doc/figures/serin_ppk_routed.png)
 
-*The block after detailed routing and its second ECO round (run `top-final-4`): lanes 0
+*The block after detailed routing and its third ECO round (run `top-final-4`): lanes 0
 to 3 in a row, the banks of lanes 0 and 3 beside them, those of lanes 1 and 2 in the
 central column, the top's logic in the strip below the lanes, supply nets hidden.*
 
@@ -23,21 +23,19 @@ clock tree and at global routing, a far register's clock tapped where its neighb
 arrival lies, four ECO rounds and two routing passes round the router's last
 violations; setup +12.9 ps, hold +6.8 ps, no transition miss.
 
-The block `serin_ppk` is not signed off. It was built again from synthesis against the
-signed-off lane's views (`top-final-4`, RTL of 61c0fc8) and reached GDS with no routing
-violation. Its first sign-off run gave SIGNOFF PASS with 29 checks (`top-signoff-2`,
-commit e897d2d: setup +13.6 ps, hold +5.7 ps), but the project's flat timing of the same
-database missed setup by 34.5 ps into lane 3: the lane's views had been written without
-the derates in their setup and hold checks (OpenSTA's `write_timing_model` leaves them
-out), so every path into a lane was timed short on the lane's side. The views now carry
-them (`flow/scripts/view_derates.tcl`, up to +60.8 ps of setup at SS). Against them, after
-a second ECO round, the block's `signoff run` is OPEN (`top-signoff-3`, commit 9d605bc):
-every check passes but slack, whose misses stand in `signoff/pending`: setup -7.9 ps at SS
-in `func_eol` (4 endpoints, the block's fabric inputs into lanes 0 and 3 and lane 0's
-`tx_ready`) and hold -7.5 ps at FF (3 endpoints, `bf2_ur_port[1]` and `bf1_ur_port[1]`).
-Flat timing of that database still misses (-14.5 ps setup into lane 0, hold misses inside
-lanes 1 and 2 and at one scan output), as does the flat `clk_core` skew (169.6 ps). The
-figures below come from the runs and commits named beside them.
+The block `serin_ppk` is signed off: `signoff run` gives SIGNOFF PASS with 29 checks
+passing (`top-signoff-5`, commit 89640f6: setup +2.1 ps at SS, hold +4.3 ps at FF). It was
+built again from synthesis against the signed-off lane's views (`top-final-4`, RTL of
+61c0fc8), reached GDS with no routing violation, and was closed by three ECO rounds on the
+routed database. The lane's views that it is judged against carry the `func_eol` derates
+in their setup and hold checks, which OpenSTA's `write_timing_model` leaves out, and write
+each check as a table over the input transition, since that command times its checks
+from an ideal edge (`flow/scripts/view_derates.tcl`): an earlier PASS (`top-signoff-2`)
+against views without either was not borne out by flat timing. The project's own flat
+timing of the signed-off database still misses (-5.0 ps setup into lane 0 against a port
+reference that counts the lanes' registers, and the hold of one scan output), as do the
+flat `clk_core` skew (155.5 ps) and the clock-layer check. The figures below come from
+the runs and commits named beside them.
 
 ## Targets and results
 
@@ -45,13 +43,13 @@ figures below come from the runs and commits named beside them.
 |---|---|---|---|
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
-| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-6`; `top-signoff-3` |
+| Bench runs | all pass | 15 of 15 items at each level | `lane-signoff-6`; `top-signoff-5` |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, survivors 15 and 18 (both proven unobservable); 101 survived in `lane-signoff-2`, neither killed nor proved | `lane-signoff-3`; `make mutant-proofs` (2a14588) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `top-signoff-3`; `signoff --only lock,design,bench,mutants` (066d13b) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `top-signoff-5`; `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
-| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (first ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (b433d36) |
+| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (third ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (89640f6) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks, the top synthesized) | `make early` in `.ci/run` on a clean clone of b05dac7 (25.6 min, 9 of 9 steps) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (OPEN with 26 in `lane-signoff-5`) | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
 | Lane setup slack, SS `func_eol` | 0 ps | pass, +12.9 ps at the flow's extraction (-5.6 ps in `lane-signoff-4`) | `lane-signoff-6`, `lane-final-4` |
@@ -60,19 +58,19 @@ figures below come from the runs and commits named beside them.
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-6` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
 | Lane cells | 26,000 planned | 74,559 after the fourth ECO round (taps, fill and decap left out); 76,806 in `lane-eco-3` | `lane-final-4` |
-| SLVT share | at most 28% | lane 12.03%, top 10.59%, block 11.82% | `make cell-mix` on `lane-final-4` and `top-final-4`'s first ECO round (b433d36) |
-| Hold buffers | under 10% of cell area | lane 6.59%, top 6.59%, block 6.59% | `make cell-mix` on `lane-final-4` and `top-final-4`'s first ECO round (b433d36) |
+| SLVT share | at most 28% | lane 12.03%, top 10.53%, block 11.81% | `make cell-mix` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
+| Hold buffers | under 10% of cell area | lane 6.59%, top 6.86%, block 6.62% | `make cell-mix` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
 | Lane utilization | 53% at start | 52.7% at floorplan, 61.8% routed | `lane-place-3`, `cell_mix.py --lane-only` on `lane-final-4` |
-| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 591 trunk nets with runs on M2 to M4, 285 of them the lane's (`clk_core` 689 um of lateral runs in the lane, 475 um of it over the nets' own cells; the top's 555 um, 426 um of it over own cells) | `make clock-layers` on `lane-final-4` and `top-final-4`'s first ECO round (b433d36) |
-| Block cells without lanes | 14,000 planned | 36,852 placed, 46,925 after the first ECO round (taps, fill and decap left out) | `top-final-4`, `make cell-mix` |
+| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 593 trunk nets with runs on M2 to M4, 285 of them the lane's (`clk_core` 689 um of lateral runs in the lane, 475 um of it over the nets' own cells); 591 after the first ECO round | `make clock-layers` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
+| Block cells without lanes | 14,000 planned | 36,852 placed, 47,137 after the third ECO round (taps, fill and decap left out) | `top-final-4`, `make cell-mix` |
 | Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-4`), block 887 to 888 (its own five `clk_core` chains, `top-final-4`) | chain reports, `make scan-shift` |
 | Block setup after the tree | 0 ps | -13.6 ps, hold +10.0 ps, 5,062 hold buffers (`top-final-4`); -6.4 ps at global routing, 1 endpoint | placement parasitics, clocks propagated |
-| Block detailed routing | no violations | 0 after 7 iterations (24 min on 13 threads, 23.3 GB); 0 after each ECO round and its route fix (the first round's routing stopped at 316, which the route fix cleared) | `top-final-4` |
-| Insertion delay, `clk_core` | at most 595 ps | 548.8 ps at SS, flat (to `u_lane2`'s flops) | `make clock-insertion` on `top-final-4` (second ECO round) and `lane-final-4` |
-| Block sign-off | SIGNOFF PASS | OPEN: 28 checks pass, slack open in `signoff/pending` (setup -7.9 ps at SS `func_eol`, 4 endpoints; hold -7.5 ps at FF `func_eol`, 3 endpoints), against the derate-corrected lane views. Against the earlier views, whose checks left the derates out, SIGNOFF PASS with 29 checks (`top-signoff-2`, e897d2d) | `top-signoff-3` (9d605bc, RTL 61c0fc8) |
-| Block flat timing | 0 ps in every mode | FAIL: setup -14.5 ps (SS `func_eol`, 193 endpoints, into lane 0 from `tx_ready`); hold -5.1 ps at FF inside lanes 1 and 2 (2 endpoints) and -63.4 ps at `scan_out[48]` against the mean `clk_ring` arrival of the flat design; -34.5 ps setup before the second ECO round | `make flat-timing` on `top-final-4` and `lane-final-4` |
-| Skew, `clk_core`, flat | at most 100 ps | FAIL: 169.6 ps at SS, 103.7 ps at FF: lane 0's `merge_late_source[1]`, whose clock is tapped early in the lane (371.6 ps), against lane 2's latest flops (548.8 ps) | `make clock-insertion` on `top-final-4` |
-| Block IR drop | the block's 1.5% share | pass: 1.215% | `top-signoff-2` |
+| Block detailed routing | no violations | 0 after 7 iterations (24 min on 13 threads, 23.3 GB); 0 after each of three ECO rounds and its route fix (the first round's routing stopped at 316, which the route fix cleared) | `top-final-4` |
+| Insertion delay, `clk_core` | at most 595 ps | 548.8 ps at SS, flat (to `u_lane2`'s flops) | `make clock-insertion` on `top-final-4` (third ECO round) and `lane-final-4` |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +2.1 ps at SS `func_eol`, hold +4.3 ps at FF `func_eol`, drc 0, clock skew 87.0 ps, port skew 72.6 ps, against lane views whose checks carry the derates and are tables over the input transition. OPEN on slack against views with derated scalar checks (`top-signoff-3`); PASS against views without derates (`top-signoff-2`, e897d2d), not borne out by flat timing | `top-signoff-5` (89640f6, RTL 61c0fc8) |
+| Block flat timing | 0 ps in every mode | FAIL: setup -5.0 ps (SS `func_eol`, 29 endpoints, lane 0's `skid_response` from `bf0_up_ready`; the flat port reference, a mean over every register with the lanes', lies 10.6 ps later than the block's own); hold -63.4 ps at SS and -45.4 ps at FF at `scan_out[48]` against the mean `clk_ring` arrival of the flat design; -14.5 ps setup after the second ECO round, -34.5 ps after the first | `make flat-timing` on `top-final-4` (third ECO round) and `lane-final-4` |
+| Skew, `clk_core`, flat | at most 100 ps | FAIL: 155.5 ps at SS, 104.1 ps at FF (late arrivals alone spread 93.5 ps at SS): `u_bank0`'s clock pin (385.7 ps) against lane 2's latest flops (548.8 ps); 169.6 ps after the second ECO round | `make clock-insertion` on `top-final-4` (third ECO round) |
+| Block IR drop | the block's 1.5% share | pass: 1.215% | `top-signoff-5` |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -90,10 +88,10 @@ lane branches and column trunk, SRAMs clocked from the register tree and the blo
 padded to the lanes' insertion; the lane with the latency fix through GDS, its
 hand-off views (written one corner a session) and a full sign-off run
 (`lane-final-3`, `lane-signoff-2`), its timing ECO with every net routed again to GDS and views, and a second sign-off run with hold, clocks, drc and lvs passing (`lane-eco-3`, `lane-signoff-3`); the lane rebuilt from synthesis and signed off, SIGNOFF PASS (`lane-final-4`, `lane-signoff-6`); the block rebuilt from synthesis against the signed-off lane's views, through
-GDS with two ECO rounds and route fixes (`top-final-4`), and its sign-off runs:
-SIGNOFF PASS against the earlier views (`top-signoff-2`) and OPEN on slack alone
-against views whose checks carry the derates (`top-signoff-3`); the lane's views
-written with those derates (`view_derates.tcl`, in `make lane-abstract`).
+GDS with three ECO rounds and route fixes (`top-final-4`), and signed off, SIGNOFF
+PASS against lane views whose checks carry the derates and are tables over the input
+transition (`top-signoff-5`); the lane's views written so (`view_derates.tcl`, in
+`make lane-abstract`).
 
 The RTL was frozen at 427fdcc with the lane and block outlines fixed (*Area and
 outline* in the specification). It has changed since for the unpack latency miss
@@ -105,33 +103,30 @@ codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
 um).
 
 Open:
-- Block slack (`top-signoff-3`, row in `signoff/pending`): setup -7.9 ps at SS in
-  `func_eol` from `bf0_up_ready` into lane 0 (also `bf0_pk_valid`, `bf3_up_ready` and
-  lane 0's `tx_ready`), hold -7.5 ps at FF from `bf2_ur_port[1]` and `bf1_ur_port[1]`
-  into lanes 2 and 1. The fabric inputs pass one input buffer to the lane pin, and the
-  lane takes the block's own 420 ps budget on those pins, so nothing is left for the
-  buffer once the lane's checks are derated; the hold pins have 47 ps of setup room at
-  SS, which repair_timing did not use (RSZ-0064). The next step is a third ECO round
-  that sizes the named drivers and puts a delay buffer before the named hold pins; for
-  `bf0_up_ready` (-8.2 ps behind a BUFx6f input buffer) the lane's budget on the fabric
-  inputs must leave the block room, which is a change of the lane's constraints.
-- Flat timing (`make flat-timing`) fails on `top-final-4`: setup -14.5 ps into lane 0
-  from `tx_ready` (193 endpoints), where the derate-corrected view reads -2.8 ps. In
-  the flat path the lane's input buffer behind that pin takes 53.9 ps from the block's
-  chain buffer, against 10.2 ps of block wire and 30.5 ps in the lane's own session: the
-  views' checks are scalars written with an ideal edge at the pin, and the block's
-  10.3 fF net brings a slow one. Writing the views with a set input transition is the
-  next change; hold -5.1 ps at
-  FF inside lanes 1 and 2 (the pins above); and -63.4 ps at `scan_out[48]`, which the
-  flat design times against a mean `clk_ring` arrival that includes the lanes' ring
-  registers (the lanes' ring registers are clocked about 300 ps after the block's own).
-- The flat skew of `clk_core` is 169.6 ps at SS and 103.7 ps at FF against 100 ps: lane
-  0's `merge_late_source[1]` is clocked early on purpose (`clock_sinks.tcl`, which taps
-  it where its neighbours' arrival lies), against lane 2's latest flops.
+- Flat timing (`make flat-timing`) fails on the signed-off database: setup -5.0 ps at
+  SS in `func_eol` into lane 0's `u_deliver.u_checker.skid_response` from
+  `bf0_up_ready` (29 endpoints), where the block's sign-off through the views reads
+  +2.1 ps at the lane pin (its worst path). The flat design's port budget counts from a mean `clk_core`
+  arrival over every register, the lanes' included (495.4 ps at SS), the block's from
+  the mean over its own registers (484.8 ps): 10.6 ps of the difference. The hold miss
+  is `scan_out[48]` (-63.4 ps at SS, -45.4 ps at FF), which the flat design times
+  against a mean `clk_ring` arrival that includes the lanes' ring registers (clocked
+  about 300 ps after the block's own). Which reference the hand-off should use is not
+  settled here; the check reads the block's SDC as written.
+- The block's fabric inputs into lanes 0 and 3 are closed by clocking those lanes later
+  (a weaker buffer before each lane's clock pin, +16.1 and about +12 ps at SS), with 2 to
+  6 ps left on both sides; the lane takes the block's whole 420 ps budget on those pins.
+  A lane budget that leaves the block room for its input buffer is a lane constraint
+  change and a lane rebuild.
+- The flat skew of `clk_core` is 155.5 ps at SS and 104.1 ps at FF against 100 ps,
+  with the check's late and early derates: `u_bank0`'s clock pin (385.7 ps at SS)
+  against lane 2's latest flops (548.8 ps); the late arrivals alone spread 93.5 ps.
+  Before the third ECO round the earliest sink was lane 0's `merge_late_source[1]`,
+  which `clock_sinks.tcl` taps early in the lane.
 - The two levels' detailed routing cannot run side by side here (21 to 25 GB each
   of 47 GB), and an ECO's routing takes as long as a first routing.
 - The clock-layer check fails at both levels: 285 trunk nets of `lane-final-4` and
-  306 of `top-final-4` have runs on M2 to M4. Most runs are under 0.5 um and lie
+  308 of `top-final-4` have runs on M2 to M4. Most runs are under 0.5 um and lie
   over the nets' own cells (pin access); the flow sets MIN_CLK_ROUTING_LAYER to M5,
   and the router's pin access below it is not constrained.
 - Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
