@@ -102,7 +102,8 @@ port) and `u_lane0/tx_ready` after the tree (61c0fc8, a second ready flop in the
 codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
 um).
 
-Open:
+Open (the hand-off checks' misses also stand in `signoff/pending` under the project's own
+key `handoff`, which `signoff run` leaves to the project):
 - Flat timing (`make flat-timing`) fails on the signed-off database: setup -5.0 ps at
   SS in `func_eol` into lane 0's `u_deliver.u_checker.skid_response` from
   `bf0_up_ready` (29 endpoints), where the block's sign-off through the views reads
