@@ -245,16 +245,18 @@ $(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tc
 # before it. In sta on top-signoff-3's database and parasitics with these changes and the table
 # views, every mode: setup at least +1.5 ps at SS (lane 3's bf_up_ready; lane 0's +2.2 ps) at
 # every lane pin, hold at least +4.2 ps at FF but at bf_ur_port[1], which the buffers take
-# from -5.7 to about +5 ps. Transitions are repaired to the limit itself here.
-$(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+# from -5.7 to about +5 ps. Transitions are repaired to the limit itself here. The cells are
+# named by their lane pins (eco_select.tcl); top-final-4's round ran with their names
+# (clkbuf_west_5, clkbuf_east_5 and seven ppk_chain_* repeaters), to which these resolve on
+# its 5_7_fix.odb.
+$(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
+    flow/scripts/eco_select.tcl
 	cp $(TOP_RESULTS)/5_7_fix.spef $(TOP_RESULTS)/5_8_eco.spef
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_8_eco \
 	  PPK_ECO_IN=5_7_fix.odb PPK_ECO_SDC=5_7_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco3.txt \
-	  PPK_ECO_SIZE_CELLS='clkbuf_west_5=BUFx2_ASAP7_75t_R clkbuf_east_5=BUFx3_ASAP7_75t_R \
-	    ppk_chain_2_161205=BUFx6f_ASAP7_75t_SL ppk_chain_2_261204=BUFx6f_ASAP7_75t_SL ppk_chain_3_161206=BUFx12f_ASAP7_75t_SL \
-	    ppk_chain_0_161201=BUFx12f_ASAP7_75t_SL ppk_chain_0_261200=BUFx6f_ASAP7_75t_SL \
-	    ppk_chain_1_161203=BUFx6f_ASAP7_75t_SL ppk_chain_1_261202=BUFx6f_ASAP7_75t_SL' \
+	  PPK_ECO_SIZE_DRIVERS='u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx3_ASAP7_75t_R' \
+	  PPK_ECO_SLVT_REPEATERS='u_lane0/tx_ready u_lane3/tx_ready' \
 	  PPK_ECO_HOLD_PINS='u_lane0/bf_ur_port[1] u_lane1/bf_ur_port[1] u_lane2/bf_ur_port[1] u_lane3/bf_ur_port[1]' \
 	  PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
 	  PPK_ECO_SETUP_MARGIN=5 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \

@@ -298,7 +298,13 @@ predicted at least +1.5 ps of setup at SS and +4.2 ps of hold at FF at every lan
    cells (fill left out): 56075 before, 56079 after, 13 new or resized, 0 removed; 23 nets routed again
    detailed routing violations after the ECO: 0 (every signal net routed again: 0)
 
-(before: -16.3 ps is the second round's database read with the table views). The route fix
+(before: -16.3 ps is the second round's database read with the table views). The rule then
+named its nine sized cells by their generated names. It now names them by their lane pins
+(``PPK_ECO_SIZE_DRIVERS``, ``PPK_ECO_SLVT_REPEATERS``, ``flow/scripts/eco_select.tcl``), so
+that a rebuild whose generated names differ still finds them; a run of the new rule on the same
+``5_7_fix.odb`` stopped before routing (``PPK_ECO_STOP_BEFORE_ROUTE=1``, 16:39 to 16:43) sized
+the same nine cells and reached the same figures (setup 2.0 ps, hold 4.3 ps, the same 23
+nets to route again). The route fix
 (``5_9_fix``) found no violation and wrote the database unchanged; ``do-finish do-gds``
 15:31 to 15:42.
 

@@ -20,7 +20,8 @@
 # transition repair), PPK_ECO_SLEW_TARGET (share of the transition limit that the transition
 # repair works to, default 1.0), PPK_ECO_SLEW_SPAN (widest group of loads, half perimeter, that
 # one buffer drives, default 20 um), PPK_ECO_SLEW_VT (threshold voltage of its buffers, default L),
-# PPK_ECO_SIZE_CELLS (instance=master pairs sized first), PPK_ECO_HOLD_PINS and PPK_ECO_HOLD_CELL
+# PPK_ECO_SIZE_CELLS (instance=master pairs sized first), PPK_ECO_SIZE_DRIVERS (pin=master: the
+# pin's driver sized), PPK_ECO_SLVT_REPEATERS (pins whose repeaters go to SLVT), PPK_ECO_HOLD_PINS and PPK_ECO_HOLD_CELL
 # (data pins that get delay buffers, pin or pin=cell,cell,..., and the default cell),
 # PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
 # PPK_ECO_REROUTE_ALL (1: every signal net is routed again from its guide, not only the changed
@@ -142,7 +143,25 @@ foreach name [ppk_env PPK_ECO_SKEW_PINS ""] {
 # clock) or the block's input buffers into a lane's pins (RSZ-0062). A sized cell keeps its
 # wires and their extracted parasitics. (Estimating its nets here, before any repair_timing,
 # stopped openroad with signal 11 in the parasitics estimator, computeAverageCutResistance.)
-foreach pair [ppk_env PPK_ECO_SIZE_CELLS ""] {
+# PPK_ECO_SIZE_DRIVERS lists pin=master pairs (the cell that drives the pin's net), and
+# PPK_ECO_SLVT_REPEATERS lists pins whose buffers and inverters in a row before them go to
+# SLVT (eco_select.tcl): both name cells by where they sit, as generated names change with
+# any earlier stage.
+source $::env(FLOW_SCRIPTS)/eco_select.tcl
+set size_pairs [ppk_env PPK_ECO_SIZE_CELLS ""]
+foreach pair [ppk_env PPK_ECO_SIZE_DRIVERS ""] {
+  lassign [split $pair =] pin master
+  lappend size_pairs "[[ppk_eco_driver $pin] getName]=$master"
+}
+foreach pin [ppk_env PPK_ECO_SLVT_REPEATERS ""] {
+  foreach inst [ppk_eco_repeaters $pin] {
+    set old_master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|R)$} $old_master _ASAP7_75t_SL new_master]} {
+      lappend size_pairs "[$inst getName]=$new_master"
+    }
+  }
+}
+foreach pair $size_pairs {
   lassign [split $pair =] name master
   set inst [get_cells -quiet $name]
   set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
