@@ -339,3 +339,26 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        it reached +5.2 ps setup, +5.3 ps hold and no transition miss at its own
        parasitics.
      - slack and electrical in the block's sign-off (found in ``top-final-3``)
+   * - 32
+     - The block's fabric inputs into lanes 0 and 3 missed setup at SS
+       (``top-signoff-3``: -7.9 ps from ``bf0_up_ready`` through one BUFx6f
+       input buffer to the lane pin), and ``bf_ur_port[1]`` into lanes 1 and 2
+       missed hold at FF (-7.5 ps). The lane takes the block's whole 420 ps
+       budget on its ``bf`` pins, which sit under the block's, so the block's
+       input buffer and wire have no room. Lanes 0 and 3 clock their registers
+       about 40 ps before the block's own registers, from whose mean the
+       budgets count, and their outputs had 22.6 and 19.4 ps of setup room.
+       The lane's views also timed their checks from an ideal edge: flat timing
+       read lane 0's ``tx_ready`` about 12 ps worse than the view.
+     - serious
+     - The lane's views carry their checks as tables over the input transition
+       (``view_derates.tcl``). The block's third ECO round makes the buffer
+       before lane 0's clock pin a BUFx2_R and lane 3's a BUFx3_R (their
+       clocks later by 16.1 and about 12 ps at SS, 4.6 and about 3 ps at FF),
+       moves the repeaters of lanes 0 and 3's ``tx_ready`` nets to SLVT, and
+       puts a BUFx2_R before each lane's ``bf_ur_port[1]``. Not done: a lane
+       budget on the ``bf`` inputs that leaves the block room for its input
+       buffer (a lane constraint change and rebuild); the margin left is 2.1
+       ps of setup.
+     - slack in the block's sign-off (``top-signoff-5``: +2.1 ps setup, +4.3 ps
+       hold; found in ``top-signoff-3``)
