@@ -50,7 +50,7 @@ the runs and commits named beside them.
 | Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (third ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (89640f6) |
-| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks, the top synthesized) | `make early` in `.ci/run` on a clean clone of b05dac7 (25.6 min, 9 of 9 steps) |
+| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of 89640f6 with an empty HOME (20.4 min, 9 of 9 steps) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed (OPEN with 26 in `lane-signoff-5`) | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
 | Lane setup slack, SS `func_eol` | 0 ps | pass, +12.9 ps at the flow's extraction (-5.6 ps in `lane-signoff-4`) | `lane-signoff-6`, `lane-final-4` |
 | Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +6.8 ps at the flow's extraction (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-6`, `lane-final-4` |
