@@ -150,9 +150,9 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 26 minutes on 15 cores): model tests, four-state check, coverage, unpack latency, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
+| `make ci` | the test command (about 21 minutes on 15 cores): model tests, four-state check, coverage, unpack latency, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
 | `make lane-place`, `make top-place` | synthesize and place a level |
-| `make lane-abstract` | write the lane's LEF and Liberty views for the top, one corner a session, each pin's setup and hold checks moved by what the derates take from them |
+| `make lane-abstract` | write the lane's LEF and Liberty views for the top, one corner a session (the three corners side by side), each pin's setup and hold checks moved by what the derates take from them and written as tables over the input transition |
 | `make xcheck` | four-state reset check in Icarus |
 | `make coverage` | line and branch coverage of both levels, report in `build/coverage/report.txt` |
 | `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
@@ -160,7 +160,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
 | `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 15 and 18, with three cases that must fail |
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
-| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers, only changed nets routed again |
+| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers, only changed nets routed again; the block's third round also sizes cells named by their lane pins (the buffers before lanes 0 and 3's clock pins, the `tx_ready` repeaters) and puts delay buffers before named pins |
 | `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift and hand-off checks |
 
