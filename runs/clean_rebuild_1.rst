@@ -1,0 +1,54 @@
+clean-rebuild-1: the lane and the block's first stages from a clean clone
+=========================================================================
+
+A first step towards ``make signoff`` from a clean checkout: a clone of the repository
+(commit 8f30683) with an empty build folder under ``/var/cache``, the lane built by
+``make lane-final NUM_CORES=11`` (11 threads, as ``lane-final-4``), and the block by
+``make top-cts NUM_CORES=4`` against the lane views then in the main build folder
+(``lane-final-4``'s ``6_final``, checks derated and made tables over the input
+transition by commit 91a810b's ``view_derates.tcl``). Started at 16:58 (lane) and 17:18
+(block).
+
+The lane: the same databases as lane-final-4
+--------------------------------------------
+
+The flow's own summary prints the first 20 hex digits of each stage's database hash. Against
+``lane-final-4``'s databases (``sha1sum`` of both folders' files)::
+
+   stage            lane-final-4   clean-rebuild-1
+   1_2_yosys.v      56d94d298eaa   23acaba0f1c4    (same size; buffered nets named from the other alias)
+   2_floorplan.odb  cf755d56a03c   cf755d56a03c
+   3_place.odb      895fc6165d4e   895fc6165d4e
+   4_cts.odb        f4106b54a59b   f4106b54a59b
+   5_1_grt.odb      424eabdfc4e0   ab617bf7b8ba    (logs equal but for run times)
+
+From the floorplan to the tree the databases are the same bit for bit; the global routing
+logs agree line for line (566,732 vias, 479,881 um, the same repair) but for run times.
+Detailed routing took 2,200 s on 11 threads (24,190 MB peak) and ended with 0 violations.
+
+The first ECO round read the same figures as ``lane-final-4``'s (before: setup 20.2 ps,
+hold 4.9 ps, 30 transition misses; after its second repair: setup 26.2 ps, hold 10.0 ps)
+but made 483 changes where that run made 453 (``eco.tcl`` has changed since that
+run; which change makes the difference was not traced), so from here on the rebuild is a
+new lane, not a copy of the signed-off one.
+
+The block against the table views: not closed
+---------------------------------------------
+
+From ``reports/.../placed_timing.txt`` and ``logs/.../4_1_cts.log``::
+
+   placement:  setup WNS -104.8 ps, TNS -145.7 ps, hold WNS 1.3 ps (36,923 cells, utilization 69.5%)
+               u_lane3/tx_ready -104.75 ps, u_lane0/tx_ready -40.91 ps
+   clock tree: worst slack max -77.36, worst slack min -10.07, 5,959 hold buffers
+
+against ``top-final-4``'s -13.2 ps at placement and -13.55/+9.98 ps with 5,062 hold
+buffers after the tree, both against views whose checks were scalars without the
+derates. The block's ``tx_ready`` nets run about 300 um from the codeword slices' ready
+flops to the lanes' pins; at placement parasitics their edges are slow, and the table views
+now charge the lane's checks for it (lane 0's ``tx_ready`` setup check grows by 28.1 ps at
+80 ps of transition at SS). In ``top-final-4`` the ECO's chain rebuild and the third
+round's SLVT repeaters closed these paths on the routed database; a build from synthesis
+against the table views does not reach them before the tree. So ``make signoff`` from a
+clean checkout would not yet reproduce the signed-off block: the flow must carry the
+``tx_ready`` nets (placement of the ready flops, or their repeaters) and the lane clock
+offsets of the third round before routing.
