@@ -52,3 +52,23 @@ against the table views does not reach them before the tree. So ``make signoff``
 clean checkout would not yet reproduce the signed-off block: the flow must carry the
 ``tx_ready`` nets (placement of the ready flops, or their repeaters) and the lane clock
 offsets of the third round before routing.
+
+Tried and dropped: the ready flop at the lane's pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The codeword slice keeps a copy of its ready flop that drives the lane alone, so that it can
+stand at the lane's pin. A hook after global placement (not committed) moved each copy and
+its inverter 3 um outside its lane's ``tx_ready`` pin and removed the four buffers that the
+placer's repair had laid between them for lanes 0 and 3; placement was then run again from
+``3_3_place_gp`` on the same floorplan (4 threads, 18:37 to 18:49). From
+``placed_timing.txt``::
+
+   setup WNS -584.3 ps, TNS -1129.9 ps, hold WNS 1.4 ps
+   g_codeword_skid[3].u_skid.in_ready$_DFF_P_/D  -584.26 ps
+   g_codeword_skid[0].u_skid.in_ready$_DFF_P_/D  -545.61 ps
+
+The flop's input is no short path: it starts at the lane's own ``tx_valid``, which crosses
+the distance to the slice first (the slice's logic is reached at 747 ps), and then goes back
+over it to the moved flop on 23 BUFx2 and BUFx3 repeaters (about 700 ps). The slice's ready
+logic, not only the flop, would have to stand by the lane, so the hook was dropped and the
+tree stage not run.
