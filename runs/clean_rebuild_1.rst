@@ -30,7 +30,19 @@ The first ECO round read the same figures as ``lane-final-4``'s (before: setup 2
 hold 4.9 ps, 30 transition misses; after its second repair: setup 26.2 ps, hold 10.0 ps)
 but made 483 changes where that run made 453 (``eco.tcl`` has changed since that
 run; which change makes the difference was not traced), so from here on the rebuild is a
-new lane, not a copy of the signed-off one.
+new lane, not a copy of the signed-off one. Its ECO rounds at the flow's extraction (from the
+run's log)::
+
+   round 1 (every net routed again):  after: setup 13.3 ps, hold 7.1 ps, slew violations 10
+   round 2 (206 nets):                after: setup 20.4 ps, hold 6.8 ps, slew violations 2
+                                      route_fix after: setup 20.4 ps, hold 6.6 ps, slew violations 2
+   round 3 (5 cells, 10 nets):        after: setup 20.4 ps, hold 6.8 ps, slew violations 2
+                                      route_fix after: setup 20.4 ps, hold 6.8 ps, slew violations 2
+   round 4 (1 cell, 2 nets):          still routing at 20:00
+
+``lane-final-4``'s rounds ended with no transition miss; this rebuild had two left after its
+third round. The run was still in its fourth round when this record was written, and its
+end, finish and sign-off are not recorded here.
 
 The block against the table views: not closed
 ---------------------------------------------
