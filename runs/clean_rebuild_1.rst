@@ -38,11 +38,13 @@ run's log)::
                                       route_fix after: setup 20.4 ps, hold 6.6 ps, slew violations 2
    round 3 (5 cells, 10 nets):        after: setup 20.4 ps, hold 6.8 ps, slew violations 2
                                       route_fix after: setup 20.4 ps, hold 6.8 ps, slew violations 2
-   round 4 (1 cell, 2 nets):          still routing at 20:00
+   round 4 (1 cell, 2 nets):          after: setup 20.3 ps, hold 6.7 ps, slew violations 0
+                                      route_fix after: setup 20.3 ps, hold 6.6 ps, slew violations 0
 
-``lane-final-4``'s rounds ended with no transition miss; this rebuild had two left after its
-third round. The run was still in its fourth round when this record was written, and its
-end, finish and sign-off are not recorded here.
+``lane-final-4``'s rounds ended at setup +12.9 ps and hold +6.8 ps in its sign-off, with no
+transition miss; this rebuild ended its fourth round at 20:10 with no transition miss either.
+Its finish stage was running when this record was written; the finish, the views and a
+sign-off run of the rebuilt lane are not recorded here.
 
 The block against the table views: not closed
 ---------------------------------------------
