@@ -140,7 +140,9 @@ key `handoff`, which `signoff run` leaves to the project):
   `top-final-4`), stage by stage from copies of the working tree; the block's finish ran
   through the flow's `do-finish do-gds` (see `runs/top_final_4.rst`). From a clean clone
   (`clean-rebuild-1`), `make lane-final` on 11 threads gave the same lane databases as
-  `lane-final-4` from the floorplan to the tree, but `make top-cts` against the table
+  `lane-final-4` from the floorplan to the tree and ended its four ECO rounds at +20.3 ps
+  setup and +6.6 ps hold with no transition miss (its finish and sign-off not reached), but
+  `make top-cts` against the table
   views ended at -77.4 ps setup and -10.1 ps hold after the tree (lanes 0 and 3's
   `tx_ready`), against -13.6 ps for `top-final-4` against the earlier views: the block's
   flow must carry the `tx_ready` nets and the third ECO round's lane clock offsets before
