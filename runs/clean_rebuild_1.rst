@@ -43,8 +43,9 @@ run's log)::
 
 ``lane-final-4``'s rounds ended at setup +12.9 ps and hold +6.8 ps in its sign-off, with no
 transition miss; this rebuild ended its fourth round at 20:10 with no transition miss either.
-Its finish stage was running when this record was written; the finish, the views and a
-sign-off run of the rebuilt lane are not recorded here.
+``make lane-final`` then ended at 20:12 with exit 0 and a GDS; its finish report: worst setup
+slack +20.26 ps, TNS 0 (``reports/.../6_finish.rpt``). The views and a sign-off run of the
+rebuilt lane were not run in this session.
 
 The block against the table views: not closed
 ---------------------------------------------

@@ -141,7 +141,7 @@ key `handoff`, which `signoff run` leaves to the project):
   through the flow's `do-finish do-gds` (see `runs/top_final_4.rst`). From a clean clone
   (`clean-rebuild-1`), `make lane-final` on 11 threads gave the same lane databases as
   `lane-final-4` from the floorplan to the tree and ended its four ECO rounds at +20.3 ps
-  setup and +6.6 ps hold with no transition miss (its finish and sign-off not reached), but
+  setup and +6.6 ps hold with no transition miss, through GDS (its sign-off not run), but
   `make top-cts` against the table
   views ended at -77.4 ps setup and -10.1 ps hold after the tree (lanes 0 and 3's
   `tx_ready`), against -13.6 ps for `top-final-4` against the earlier views: the block's
