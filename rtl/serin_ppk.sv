@@ -808,17 +808,53 @@ module serin_ppk (
 
   // Register each lane's codeword stream
   // The slice keeps the outbound crossbar's grant logic out of the lane's tx_ready path.
+  // Lanes 0 and 3 lie about 300 um from the column, too far for tx_ready to cross in one cycle
+  // ahead of the lane's own logic, so their streams pass a relay slice near the lane first.
   for (genvar lane = 0; lane < 4; lane++) begin : g_codeword_skid
+    logic         slice_valid;
+    logic         slice_ready;
+    logic [127:0] slice_data;
+    logic         slice_first;
+    logic         slice_last;
+    logic [1:0]   slice_page;
+
+    if (lane == 0 || lane == 3) begin : g_relay
+      ppk_codeword_skid u_relay (
+        .clk       (clk_core),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (lane_tx_valid[lane]),
+        .in_ready  (lane_tx_ready[lane]),
+        .in_data   (lane_tx_data[lane]),
+        .in_first  (lane_tx_first[lane]),
+        .in_last   (lane_tx_last[lane]),
+        .in_page   (lane_tx_page[lane]),
+        .out_valid (slice_valid),
+        .out_ready (slice_ready),
+        .out_data  (slice_data),
+        .out_first (slice_first),
+        .out_last  (slice_last),
+        .out_page  (slice_page)
+      );
+    end else begin : g_direct
+      assign slice_valid         = lane_tx_valid[lane];
+      assign lane_tx_ready[lane] = slice_ready;
+      assign slice_data          = lane_tx_data[lane];
+      assign slice_first         = lane_tx_first[lane];
+      assign slice_last          = lane_tx_last[lane];
+      assign slice_page          = lane_tx_page[lane];
+    end
+
     ppk_codeword_skid u_skid (
       .clk       (clk_core),
       .rst       (rst),
       .scan_en   (scan_en),
-      .in_valid  (lane_tx_valid[lane]),
-      .in_ready  (lane_tx_ready[lane]),
-      .in_data   (lane_tx_data[lane]),
-      .in_first  (lane_tx_first[lane]),
-      .in_last   (lane_tx_last[lane]),
-      .in_page   (lane_tx_page[lane]),
+      .in_valid  (slice_valid),
+      .in_ready  (slice_ready),
+      .in_data   (slice_data),
+      .in_first  (slice_first),
+      .in_last   (slice_last),
+      .in_page   (slice_page),
       .out_valid (offer_valid[lane]),
       .out_ready (offer_ready[lane]),
       .out_data  (offer_data[lane]),

@@ -6,7 +6,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Sources
 export PPK_RTL ?= $(PROJECT_ROOT)/rtl
-export VERILOG_FILES ?= $(sort $(wildcard $(PPK_RTL)/*.sv))
+# The top's own modules are left out, so that a change to them alone does not synthesize the lane again.
+PPK_TOP_ONLY = serin_ppk ppk_codeword_skid ppk_fs_rx_port ppk_fs_tx_port ppk_inbound_xbar ppk_outbound_xbar ppk_top_regs
+export VERILOG_FILES ?= $(filter-out $(PPK_TOP_ONLY:%=$(PPK_RTL)/%.sv),$(sort $(wildcard $(PPK_RTL)/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/ppk_lane.sdc
 export PPK_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(FAKERAM_LEF)
