@@ -8,7 +8,8 @@ to 22 are faults that the first runs of the design found: the unit and top-level
 testbenches, the four-state check and the first placement of each level. Rows 23
 and 24 come from a later placement of the block, rows 25 to 27 from its
 runs through the clock tree, rows 28 to 30 from the first sign-off runs of
-both levels, and row 31 from the block's timing ECO. The fix in each row is the design
+both levels, row 31 from the block's timing ECO, row 32 from its sign-off runs and row 33 from
+a rebuild of the block from synthesis. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
@@ -362,3 +363,20 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        ps of setup.
      - slack in the block's sign-off (``top-signoff-5``: +2.1 ps setup, +4.3 ps
        hold; found in ``top-signoff-3``)
+   * - 33
+     - Built again from synthesis against the lane views whose checks are tables
+       over the input transition, the block missed setup at placement at
+       ``u_lane3/tx_ready`` by 104.8 ps and at ``u_lane0/tx_ready`` by 40.9 ps
+       (``clean-rebuild-1``), and by 77.4 ps after the tree. The slice's ready
+       flop sits in the column about 300 um from the lane's pin, and the lane's
+       own logic takes 654 ps from that pin at SS. In ``top-final-4`` only the
+       ECO's chain rebuild and SLVT repeaters had closed it, on the routed
+       database. Moving the ready flop to the pin failed (-584.3 ps on its own
+       input, which starts at the lane's ``tx_valid``).
+     - serious
+     - Lanes 0 and 3's codeword streams pass a relay slice (a second
+       ``ppk_codeword_skid``) before the column's slice, so each wire crosses
+       about half the distance between registers. Those lanes' words reach the
+       crossbar one cycle later, which no requirement limits. The relays add
+       534 flops and four clock gates.
+     - slack in the block's flow and sign-off (found in ``clean-rebuild-1``)

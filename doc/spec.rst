@@ -108,7 +108,11 @@ Each lane's ``tx_*`` stream enters the top through a two-entry register slice
 The lane's ``tx_ready`` is driven by a register of the slice that is high while
 the slice's second entry is free, so the grant logic never reaches the lane. That
 register has a twin that serves only the slice's own logic, so the one that drives
-``tx_ready`` can be placed toward the lane. While
+``tx_ready`` can be placed toward the lane. Lanes 0 and 3 lie about 300 um from the
+column where their slices sit, so their streams pass a second slice of the same
+kind (``u_relay``) near the lane first. Each wire then crosses about half the
+distance between registers, and those two lanes deliver a codeword word one cycle
+later than lanes 1 and 2. While
 the crossbar takes a word every cycle, the slice passes one word a cycle. When the
 crossbar stops, the word already under way waits in the second entry, and the
 slice resumes without a gap. A first word at the head therefore still means that
@@ -410,8 +414,8 @@ the run's chain report. Shift runs at 100 MHz on both clocks.
 
 The codeword slices added 1,068 flops to the top, and its four ``clk_core``
 chains then held 1,107 to 1,109 flops each (``top-final-1``), over the planned
-length of about 1,000. The top's fifth ``clk_core`` chain brings them to about
-890.
+length of about 1,000. The top's fifth ``clk_core`` chain brought them to about
+890, and the relay slices of lanes 0 and 3 add 534 flops, about 107 a chain.
 
 Clock gates (``ppk_clock_gate``) sit on the wide data register groups that load
 only with valid data, and each has its test enable on ``scan_en``. A lane has 43:
@@ -425,7 +429,7 @@ deliver        32     merge request, tag and window stages, window accumulators,
                       FIFO slots, checker delay line, request queue entries
 =============  =====  ==================================================================
 
-The top has eight, on the head and second entry of each lane's codeword slice.
+The top has twelve, on the head and second entry of each codeword and relay slice.
 
 Modes and derates
 -----------------
@@ -670,6 +674,14 @@ Commit     Change and the reason for it
 bd4d6d9    The merge window takes its word from the lane's read data registers
            (*Unpack latency*). ``make latency`` failed: four beats took 11 cycles
            against the 10 allowed.
+95fc87f    Each lane takes its core reset from a top stage of its own (design
+           review row 26), and the top has a fifth ``clk_core`` scan chain, since
+           its four held 1,108 flops each.
+61c0fc8    The codeword slice keeps a second ready flop that drives the lane's
+           ``tx_ready`` alone (design review row 27).
+a021beb    Lanes 0 and 3's codeword streams pass a relay slice near the lane
+           (design review row 33). The block placed at -104.8 ps at
+           ``u_lane3/tx_ready`` when built again from synthesis.
 =========  ===================================================================
 
 ==================================  ==================================================
@@ -888,8 +900,8 @@ points (``serin_ppk.sv``, ``ppk_lane.sv``, ``ppk_pack.sv``,
 ``ppk_sram_256x128.sv``), and Verilator gives no point to the ``?:`` in the bank
 address connections of ``serin_ppk.sv``. Toggle coverage is not measured.
 
-These figures come from ``make coverage`` at commit 87bbc54 (the RTL with the
-registered bank read data and the codeword slice) with all 11 runs. At 48b4630 the
+These figures come from ``make coverage`` at commit a021beb (the RTL with the
+relay slices of lanes 0 and 3) with all 11 runs. At 48b4630 the
 step took 2 minutes 35 seconds from an empty build folder on 2 threads, of which
 99 seconds were the build and 55 seconds the runs. The sign-off tool's own coverage
 check (``signoff run signoff/NAME.toml --only coverage``, which CI does not run)
@@ -901,8 +913,8 @@ modules included.
 =============  ========================  ======================  ===============
 Level          Lines                     Branches                Points excluded
 =============  ========================  ======================  ===============
-``ppk_lane``   1,215 of 1,231 (98.7%)    597 of 602 (99.2%)      10
-``serin_ppk``  356 of 359 (99.2%)        144 of 148 (97.3%)      2
+``ppk_lane``   1,223 of 1,226 (99.8%)    598 of 602 (99.3%)      10
+``serin_ppk``  364 of 367 (99.2%)        148 of 152 (97.4%)      2
 =============  ========================  ======================  ===============
 
 Every file with points is at 100% except these:
@@ -910,7 +922,6 @@ Every file with points is at 100% except these:
 ===========================  ==========  ================  ================
 File                         Level       Lines             Branches
 ===========================  ==========  ================  ================
-``ppk_merge_aligner.sv``     lane        192 of 205        84 of 85
 ``ppk_ring_node.sv``         lane, top   81 of 84 at each  45 of 49 at each
 ===========================  ==========  ================  ================
 
@@ -935,9 +946,6 @@ Module                 Excluded construct               Reason
 =====================  =======================================  ==============================================
 Module                 Arm not reached                          Reason or test to add
 =====================  =======================================  ==============================================
-``ppk_merge_aligner``  ``if (skip_stage)``                      a sector that closes inside the word it shares
-                                                                with the sector before, with the next entry
-                                                                already summed. No case has this layout yet.
 ``ppk_ring_node``      ``else`` of ``if (byte_index != 3'd7)``  a ring frame of eight or more bytes with
                                                                 ``ring_in_valid`` held
 ``ppk_ring_node``      ``else`` of ``if (!reg_ack)``            not reachable at the stated clocks, where the

@@ -47,7 +47,7 @@ the runs and commits named beside them.
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | pass, survivors 15 and 18 (both proven unobservable); 101 survived in `lane-signoff-2`, neither killed nor proved | `lane-signoff-3`; `make mutant-proofs` (2a14588) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `top-signoff-5`; `signoff --only lock,design,bench,mutants` (066d13b) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (8 without waits); was 11 at 427fdcc | `make latency` in `.ci/run` on a clean clone of a417a74 |
-| Line and branch coverage, each level | at least 90% of each | lane 98.7% and 99.2%, top 99.2% and 97.3% | `make coverage` (87bbc54) |
+| Line and branch coverage, each level | at least 90% of each | lane 99.8% and 99.3%, top 99.2% and 97.4% | `make coverage` (a021beb) |
 | Control outputs known after reset | none unknown | none unknown | `make xcheck` (61c0fc8) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (third ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (89640f6) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of 89640f6 with an empty HOME (20.4 min, 9 of 9 steps) |
