@@ -375,8 +375,13 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        input, which starts at the lane's ``tx_valid``).
      - serious
      - Lanes 0 and 3's codeword streams pass a relay slice (a second
-       ``ppk_codeword_skid``) before the column's slice, so each wire crosses
-       about half the distance between registers. Those lanes' words reach the
-       crossbar one cycle later, which no requirement limits. The relays add
-       534 flops and four clock gates.
+       ``ppk_codeword_skid``) before the column's slice, so no wire crosses the
+       whole distance between registers. Those lanes' words reach the crossbar one
+       cycle later, which no requirement limits. The relays add 536 flops and
+       four clock gates. The placer left each relay between the lane and the
+       column, its ready flop's path still at -104.3 ps, so after global
+       placement the block moves each relay's cells into the strip below its
+       lane's ``tx`` pins (``relay_place.tcl``): placed again against views
+       written from the rebuilt lane's tree, setup +35.9 ps, ``tx_ready`` +136.4
+       and +88.6 ps (``top-place-9``).
      - slack in the block's flow and sign-off (found in ``clean-rebuild-1``)

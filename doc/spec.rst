@@ -415,7 +415,8 @@ the run's chain report. Shift runs at 100 MHz on both clocks.
 The codeword slices added 1,068 flops to the top, and its four ``clk_core``
 chains then held 1,107 to 1,109 flops each (``top-final-1``), over the planned
 length of about 1,000. The top's fifth ``clk_core`` chain brought them to about
-890, and the relay slices of lanes 0 and 3 add 534 flops, about 107 a chain.
+890. The relay slices of lanes 0 and 3 add 536 flops (5,051 in the synthesized
+top of a021beb), about 107 a chain, so each holds about 995.
 
 Clock gates (``ppk_clock_gate``) sit on the wide data register groups that load
 only with valid data, and each has its test enable on ``scan_en``. A lane has 43:

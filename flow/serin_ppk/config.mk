@@ -25,6 +25,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
+# The relay slices of lanes 0 and 3 go into the strip below their lanes' tx pins once placed
+# (relay_place.tcl).
+export PPK_RELAY_LANES = 0 3
 
 # Timing repair
 # Setup is repaired to 20 ps over zero at the clock tree: top-final-3 met setup there (0.0 ps)
