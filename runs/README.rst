@@ -59,6 +59,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-signoff-5``        61c0fc8   sign-off     +2.1      0.00         +4.3    --        0     PASS: 29 checks, views with table checks
 ``clean-rebuild-1``      61c0fc8   det. route   --        --           --      --        0     lane from a clean clone: same databases to the tree
 ``clean-rebuild-1``      61c0fc8   clock tree   -77.4     --           -10.1   --        --    block against table views: tx_ready, 5,959 hold buffers
+``top-place-9``          a021beb   placement    -104.3    -0.17        -1.4    --        --    relay slices as the placer left them
+``top-place-9``          a021beb   placement    +35.9     0.00         -1.4    --        --    relays moved below the lanes, 40,948 cells
+``top-place-9``          a021beb   global rt.   -20.0     -0.10        -14.0   0         --    fabric inputs left, 617 hold buffers
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -78,4 +81,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-eco-trials <top_eco_trials.rst>`_, `lane-eco-2 <lane_eco_2.rst>`_, `lane-eco-3 <lane_eco_3.rst>`_ (with ``lane-signoff-3``), `lane-eco-4 <lane_eco_4.rst>`_ (with ``lane-signoff-4``),
 `top-place-8 <top_place_8.rst>`_, `lane-final-4 <lane_final_4.rst>`_ (with ``lane-signoff-5`` and ``-6``),
 `top-final-4 <top_final_4.rst>`_ (with ``top-signoff-1`` to ``-5``),
-`clean-rebuild-1 <clean_rebuild_1.rst>`_.
+`clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_.
