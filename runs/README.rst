@@ -62,6 +62,10 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-place-9``          a021beb   placement    -104.3    -0.17        -1.4    --        --    relay slices as the placer left them
 ``top-place-9``          a021beb   placement    +35.9     0.00         -1.4    --        --    relays moved below the lanes, 40,948 cells
 ``top-place-9``          a021beb   global rt.   -20.0     -0.10        -14.0   0         --    fabric inputs left, 617 hold buffers
+``clean-rebuild-2``      3433142   ECO, det rt  +20.3     0.00         +6.6    --        0     lane from a clean clone, as clean-rebuild-1
+``lane-signoff-7``       3433142   sign-off     +20.3     0.00         +6.6    --        0     PASS: 26 checks, lock passed on its own
+``clean-rebuild-2``      a021beb   placement    +18.0     0.00         -1.4    --        --    block by make signoff, relays below lanes
+``clean-rebuild-2``      a021beb   global rt.   -3.5      --           -6.4    0         --    fabric inputs left, 304 hold buffers
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -81,4 +85,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-eco-trials <top_eco_trials.rst>`_, `lane-eco-2 <lane_eco_2.rst>`_, `lane-eco-3 <lane_eco_3.rst>`_ (with ``lane-signoff-3``), `lane-eco-4 <lane_eco_4.rst>`_ (with ``lane-signoff-4``),
 `top-place-8 <top_place_8.rst>`_, `lane-final-4 <lane_final_4.rst>`_ (with ``lane-signoff-5`` and ``-6``),
 `top-final-4 <top_final_4.rst>`_ (with ``top-signoff-1`` to ``-5``),
-`clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_.
+`clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_,
+`clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``).

@@ -21,9 +21,12 @@ checks passing (`lane-signoff-6`, commit aa2a030). It was built again from synth
 an empty build folder (`lane-final-4`, RTL of 61c0fc8): setup repaired to +20 ps at the
 clock tree and at global routing, a far register's clock tapped where its neighbours'
 arrival lies, four ECO rounds and two routing passes round the router's last
-violations; setup +12.9 ps, hold +6.8 ps, no transition miss.
+violations; setup +12.9 ps, hold +6.8 ps, no transition miss. Built once more by the
+Makefile from a clean clone on an empty machine (`clean-rebuild-2`), it came out the same
+to the clock tree and through the same ECO figures, and passed again (`lane-signoff-7`:
+SIGNOFF PASS, 26 checks and the lock on its own, setup +20.3 ps, hold +6.6 ps).
 
-The block `serin_ppk` is signed off: `signoff run` gives SIGNOFF PASS with 29 checks
+The block `serin_ppk` of RTL 61c0fc8 is signed off: `signoff run` gives SIGNOFF PASS with 29 checks
 passing (`top-signoff-5`, commit 89640f6: setup +2.1 ps at SS, hold +4.3 ps at FF). It was
 built again from synthesis against the signed-off lane's views (`top-final-4`, RTL of
 61c0fc8), reached GDS with no routing violation, and was closed by three ECO rounds on the
@@ -34,8 +37,12 @@ from an ideal edge (`flow/scripts/view_derates.tcl`): an earlier PASS (`top-sign
 against views without either was not borne out by flat timing. The project's own flat
 timing of the signed-off database still misses (-5.0 ps setup into lane 0 against a port
 reference that counts the lanes' registers, and the hold of one scan output), as do the
-flat `clk_core` skew (155.5 ps) and the clock-layer check. The figures below come from
-the runs and commits named beside them.
+flat `clk_core` skew (155.5 ps) and the clock-layer check. Since a021beb the block's RTL
+adds a relay slice on lanes 0 and 3's codeword streams, which the flow places below those
+lanes (design review row 33), because a rebuild from synthesis missed by 104.8 ps at their
+`tx_ready`. That block has been placed (+18.0 ps) and globally routed (-3.5 ps, no
+overflow) by `make signoff` from a clean clone (`clean-rebuild-2`), and it is not yet
+signed off. The figures below come from the runs and commits named beside them.
 
 ## Targets and results
 
@@ -99,8 +106,8 @@ that `make latency` found (bd4d6d9, lane), and for three block misses, each with
 its report line in the design review (rows 25 to 27): the core reset to the far
 lanes (95fc87f), the block's four 1,108-flop chains (95fc87f, a sixth scan chain
 port) and `u_lane0/tx_ready` after the tree (61c0fc8, a second ready flop in the
-codeword slice). The block's outline changed with its floorplan (718.0 by 237.6
-um).
+codeword slice), and the relay slices of lanes 0 and 3 (a021beb, row 33). The block's
+outline changed with its floorplan (718.0 by 237.6 um).
 
 Open (the hand-off checks' misses also stand in `signoff/pending` under the project's own
 key `handoff`, which `signoff run` leaves to the project):
@@ -135,18 +142,14 @@ key `handoff`, which `signoff run` leaves to the project):
   legal test kills it, and its proof at the merge level did not end in 25 minutes.
   Mutants 15 and 18 are proven unobservable (`make mutant-proofs`): 15 under the
   interface's 20 ns core reset, 18 with `scan_en` at 0.
-- `make signoff` has not yet been run through from a clean checkout. Both levels were
-  built from an empty build folder with the Makefile's targets and rules (`lane-final-4`,
-  `top-final-4`), stage by stage from copies of the working tree; the block's finish ran
-  through the flow's `do-finish do-gds` (see `runs/top_final_4.rst`). From a clean clone
-  (`clean-rebuild-1`), `make lane-final` on 11 threads gave the same lane databases as
-  `lane-final-4` from the floorplan to the tree and ended its four ECO rounds at +20.3 ps
-  setup and +6.6 ps hold with no transition miss, through GDS (its sign-off not run), but
-  `make top-cts` against the table
-  views ended at -77.4 ps setup and -10.1 ps hold after the tree (lanes 0 and 3's
-  `tx_ready`), against -13.6 ps for `top-final-4` against the earlier views: the block's
-  flow must carry the `tx_ready` nets and the third ECO round's lane clock offsets before
-  routing before `make signoff` can rebuild the signed-off result.
+- `make signoff` has not yet been run through from a clean checkout. In `clean-rebuild-2`
+  it rebuilt and signed off the lane on an empty machine and had taken the block through
+  global routing when these figures were written (`runs/clean_rebuild_2.rst`); its
+  detailed routing, three ECO rounds, finish and sign-off runs take about four more
+  hours on this machine. The misses left at global routing are the fabric inputs into the
+  lanes (-3.5 ps setup at `u_lane0/bf_up_ready`, -6.4 ps hold at `u_lane2/bf_ur_port[1]`),
+  which the ECO rounds must close on the routed database. The third round's lane clock
+  buffers were chosen on `top-final-4` and have not been judged on this block.
 - The lane is 2.3 times its planned cell count as placed (2.9 after routing) and
   the block's own logic 2.5 times; the specification carries the measured sizes.
 
