@@ -110,9 +110,9 @@ the slice's second entry is free, so the grant logic never reaches the lane. Tha
 register has a twin that serves only the slice's own logic, so the one that drives
 ``tx_ready`` can be placed toward the lane. Lanes 0 and 3 lie about 300 um from the
 column where their slices sit, so their streams pass a second slice of the same
-kind (``u_relay``) near the lane first. Each wire then crosses about half the
-distance between registers, and those two lanes deliver a codeword word one cycle
-later than lanes 1 and 2. While
+kind (``u_relay``) first, which the flow places in the strip below the lane's
+``tx`` pins. No wire then crosses the whole distance between registers, and those two
+lanes deliver a codeword word one cycle later than lanes 1 and 2. While
 the crossbar takes a word every cycle, the slice passes one word a cycle. When the
 crossbar stops, the word already under way waits in the second entry, and the
 slice resumes without a gap. A first word at the head therefore still means that
