@@ -50,8 +50,12 @@ against these views, from the flow's logs and ``placed_timing.txt``::
                     no overflow; repair to -3.5 ps setup (12 endpoints, u_lane0/bf_up_ready)
                     and -6.4 ps hold (u_lane2/bf_ur_port[1], RSZ-0064), 304 hold buffers
 
+   detailed route:  0 violations after 36 min 15 s on 11 threads (23.2 GB at the peak)
+   first ECO round: before, at the extraction of the routed block: setup -3.0 ps,
+                    hold -17.9 ps, 75 transition misses; 14 chains laid again
+
 ``clean-rebuild-1``, without the relays, had missed by 104.8 ps at placement and 77.4
 ps after the tree at the lanes' ``tx_ready``. The misses left at global routing are the
 fabric inputs into the lanes (design review row 32), which the block's ECO rounds
-repair on the routed database. Detailed routing, the ECO rounds, the finish and the
-sign-off runs of ``make signoff`` had not ended when this record was written.
+repair on the routed database. The ECO rounds, the finish and the sign-off runs of
+``make signoff`` had not ended when this record was written.
