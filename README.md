@@ -40,8 +40,8 @@ reference that counts the lanes' registers, and the hold of one scan output), as
 flat `clk_core` skew (155.5 ps) and the clock-layer check. Since a021beb the block's RTL
 adds a relay slice on lanes 0 and 3's codeword streams, which the flow places below those
 lanes (design review row 33), because a rebuild from synthesis missed by 104.8 ps at their
-`tx_ready`. That block has been placed (+18.0 ps) and globally routed (-3.5 ps, no
-overflow) by `make signoff` from a clean clone (`clean-rebuild-2`), and it is not yet
+`tx_ready`. That block has been placed (+18.0 ps), globally routed (-3.5 ps, no
+overflow) and routed (0 violations) by `make signoff` from a clean clone (`clean-rebuild-2`), and it is not yet
 signed off. The figures below come from the runs and commits named beside them.
 
 ## Targets and results
@@ -144,9 +144,9 @@ key `handoff`, which `signoff run` leaves to the project):
   interface's 20 ns core reset, 18 with `scan_en` at 0.
 - `make signoff` has not yet been run through from a clean checkout. In `clean-rebuild-2`
   it rebuilt and signed off the lane on an empty machine and had taken the block through
-  global routing when these figures were written (`runs/clean_rebuild_2.rst`); its
-  detailed routing, three ECO rounds, finish and sign-off runs take about four more
-  hours on this machine. The misses left at global routing are the fabric inputs into the
+  detailed routing (0 violations; -3.0 ps setup and -17.9 ps hold at its extraction) when
+  these figures were written (`runs/clean_rebuild_2.rst`). Its three ECO rounds, finish
+  and sign-off runs take about three more hours on this machine. The misses left at global routing are the fabric inputs into the
   lanes (-3.5 ps setup at `u_lane0/bf_up_ready`, -6.4 ps hold at `u_lane2/bf_ur_port[1]`),
   which the ECO rounds must close on the routed database. The third round's lane clock
   buffers were chosen on `top-final-4` and have not been judged on this block.
