@@ -54,6 +54,23 @@ against these views, from the flow's logs and ``placed_timing.txt``::
    first ECO round: before, at the extraction of the routed block: setup -3.0 ps,
                     hold -17.9 ps, 75 transition misses; 14 chains laid again
 
+The first round's repair reached +7.1 ps setup and no transition miss at its own
+estimates, but left hold at -17.9 ps (RSZ-0064) at the lanes' ``bf_ur_port`` pins.
+Timed in sta at each lane's fabric pins on the routed database and the round's
+extraction (``func_eol`` as in ``5_1_grt.sdc``), the slack in ps::
+
+   pin                 setup SS   hold FF      pin                 setup SS   hold FF
+   lane 0 ur_port[0]   10.0       8.9          lane 2 ur_port[0]   34.2       -3.7
+   lane 0 ur_port[1]   31.2       -0.2         lane 2 ur_port[1]   48.7       -9.8
+   lane 0 up_ready     -2.3       10.9         lane 2 up_ready     11.3       3.5
+   lane 1 ur_port[0]   32.1       -1.7         lane 3 ur_port[0]   12.7       5.6
+   lane 1 ur_port[1]   49.7       -8.7         lane 3 ur_port[1]   36.2       -4.4
+   lane 1 up_ready     14.4       2.8          lane 3 up_ready     2.3        6.8
+
+The third round puts a buffer before ``bf_ur_port[1]`` of every lane already; commit
+0adaa3e adds one before ``bf_ur_port[0]`` of lanes 1 and 2, whose setup room allows it.
+The round of the run in progress had been read by its ``make`` before that commit.
+
 ``clean-rebuild-1``, without the relays, had missed by 104.8 ps at placement and 77.4
 ps after the tree at the lanes' ``tx_ready``. The misses left at global routing are the
 fabric inputs into the lanes (design review row 32), which the block's ECO rounds
