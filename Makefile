@@ -133,7 +133,12 @@ lane-final: lane-eco
 # leaves the derates out and times the checks from an ideal edge. The three corners run side by
 # side, each in sessions of its own (view_derates.tcl takes about 14 minutes a corner on the
 # routed lane).
-lane-abstract:
+# The views are written again only when their database or scripts change: written anew,
+# they are newer than the block's synthesis, and the block's flow would start again from it.
+lane-abstract: $(LANE_VIEWS)/written_$(ABSTRACT_SOURCE)
+
+$(LANE_VIEWS)/written_$(ABSTRACT_SOURCE): $(LANE_RESULTS)/$(ABSTRACT_SOURCE).odb flow/scripts/write_views.tcl \
+    flow/scripts/view_derates.tcl
 	mkdir -p $(LANE_VIEWS)
 	pids=""; \
 	for corner in slow typical fast; do \
@@ -150,6 +155,7 @@ lane-abstract:
 	if [ $$status -ne 0 ]; then echo "lane-abstract: a corner's views failed"; exit 1; fi
 	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_VIEWS)/ppk_lane_synth.v
 	$(if $(filter 6_final,$(ABSTRACT_SOURCE)),cp $(LANE_RESULTS)/6_final.gds $(LANE_VIEWS)/ppk_lane.gds)
+	touch $@
 
 top-synth:
 	$(TOP) synth
