@@ -163,7 +163,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 |---|---|
 | `make ci` | the test command (about 21 minutes on 15 cores): model tests, four-state check, coverage, unpack latency, `signoff` lock, design, bench and mutants at both levels, and the lane placed through the flow with its floorplan and early checks |
 | `make lane-place`, `make top-place` | synthesize and place a level |
-| `make lane-abstract` | write the lane's LEF and Liberty views for the top, one corner a session (the three corners side by side), each pin's setup and hold checks moved by what the derates take from them and written as tables over the input transition |
+| `make lane-abstract` | write the lane's LEF and Liberty views for the top, one corner a session (the three corners side by side), each pin's setup and hold checks moved by what the derates take from them and written as tables over the input transition; written again only when the lane's database or the view scripts change |
 | `make xcheck` | four-state reset check in Icarus |
 | `make coverage` | line and branch coverage of both levels, report in `build/coverage/report.txt` |
 | `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
@@ -173,7 +173,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
 | `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers, only changed nets routed again; the block's third round also sizes cells named by their lane pins (the buffers before lanes 0 and 3's clock pins, the `tx_ready` repeaters) and puts delay buffers before named pins |
 | `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift and hand-off checks |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift and hand-off checks; after a stop it carries on from the last stage built (`NUM_CORES` fixed, since runs repeat exactly only at one thread count) |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface
 (`interface.rst`), integration notes (`integration.rst`) and the design review
