@@ -75,4 +75,10 @@ The round of the run in progress had been read by its ``make`` before that commi
 ps after the tree at the lanes' ``tx_ready``. The misses left at global routing are the
 fabric inputs into the lanes (design review row 32), which the block's ECO rounds
 repair on the routed database. The ECO rounds, the finish and the sign-off runs of
-``make signoff`` had not ended when this record was written.
+``make signoff`` had not ended when this record was written. The first round's routing
+of its 2,399 changed nets came down slowly (889 violations at iteration 9, 520 at 14).
+
+To carry on in this clone, run ``make top-final NUM_CORES=11`` and then ``make
+signoff-runs NUM_CORES=11``, the last two steps of ``make signoff``. The views in the
+clone were written before commit 728a187 and have no stamp file, so ``make signoff``
+itself would write them once more and start the block again from synthesis.
