@@ -76,7 +76,11 @@ ps after the tree at the lanes' ``tx_ready``. The misses left at global routing 
 fabric inputs into the lanes (design review row 32), which the block's ECO rounds
 repair on the routed database. The ECO rounds, the finish and the sign-off runs of
 ``make signoff`` had not ended when this record was written. The first round's routing
-of its 2,399 changed nets came down slowly (889 violations at iteration 9, 520 at 14).
+of its 2,399 changed nets came down slowly (889 violations at iteration 9, 520 at 14,
+452 at 16) and rose to 1,471 at iteration 17, at 04:00, after which the session's end
+stopped the run. Its limit is 20 iterations, after which the route fix (``5_5_fix``)
+routes the nets round the violations that are left. ``top-final-4``'s first round
+ended its routing at 316 violations, which its route fix took to 0.
 
 To carry on in this clone, run ``make top-final NUM_CORES=11`` and then ``make
 signoff-runs NUM_CORES=11``, the last two steps of ``make signoff``. The views in the
