@@ -19,7 +19,7 @@ set_max_transition -clock_path 60 [all_clocks]
 
 # Group the ports
 set clock_ports [get_ports {clk_core clk_ring}]
-set fabric_inputs [get_ports {bf_pk_valid bf_pk_data[*] bf_pk_first bf_pk_desc[*] bf_up_ready bf_ur_valid bf_ur_lba[*] bf_ur_port[*] bf_ur_tag[*] bf_ur_index[*] bf_ur_last}]
+set fabric_inputs [get_ports {bf_pk_valid bf_pk_data[*] bf_pk_first bf_pk_desc[*] bf_up_ready bf_ur_valid bf_ur_lba[*] bf_ur_tag[*] bf_ur_index[*] bf_ur_last}]
 set fabric_outputs [get_ports {bf_pk_ready bf_up_valid bf_up_data[*] bf_up_first bf_up_last bf_up_bytes[*] bf_up_lba[*] bf_up_port[*] bf_up_tag[*] bf_up_raw bf_up_status[*] bf_ur_ready[*]}]
 set bank_read_data [get_ports {bank0_rdata[*] bank1_rdata[*]}]
 set bank_address [get_ports {bank0_ce bank0_addr[*] bank1_ce bank1_addr[*]}]

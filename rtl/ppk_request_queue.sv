@@ -5,13 +5,12 @@ module ppk_request_queue (
   input  logic               rst,
   input  logic               scan_en,
 
-  input  logic               bf_ur_valid,
+  input  logic [3:0]         bf_ur_valid,
   output logic [3:0]         bf_ur_ready,
-  input  logic [47:0]        bf_ur_lba,
-  input  logic [1:0]         bf_ur_port,
-  input  logic [3:0]         bf_ur_tag,
-  input  logic [7:0]         bf_ur_index,
-  input  logic               bf_ur_last,
+  input  logic [3:0][47:0]   bf_ur_lba,
+  input  logic [3:0][3:0]    bf_ur_tag,
+  input  logic [3:0][7:0]    bf_ur_index,
+  input  logic [3:0]         bf_ur_last,
 
   output logic [3:0]         head_valid,
   output logic [3:0][47:0]   head_lba,
@@ -35,51 +34,50 @@ module ppk_request_queue (
   } request_t;
 
   logic [3:0] ready;
-  logic       accept;
-  logic       input_valid;
-  logic [1:0] input_port;
-  request_t   input_request;
 
   request_t [3:0][DEPTH-1:0] entries;
   logic     [3:0][2:0]       count;
   logic     [3:0][1:0]       read_pointer;
   logic     [3:0][1:0]       write_pointer;
 
-  // Register the request port
   assign bf_ur_ready = rst ? 4'd0 : ready;
-  assign accept      = bf_ur_valid & bf_ur_ready[bf_ur_port];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_port          <= bf_ur_port;
-      input_request.lba   <= bf_ur_lba;
-      input_request.tag   <= bf_ur_tag;
-      input_request.index <= bf_ur_index;
-      input_request.last  <= bf_ur_last;
-    end
-  end
-
-  // Queue requests per port
+  // Each port has its own request channel, register and queue
   for (genvar port = 0; port < 4; port++) begin : g_port
+    logic       accept;
+    logic       input_valid;
+    request_t   input_request;
     logic       write;
     logic [2:0] count_next;
     logic [2:0] reserved_next;
     request_t   head;
     request_t   second;
 
-    assign write         = input_valid && (input_port == 2'(port));
-    assign count_next    = count[port] + 3'(write);
-    assign reserved_next = count_next + 3'(accept && (bf_ur_port == 2'(port)));
+    // Register the channel
+    assign accept = bf_ur_valid[port] & bf_ur_ready[port];
 
-    // Count the request held in the port register, so that ready drops in time
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        input_valid <= 1'b0;
+      end else begin
+        input_valid <= accept;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        input_request.lba   <= bf_ur_lba[port];
+        input_request.tag   <= bf_ur_tag[port];
+        input_request.index <= bf_ur_index[port];
+        input_request.last  <= bf_ur_last[port];
+      end
+    end
+
+    assign write         = input_valid;
+    assign count_next    = count[port] + 3'(write);
+    assign reserved_next = count_next + 3'(accept);
+
+    // Count the request held in the channel register, so that ready drops in time
     always_ff @(posedge clk) begin
       if (rst) begin
         count[port]         <= '0;

@@ -59,7 +59,7 @@ module ppk_ring_node (
 
   // Classify the incoming byte
   assign frame_start     = ring_in_valid && (byte_index == 3'd0);
-  assign request_to_node = !ring_in_data[7] && (ring_in_data[6:4] == node_id);
+  assign request_to_node = !ring_in_data[7] && (ring_in_data[6:4] == node_id) && (ring_in_data[2:0] == 3'd0);
   assign take_byte       = frame_start ? (request_to_node && (state == IDLE)) : take_frame;
   assign drop_byte       = frame_start ? ((request_to_node && (state != IDLE)) || (state == SEND)) : drop_frame;
   assign frame_complete  = ring_in_valid && take_byte && (byte_index == 3'd5);
