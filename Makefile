@@ -260,6 +260,8 @@ $(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tc
 # missed hold at FF at bf_ur_port[0] of lanes 1 and 2 (-1.7 and -3.7 ps, setup room 32.1 and
 # 34.2 ps at SS), which the first round's repair did not mend (RSZ-0064), so those pins get a
 # buffer too.
+# The bf_ur_port pins are gone since c09af75 (one request channel per read port), and their
+# buffers with them (flow/eco/top_round3_be5bf6d.mk keeps that round's settings).
 $(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
     flow/scripts/eco_select.tcl
 	cp $(TOP_RESULTS)/5_7_fix.spef $(TOP_RESULTS)/5_8_eco.spef
@@ -267,8 +269,6 @@ $(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow
 	  PPK_ECO_IN=5_7_fix.odb PPK_ECO_SDC=5_7_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco3.txt \
 	  PPK_ECO_SIZE_DRIVERS='u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx3_ASAP7_75t_R' \
-	  PPK_ECO_HOLD_PINS='u_lane0/bf_ur_port[1] u_lane1/bf_ur_port[1] u_lane2/bf_ur_port[1] u_lane3/bf_ur_port[1] u_lane1/bf_ur_port[0] u_lane2/bf_ur_port[0]' \
-	  PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R \
 	  PPK_ECO_SETUP_MARGIN=5 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
 	  DETAILED_ROUTE_END_ITERATION=20
 

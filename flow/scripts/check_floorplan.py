@@ -28,6 +28,8 @@ CHAIN_LENGTH_MAX = 1100
 
 # Block targets
 BANK_CHANNEL_MIN = 10.0
+CHANNEL_MAX = 12.0
+CHANNEL_COUNT = 4
 BANK_DISTANCE_MAX = 200.0
 LANES_WEST = (0, 1)
 OUTER_LANES = (0, 3)
@@ -246,6 +248,22 @@ def check_top_banks(block, boxes):
               f"{channel:.1f} um, {'west' if west_half else 'east'} half, {distance:.1f} um from u_lane{lane_number}'s bank{number % 2}_addr")
 
 
+def check_top_channels(block, boxes):
+    """Every plain channel at most 12 um wide: the cell-free channels beside the lanes and the north channel."""
+    channels = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages()]
+    check(len(channels) == CHANNEL_COUNT, "channel count", f"{len(channels)} placement blockages, {CHANNEL_COUNT} expected")
+    for box in sorted(channels):
+        width = min(box[2] - box[0], box[3] - box[1])
+        check(width <= CHANNEL_MAX + 1e-3, "channel width",
+              f"x {box[0]:.2f} to {box[2]:.2f} um, y {box[1]:.2f} to {box[3]:.2f} um: {width:.2f} um")
+    core = box_um(block, block.getCoreArea())
+    lanes = [name for name in boxes if re.fullmatch(r"u_lane\d+", name)]
+    check(len(lanes) == 4, "north channel lanes", f"found {len(lanes)} lanes")
+    for name in sorted(lanes):
+        north = core[3] - boxes[name][3]
+        check(north <= CHANNEL_MAX + 1e-3, "north channel", f"{name} to the core's north edge: {north:.2f} um")
+
+
 def clock_root(iterm):
     net = iterm.getNet()
     for _ in range(32):
@@ -411,6 +429,7 @@ def main():
         check_lane_pins(block)
     else:
         check_top_banks(block, boxes)
+        check_top_channels(block, boxes)
     check_chains(block, args.level)
     check_layers(block, settings, args.level)
     check_supplies(block)
