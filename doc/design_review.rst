@@ -9,7 +9,8 @@ testbenches, the four-state check and the first placement of each level. Rows 23
 and 24 come from a later placement of the block, rows 25 to 27 from its
 runs through the clock tree, rows 28 to 30 from the first sign-off runs of
 both levels, row 31 from the block's timing ECO, row 32 from its sign-off runs and row 33 from
-a rebuild of the block from synthesis. The fix in each row is the design
+a rebuild of the block from synthesis. Rows 34 to 36 are faults found later by working cases
+through the interface, the RTL and the floorplan generator. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
 .. list-table::
@@ -355,12 +356,12 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
      - The lane's views carry their checks as tables over the input transition
        (``view_derates.tcl``). The block's third ECO round makes the buffer
        before lane 0's clock pin a BUFx2_R and lane 3's a BUFx3_R (their
-       clocks later by 16.1 and about 12 ps at SS, 4.6 and about 3 ps at FF),
-       moves the repeaters of lanes 0 and 3's ``tx_ready`` nets to SLVT, and
-       puts a BUFx2_R before each lane's ``bf_ur_port[1]``. Not done: a lane
-       budget on the ``bf`` inputs that leaves the block room for its input
-       buffer (a lane constraint change and rebuild); the margin left is 2.1
-       ps of setup.
+       clocks later by 16.1 and about 12 ps at SS, 4.6 and about 3 ps at FF).
+       Lanes 0 and 3 take ``tx_ready`` from a relay slice beside them (row 33),
+       and the request port has no ``bf_ur_port`` pin since row 34. Not done: a
+       lane budget on the ``bf`` inputs that leaves the block room for its
+       input buffer (a lane constraint change and rebuild); the margin left in
+       ``top-signoff-5`` was 2.1 ps of setup.
      - slack in the block's sign-off (``top-signoff-5``: +2.1 ps setup, +4.3 ps
        hold; found in ``top-signoff-3``)
    * - 33
@@ -385,3 +386,42 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        written from the rebuilt lane's tree, setup +35.9 ps, ``tx_ready`` +136.4
        and +88.6 ps (``top-place-9``).
      - slack in the block's flow and sign-off (found in ``clean-rebuild-1``)
+   * - 34
+     - Lane 0, every other port idle: read Y (one codeword, ten sectors) arrives
+       on ``fs0_rx``, and read X (two codewords, seventeen sectors) on
+       ``fs1_rx`` 30 cycles later, where it waits because port 0 holds the lane.
+       The host offers X's seventeen requests and then Y's ten on the one
+       request channel, each held until taken. X1 to X4 fill port 1's queue and
+       X5 is held. Y's first sector waits for a port 0 request that cannot pass
+       X5, and port 1's queue drains only through X's sectors, which lie behind
+       Y's. Nothing moved for 60,000 cycles. Any read X of more than four
+       sectors hangs the same way.
+     - serious
+     - Each read port has its own request channel into its own register and
+       queue (``bf<i>_ur_valid[j]``, ``lba``, ``tag``, ``index`` and ``last``
+       for port j), so that a port's requests wait only for that port's
+       queue. ``bf<i>_ur_port`` is gone. No bounded queue behind one shared
+       channel could serve every order that the host rules allow, since X's
+       requests can run arbitrarily far ahead of Y's.
+     - COVERED_34
+   * - 35
+     - After ``SCRATCH`` of node 0 is written with 0x0BADF00D, the frame
+       ``09 03 79 56 34 12`` (bit 7 clear, node 0, write, status 1) enters
+       ``ring_in``. It leaves ``ring_out`` as the response ``88 03 79 56 34
+       12``, and ``SCRATCH`` then reads 0x12345679. Every node did the same for
+       status 1 to 7, with reads and writes.
+     - minor
+     - A node takes a frame as a request only when bit 7 and the status are
+       clear and the node number is its own. Any other frame passes on
+       unchanged.
+     - COVERED_35
+   * - 36
+     - The channels between lane 0 and banks 0 and 1, and between banks 6 and
+       7 and lane 3, were 20 um wide, over the 12 um that the requirements allow
+       a plain channel, and the floorplan check bounded a bank's channel only
+       from below.
+     - serious
+     - Both channels are 12 um. The floorplan check fails a block with more or
+       fewer than four channel blockages, with any of them wider than 12 um, or
+       with more than 12 um between a lane and the core's north edge.
+     - COVERED_36

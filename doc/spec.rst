@@ -319,25 +319,26 @@ The block is a 3:1 rectangle with the lanes in a row. From west to east it holds
 ===========================  ==========  ==================================================
 Region                       Width, um   Contents
 ===========================  ==========  ==================================================
-lane 0                       131.3       ``u_lane0``
-bank channel                 20          lane 0's buses down to the strip, its bank wires
+lane 0                       131.8       ``u_lane0``
+bank channel                 12          lane 0's buses down to the strip, its bank wires
 banks 0 and 1                16.7        ``u_bank0`` under ``u_bank1``, pins facing west
 gap                          2.2
-lane 1                       131.3       ``u_lane1``
+lane 1                       131.8       ``u_lane1``
 channel                      6           lane 1's buses into the column
-fabric column                100.2       banks 2 to 5, crossbars, top node, port registers
+fabric column                108.9       banks 2 to 5, crossbars, top node, port registers
 channel                      6           lane 2's buses into the column
-lane 2                       131.3       ``u_lane2``, mirrored about the y axis
+lane 2                       131.8       ``u_lane2``, mirrored about the y axis
 gap                          2.2
 banks 6 and 7                16.7        ``u_bank6`` under ``u_bank7``, pins facing east
-bank channel                 20          lane 3's buses down to the strip, its bank wires
-lane 3                       131.3       ``u_lane3``, mirrored about the y axis
+bank channel                 12          lane 3's buses down to the strip, its bank wires
+lane 3                       131.8       ``u_lane3``, mirrored about the y axis
 ===========================  ==========  ==================================================
 
 From south to north a bus strip of 34.56 um runs along the south edge under the
-lanes, the lanes take 192.24 um, and an 8 um north channel carries the top clock
-trunk. With a 1.08 um margin on every side the block is 718.0 by 237.6 um
-(``top-final-2``). The lanes, channels and outer banks are fixed first, and the
+lanes, the lanes take 193.32 um, and an 8 um north channel carries the top clock
+trunk. With a 1.08 um margin on every side the block is 712.4 by 238.7 um
+(``top-place-10``). Every plain channel (the four beside the lanes and the north
+channel) is at most 12 um wide, which the floorplan check holds. The lanes, channels and outer banks are fixed first, and the
 column takes up the width that the 3:1 ratio leaves, but never less than 100 um.
 The channels carry buses and their repeaters only. The bus strip carries the buses
 of lane 0 (and lane 3) and the west-edge nets to the column, with their repeaters.
@@ -349,7 +350,7 @@ nets reach the column through the strip. Each lane's bank pins lie at the south 
 of its fabric edge, and bank 0 of each lane is the lower of its two. Every bank
 is flipped about the x axis, so that its address and enable pins, which lie at one
 end of the SRAM's pin edge, face down toward the lane's bank pins. The banks of
-lanes 0 and 3 stand beside their lanes, across a 20 um channel from the bank pins.
+lanes 0 and 3 stand beside their lanes, across a 12 um channel from the bank pins.
 The column holds the banks of lanes 1 and 2 in two rows of one back-to-back pair,
 bank 2 and bank 3 facing lane 1 and bank 4 and bank 5 facing lane 2, with a logic
 channel on each side that holds the crossbars and the top node. The south port
@@ -766,24 +767,20 @@ less the M6 power straps                 42.1
 =======================================  ==============
 
 The strip is sized so that its nets take at most half of its usable tracks, which
-leaves room for the repeaters' pin access and the turns at both ends. Counted on
-every lane port that faces the top and every west-edge net (755), that is 755 /
-(42.1 / 2) = 35.9 um, and 36.72 um on the 1.08 um grid. The fullest point then
-uses 46% of the tracks. ``top-place-1`` was floorplanned for the 36 chains of its
-RTL (713 nets, 34.56 um), so the next floorplan of the block is 2.16 um taller,
-about 728.4 by 244.1 um at 3:1.
+leaves room for the repeaters' pin access and the turns at both ends. The
+generator counts every lane port that faces the top (627) and 94 west-edge nets,
+721 in all, which gives 721 / (42.1 / 2) = 34.3 um, or 34.56 um on the 1.08 um
+grid. The fullest point then uses 48% of the tracks.
 
-The 12 um channel between lanes 0 and 1 gives about 580 vertical tracks on M3, M5
-and M7 after the same reduction, slightly fewer than lane 0's 600 nets. Global
-routing of ``top-place-5`` overflowed at the channels' mouths, where 628 lane nets
-turn down to the strip, and the router then pushed routes over the lanes
-(``top-grt-probe``). The block therefore reduces M3 by 0.15 and M5 and M7 by 0.05
-instead of 0.25 (``PPK_VERTICAL_ADJUSTMENT``), about 700 vertical tracks a
-channel, and global routing of ``top-place-6`` ended without overflow
-(``top-route-3``). M7 over the lanes adds nothing to the descent, since reaching
-it needs a horizontal run over the lane. The ring, ``clk_ring``, reset and scan
-pins lie on the west edge beside the strip, below lane 0, which leaves 0.2 um to
-the core's edge and no room for their nets to turn down beside it.
+Each bank channel is 12 um wide. It takes its lane's 600 strip nets down from the
+lane's fabric edge and the bank wires across to the pins of banks 0 and 1 (or 6
+and 7). The block reduces M3 by 0.15 and M5 and M7 by 0.05 instead of the kit's
+0.25 (``PPK_VERTICAL_ADJUSTMENT``), which gives about 700 vertical tracks in a
+12 um channel, and M5 and M7 also pass over the banks beside it. GRT_RESULT The
+channels between lanes 1 and 2 and the column are 6 um, since those lanes reach
+the column straight across. The ring, ``clk_ring``, reset and scan pins lie on the
+west edge beside the strip, below lane 0, which leaves 0.2 um to the core's edge
+and no room for their nets to turn down beside it.
 
 Verification
 ------------
