@@ -68,8 +68,10 @@ Bring the block up in this order:
 #. Hold ``rst_core_n`` and ``rst_ring_n`` low for at least 20 ns (four
    ``clk_ring`` cycles) with both clocks running.
 #. Release both resets, in either order. Each domain leaves reset after the fourth
-   rising edge of its clock after the pin rises, and can take a transfer at the
-   fifth.
+   rising edge of its clock after the pin rises. The ``ready`` outputs of the
+   ``bf`` and ``fs`` ports first rise at the fifth ``clk_core`` edge, so their
+   first transfer is at the sixth. The ring takes a frame that starts in the
+   cycle after the fourth ``clk_ring`` edge.
 #. Read ``ID`` of node 0 over the ring. A ``CORE_RESET`` status means the
    ``clk_core`` logic is still in reset, so repeat the access until it answers
    ``OK``.
@@ -78,9 +80,10 @@ Bring the block up in this order:
 You can reset one domain alone. A core reset loses every codeword, sector and
 request in flight and returns ``ROUTE`` and the counters to their reset values,
 so you must program ``ROUTE`` again afterwards. A ring reset loses only a frame in
-flight and leaves the configuration and the data paths running. While a domain is
-in reset its ports hold ``ready`` and ``valid`` low. *Serin-PPK interface* (Clocks
-and resets) gives the exact edges.
+flight and leaves the configuration and the data paths running. A domain's ports
+can still transfer up to the fifth edge of its clock after its pin falls, and such
+a transfer is lost with the rest in flight. *Serin-PPK interface* (Clocks and
+resets) gives the exact edges.
 
 Ring programming
 ----------------
@@ -115,13 +118,15 @@ Reading sectors back
 A read is a run of codewords of one lane that one flash-side port sends in
 order. The flash side marks its first codeword with ``sor`` and its last with
 ``eor``, counts ``index`` from 0, and gives every codeword the read's 4-bit
-``tag``. The host must follow these rules for the unpack requests on
-``bf<i>_ur``:
+``tag``. The host must follow these rules:
 
+- Have each port send every codeword of a read before any codeword of another
+  read. A lane is held from ``sor`` to ``eor``, so two ports that interleave the
+  reads of two lanes in opposite order wait for each other for ever.
 - Send one request for every sector whose record starts and ends within the read,
   including sectors that you do not need, in stream order for each port.
 - Give each request the sector's full 48-bit LBA, the read's port and tag, and the
-  index of the codeword in which the sector's header starts.
+  ``fs<j>_rx_index`` of the codeword in which the sector's header starts.
 - Mark the last request of each read with ``last``. Every read needs at least one
   request, so a read that holds no whole sector gets one request, which is
   answered ``NOT_FOUND``.

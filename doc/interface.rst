@@ -20,10 +20,9 @@ synchronous reset through one register stage at the top and one in each lane,
 so the top and every lane leave reset in the same cycle. A reset must be held
 low for at least 4 cycles of the slower clock (20 ns in functional modes). Count the first rising
 edge of a clock after its reset pin rises as edge 1. The logic behind the pin
-leaves reset after edge 4, and an input that is offered in the cycle after edge
-4 is taken at edge 5. A ``ready`` output first rises at edge 5, so the first
-transfer of a ``bf`` or ``fs`` port is at edge 5 or later. A ring frame whose
-first byte is offered in the cycle after edge 4 is taken.
+leaves reset after edge 4. The ``ready`` outputs of the ``bf`` and ``fs`` ports
+first rise at edge 5, so their first transfer is at edge 6. The ring takes a
+frame whose first byte is offered in the cycle after edge 4.
 
 =================  ============================================================
 Reset              Effect
@@ -31,20 +30,22 @@ Reset              Effect
 ``rst_core_n``     Every ``clk_core`` register returns to its reset value: the
                    route register, counters, scratch registers, the pack and
                    unpack pipelines, the slot rings and the crossbar grants.
-                   Codewords, sectors and requests in flight are lost. While
-                   it is asserted every ``ready`` and ``valid`` output of the
-                   ``bf`` and ``fs`` ports is low, and ring accesses are
-                   answered at once with status ``CORE_RESET``.
-``rst_ring_n``     Only the ring nodes are reset. A frame in flight is lost and
-                   ``ring_out_valid`` is low. The configuration and every
+                   Codewords, sectors and requests in flight are lost. Every
+                   ``ready`` and ``valid`` output of the ``bf`` and ``fs``
+                   ports is low after the fifth ``clk_core`` edge after the
+                   pin falls, and a transfer before then is lost with the
+                   rest in flight. Ring accesses are answered at once with
+                   status ``CORE_RESET``.
+``rst_ring_n``     Only the ring nodes are reset. A frame in flight is lost,
+                   and ``ring_out_valid`` is low after the fifth ``clk_ring``
+                   edge after the pin falls. The configuration and every
                    ``clk_core`` path are unchanged. An access that was under
                    way at the register side completes there once, and its
                    answer is dropped.
 =================  ============================================================
 
-The first cycle after either reset ends can carry a transfer. A source can hold
-``valid`` high through the release, and its beat is then taken in the first
-cycle in which ``ready`` is high.
+A source can hold ``valid`` high through the release, and its beat is then
+taken in the first cycle in which ``ready`` is high.
 
 Ports of serin_ppk
 ------------------
@@ -132,7 +133,7 @@ port is registered next to its pin.
    * - ``bf<i>_ur_index``
      - in
      - 8
-     - index, within that read, of the codeword in which the sector's header
+     - the ``fs<j>_rx_index`` of the codeword in which the sector's header
        starts
    * - ``bf<i>_ur_last``
      - in
@@ -212,8 +213,8 @@ port is registered next to its pin.
      - one pair for each scan chain: bits 12i+11:12i are lane *i*'s, bit 48
        the top's ``clk_ring`` chain and bits 53:49 its ``clk_core`` chains
 
-``first``, ``last``, ``lane``, ``tag``, ``index``, ``sor`` and ``eor`` of an
-``fs`` port are sampled on every word and must stay constant within a codeword.
+``lane``, ``tag``, ``index``, ``sor`` and ``eor`` of an ``fs`` port are
+sampled on every word and must stay constant within a codeword.
 Sideband outputs of the ``bf<i>_up`` port stay constant within a response.
 
 Handshake rules
@@ -255,7 +256,7 @@ while no transfer is open is discarded and also counted there. A beat with
 transfer.
 
 Sector record
-~~~~~~~~~~~~
+~~~~~~~~~~~~~
 
 Each good sector is written to the lane's stream as a record of ``length + 12``
 bytes: an 8-byte header, the payload and a 4-byte CRC.
@@ -311,12 +312,14 @@ complete is granted. A lane that waits never delays another lane's complete
 codeword. A port with a codeword to send offers its 256 words on 256
 consecutive cycles while ``fs<j>_tx_ready`` is high.
 
-A lane accepts one beat a cycle and waits only while its codeword buffers are
-full. While the sectors offered carry at least 4,094 stream bytes in 256 cycles,
-its port carries 256 words in 256 cycles. Every record adds 12 bytes to its
-payload, so this holds for raw sectors and for most lengths from 512 bytes up.
-Lengths just past a multiple of 16 bytes bring fewer (513-byte sectors give 525
-bytes in 33 beats, 99.5% of the port).
+A lane accepts up to one beat a cycle. It waits while its codeword buffers are
+full, and while its records bring more stream bytes than the aligner writes, one
+codeword word a cycle (16 bytes, 14 into word 0). While the sectors offered
+carry at least 4,094 stream bytes in 256 cycles, its port carries 256 words in
+256 cycles. Every record adds 12 bytes to its payload, so this holds for raw
+sectors and for most lengths from 512 bytes up. Lengths just past a multiple of
+16 bytes bring fewer (513-byte sectors give 525 bytes in 33 beats, 99.5% of the
+port).
 
 Unpack
 ------
@@ -329,7 +332,8 @@ order. Its first codeword has ``sor``, its last ``eor``, and ``index`` counts
 from 0. A single-codeword read has both. All codewords of a read carry the same
 ``tag``. Reads of one lane on one port arrive in the order in which they were
 issued, and the host must not reuse a tag on a port while a read with that tag
-still has an open request.
+still has an open request. A port sends every codeword of a read before any
+codeword of another read.
 
 Once a port starts a read for a lane, the lane is held by that port until the
 read's last codeword ends. Another port that offers a codeword for the lane
@@ -338,9 +342,12 @@ round-robin order. A port also waits while its lane has no free slot. A waiting
 port's own registers take up to two words of its codeword before its
 ``ready`` falls, and hold them until the codeword can go on.
 
-A codeword that does not continue its read (``index`` not one more than the
-previous codeword of the held read, or ``sor`` with ``index`` other than 0) is
-still delivered, and ``RX_ORDER_ERRORS`` counts it.
+The flash side opens every read with ``sor``, and a codeword without ``sor`` for
+a lane that holds no read is not allowed. ``RX_ORDER_ERRORS`` counts such a
+codeword, a codeword without ``sor`` whose ``index`` is not one more than that of
+the previous codeword of the held read, and a ``sor`` codeword with ``index``
+other than 0. Each is still delivered. A ``sor`` codeword with index 0 is not
+counted, even when it ends an open read.
 
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +404,8 @@ codeword of a read always starts a new chain at its offset field. A ``sor``
 codeword that arrives while a read is open ends that read. A sector whose record,
 or whose header, runs past the read's last codeword is dropped with no error and
 no response, and the host sends no request for it. This is decided before the
-offset fields are compared. A read holds at most 256 codewords.
+offset fields are compared. A damaged header is a header error even when its
+length would run past the read. A read holds at most 256 codewords.
 
 When the lane leaves a read, the open requests of that read's port and tag are
 answered ``NOT_FOUND`` in order, up to and including the one marked ``last``. The
@@ -413,8 +421,9 @@ node (node 0), then lanes 0 to 3 (nodes 1 to 4), then ``ring_out``. A frame is 6
 bytes on 6 consecutive cycles with ``valid`` high. ``valid`` must be low for at
 least one cycle between frames, and a partial frame is never taken as a
 request. A node passes on the bytes of a partial frame to another node as it
-received them, so such a frame leaves ``ring_out`` cut short. Send one frame
-at a time, and wait for it at ``ring_out`` before sending the next.
+received them, so such a frame leaves ``ring_out`` cut short. A partial
+request to the node itself is dropped there. Send one frame at a time, and wait
+for it at ``ring_out`` before sending the next.
 
 ======  =============================================================
 Byte    Frame contents
@@ -438,9 +447,10 @@ Status    Name            Meaning
 2         ``NO_REG``      no register at that address; no access, data 0
 ========  ==============  =====================================================
 
-A node learns of a ``clk_core`` reset through a synchronizer, so an access that
-arrives within 3 ring cycles of ``rst_core_n`` falling or of the core logic
-leaving reset can get either answer.
+A node learns of a ``clk_core`` reset through a synchronizer, so an access can
+get either answer when it arrives within 3 ring cycles of ``rst_core_n``
+falling or of the core logic leaving reset, counted from the cycle in which the
+request's last byte reaches its node.
 
 A write to a read-only register returns ``NO_REG``. A write to a counter clears
 it, whatever the data. Counters are 16 bits wide, wrap, and read with bits 31:16
@@ -466,9 +476,16 @@ Lane registers (node 1 + i)
 Address  Name                      Access  Reset         Contents
 =======  ========================  ======  ============  =====================================
 0x00     ``ID``                    RO      0x5050_4C0i   lane identifier
-0x01     ``STATUS``                RO      0x0000_0003   bit 0 pack idle, bit 1 unpack idle,
-                                                         bits 6:4 slots held, bits 12:8
-                                                         sector queue entries
+0x01     ``STATUS``                RO      0x0000_0003   bit 0 pack idle, 1 while no transfer
+                                                         is open or in the pipeline and no
+                                                         complete codeword waits or leaves
+                                                         (a partly filled codeword may
+                                                         wait), bit 1 unpack idle, 1 while
+                                                         no slot is held and no sector is
+                                                         being located, merged or checked
+                                                         (open requests may wait), bits 6:4
+                                                         slots held, bits 12:8 sector queue
+                                                         entries
 0x02     ``PACK_SECTORS``          RC      0             sectors written to the stream
 0x03     ``PACK_DESC_ERRORS``      RC      0             bad transfers and stray beats
 0x04     ``UNPACK_SECTORS``        RC      0             responses with data
@@ -526,8 +543,9 @@ number, wired straight through. The other ports face the top.
    * - ``rst_core``, ``rst_ring``
      - in
      - 1, 1
-     - synchronous resets from the top's pipeline, active high; the lane adds
-       one register stage
+     - synchronous resets from the top's pipeline, active high. The lane adds
+       one register stage, so its logic leaves reset at the first edge after
+       ``rst_core`` falls, and its ``ready`` outputs first rise at the second.
    * - ``lane_id``
      - in
      - 2
@@ -586,5 +604,6 @@ Slots are filled and released in ring order 0, 1, 2, 3. The top sends
 ``slot_done`` at least one cycle after the last word of a local slot was sent on
 the fill port, or after the last word was written into a top bank. It fills a
 slot only after the lane released it, and it never writes a top bank that holds
-a filled slot, so the lane's reads and the top's writes never meet on one
-memory.
+a filled slot. The lane reads a bank for the last time no later than the cycle
+of its slot's ``slot_release`` pulse, so the lane's reads and the top's writes
+never meet on one memory.

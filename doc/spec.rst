@@ -300,10 +300,14 @@ Resets
 their own domains and then pass one ``ppk_reset_stage`` at the top and one in each
 lane. The core reset has a top stage of its own for each lane (``g_lane_reset``),
 which is placed beside the lane, and one for the top's logic. The top and every
-lane therefore leave reset on the same edge, the fourth after the pin rises, and
-the first transfer can take place on the fifth. Every ``ready`` and ``valid``
-output is low while the logic behind it is in reset, so no port accepts a
-transfer then.
+lane therefore leave reset on the same edge, the fourth after the pin rises. The
+``ready`` outputs of the ``bf`` and ``fs`` ports first rise at the fifth edge, so
+the first transfer on those ports takes place on the sixth. The ring nodes take a
+frame offered in the cycle after the fourth edge. A falling pin passes the same
+pipeline. Counting its edges in the same way, those ports can still transfer at
+edges 1 to 5, and their ``ready`` and ``valid`` outputs are low after the fifth
+edge, as is ``ring_out_valid`` after ``rst_ring_n`` falls. A transfer in that
+window is lost with the rest in flight.
 
 A core reset alone returns every ``clk_core`` register to its reset value and
 loses what is in flight, while the ring keeps answering. A ring reset alone resets
