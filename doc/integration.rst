@@ -22,7 +22,7 @@ Pins and budgets
      - Budget
    * - North
      - ``bf<i>_pk_*``, ``bf<i>_up_*``, ``bf<i>_ur_*``, above lane i
-     - 1,828
+     - 2,564
      - 420 ps in and out
    * - North
      - ``clk_core``, at the middle of the edge
@@ -118,14 +118,20 @@ Reading sectors back
 A read is a run of codewords of one lane that one flash-side port sends in
 order. The flash side marks its first codeword with ``sor`` and its last with
 ``eor``, counts ``index`` from 0, and gives every codeword the read's 4-bit
-``tag``. The host must follow these rules:
+``tag``. ``bf<i>_ur`` has one request channel for each flash-side port, and
+channel j (``bf<i>_ur_valid[j]``, ``bf<i>_ur_ready[j]`` and field j of
+``bf<i>_ur_lba``, ``bf<i>_ur_tag``, ``bf<i>_ur_index`` and ``bf<i>_ur_last``)
+carries the requests for the reads of port j. The host must follow these rules:
 
 - Have each port send every codeword of a read before any codeword of another
   read. A lane is held from ``sor`` to ``eor``, so two ports that interleave the
   reads of two lanes in opposite order wait for each other for ever.
 - Send one request for every sector whose record starts and ends within the read,
-  including sectors that you do not need, in stream order for each port.
-- Give each request the sector's full 48-bit LBA, the read's port and tag, and the
+  including sectors that you do not need, on the channel of the read's port.
+- Drive each port's channel in that port's stream order, and do not make one
+  channel's requests wait for a transfer on another channel. The lane answers
+  sectors in stream order across ports, so such a wait can stop the lane.
+- Give each request the sector's full 48-bit LBA, the read's tag, and the
   ``fs<j>_rx_index`` of the codeword in which the sector's header starts.
 - Mark the last request of each read with ``last``. Every read needs at least one
   request, so a read that holds no whole sector gets one request, which is
@@ -138,12 +144,14 @@ order. The flash side marks its first codeword with ``sor`` and its last with
 - Send a read's requests with its codewords or ahead of them. A sector waits for
   its request and holds the lane's slots meanwhile, which stops the read port.
 
-A lane holds up to four open requests for each port, and ``bf<i>_ur_ready[j]`` is
-low while port j's queue is full. Every request is answered exactly once, with
-the request's LBA, port and tag on ``bf<i>_up``. Responses of one port and tag
-come in request order, and the order between ports is free, so match them by port
-and tag. A response with data and status ``OK``, ``CRC_ERROR`` or ``LBA_ERROR``
-carries the sector. ``NOT_FOUND`` is a single beat with no data.
+Each channel has its own input register and a queue of four open requests, and
+``bf<i>_ur_ready[j]`` is low while port j's queue is full. A request waits only for
+its own port's queue, so every request order that follows these rules completes.
+Every request is answered exactly once, with the request's LBA, port and tag on
+``bf<i>_up``. Responses of one port and tag come in request order, and the order
+between ports is free, so match them by port and tag. A response with data and
+status ``OK``, ``CRC_ERROR`` or ``LBA_ERROR`` carries the sector. ``NOT_FOUND``
+is a single beat with no data.
 
 A read port that offers a codeword for a lane held by another port's read takes
 up to two words of that codeword into its own registers, then drops ``ready`` and

@@ -114,31 +114,27 @@ port is registered next to its pin.
      - 2
      - outcome, valid on the last beat: 0 ``OK``, 1 ``CRC_ERROR``,
        2 ``LBA_ERROR``, 3 ``NOT_FOUND``
-   * - ``bf<i>_ur_valid``
-     - in
-     - 1
-     - unpack request offered
-   * - ``bf<i>_ur_ready``
-     - out
-     - 4
-     - bit *j* high: a request with ``port`` = *j* is accepted
+   * - ``bf<i>_ur_valid``, ``bf<i>_ur_ready``
+     - in, out
+     - 4, 4
+     - unpack request handshake, bit *j* for the channel of flash-side port *j*
    * - ``bf<i>_ur_lba``
      - in
-     - 48
-     - LBA of the wanted sector
-   * - ``bf<i>_ur_port``, ``bf<i>_ur_tag``
+     - 192
+     - LBA of the wanted sector, bits 48j+47:48j for channel *j*
+   * - ``bf<i>_ur_tag``
      - in
-     - 2, 4
-     - flash-side port and read tag of the read that holds it
+     - 16
+     - read tag of the read that holds it, bits 4j+3:4j
    * - ``bf<i>_ur_index``
      - in
-     - 8
+     - 32
      - the ``fs<j>_rx_index`` of the codeword in which the sector's header
-       starts
+       starts, bits 8j+7:8j
    * - ``bf<i>_ur_last``
      - in
-     - 1
-     - last request of that read
+     - 4
+     - last request of that read, bit *j*
    * - ``fs<j>_tx_valid``, ``fs<j>_tx_ready``
      - out, in
      - 1, 1
@@ -223,8 +219,9 @@ Handshake rules
 Every stream is valid and ready. A transfer takes place in a cycle in which both
 are high. A source must hold ``valid`` and its data until the transfer. The
 outputs of ``serin_ppk`` never withdraw a beat. ``ready`` may depend on nothing
-but registered state, so ``ready`` can rise without ``valid``. For ``bf<i>_ur``
-the request is accepted when ``valid`` and ``ready[port]`` are both high.
+but registered state, so ``ready`` can rise without ``valid``. ``bf<i>_ur`` is
+four channels, one for each flash-side port *j*, and a request on channel *j*
+is accepted when ``bf<i>_ur_valid[j]`` and ``bf<i>_ur_ready[j]`` are both high.
 
 Data formats
 ------------
@@ -353,10 +350,14 @@ Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The host sends one request for every sector that starts and ends within a read,
-in stream order for each port, and marks the last request of each read with
-``last``. Every read needs at least one request. A lane holds up to 4 open
-requests for each port, and ``bf<i>_ur_ready[j]`` is low while port *j*'s
-queue is full.
+on the channel of the read's port, and marks the last request of each read with
+``last``. Every read needs at least one request. Each channel has its own input
+register and a queue of 4 open requests, and ``bf<i>_ur_ready[j]`` is low while
+port *j*'s queue is full. A request waits only for its own port's queue.
+
+Drive each port's channel in that port's stream order, and do not make one
+channel's requests wait for a transfer on another channel. Every request order
+that follows these rules completes.
 
 The lane walks the chain of headers in each read and answers every request
 exactly once. Responses leave in the order in which the lane reaches the
@@ -519,6 +520,8 @@ Ring write and a counter increment in one  The write wins; the counter reads 0.
 cycle
 A request that matches no sector           ``NOT_FOUND`` when a later sector of
                                            its read is reached or the read ends.
+Requests for several ports at once         Each channel takes its own request,
+                                           and none waits for another.
 ``rst_core_n`` alone                       See the reset table.
 ``rst_ring_n`` alone                       See the reset table.
 =========================================  =====================================

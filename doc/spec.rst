@@ -262,12 +262,16 @@ the checker in order, and one at the head of the queue holds its slot (see
 Request queues and checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Unpack requests carry the flash-side port, the read tag, the index of the codeword
-where the sector's header starts, and a flag on the last request of a read. They
-wait in four request queues, one for each port, of 4 entries each. Reads of one
-lane on two ports and the requests after a resynchronization therefore pair
-correctly, and an LBA that occurs twice in a read can never pair with the wrong
-version. ``bf_ur_ready[j]`` is high while queue j has room.
+Unpack requests arrive on four channels, one for each flash-side port (``bf_ur``
+bit or field j for port j). A request carries the LBA, the read tag, the index of
+the codeword where the sector's header starts, and a flag on the last request of a
+read. In ``ppk_request_queue`` each channel has its own input register and a queue
+of 4 entries. Reads of one lane on two ports and the requests after a
+resynchronization therefore pair correctly, and an LBA that occurs twice in a read
+can never pair with the wrong version. ``bf_ur_ready[j]`` is high while queue j
+has room, counting the request held in the input register. A port's requests wait
+only for its own queue, and requests for different ports never wait for each
+other.
 
 The checker pairs each sector with the oldest request of its port by tag and index
 as *Serin-PPK interface* (Requests and responses) gives. It recomputes the CRC-32C
@@ -716,7 +720,7 @@ top without lanes, placed      35,990      3,439   ``top-place-1`` (RTL 189f541)
 
 The lane was planned at 26,000 cells and the top at 14,000, about 118,000 cells
 with 24 SRAMs in all. The lane came out at 2.4 times its plan, because the
-estimate had no room for the per-port request queues (16 entries of 63 bits), the
+estimate had no room for the per-port request queues (16 entries of 61 bits), the
 48-byte pack window with its 28-byte input stage, the CRC delay lines, the
 deliver side's beat FIFO and delay line (5,080 flops on that side) and the output
 skids. With the kit's ABC mapping the same lane synthesizes to 58,022 cells, so
