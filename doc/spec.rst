@@ -262,12 +262,16 @@ the checker in order, and one at the head of the queue holds its slot (see
 Request queues and checker
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Unpack requests carry the flash-side port, the read tag, the index of the codeword
-where the sector's header starts, and a flag on the last request of a read. They
-wait in four request queues, one for each port, of 4 entries each. Reads of one
-lane on two ports and the requests after a resynchronization therefore pair
-correctly, and an LBA that occurs twice in a read can never pair with the wrong
-version. ``bf_ur_ready[j]`` is high while queue j has room.
+Unpack requests arrive on four channels, one for each flash-side port (``bf_ur``
+bit or field j for port j). A request carries the LBA, the read tag, the index of
+the codeword where the sector's header starts, and a flag on the last request of a
+read. In ``ppk_request_queue`` each channel has its own input register and a queue
+of 4 entries. Reads of one lane on two ports and the requests after a
+resynchronization therefore pair correctly, and an LBA that occurs twice in a read
+can never pair with the wrong version. ``bf_ur_ready[j]`` is high while queue j
+has room, counting the request held in the input register. A port's requests wait
+only for its own queue, and requests for different ports never wait for each
+other.
 
 The checker pairs each sector with the oldest request of its port by tag and index
 as *Serin-PPK interface* (Requests and responses) gives. It recomputes the CRC-32C
@@ -300,10 +304,14 @@ Resets
 their own domains and then pass one ``ppk_reset_stage`` at the top and one in each
 lane. The core reset has a top stage of its own for each lane (``g_lane_reset``),
 which is placed beside the lane, and one for the top's logic. The top and every
-lane therefore leave reset on the same edge, the fourth after the pin rises, and
-the first transfer can take place on the fifth. Every ``ready`` and ``valid``
-output is low while the logic behind it is in reset, so no port accepts a
-transfer then.
+lane therefore leave reset on the same edge, the fourth after the pin rises. The
+``ready`` outputs of the ``bf`` and ``fs`` ports first rise at the fifth edge, so
+the first transfer on those ports takes place on the sixth. The ring nodes take a
+frame offered in the cycle after the fourth edge. A falling pin passes the same
+pipeline. Counting its edges in the same way, those ports can still transfer at
+edges 1 to 5, and their ``ready`` and ``valid`` outputs are low after the fifth
+edge, as is ``ring_out_valid`` after ``rst_ring_n`` falls. A transfer in that
+window is lost with the rest in flight.
 
 A core reset alone returns every ``clk_core`` register to its reset value and
 loses what is in flight, while the ring keeps answering. A ring reset alone resets
@@ -713,7 +721,7 @@ top without lanes, placed      35,990      3,439   ``top-place-1`` (RTL 189f541)
 
 The lane was planned at 26,000 cells and the top at 14,000, about 118,000 cells
 with 24 SRAMs in all. The lane came out at 2.4 times its plan, because the
-estimate had no room for the per-port request queues (16 entries of 63 bits), the
+estimate had no room for the per-port request queues (16 entries of 61 bits), the
 48-byte pack window with its 28-byte input stage, the CRC delay lines, the
 deliver side's beat FIFO and delay line (5,080 flops on that side) and the output
 skids. With the kit's ABC mapping the same lane synthesizes to 58,022 cells, so
