@@ -77,13 +77,12 @@ module serin_ppk_tb;
   logic [3:0]   up_tag [4];
   logic         up_raw [4];
   logic [1:0]   up_status [4];
-  logic         ur_valid [4];
+  logic [3:0]   ur_valid [4];
   logic [3:0]   ur_ready [4];
-  logic [47:0]  ur_lba [4];
-  logic [1:0]   ur_port [4];
-  logic [3:0]   ur_tag [4];
-  logic [7:0]   ur_index [4];
-  logic         ur_last [4];
+  logic [3:0][47:0] ur_lba [4];
+  logic [3:0][3:0] ur_tag [4];
+  logic [3:0][7:0] ur_index [4];
+  logic [3:0]   ur_last [4];
 
   // Flash-side ports
   logic         tx_valid [4];
@@ -134,7 +133,6 @@ module serin_ppk_tb;
       .bf0_ur_valid(ur_valid[0]),
       .bf0_ur_ready(ur_ready[0]),
       .bf0_ur_lba(ur_lba[0]),
-      .bf0_ur_port(ur_port[0]),
       .bf0_ur_tag(ur_tag[0]),
       .bf0_ur_index(ur_index[0]),
       .bf0_ur_last(ur_last[0]),
@@ -157,7 +155,6 @@ module serin_ppk_tb;
       .bf1_ur_valid(ur_valid[1]),
       .bf1_ur_ready(ur_ready[1]),
       .bf1_ur_lba(ur_lba[1]),
-      .bf1_ur_port(ur_port[1]),
       .bf1_ur_tag(ur_tag[1]),
       .bf1_ur_index(ur_index[1]),
       .bf1_ur_last(ur_last[1]),
@@ -180,7 +177,6 @@ module serin_ppk_tb;
       .bf2_ur_valid(ur_valid[2]),
       .bf2_ur_ready(ur_ready[2]),
       .bf2_ur_lba(ur_lba[2]),
-      .bf2_ur_port(ur_port[2]),
       .bf2_ur_tag(ur_tag[2]),
       .bf2_ur_index(ur_index[2]),
       .bf2_ur_last(ur_last[2]),
@@ -203,7 +199,6 @@ module serin_ppk_tb;
       .bf3_ur_valid(ur_valid[3]),
       .bf3_ur_ready(ur_ready[3]),
       .bf3_ur_lba(ur_lba[3]),
-      .bf3_ur_port(ur_port[3]),
       .bf3_ur_tag(ur_tag[3]),
       .bf3_ur_index(ur_index[3]),
       .bf3_ur_last(ur_last[3]),
@@ -311,6 +306,7 @@ module serin_ppk_tb;
   int pk_gap = 0;
   int rx_gap = 0;
   int ur_gap = 0;
+  int ur_wait = 0;
   int tx_stall = 0;
   int up_stall = 0;
 
@@ -493,15 +489,14 @@ module serin_ppk_tb;
 
   int  ur_cursor [4][4];
   int  ur_sent [4];
-  int  ur_offered [4];
-  int  ur_accepted [4];
-  int  ur_last_port [4];
+  int  ur_offered [4][4];
+  int  ur_accepted [4][4];
   bit  ur_enable [4];
-  bit  ur_eager [4];
   int  ur_first_edge [4];
-  int  ur_phase_start [4];
   int  ur_port_accepted [4][4];
   int  up_port_done [4][4];
+  int  ur_held_cycles [4][4];
+  int  ur_passed [4][4];
 
   int  tx_cursor [4];
   bit  tx_hold [4] = '{default: 1'b0};
@@ -575,17 +570,16 @@ module serin_ppk_tb;
       rx_valid[n] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         ur_cursor[n][p] = 0;
+        ur_offered[n][p] = ur_accepted[n][p];
         ur_port_accepted[n][p] = 0;
         up_port_done[n][p] = 0;
+        ur_held_cycles[n][p] = 0;
+        ur_passed[n][p] = 0;
       end
       ur_sent[n] = 0;
-      ur_offered[n] = ur_accepted[n];
-      ur_last_port[n] = 3;
       ur_enable[n] = 1'b0;
-      ur_eager[n] = 1'b0;
       ur_first_edge[n] = -1;
-      ur_phase_start[n] = ur_accepted[n];
-      ur_valid[n] = 1'b0;
+      ur_valid[n] = 4'b0000;
       tx_cursor[n] = 0;
       tx_open[n] = 1'b0;
       tx_codewords[n] = 0;
@@ -725,44 +719,36 @@ module serin_ppk_tb;
   endfunction
 
   task automatic drive_request(input int lane);
+    for (int port = 0; port < 4; port++) drive_channel(lane, port);
+  endtask
+
+  // Offer each port's requests on that port's own channel, in the port's stream order
+  task automatic drive_channel(input int lane, input int port);
     logic [63:0] entry;
-    int chosen;
-    int port;
     int position;
-    if (ur_offered[lane] != ur_accepted[lane]) return;
-    ur_valid[lane] = 1'b0;
+
+    // Hold valid and data of an offered request until it is taken
+    if (ur_offered[lane][port] != ur_accepted[lane][port]) return;
+    ur_valid[lane][port] = 1'b0;
     if (!ur_enable[lane] || chance(ur_gap)) return;
     if (!gate_open(request_closed[lane], request_opened[lane])) return;
-    chosen = -1;
-    if (ur_eager[lane] && ur_accepted[lane] == ur_phase_start[lane] && count[REQUESTS + lane] > 0) begin
-      port = int'(image[base[REQUESTS + lane]][49:48]);
-      chosen = next_request(lane, port);
-    end else begin
-      for (int step = 1; step <= 4 && chosen < 0; step++) begin
-        port = (ur_last_port[lane] + step) % 4;
-        position = next_request(lane, port);
+    position = next_request(lane, port);
+    if (position < 0) return;
+    entry = image[base[REQUESTS + lane] + position];
 
-        // Hold a paced request until the port's earlier requests are answered
-        if (position >= 0 && image[base[REQUESTS + lane] + position][PACED] &&
-            ur_port_accepted[lane][port] != up_port_done[lane][port]) begin
-          position = -1;
-        end
-        if (position >= 0 && ur_ready[lane][port] === 1'b1) chosen = position;
-      end
-    end
-    if (chosen < 0) return;
-    entry = image[base[REQUESTS + lane] + chosen];
-    port = int'(entry[49:48]);
-    ur_valid[lane] = 1'b1;
-    ur_lba[lane] = entry[47:0];
-    ur_port[lane] = entry[49:48];
-    ur_tag[lane] = entry[53:50];
-    ur_index[lane] = entry[61:54];
-    ur_last[lane] = entry[62];
-    ur_last_port[lane] = port;
-    ur_cursor[lane][port] = chosen + 1;
+    // Hold a paced request back until the port's earlier requests are answered
+    if (entry[PACED] && ur_port_accepted[lane][port] != up_port_done[lane][port]) return;
+
+    // Wait for ready at times, as a host that offers only what is taken at once
+    if (ur_ready[lane][port] !== 1'b1 && chance(ur_wait)) return;
+    ur_valid[lane][port] = 1'b1;
+    ur_lba[lane][port] = entry[47:0];
+    ur_tag[lane][port] = entry[53:50];
+    ur_index[lane][port] = entry[61:54];
+    ur_last[lane][port] = entry[62];
+    ur_cursor[lane][port] = position + 1;
     ur_sent[lane]++;
-    ur_offered[lane]++;
+    ur_offered[lane][port]++;
   endtask
 
   // Observe every port on the rising edge
@@ -852,10 +838,25 @@ module serin_ppk_tb;
   endtask
 
   task automatic observe_request(input int lane);
-    if (ur_valid[lane] === 1'b1 && ur_ready[lane][ur_port[lane]] === 1'b1) begin
-      ur_accepted[lane]++;
-      ur_port_accepted[lane][ur_port[lane]]++;
-      if (ur_first_edge[lane] < 0) ur_first_edge[lane] = core_edge;
+    logic [3:0] taken;
+    logic [3:0] held;
+    taken = ur_valid[lane] & ur_ready[lane];
+    held = ur_valid[lane] & ~ur_ready[lane];
+    for (int port = 0; port < 4; port++) begin
+      if (held[port] === 1'b1) ur_held_cycles[lane][port]++;
+      if (taken[port] === 1'b1) begin
+        ur_accepted[lane][port]++;
+        ur_port_accepted[lane][port]++;
+        if (ur_first_edge[lane] < 0) ur_first_edge[lane] = core_edge;
+
+        // Count requests that pass while another channel of the lane holds one
+        for (int other = 0; other < 4; other++) begin
+          if (other != port && held[other] === 1'b1) begin
+            ur_passed[lane][port]++;
+            break;
+          end
+        end
+      end
     end
   endtask
 
@@ -1066,7 +1067,10 @@ module serin_ppk_tb;
   endfunction
 
   function automatic bit requests_idle(input int lane);
-    return ur_sent[lane] >= count[REQUESTS + lane] && ur_offered[lane] == ur_accepted[lane];
+    for (int port = 0; port < 4; port++) begin
+      if (ur_offered[lane][port] != ur_accepted[lane][port]) return 1'b0;
+    end
+    return ur_sent[lane] >= count[REQUESTS + lane];
   endfunction
 
   function automatic bit phase_complete();
@@ -1078,11 +1082,15 @@ module serin_ppk_tb;
     return 1'b1;
   endfunction
 
+  function automatic int total_requests(input int lane);
+    return ur_accepted[lane][0] + ur_accepted[lane][1] + ur_accepted[lane][2] + ur_accepted[lane][3];
+  endfunction
+
   function automatic longint progress_mark();
     longint mark;
     mark = 0;
     for (int n = 0; n < 4; n++) begin
-      mark += longint'(pk_accepted[n]) + longint'(rx_accepted[n]) + longint'(ur_accepted[n]);
+      mark += longint'(pk_accepted[n]) + longint'(rx_accepted[n]) + longint'(total_requests(n));
       mark += longint'(up_beats_seen[n]) + longint'(tx_cursor[n]) * 256 + longint'(tx_word[n]);
     end
     return mark;
@@ -1100,9 +1108,10 @@ module serin_ppk_tb;
 
   task automatic report_pending();
     for (int n = 0; n < 4; n++) begin
-      $display("  lane %0d: pack %0d/%0d transfers (offered %0d accepted %0d beats), requests %0d/%0d sent, %0d accepted, ur_ready %b, codewords out %0d/%0d, responses %0d/%0d",
+      $display("  lane %0d: pack %0d/%0d transfers (offered %0d accepted %0d beats), requests %0d/%0d sent, %0d %0d %0d %0d taken by port, ur_valid %b ur_ready %b, codewords out %0d/%0d, responses %0d/%0d",
                n, pk_next[n], count[PACK + n] / 2, pk_offered[n], pk_accepted[n], ur_sent[n], count[REQUESTS + n],
-               ur_accepted[n], ur_ready[n], tx_cursor[n], count[TX + n], up_done[n], count[RESPONSES + n] / 2);
+               ur_port_accepted[n][0], ur_port_accepted[n][1], ur_port_accepted[n][2], ur_port_accepted[n][3],
+               ur_valid[n], ur_ready[n], tx_cursor[n], count[TX + n], up_done[n], count[RESPONSES + n] / 2);
       $display("  port %0d: rx codeword %0d/%0d word %0d (valid %b ready %b), tx open %b word %0d",
                n, rx_next[n], count[RX + n], rx_word[n], rx_valid[n], rx_ready[n], tx_open[n], tx_word[n]);
     end
@@ -1355,7 +1364,7 @@ module serin_ppk_tb;
       up_ready[n] = 1'b1;
       pk_valid[n] = 1'b0;
       rx_valid[n] = 1'b0;
-      ur_valid[n] = 1'b0;
+      ur_valid[n] = 4'b0000;
     end
     count = '{default: 0};
     base = '{default: 0};
@@ -1389,7 +1398,7 @@ module serin_ppk_tb;
         fail($sformatf("%s: first fs%0d_rx transfer at edge %0d, expected 5 to %0d", what, n, rx_first_edge[n],
                        latest_rx));
       end
-      if (ur_eager[n] && (ur_first_edge[n] < 5 || ur_first_edge[n] > latest_request)) begin
+      if (count[REQUESTS + n] > 0 && (ur_first_edge[n] < 5 || ur_first_edge[n] > latest_request)) begin
         fail($sformatf("%s: first bf%0d_ur transfer at edge %0d, expected 5 to %0d", what, n, ur_first_edge[n],
                        latest_request));
       end
@@ -1530,7 +1539,6 @@ module serin_ppk_tb;
     // Offer new traffic before the release and hold it through
     load_phase("after");
     route_now = 32'hE4;
-    ur_eager[0] = 1'b1;
     start_traffic();
     repeat (6) step();
     rst_core_n = 1'b1;
@@ -1840,6 +1848,7 @@ module serin_ppk_tb;
     pk_gap = 30;
     rx_gap = 25;
     ur_gap = 30;
+    ur_wait = 50;
     tx_stall = 30;
     up_stall = 30;
     run_phase("main", 150000);

@@ -19,13 +19,12 @@
   logic [3:0]   bf``i``_up_tag; \
   logic         bf``i``_up_raw; \
   logic [1:0]   bf``i``_up_status; \
-  logic         bf``i``_ur_valid; \
+  logic [3:0]   bf``i``_ur_valid; \
   logic [3:0]   bf``i``_ur_ready; \
-  logic [47:0]  bf``i``_ur_lba; \
-  logic [1:0]   bf``i``_ur_port; \
-  logic [3:0]   bf``i``_ur_tag; \
-  logic [7:0]   bf``i``_ur_index; \
-  logic         bf``i``_ur_last;
+  logic [3:0][47:0] bf``i``_ur_lba; \
+  logic [3:0][3:0] bf``i``_ur_tag; \
+  logic [3:0][7:0] bf``i``_ur_index; \
+  logic [3:0]   bf``i``_ur_last;
 
 `define PORT_SIGNALS(j) \
   logic         fs``j``_tx_valid; \
@@ -52,12 +51,11 @@
   bf``i``_pk_first = 1'b0; \
   bf``i``_pk_desc  = '0; \
   bf``i``_up_ready = 1'b1; \
-  bf``i``_ur_valid = 1'b0; \
+  bf``i``_ur_valid = '0; \
   bf``i``_ur_lba   = '0; \
-  bf``i``_ur_port  = '0; \
   bf``i``_ur_tag   = '0; \
   bf``i``_ur_index = '0; \
-  bf``i``_ur_last  = 1'b0;
+  bf``i``_ur_last  = '0;
 
 `define DRIVE_PORT(j) \
   fs``j``_tx_ready = 1'b1; \
