@@ -57,7 +57,6 @@ Registers
 * ``STATUS`` is modelled only at rest, as 0x0000_0003.
 * The response to a write carries all 32 data bits as written, also for
   ``ROUTE`` and for counters.
-* A frame with bit 7 clear is a request whatever its status bits.
 """
 
 from dataclasses import dataclass
@@ -953,7 +952,7 @@ class Top:
     def ring(self, frame):
         """The frame that leaves ``ring_out`` for a frame sent into ``ring_in``."""
         fields = parse_frame(frame)
-        if fields["response"] or fields["node"] > 4:
+        if fields["response"] or fields["node"] > 4 or fields["status"] != RING_OK:
             return bytes(frame)
         status, data = self.access(fields["node"], fields["write"], fields["address"], fields["data"])
         return ring_frame(fields["node"], fields["write"], fields["address"], data,

@@ -813,6 +813,16 @@ def test_registers_and_ring():
     assert top.ring(frame) == frame
     assert top.ring(reply) == reply
 
+    say("a frame with bit 7 clear and a status is no request and passes unchanged")
+    top.access(0, True, 0x03, 0x0BADF00D)
+    frame = bytes.fromhex("090379563412")
+    assert top.ring(frame) == frame
+    assert top.access(0, False, 0x03) == (m.RING_OK, 0x0BADF00D)
+    for node in range(5):
+        for status in range(1, 8):
+            frame = m.ring_frame(node, status % 2 == 0, 0x0A, 0x5EED, status=status)
+            assert top.ring(frame) == frame
+
     say("clk_core reset answers CORE_RESET and restores reset values")
     top.core_in_reset = True
     assert m.parse_frame(top.ring(m.ring_frame(2, False, 0x00)))["status"] == m.RING_CORE_RESET
