@@ -1943,6 +1943,13 @@ module serin_ppk_tb;
 
     $display("[%0t ps] frames to nodes 5 to 7 and response frames passed through", $time);
 
+    // Send frames with a status, then restore the SCRATCH values
+    test_status_frames();
+    ring_write(0, 8'h03, 32'hA5A5_5A5A, "SCRATCH");
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_write(lane + 1, 8'h0A, 32'h0F1E_2D3C ^ (lane * 32'h1111_1111), "lane SCRATCH");
+    end
+
     // Partial frames: requests to a node, to no node, responses, and a ROUTE write
     for (int kind = 0; kind < 4; kind++) begin
       for (int length = 1; length < 6; length++) begin
@@ -1996,6 +2003,39 @@ module serin_ppk_tb;
     run_phase("count", 100000);
     check_counters();
     test_changing_writes();
+  endtask
+
+  // Frames with bit 7 clear and a status, which every node passes unchanged
+  task automatic test_status_frames();
+    logic [31:0] scratch [5];
+    logic [7:0] address;
+    logic [47:0] frame;
+    string kind;
+    int frames;
+    scratch[0] = 32'h0BAD_F00D;
+    ring_write(0, 8'h03, scratch[0], "SCRATCH");
+    ring_passthrough(48'h1234_5679_03_09, "write to SCRATCH with status 1");
+    ring_read(0, 8'h03, scratch[0], "SCRATCH after a write frame with status 1");
+    for (int lane = 0; lane < 4; lane++) begin
+      scratch[lane + 1] = 32'h5EED_0000 | lane;
+      ring_write(lane + 1, 8'h0A, scratch[lane + 1], "lane SCRATCH");
+    end
+
+    // Send a read and a write with each status to each node
+    frames = 1;
+    for (int node = 0; node < 5; node++) begin
+      address = node == 0 ? 8'h03 : 8'h0A;
+      for (int status = 1; status < 8; status++) begin
+        for (int write = 0; write < 2; write++) begin
+          kind = write != 0 ? "write" : "read";
+          frame = ring_frame(node, write[0], address, 32'h7000_0000 | (node << 8) | (status << 4) | write) | 48'(status);
+          ring_passthrough(frame, $sformatf("%s with status %0d to node %0d", kind, status, node));
+          frames++;
+        end
+        ring_read(node, address, scratch[node], $sformatf("SCRATCH after frames with status %0d", status));
+      end
+    end
+    $display("[%0t ps] %0d frames with a status passed every node unchanged, SCRATCH kept", $time, frames);
   endtask
 
   // Writes whose data changes from frame to frame, with frames for later nodes passing between
