@@ -85,7 +85,8 @@
       "+test=raw_stream",
       "+test=backpressure",
       "+test=backpressure +seed=2",
-      "+test=registers"
+      "+test=registers",
+      "+test=cross_ports"
     ],
     "instance": "dut.u_lane0"
   },

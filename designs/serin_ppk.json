@@ -49,7 +49,8 @@
       "+test=raw_stream",
       "+test=backpressure",
       "+test=backpressure +seed=2",
-      "+test=registers"
+      "+test=registers",
+      "+test=cross_ports"
     ]
   },
   "spec": "doc/spec.rst",

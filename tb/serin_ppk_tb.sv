@@ -1891,6 +1891,25 @@ module serin_ppk_tb;
     check_idle_status();
   endtask
 
+  // Lane 0: a read on port 1 whose requests come first waits for an earlier read on port 0
+
+  task automatic test_cross_ports();
+    int port_zero;
+    run_phase("main", 20000);
+    port_zero = 0;
+    for (int position = 0; position < count[REQUESTS]; position++) begin
+      if (image[base[REQUESTS] + position][49:48] == 2'd0) port_zero++;
+    end
+    $display("[%0t ps] lane 0: %0d cycles with a port 1 request held, %0d of %0d port 0 requests taken meanwhile", $time,
+             ur_held_cycles[0][1], ur_passed[0][0], port_zero);
+    if (ur_held_cycles[0][1] == 0 || ur_passed[0][0] == 0) begin
+      fail("no port 0 request was taken while the port 1 channel held a request");
+    end
+    if (rx_waiting_words == 0) fail("fs1_rx took no word while port 0 held lane 0");
+    check_counters();
+    check_idle_status();
+  endtask
+
   // Registers of every node
 
   task automatic test_registers();
@@ -2156,6 +2175,7 @@ module serin_ppk_tb;
       "raw_stream": test_raw_stream();
       "backpressure": test_backpressure();
       "registers": test_registers();
+      "cross_ports": test_cross_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_expect_none("end of the run");

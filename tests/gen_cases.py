@@ -46,6 +46,9 @@ PACED = 1 << 63
 HANDOVER_STEPS = 32
 HANDOVER_HOLD = 600
 
+# Cycles from the start of the first read to the second read and the first request
+CROSS_DELAY = 30
+
 # Payload source shared with the testbench
 
 
@@ -1174,6 +1177,37 @@ def build_registers(run):
     count.finish()
 
 
+def build_cross_ports(run):
+    rng = run.rng
+    phase = run.phase("main")
+
+    # Read Y: one codeword of ten whole sectors
+    packer = model.LanePacker(0)
+    for _ in range(10):
+        add_sector(phase, 0, rng.randrange(300, 380), False, rng, packer)
+    packer.flush()
+    early = stream_of(packer)
+    assert len(early["codewords"]) == 1
+
+    # Read X: two codewords of seventeen whole sectors, one of them across the boundary
+    packer = model.LanePacker(0)
+    for _ in range(17):
+        add_sector(phase, 0, rng.randrange(240, 330), False, rng, packer)
+    packer.flush()
+    late = stream_of(packer)
+    assert len(late["codewords"]) == 2
+
+    # Y starts on fs0_rx at once and X on fs1_rx 30 cycles later, when the requests open with X's first
+    late_requests = phase.stream_read(1, 0, 0, 0, 2, source=late, delay=CROSS_DELAY)
+    early_requests = phase.stream_read(0, 0, 0, 0, 1, source=early)
+    assert len(late_requests) == 17 and len(early_requests) == 10
+    phase.request_gates[0] = (CROSS_DELAY, 0xFFFF)
+    phase.finish()
+    responses = phase.top.lanes[0].unpack.responses[phase.response_marks[0]:]
+    assert [r.port for r in responses] == [0] * 10 + [1] * 17
+    assert all(r.status == model.OK for r in responses)
+
+
 BUILDERS = {
     "workload": build_workload,
     "core_reset": build_core_reset,
@@ -1185,6 +1219,7 @@ BUILDERS = {
     "raw_stream": build_raw_stream,
     "backpressure": build_backpressure,
     "registers": build_registers,
+    "cross_ports": build_cross_ports,
 }
 
 
