@@ -792,7 +792,10 @@ A Python reference model packs and unpacks at byte level from *Serin-PPK
 interface* and gives the expected codewords, sectors, responses and counters. The
 top-level testbench is self-checking, is written from the interface and the model,
 and drives ``serin_ppk`` only through its ports. Each run prints its progress and
-ends with ``BENCH PASS`` or ``BENCH FAIL``.
+ends with ``BENCH PASS`` or ``BENCH FAIL``. The host side drives the four request
+channels of each lane on their own, each with its port's requests in stream order,
+and holds an offered request until it is taken, also while that channel's ready is
+low.
 
 =================  ==================================================================
 Run                Covers
@@ -822,7 +825,12 @@ Run                Covers
                    mid-codeword
 ``backpressure``   random gaps in ``valid`` and ``ready`` on every port
 ``registers``      every register of every node, ``NO_REG``, a write to a read-only
-                   register, frames to nodes 5 to 7
+                   register, frames to nodes 5 to 7, and a read and a write with each
+                   status from 1 to 7 to each node, which must pass unchanged and
+                   leave ``SCRATCH`` as it was
+``cross_ports``    a read on port 1 whose requests come first, waiting for an earlier
+                   read on port 0 of the same lane, with the port 1 channel holding a
+                   request while the port 0 requests pass
 =================  ==================================================================
 
 The sign-off command runs the testbench on the RTL and on the netlists, coverage,
@@ -861,7 +869,7 @@ Code coverage
 ~~~~~~~~~~~~~
 
 ``make coverage`` measures how much of the RTL the testbench reaches. It builds
-``serin_ppk_tb`` with Verilator's line coverage, runs the 11 runs of
+``serin_ppk_tb`` with Verilator's line coverage, runs the 12 runs of
 ``designs/serin_ppk.json`` two at a time, merges their counts with
 ``verilator_coverage`` and holds each level to 90% of its lines and 90% of its
 branches. The lane's bench in ``designs/ppk_lane.json`` is the same testbench with
@@ -969,7 +977,7 @@ the check ends in ``COVERAGE FAIL`` with both levels under the bar.
 Unpack latency check
 ~~~~~~~~~~~~~~~~~~~~
 
-``make latency`` times every beat at the four lanes' ``bf_up`` ports in all 11 runs
+``make latency`` times every beat at the four lanes' ``bf_up`` ports in all 12 runs
 of ``designs/serin_ppk.json`` and fails a run with ``BENCH FAIL`` when a beat takes
 more than 10 cycles. It builds the testbench with a probe
 (``tests/latency/ppk_latency_probe.sv``) as a second top level, which reads each
