@@ -284,7 +284,7 @@ top-final: top-eco
 # Floorplan and scan checks
 # ---------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-top
+.PHONY: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad
 
 check-floorplan:
 	$(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level ppk_lane \
@@ -305,6 +305,17 @@ check-floorplan-top:
 	$(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level serin_ppk \
 	  --db $(TOP_RESULTS)/3_place.odb --config flow/serin_ppk/config.mk \
 	  --outline $(BUILD)/serin_ppk/floorplan/serin_ppk.mk --reports $(TOP_REPORTS) --logs $(TOP_LOGS)
+
+# Expect the check to fail on a copy of the placed block with its westmost channel 20 um wide
+check-floorplan-top-bad:
+	mkdir -p $(BUILD)
+	$(OPENROAD) -python -exit tests/floorplan/widen_channel.py -- --db $(TOP_RESULTS)/3_place.odb \
+	  --out $(BUILD)/check_floorplan_top_bad.odb
+	if $(OPENROAD) -python -exit flow/scripts/check_floorplan.py -- --level serin_ppk \
+	  --db $(BUILD)/check_floorplan_top_bad.odb --config flow/serin_ppk/config.mk > $(BUILD)/check_floorplan_top_bad.log; then \
+	  cat $(BUILD)/check_floorplan_top_bad.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	cat $(BUILD)/check_floorplan_top_bad.log
+	grep -q "^FAIL channel width" $(BUILD)/check_floorplan_top_bad.log
 
 # ---------------------------------------------------------------------------
 # Early sign-off and the CI flow
@@ -334,7 +345,7 @@ signoff-runs:
 	status=0; \
 	signoff run $(LANE_SIGNOFF) -j $(NUM_CORES) || status=1; \
 	signoff run $(TOP_SIGNOFF) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory -k scan-shift handoff || status=1; \
+	$(MAKE) --no-print-directory -k scan-shift handoff check-floorplan-top check-floorplan-top-bad || status=1; \
 	exit $$status
 
 # Place the lane, synthesize the top and hold both to their constraints, from an empty folder

@@ -57,6 +57,51 @@ proc ppk_relay_cells {block prefix} {
           }
         }
       }
+
+      # Take in a gate that reads only the set and drives some of it, whatever else it drives
+      # In top-place-10 the inverter of lane 3's relay out_valid, read by the relay and by the
+      # column's slice, stayed at the column, so the relay's own loop crossed the strip twice.
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set candidate [$load getInst]
+          set master [$candidate getMaster]
+          if {[$load getIoType] ne "INPUT" || [dict exists $cells [$candidate getName]] || [$master isBlock] ||
+              [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+            continue
+          }
+          set reads_set 1
+          set drives_set 0
+          foreach iterm [$candidate getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+              continue
+            }
+            if {[$iterm getIoType] eq "INPUT"} {
+              foreach driver [$net getITerms] {
+                if {[$driver getIoType] eq "OUTPUT" && ![dict exists $cells [[$driver getInst] getName]]} {
+                  set reads_set 0
+                }
+              }
+              if {[llength [$net getBTerms]] > 0} {
+                set reads_set 0
+              }
+            } elseif {[$iterm getIoType] eq "OUTPUT"} {
+              foreach next [$net getITerms] {
+                if {[$next getIoType] eq "INPUT" && [dict exists $cells [[$next getInst] getName]]} {
+                  set drives_set 1
+                }
+              }
+            }
+          }
+          if {$reads_set && $drives_set} {
+            dict set cells [$candidate getName] $candidate
+            set changed 1
+          }
+        }
+      }
     }
   }
   return [dict values $cells]
