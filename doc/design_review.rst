@@ -403,7 +403,9 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        queue. ``bf<i>_ur_port`` is gone. No bounded queue behind one shared
        channel could serve every order that the host rules allow, since X's
        requests can run arbitrarily far ahead of Y's.
-     - COVERED_34
+     - bench run ``cross_ports``: all 27 responses, port 1 holding X5 for 767
+       cycles; through the one channel of be5bf6d no progress after 60,769
+       cycles
    * - 35
      - After ``SCRATCH`` of node 0 is written with 0x0BADF00D, the frame
        ``09 03 79 56 34 12`` (bit 7 clear, node 0, write, status 1) enters
@@ -414,7 +416,9 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
      - A node takes a frame as a request only when bit 7 and the status are
        clear and the node number is its own. Any other frame passes on
        unchanged.
-     - COVERED_35
+     - bench run ``registers``: 71 such frames to nodes 0 to 4 with status 1 to
+       7, reads and writes; on the ring node of be5bf6d the first came out as
+       ``88 03 79 56 34 12``
    * - 36
      - The channels between lane 0 and banks 0 and 1, and between banks 6 and
        7 and lane 3, were 20 um wide, over the 12 um that the requirements allow

@@ -26,7 +26,6 @@ NORTH_CHANNEL = 8.0
 LANE_CHANNEL = 12.0
 COLUMN_CHANNEL = 6.0
 BANK_CHANNEL = 12.0
-BANK_GAP = 2.16
 COLUMN_WIDTH = 100.0
 PORT_BAND = 20.0
 WEST_NETS = 94
@@ -192,8 +191,11 @@ def write_block(args):
     bank_rows = 2 * sram_h + 3 * SRAM_HALO + PORT_BAND + NORTH_CHANNEL
     height = snap(max(height, bank_rows), 4 * ROW)
 
-    # Set the outer lanes' banks beside them, pins facing the lane across a channel
-    outer = BANK_CHANNEL + sram_w + BANK_GAP
+    # Set the outer lanes' banks beside them, between two channels, pins facing away from the lane
+    # With the pins facing lane 0 across one 12 um channel, that channel carried the lane's strip
+    # nets, the bank wires and the column's write nets to the banks, and global routing overflowed
+    # at 747 units, most on M6 over bank 0 (top-place-10). The second channel takes the bank wires.
+    outer = BANK_CHANNEL + sram_w + BANK_CHANNEL
     column = max(COLUMN_WIDTH, BLOCK_RATIO * height - 4 * lane_w - 2 * outer - 2 * COLUMN_CHANNEL)
     column = snap(column, GRID)
     lane_y = snap(height + LANE_MARGIN - NORTH_CHANNEL - lane_h, ROW)
@@ -229,8 +231,9 @@ def write_block(args):
     # Lanes 0 and 1 face east, lanes 2 and 3 are mirrored
     middle = snap(column_x + column / 2, GRID)
     channels = " ".join(f"{a:.3f} {b:.3f}" for a, b in [
-        (lane_x[0] + lane_w, outer_x[0]), (lane_x[1] + lane_w, column_x),
-        (column_x + column, lane_x[2]), (outer_x[1] + sram_w, lane_x[3])])
+        (lane_x[0] + lane_w, outer_x[0]), (outer_x[0] + sram_w, lane_x[1]),
+        (lane_x[1] + lane_w, column_x), (column_x + column, lane_x[2]),
+        (lane_x[2] + lane_w, outer_x[1]), (outer_x[1] + sram_w, lane_x[3])])
     tcl = f"""# serin_ppk floorplan
 
 source $::env(PROJECT_ROOT)/flow/floorplan/place_by_query.tcl
@@ -241,15 +244,15 @@ place_macro -macro_name u_lane1 -location {{{lane_x[1]} {lane_y}}} -orientation 
 place_macro -macro_name u_lane2 -location {{{lane_x[2]} {lane_y}}} -orientation MY
 place_macro -macro_name u_lane3 -location {{{lane_x[3]} {lane_y}}} -orientation MY
 
-# Place the banks of lanes 0 and 3 beside them, facing their bank pins
+# Place the banks of lanes 0 and 3 beside them, pins facing the channel on their far side
 # In the column the lane's bank address took about 700 ps of wire to lane 3's far bank (top-final-1).
 # Every bank is flipped about the x axis, which puts its address and enable pins at its bottom
 # edge, nearer the lane's bank pins: at the top edge, u_bank1's address missed by 99 ps after the
 # tree (top-final-2).
-place_sram u_bank0.* {outer_x[0]:.3f} {outer_rows[0]:.3f} MX
-place_sram u_bank1.* {outer_x[0]:.3f} {outer_rows[1]:.3f} MX
-place_sram u_bank6.* {outer_x[1]:.3f} {outer_rows[0]:.3f} R180
-place_sram u_bank7.* {outer_x[1]:.3f} {outer_rows[1]:.3f} R180
+place_sram u_bank0.* {outer_x[0]:.3f} {outer_rows[0]:.3f} R180
+place_sram u_bank1.* {outer_x[0]:.3f} {outer_rows[1]:.3f} R180
+place_sram u_bank6.* {outer_x[1]:.3f} {outer_rows[0]:.3f} MX
+place_sram u_bank7.* {outer_x[1]:.3f} {outer_rows[1]:.3f} MX
 
 # Place the banks of lanes 1 and 2 in the column, back to back, bank 0 of each lane lowest
 place_sram_pair {{u_bank2.* u_bank4.*}} {pair_x:.3f} {bottom_row} 1

@@ -29,7 +29,7 @@ CHAIN_LENGTH_MAX = 1100
 # Block targets
 BANK_CHANNEL_MIN = 10.0
 CHANNEL_MAX = 12.0
-CHANNEL_COUNT = 4
+CHANNEL_COUNT = 6
 BANK_DISTANCE_MAX = 200.0
 LANES_WEST = (0, 1)
 OUTER_LANES = (0, 3)
@@ -206,7 +206,7 @@ def box_center(box):
 
 
 def check_top_banks(block, boxes):
-    """Each lane's banks in its own half and near its bank pins, pins facing a channel, lanes 0 and 3 on the outer faces."""
+    """Each lane's banks in its own half and near its bank pins, pins facing a channel, those of lanes 0 and 3 away from their lane."""
     lanes = {int(name[6:]): block.findInst(name) for name in boxes if re.fullmatch(r"u_lane\d+", name)}
     banks = {int(re.match(r"u_bank(\d+)\.", name).group(1)): block.findInst(name) for name in boxes if re.match(r"u_bank\d+\.", name)}
     if len(lanes) != 4 or len(banks) != 8:
@@ -242,7 +242,7 @@ def check_top_banks(block, boxes):
         # Judge the half by the bank's centre, since a pair's joint can only lie on the site grid
         west_half = (bank_box[0] + bank_box[2]) / 2 < middle
         side_ok = west_half == (lane_number in LANES_WEST)
-        outer_ok = lane_number not in OUTER_LANES or faces_west == (lane_number in LANES_WEST)
+        outer_ok = lane_number not in OUTER_LANES or faces_west != (lane_number in LANES_WEST)
         ok = channel >= BANK_CHANNEL_MIN and side_ok and outer_ok and distance <= BANK_DISTANCE_MAX
         check(ok, f"bank {number}", f"{bank.getName()} {bank.getOrient()}, pins face {'west' if faces_west else 'east'} onto "
               f"{channel:.1f} um, {'west' if west_half else 'east'} half, {distance:.1f} um from u_lane{lane_number}'s bank{number % 2}_addr")

@@ -7,7 +7,7 @@ MERGE_CUT = ["ppk_pack", "ppk_ring_node", "ppk_reg_port", "ppk_lane_regs", "ppk_
              "ppk_sector_queue", "ppk_sram_256x128", "ppk_deliver_entry_fifo", "ppk_request_queue",
              "ppk_sector_checker"]
 
-# Mutant 15 loads access_wdata when the access condition is low, and only access_wdata
+# Mutant 14 loads access_wdata when the access condition is low, and only access_wdata
 WDATA_EDITS = [
     {"file": "ppk_reg_port.sv", "line": 53, "old": "access_wdata <= reg_wdata;",
      "new": "access_wdata <= access_wdata;"},
@@ -20,7 +20,7 @@ WDATA_EDITS = [
 PROOFS = [
     {
         "name": "reg_port_wdata",
-        "mutant": "15: rtl/ppk_reg_port.sv:50, the access condition inverted for access_wdata alone",
+        "mutant": "14: rtl/ppk_reg_port.sv:50, the access condition inverted for access_wdata alone",
         "top": "ppk_lane",
         "cut": LANE_PORT_CUT,
         "harness": "reg_port_wdata.sv",
@@ -34,7 +34,7 @@ PROOFS = [
         "negatives": [
             {
                 "name": "drop_frame",
-                "why": "mutant 100, caught by test=workload: the node drops the frames it should forward",
+                "why": "mutant 100: the node drops the frames it should forward",
                 "edits": [
                     {"file": "ppk_ring_node.sv", "line": 64,
                      "old": "assign drop_byte       = frame_start ? ((request_to_node && (state != IDLE)) || (state == SEND)) : drop_frame;",
@@ -43,20 +43,20 @@ PROOFS = [
             },
             {
                 "name": "short_reset",
-                "why": "mutant 15 again with core resets of 12 cycles, shorter than the interface allows",
+                "why": "mutant 14 again with core resets of 12 cycles, shorter than the interface allows",
                 "defines": ["CORE_RESET_STEPS=36"],
             },
         ],
     },
     {
         "name": "lane_regs_wdata",
-        "mutant": "15: the lane registers read access_wdata only with access_valid",
+        "mutant": "14: the lane registers read access_wdata only with access_valid",
         "job": "lane_regs_wdata.sby",
         "tasks": {"proof": "PASS", "stray_in_access": "FAIL"},
     },
     {
         "name": "merge_source",
-        "mutant": "18: rtl/ppk_slot_memory.sv:134, merge_source[0] cleared instead of held between merge reads",
+        "mutant": "17: rtl/ppk_slot_memory.sv:134, merge_source[0] cleared instead of held between merge reads",
         "top": "ppk_lane",
         "cut": MERGE_CUT,
         # Compare every register but the two that hold the read's slot
