@@ -328,25 +328,25 @@ The block is a 3:1 rectangle with the lanes in a row. From west to east it holds
 Region                       Width, um   Contents
 ===========================  ==========  ==================================================
 lane 0                       131.8       ``u_lane0``
-bank channel                 12          lane 0's buses down to the strip, its bank wires
-banks 0 and 1                16.7        ``u_bank0`` under ``u_bank1``, pins facing west
-gap                          2.2
+channel                      12          lane 0's buses down to the strip
+banks 0 and 1                16.7        ``u_bank0`` under ``u_bank1``, pins facing east
+bank channel                 12          lane 0's bank wires and the column's writes
 lane 1                       131.8       ``u_lane1``
 channel                      6           lane 1's buses into the column
-fabric column                108.9       banks 2 to 5, crossbars, top node, port registers
+fabric column                100.2       banks 2 to 5, crossbars, top node, port registers
 channel                      6           lane 2's buses into the column
 lane 2                       131.8       ``u_lane2``, mirrored about the y axis
-gap                          2.2
-banks 6 and 7                16.7        ``u_bank6`` under ``u_bank7``, pins facing east
-bank channel                 12          lane 3's buses down to the strip, its bank wires
+bank channel                 12          lane 3's bank wires and the column's writes
+banks 6 and 7                16.7        ``u_bank6`` under ``u_bank7``, pins facing west
+channel                      12          lane 3's buses down to the strip
 lane 3                       131.8       ``u_lane3``, mirrored about the y axis
 ===========================  ==========  ==================================================
 
 From south to north a bus strip of 34.56 um runs along the south edge under the
 lanes, the lanes take 193.32 um, and an 8 um north channel carries the top clock
-trunk. With a 1.08 um margin on every side the block is 712.4 by 238.7 um
-(``top-place-10``). Every plain channel (the four beside the lanes and the north
-channel) is at most 12 um wide, which the floorplan check holds. The lanes, channels and outer banks are fixed first, and the
+trunk. With a 1.08 um margin on every side the block is 723.2 by 238.7 um
+(``top-place-10``). Every plain channel (the six beside the lanes and banks, and the
+north channel) is at most 12 um wide, which the floorplan check holds. The lanes, channels and outer banks are fixed first, and the
 column takes up the width that the 3:1 ratio leaves, but never less than 100 um.
 The channels carry buses and their repeaters only. The bus strip carries the buses
 of lane 0 (and lane 3) and the west-edge nets to the column, with their repeaters.
@@ -358,7 +358,8 @@ nets reach the column through the strip. Each lane's bank pins lie at the south 
 of its fabric edge, and bank 0 of each lane is the lower of its two. Every bank
 is flipped about the x axis, so that its address and enable pins, which lie at one
 end of the SRAM's pin edge, face down toward the lane's bank pins. The banks of
-lanes 0 and 3 stand beside their lanes, across a 12 um channel from the bank pins.
+lanes 0 and 3 stand beside their lanes between two 12 um channels, pins facing the
+far one, so that the lane's strip nets and the bank wires use separate channels.
 The column holds the banks of lanes 1 and 2 in two rows of one back-to-back pair,
 bank 2 and bank 3 facing lane 1 and bank 4 and bank 5 facing lane 2, with a logic
 channel on each side that holds the crossbars and the top node. The south port
@@ -780,11 +781,14 @@ generator counts every lane port that faces the top (627) and 94 west-edge nets,
 721 in all, which gives 721 / (42.1 / 2) = 34.3 um, or 34.56 um on the 1.08 um
 grid. The fullest point then uses 48% of the tracks.
 
-Each bank channel is 12 um wide. It takes its lane's 600 strip nets down from the
-lane's fabric edge and the bank wires across to the pins of banks 0 and 1 (or 6
-and 7). The block reduces M3 by 0.15 and M5 and M7 by 0.05 instead of the kit's
-0.25 (``PPK_VERTICAL_ADJUSTMENT``), which gives about 700 vertical tracks in a
-12 um channel, and M5 and M7 also pass over the banks beside it. GRT_RESULT The
+The channel between lane 0 and its banks takes the lane's 600 strip nets down from
+its fabric edge, and the bank channel beyond the banks takes the lane's 274 bank wires
+(which reach it through the strip or over the banks) and the column's write nets to the banks. The block
+reduces M3 by 0.15 and M5 and M7 by 0.05 instead of the kit's 0.25
+(``PPK_VERTICAL_ADJUSTMENT``), which gives about 700 vertical tracks in a 12 um
+channel. With one 12 um channel for all of these nets, about 1,000 vertical routes,
+global routing overflowed at the banks' pin edge and over the lower bank (747 units,
+``top-place-10``). With two it ended without overflow. The
 channels between lanes 1 and 2 and the column are 6 um, since those lanes reach
 the column straight across. The ring, ``clk_ring``, reset and scan pins lie on the
 west edge beside the strip, below lane 0, which leaves 0.2 um to the core's edge

@@ -20,6 +20,9 @@ SRAM_LIFT = 10.0
 SRAM_HALO = 2.0
 EAST_PIN_PITCH = 0.096
 BLOCK_RATIO = 3.0
+# Outline fixed at RTL freeze (427fdcc): the netlist's own outline is printed beside it
+FROZEN_LANE = (131.76, 192.24)
+FROZEN_UTILIZATION_MAX = 0.55
 
 # Block layout
 NORTH_CHANNEL = 8.0
@@ -121,9 +124,16 @@ def write_lane(args):
     if count != 4:
         sys.exit(f"floorplan: expected 4 SRAMs in the lane, found {count}")
     width, height, core_area = lane_outline(cell_area, count, sram_size)
+    print(f"floorplan: lane cells {cell_area:.0f} um2, SRAMs {count} x {sram_size[0]} x {sram_size[1]} um")
+    print(f"floorplan: the netlist alone gives {width} x {height} um; the frozen outline is {FROZEN_LANE[0]} x {FROZEN_LANE[1]} um")
+
+    # Keep the frozen outline while the netlist fits it near the starting utilization
+    width, height = FROZEN_LANE
     core = (LANE_MARGIN, LANE_MARGIN, round(width - LANE_MARGIN, 3), round(height - LANE_MARGIN, 3))
     core_width = core[2] - core[0]
-    print(f"floorplan: lane cells {cell_area:.0f} um2, SRAMs {count} x {sram_size[0]} x {sram_size[1]} um")
+    start = (cell_area + count * sram_size[0] * sram_size[1]) / (core_width * (core[3] - core[1]))
+    if start > FROZEN_UTILIZATION_MAX:
+        sys.exit(f"floorplan: the netlist fills {100 * start:.1f}% of the frozen lane core, over {100 * FROZEN_UTILIZATION_MAX:.0f}%")
     print(f"floorplan: lane {width} x {height} um, core {core_width * (core[3] - core[1]):.0f} um2"
           f" ({100 * (cell_area + count * sram_size[0] * sram_size[1]) / (core_width * (core[3] - core[1])):.1f}% utilization)")
 
