@@ -425,7 +425,12 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        a plain channel, and the floorplan check bounded a bank's channel only
        from below.
      - serious
-     - Both channels are 12 um. The floorplan check fails a block with more or
-       fewer than four channel blockages, with any of them wider than 12 um, or
-       with more than 12 um between a lane and the core's north edge.
-     - COVERED_36
+     - Each outer bank pair stands between two 12 um channels, pins facing away
+       from its lane: the near channel carries the lane's strip nets, the far
+       one the bank wires and the column's writes. With one 12 um channel
+       global routing overflowed by 747 units there. The floorplan check fails
+       a block with other than six channel blockages, with any of them wider
+       than 12 um, or with more than 12 um between a lane and the core's north
+       edge.
+     - global routing of ``top-place-10`` (no overflow); ``make
+       check-floorplan-top`` and ``check-floorplan-top-bad``

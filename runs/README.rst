@@ -66,6 +66,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-signoff-7``       3433142   sign-off     +20.3     0.00         +6.6    --        0     PASS: 26 checks, lock passed on its own
 ``clean-rebuild-2``      a021beb   placement    +18.0     0.00         -1.4    --        --    block by make signoff, relays below lanes
 ``clean-rebuild-2``      a021beb   global rt.   -3.5      --           -6.4    0         --    fabric inputs left, 304 hold buffers
+``lane-final-5``         c09af75   ECO, det rt  +25.2     0.00         +8.8    0         0     request channels; 193.32 um tall, stopped after round 2
+``top-place-10``         c09af75   global rt.   --        --           --      747       --    one 12 um channel per outer bank pair
+``top-place-10``         c09af75   global rt.   +8.5      0.00         -6.3    0         --    two 12 um channels per outer bank pair, 801 hold buffers
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -86,4 +89,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-place-8 <top_place_8.rst>`_, `lane-final-4 <lane_final_4.rst>`_ (with ``lane-signoff-5`` and ``-6``),
 `top-final-4 <top_final_4.rst>`_ (with ``top-signoff-1`` to ``-5``),
 `clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_,
-`clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``).
+`clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``),
+`lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_.

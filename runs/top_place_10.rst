@@ -1,5 +1,5 @@
 top-place-10: the block with per-port request channels and 12 um bank channels
-=============================================================================
+==============================================================================
 
 The block of RTL c09af75 (one request channel per read port, the ring node's status check),
 placed and globally routed against views written from the ``4_cts`` database of
@@ -61,5 +61,37 @@ far one the bank wires and the column's writes. Block 723.2 by 238.7 um (3.03:1)
 
    stage            setup WNS   hold WNS   notes
    placement        -71.1 ps    +0.8 ps    relay data to the column's slice (27 BUFx2, 190 um)
+   clock tree       -7.8 ps     -17.8 ps   17 hold buffers
+   before the chains   -143.5 ps  --       placement parasitics after repair_design
+   after the chains    -52.3 ps   --       rebuild_chains.tcl, BUFx6f every 45 um
+   global routing   +8.5 ps     -6.3 ps    no overflow after 4 extra iterations, 955,866 um, 801 hold buffers
 
-ATTEMPT2_RESULT
+Final congestion report::
+
+   M2   1684818   374194   22.21%   0 / 0 / 0
+   M3   2271967   553953   24.38%   0 / 0 / 0
+   M4   1611886   243882   15.13%   0 / 0 / 0
+   M5   2035174   199402    9.80%   0 / 0 / 0
+   M6   1179919    91798    7.78%   0 / 0 / 0
+   M7   1522401    33902    2.23%   0 / 0 / 0
+   Total                            0 / 0 / 0
+
+The relay's handshake no longer appears among the misses at any stage. The data path
+from each relay to the column's slice misses at placement through the placer's chain of
+small buffers, which the chain rebuild before global routing lays again. Left at global
+routing is the hold of ``bf1_pk_valid`` into lane 1 (-6.3 ps at FF), a fabric input
+into a lane pin whose view asks 137.4 ps of hold (design review row 32).
+
+``make check-floorplan-top`` on attempt 2's placed database: all passed, six channels of
+5.90 to 12.00 um, the north channel 7.80 um, the outer banks' pins 11.9 um from the next
+lane. ``make check-floorplan-top-bad``, which widens the westmost channel of the same
+database to 20 um, fails it as it must::
+
+   widen_channel: channel at x 133.06 um now 20.00 um wide
+   FAIL channel width: x 133.06 to 153.06 um, y 36.45 to 229.77 um: 20.00 um
+
+Not run on this block: detailed routing, ECO and sign-off. The views come from the lane
+before routing, whose clock latency differs from the routed lane's, and the lane's
+outline in this run is 193.32 um tall, one grid step over the frozen 192.24 um, which
+the generator now keeps (3322dc5). The block of the routed lane at the frozen outline
+is still to be built.
