@@ -27,7 +27,9 @@ Neither level of this RTL is signed off yet:
   (`lane-final-5`: setup +25.2 ps, hold +8.8 ps, no transition miss, no routing violation at
   the flow's extraction). Its outline came out one grid step taller than the one fixed at
   RTL freeze, so the generator now keeps the frozen outline (3322dc5), and the lane is being
-  built again from that commit (`lane-final-6`, not finished when these figures were written).
+  built again from that commit (`lane-final-6`: placement +4.7 ps, global routing +13.5 ps
+  without overflow, detailed routing 0 violations; its ECO rounds had not run when these
+  figures were written).
 - The block was placed and globally routed against views of that lane's clock tree
   (`top-place-10`): no overflow, setup +8.5 ps, hold -6.3 ps at `bf1_pk_valid` into lane 1.
   With one 12 um channel beside each outer bank pair it overflowed by 747 units.
