@@ -597,7 +597,11 @@ if {[ppk_env PPK_ECO_STOP_BEFORE_ROUTE 0]} {
 }
 
 # Route what changed
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# Congestion that incremental global routing leaves (GRT-0115 in the log; it writes no
+# congestion report) is handed to the detailed router, whose violations are then counted,
+# and the route fix routes round what is left: on lane-final-6's second round, 271 nets on the
+# routed lane ended in GRT-0116 without -allow_congestion, which stopped the round.
+global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
