@@ -59,10 +59,12 @@ lane-route: lane-cts
 # estimates of changed nets came out 15.7 ps optimistic in setup and with 9 transition misses
 # against 32 after extraction; hold to 10 ps without breaking setup (lane-eco-4 held +6.1 ps
 # after routing with 5 ps, its estimate +6.2 ps).
-# A second round repairs what the first left after its routing, on that routing's extraction,
-# and routes only the nets that it changes: lane-final-4's first round ended at +19.4 ps setup
-# and +4.8 ps hold with 19 pins over the transition limit, most of them at its own new buffers'
-# inputs and at output ports.
+# A second round repairs what the first left after its routing, on that routing's extraction:
+# lane-final-4's first round ended at +19.4 ps setup and +4.8 ps hold with 19 pins over the
+# transition limit, most of them at its own new buffers' inputs and at output ports. It routes
+# every signal net again, as the first round does: routing only its 271 changed nets,
+# lane-final-6's second round stopped five times with DRT-1231 (a scan pin without access,
+# each time another flop's, in the router's third iteration) and ended in error after 85 min.
 # Where the second round's routing ends with violations, the nets round them are routed again
 # (flow/scripts/route_fix.tcl; lane-final-4's second round stopped at 9).
 # A third round, transition only (no setup or hold margin), then routing round its violations
@@ -91,7 +93,7 @@ $(LANE_RESULTS)/5_5_eco.odb: $(LANE_RESULTS)/5_4_eco.odb flow/scripts/eco.tcl fl
 	  PPK_ECO_IN=5_4_eco.odb PPK_ECO_SDC=5_4_eco.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_5_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco2.txt \
 	  PPK_ECO_SETUP_MARGIN=25 PPK_ECO_HOLD_MARGIN=10 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
-	  PPK_ECO_SECOND_PASS=1 DETAILED_ROUTE_END_ITERATION=20
+	  PPK_ECO_SECOND_PASS=1 PPK_ECO_REROUTE_ALL=1 DETAILED_ROUTE_END_ITERATION=20
 
 $(LANE_RESULTS)/5_6_fix.odb: $(LANE_RESULTS)/5_5_eco.odb flow/scripts/route_fix.tcl
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_6_fix \
