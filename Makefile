@@ -65,6 +65,8 @@ lane-route: lane-cts
 # every signal net again, as the first round does: routing only its 271 changed nets,
 # lane-final-6's second round stopped five times with DRT-1231 (a scan pin without access,
 # each time another flop's, in the router's third iteration) and ended in error after 85 min.
+# The third and fourth rounds route every net again too (the third, routing only its 68
+# changed nets, stopped the same way); a round that changes nothing routes nothing.
 # Where the second round's routing ends with violations, the nets round them are routed again
 # (flow/scripts/route_fix.tcl; lane-final-4's second round stopped at 9).
 # A third round, transition only (no setup or hold margin), then routing round its violations
@@ -106,7 +108,7 @@ $(LANE_RESULTS)/5_7_eco.odb: $(LANE_RESULTS)/5_6_fix.odb flow/scripts/eco.tcl fl
 	  PPK_ECO_IN=5_6_fix.odb PPK_ECO_SDC=5_6_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_7_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco3.txt \
 	  PPK_ECO_SETUP_MARGIN=0 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
-	  DETAILED_ROUTE_END_ITERATION=20
+	  PPK_ECO_REROUTE_ALL=1 DETAILED_ROUTE_END_ITERATION=20
 
 $(LANE_RESULTS)/5_8_fix.odb: $(LANE_RESULTS)/5_7_eco.odb flow/scripts/route_fix.tcl
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_8_fix \
@@ -119,7 +121,7 @@ $(LANE_RESULTS)/5_9_eco.odb: $(LANE_RESULTS)/5_8_fix.odb flow/scripts/eco.tcl fl
 	  PPK_ECO_IN=5_8_fix.odb PPK_ECO_SDC=5_8_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_9_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco4.txt \
 	  PPK_ECO_SETUP_MARGIN=10 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 \
-	  DETAILED_ROUTE_END_ITERATION=20
+	  PPK_ECO_REROUTE_ALL=1 DETAILED_ROUTE_END_ITERATION=20
 
 $(LANE_RESULTS)/5_10_fix.odb: $(LANE_RESULTS)/5_9_eco.odb flow/scripts/route_fix.tcl
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_10_fix \

@@ -675,7 +675,8 @@ set access_pins [ppk_env PPK_ECO_ACCESS_PINS ""]
 # guide. On the lane, routing only the changed nets (lane-eco-2: 4,906 nets and 397 round an
 # access pin) took 3.3 hours to reach one violation that stayed for 20 more iterations; the
 # lane's first routing, of every net, took 1.5 hours and ended clean.
-set reroute_all [ppk_env PPK_ECO_REROUTE_ALL 0]
+# A round that changed nothing opens no net.
+set reroute_all [expr {[ppk_env PPK_ECO_REROUTE_ALL 0] && [dict size $touched] > 0}]
 if {$reroute_all} {
   set opened 0
   foreach net [$block getNets] {
