@@ -601,7 +601,15 @@ if {[ppk_env PPK_ECO_STOP_BEFORE_ROUTE 0]} {
 # congestion report) is handed to the detailed router, whose violations are then counted,
 # and the route fix routes round what is left: on lane-final-6's second round, 271 nets on the
 # routed lane ended in GRT-0116 without -allow_congestion, which stopped the round.
-global_route -end_incremental -allow_congestion
+# A round that changed no cell and opened no net is not routed: on lane-final-6's fourth round,
+# the router run over the unchanged routed lane found 389 violations at its first iteration,
+# kept them and then stopped with DRT-1231, where the third round's own routing had ended
+# with 0. Its violation report is then written empty (the route fix after it has nothing to
+# do), and its summary says that it was not routed.
+set route_round [expr {[dict size $touched] > 0 || [llength $changed] > 0 || [llength [ppk_env PPK_ECO_ACCESS_PINS ""]] > 0}]
+if {$route_round} {
+  global_route -end_incremental -allow_congestion
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} { lappend route_args -or_seed $::env(OR_SEED) }
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -692,7 +700,7 @@ if {$reroute_all} {
   set count [ppk_open_around $block $access_pins $halo_um]
   puts "ECO: $count nets within $halo_um um of $access_pins lose their wires before routing"
 }
-for {set attempt 0} {1} {incr attempt} {
+for {set attempt 0} {$route_round} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set text [utl::teeStringEnd]
@@ -710,7 +718,13 @@ for {set attempt 0} {1} {incr attempt} {
   set count [ppk_open_around $block $pins $halo_um]
   puts "ECO: detailed routing stopped with DRT-1231 on $pins; $count nets within $halo_um um lose their wires"
 }
-set drc_count [detailed_route_num_drvs]
+if {$route_round} {
+  set drc_count [detailed_route_num_drvs]
+} else {
+  close [open $::env(REPORTS_DIR)/eco_route_drc.rpt w]
+  set drc_count "not routed, the round changed nothing"
+  puts "ECO: nothing changed, so nothing is routed"
+}
 
 set count_after [llength [$block getInsts]]
 
