@@ -70,6 +70,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-place-10``         c09af75   global rt.   --        --           --      747       --    one 12 um channel per outer bank pair
 ``top-place-10``         c09af75   global rt.   +8.5      0.00         -6.3    0         --    two 12 um channels per outer bank pair, 801 hold buffers
 ``lane-final-6``         c09af75   det. route   +13.5     0.00         --      0         0     frozen outline; +13.5 ps at global routing
+``lane-final-6``         c09af75   ECO, det rt  +21.6     0.00         +8.9    --        0     three ECO rounds, every net routed again; fourth not routed
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,

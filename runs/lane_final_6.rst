@@ -18,7 +18,39 @@ checks of this commit, at a lower priority until ``lane-final-5`` was stopped.
 The smaller core costs placement 34.8 ps against ``lane-final-5`` (+39.5 ps at 193.32 um),
 and the clock tree and global routing come out within 6 ps of that run.
 
-Not run on this lane when the session's runs stopped: the four ECO rounds and their route
-fixes (the first had begun its extraction at 18:00), the finish stage, the views and
-sign-off. ``make lane-final
-NUM_CORES=10`` in the same clone carries on from the last stage written.
+The ECO rounds, by ``make lane-final NUM_CORES=10`` in the same clone, carried on from the
+first round's extraction (18:48) on commits 9cda4c7 to bbc6a75, which change only how the
+rounds route (the figures are the flow's extraction in ``func_eol``)::
+
+   round            setup WNS   hold WNS   notes
+   before           +11.8 ps    +0.6 ps    21 pins over the transition limit
+   first            +26.3 ps    +8.4 ps    835 cells changed, every net routed again, 0 violations, 4 transitions left
+   second           +18.2 ps    +8.7 ps    138 cells, every net routed again (33 min), 0 violations, no transition miss
+   third            +21.6 ps    +8.9 ps    33 cells (transitions to 72 ps), every net routed again, 0 violations
+   fourth           --          --         nothing to change, not routed
+
+The route fix after each of the second and third rounds had no violation to route round.
+
+How the rounds' routing was changed on the way:
+
+- The second round first routed only its 271 changed nets. Incremental global routing ended
+  in GRT-0116 (congestion) and stopped the round; ``eco.tcl`` now takes that congestion to
+  the detailed router (9cda4c7). The detailed router then stopped five times with DRT-1231,
+  each time on another flop's scan pin (``bank0_word[72]``, ``data_q[27]``,
+  ``entries[831]``, ``entries[896]``, ``write_data[104]``), always in its third iteration,
+  and its violations grew from 1,500 to 3,957 after the nets round each pin were opened; it
+  was stopped after 85 minutes. With every signal net routed again, as the first round does
+  (cc2e0b0), it ended with 0 violations.
+- The third round, routing only its 68 changed nets, went from 727 to 419 violations and
+  stopped with DRT-1231 on ``data_q[27]``'s scan enable again; routed in full (dd9c138) it
+  ended with 0.
+- The fourth round had nothing to change, but the router, run over the unchanged routed
+  lane, found 389 violations in its first iteration, kept them in the second and stopped
+  with DRT-1231 in the third. A round that changes nothing is now not routed (bbc6a75).
+
+Why the detailed router, started again on this routed lane, finds hundreds of violations
+that its own last run did not leave has not been found; the kit's DRC deck in sign-off is
+the judge of the routed database.
+
+Not run on this lane when these figures were written: the finish stage, the views and
+sign-off.

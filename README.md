@@ -23,13 +23,14 @@ clear as requests. The bank channels beside lanes 0 and 3 were 20 um, over the 1
 floorplan allows; each outer bank pair now stands between two 12 um channels (b9468ec).
 Neither level of this RTL is signed off yet:
 
-- The lane was built by `make lane-final` through its second ECO round and route fix
-  (`lane-final-5`: setup +25.2 ps, hold +8.8 ps, no transition miss, no routing violation at
-  the flow's extraction). Its outline came out one grid step taller than the one fixed at
-  RTL freeze, so the generator now keeps the frozen outline (3322dc5), and the lane is being
-  built again from that commit (`lane-final-6`: placement +4.7 ps, global routing +13.5 ps
-  without overflow, detailed routing 0 violations; its ECO rounds had not run when these
-  figures were written).
+- The lane at its frozen outline (`lane-final-6`, RTL c09af75, flow of bbc6a75): placement
+  +4.7 ps, global routing +13.5 ps without overflow, detailed routing 0 violations, and after
+  three ECO rounds setup +21.6 ps, hold +8.9 ps, no transition miss and no routing violation
+  at the flow's extraction (the fourth round had nothing to change). Each round now routes
+  every signal net again: routed only where they changed, the second and third rounds
+  stopped on scan pins without access (DRT-1231). The finish stage, the lane's views, its
+  sign-off and the block's flow against those views had not ended when these figures were
+  written. (`lane-final-5`, before the outline was kept, reached +25.2 ps and +8.8 ps.)
 - The block was placed and globally routed against views of that lane's clock tree
   (`top-place-10`): no overflow, setup +8.5 ps, hold -6.3 ps at `bf1_pk_valid` into lane 1.
   With one 12 um channel beside each outer bank pair it overflowed by 747 units.
@@ -54,7 +55,7 @@ FF). The figures below come from the runs and commits named beside them.
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (third ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (89640f6) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of 89640f6 with an empty HOME (20.4 min, 9 of 9 steps) |
-| Lane sign-off | SIGNOFF PASS | not yet for RTL c09af75 (`lane-final-6` in progress); SIGNOFF PASS, 27 passed, for RTL 61c0fc8 | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
+| Lane sign-off | SIGNOFF PASS | not yet for RTL c09af75 (`lane-final-6` through its ECO rounds: +21.6 ps, +8.9 ps at the flow's extraction); SIGNOFF PASS, 27 passed, for RTL 61c0fc8 | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
 | Lane setup slack, SS `func_eol` | 0 ps | pass, +12.9 ps at the flow's extraction (-5.6 ps in `lane-signoff-4`) | `lane-signoff-6`, `lane-final-4` |
 | Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +6.8 ps at the flow's extraction (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-6`, `lane-final-4` |
 | Lane data transition | at most 90 ps | pass, none over (2 in `lane-signoff-5`, 32 in `lane-signoff-4`) | `lane-signoff-6` |
@@ -109,9 +110,9 @@ lane keeps its frozen outline; the block's outline follows its floorplan (723.2 
 Open (the hand-off checks' misses also stand in `signoff/pending` under the project's own
 key `handoff`, which `signoff run` leaves to the project):
 - Neither level of RTL c09af75 is signed off, and `make signoff` has not been run through
-  from a clean checkout. Left to run: `lane-final-6` (the lane at the frozen outline, to
-  GDS), its views, the block's flow against them with its ECO rounds (about four hours
-  here), and both sign-off runs. The block's ECO rounds were tuned on `top-final-4`: the
+  from a clean checkout. Left to run when these figures were written: the finish stage
+  of `lane-final-6` (its ECO rounds have ended), its views, the block's flow against them
+  with its ECO rounds (about four hours here), and both sign-off runs. The block's ECO rounds were tuned on `top-final-4`: the
   third round's buffers before lanes 0 and 3's clock pins have not been judged on the new
   floorplan, and its delay buffers before `bf_ur_port` went with that pin
   (`flow/eco/top_round3_be5bf6d.mk` keeps them; they run at be5bf6d).
@@ -169,7 +170,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17, with three cases that must fail |
 | `make check-floorplan-top`, `make check-floorplan-top-bad` | the block's floorplan check on its placed database (banks, six channels at most 12 um, north channel, chains), and the same check on a copy with one channel widened to 20 um, which must fail |
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
-| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers, only changed nets routed again; the block's third round also sizes the buffers before lanes 0 and 3's clock pins, named by those pins |
+| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers; the lane's rounds route every signal net again, the block's only the changed nets, and a round that changes nothing is not routed; the block's third round also sizes the buffers before lanes 0 and 3's clock pins, named by those pins |
 | `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift, hand-off and block floorplan checks; after a stop it carries on from the last stage built (`NUM_CORES` fixed, since runs repeat exactly only at one thread count) |
 
