@@ -71,6 +71,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-place-10``         c09af75   global rt.   +8.5      0.00         -6.3    0         --    two 12 um channels per outer bank pair, 801 hold buffers
 ``lane-final-6``         c09af75   det. route   +13.5     0.00         --      0         0     frozen outline; +13.5 ps at global routing
 ``lane-final-6``         c09af75   ECO, det rt  +21.6     0.00         +8.9    --        0     three ECO rounds, every net routed again; fourth not routed
+``lane-signoff-8``       c09af75   sign-off     +21.6     0.00         +8.9    --        0     PASS: 27 checks, on lane-final-6 (4c8b719)
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -92,4 +93,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-final-4 <top_final_4.rst>`_ (with ``top-signoff-1`` to ``-5``),
 `clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_,
 `clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``),
-`lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_.
+`lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_ (with ``lane-signoff-8``).

@@ -52,5 +52,15 @@ Why the detailed router, started again on this routed lane, finds hundreds of vi
 that its own last run did not leave has not been found; the kit's DRC deck in sign-off is
 the judge of the routed database.
 
-Not run on this lane when these figures were written: the finish stage, the views and
-sign-off.
+The finish stage ended at 23:57. ``signoff run signoff/ppk_lane.toml -j 5 --record`` on its
+database in the same clone (4c8b719), beside ``make lane-abstract``, 23:58 to 00:35
+(``lane-signoff-8``)::
+
+   SIGNOFF PASS ppk_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.021572 hold_slack_ns=0.008886 synth_cells=56988 timed_endpoints=80068
+            cell_area_um2=9780.3 wire_length_um=3.7901e+05 power_mw=44.445
+
+Its drc ran the kit's deck on 56 of the die's 280 windows and passed; its mutants check gave
+the same survivors as the bench run (14, 17 and 101). The lane's views were written from
+this database (00:08) and the block's flow was started against them; it had not ended when
+these figures were written.

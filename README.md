@@ -21,16 +21,16 @@ its LBA, tag, index and last; c09af75), so that a request held for one port's fu
 longer blocks the other ports' requests, and its ring nodes take only frames with the status
 clear as requests. The bank channels beside lanes 0 and 3 were 20 um, over the 12 um that the
 floorplan allows; each outer bank pair now stands between two 12 um channels (b9468ec).
-Neither level of this RTL is signed off yet:
+The lane of this RTL is signed off; the block is not yet:
 
 - The lane at its frozen outline (`lane-final-6`, RTL c09af75, flow of bbc6a75): placement
   +4.7 ps, global routing +13.5 ps without overflow, detailed routing 0 violations, and after
   three ECO rounds setup +21.6 ps, hold +8.9 ps, no transition miss and no routing violation
   at the flow's extraction (the fourth round had nothing to change). Each round now routes
   every signal net again: routed only where they changed, the second and third rounds
-  stopped on scan pins without access (DRT-1231). The finish stage, the lane's views, its
-  sign-off and the block's flow against those views had not ended when these figures were
-  written. (`lane-final-5`, before the outline was kept, reached +25.2 ps and +8.8 ps.)
+  stopped on scan pins without access (DRT-1231). `lane-signoff-8` on its database:
+  SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps (commit 4c8b719). The block's flow
+  against this lane's views had started and not ended when these figures were written.
 - The block was placed and globally routed against views of that lane's clock tree
   (`top-place-10`): no overflow, setup +8.5 ps, hold -6.3 ps at `bf1_pk_valid` into lane 1.
   With one 12 um channel beside each outer bank pair it overflowed by 747 units.
@@ -55,11 +55,11 @@ FF). The figures below come from the runs and commits named beside them.
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (third ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (89640f6) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of 89640f6 with an empty HOME (20.4 min, 9 of 9 steps) |
-| Lane sign-off | SIGNOFF PASS | not yet for RTL c09af75 (`lane-final-6` through its ECO rounds: +21.6 ps, +8.9 ps at the flow's extraction); SIGNOFF PASS, 27 passed, for RTL 61c0fc8 | `lane-signoff-6` (aa2a030, RTL 61c0fc8) |
-| Lane setup slack, SS `func_eol` | 0 ps | pass, +12.9 ps at the flow's extraction (-5.6 ps in `lane-signoff-4`) | `lane-signoff-6`, `lane-final-4` |
-| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +6.8 ps at the flow's extraction (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-6`, `lane-final-4` |
-| Lane data transition | at most 90 ps | pass, none over (2 in `lane-signoff-5`, 32 in `lane-signoff-4`) | `lane-signoff-6` |
-| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-6` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps, for RTL c09af75 | `lane-signoff-8` on `lane-final-6` (4c8b719, RTL c09af75) |
+| Lane setup slack, SS `func_eol` | 0 ps | pass, +21.6 ps (RTL c09af75; +12.9 ps in `lane-signoff-6`, -5.6 ps in `lane-signoff-4`) | `lane-signoff-8` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +8.9 ps (RTL c09af75; -25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-8` |
+| Lane data transition | at most 90 ps | pass, none over (2 in `lane-signoff-5`, 32 in `lane-signoff-4`) | `lane-signoff-8` |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-8` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
 | Lane cells | 26,000 planned | 74,559 after the fourth ECO round (taps, fill and decap left out); 76,806 in `lane-eco-3` | `lane-final-4` |
 | SLVT share | at most 28% | lane 12.03%, top 10.53%, block 11.81% | `make cell-mix` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
@@ -92,7 +92,7 @@ input; constraints for all four modes with early sign-off passing; the ORFS flow
 of both levels through detailed routing and GDS, with the block's own clock root,
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane and the block of RTL 61c0fc8 signed off
-(`lane-signoff-6`, `lane-signoff-7`, `top-signoff-5`); the request channels and the ring
+(`lane-signoff-6`, `lane-signoff-7`, `top-signoff-5`) and the lane of RTL c09af75 (`lane-signoff-8`); the request channels and the ring
 node's status check, each with a bench run that fails on the RTL before them (design
 review rows 34 and 35); the outer banks' channels at 12 um, with the floorplan check's
 upper bound on every plain channel and its bad twin (row 36).
@@ -109,10 +109,10 @@ lane keeps its frozen outline; the block's outline follows its floorplan (723.2 
 
 Open (the hand-off checks' misses also stand in `signoff/pending` under the project's own
 key `handoff`, which `signoff run` leaves to the project):
-- Neither level of RTL c09af75 is signed off, and `make signoff` has not been run through
-  from a clean checkout. Left to run when these figures were written: the finish stage
-  of `lane-final-6` (its ECO rounds have ended), its views, the block's flow against them
-  with its ECO rounds (about four hours here), and both sign-off runs. The block's ECO rounds were tuned on `top-final-4`: the
+- The block of RTL c09af75 is not signed off, and `make signoff` has not been run through
+  from a clean checkout. Left to run when these figures were written: the block's flow
+  against the views of `lane-final-6` with its ECO rounds (about four hours here), its
+  sign-off run and the hand-off checks. The block's ECO rounds were tuned on `top-final-4`: the
   third round's buffers before lanes 0 and 3's clock pins have not been judged on the new
   floorplan, and its delay buffers before `bf_ur_port` went with that pin
   (`flow/eco/top_round3_be5bf6d.mk` keeps them; they run at be5bf6d).
