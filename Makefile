@@ -282,7 +282,7 @@ $(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tc
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
 
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
-# own, as routed and with LANE_PINS_SIZES applied in memory (flow/scripts/lane_pins.tcl): the
+# own on one thread, as routed and with LANE_PINS_SIZES applied in memory (lane_pins.tcl): the
 # third round's clock-buffer sizes are judged on 5_7_fix with it before the round.
 LANE_PINS_STAGE ?= 5_7_fix
 LANE_PINS_SIZES ?= u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx3_ASAP7_75t_R
@@ -290,7 +290,7 @@ LANE_PINS_SIZES ?= u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx3_ASA
 top-lane-pins:
 	pids=""; \
 	for corner in slow fast; do for mode in func func_eol shift shift_eol; do \
-	  $(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_pins.tcl RUN_LOG_NAME_STEM=lane_pins_$${corner}_$$mode \
+	  $(TOP) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_pins.tcl RUN_LOG_NAME_STEM=lane_pins_$${corner}_$$mode \
 	    PPK_CORNER=$$corner PPK_LANE_MODE=$$mode PPK_ODB=$(TOP_RESULTS)/$(LANE_PINS_STAGE).odb \
 	    PPK_SPEF=$(TOP_RESULTS)/$(LANE_PINS_STAGE).spef PPK_SIZE_DRIVERS='$(LANE_PINS_SIZES)' \
 	    PPK_REPORT=$(TOP_REPORTS)/lane_pins_$${corner}_$$mode.txt > /dev/null & \
