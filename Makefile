@@ -200,14 +200,19 @@ top-eco: top-route
 # routing stayed at 316 violations, which the route fix (20,889 nets) took to 0, at +13.8 ps
 # and +5.7 ps.
 # PPK_ECO_ACCESS_PINS names the pin that top-final-3's ECO routing found without access (DRT-1231).
-# Banks 1 and 7 get a delay buffer on their clock (PPK_ECO_SKEW_PINS, one BUFx2_R, 41 ps at SS in
-# top-final-3's ECO). Since 61c0fc8 their pins face away from their lanes, and the chip enable,
+# Banks 1 and 7 get a delay buffer on their clock (PPK_ECO_SKEW_PINS). Since 61c0fc8 their pins
+# face away from their lanes, and the chip enable,
 # the OR of the lane's enable and the inbound crossbar's write, goes round the bank's south end:
 # at global routing of top-final-5 (sta on 5_1_grt.odb with its global routes), bank 1's ce_in
 # missed setup by 36.0 ps at SS and bank 7's had 12.1 ps, after the flow's repair (RSZ-0062),
 # while their read data had 126.6 and 127.5 ps of setup room at SS and their inputs 18.3 and
 # 31.3 ps of hold room at FF. top-final-4 (20 um channels) left the buffers out: its bank
-# addresses had 46 ps of setup slack at placement.
+# addresses had 46 ps of setup slack at placement. The buffer is a BUFx8_L: driving the bank's
+# 25 fF clock pin (27 fF with its wire) from a 30 ps edge, it takes 49.6 ps at SS and 29.0 ps
+# at FF with a 48 ps transition (sta on the kit's Liberty). top-final-3's BUFx2_R gives 116.6
+# ps and 196 ps there, over the 60 ps clock transition limit: in top-final-5's first try of
+# this round the clock pin rule (clock_sinks.tcl) then hung each bank's clock on a chain of 9
+# or 10 repeaters, and bank 1's enable still missed by 22.7 ps before routing.
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/rebuild_chains.tcl flow/scripts/clock_sinks.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
@@ -217,7 +222,7 @@ $(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco.txt PPK_ECO_CHAINS=10 \
 	  PPK_ECO_SETUP_MARGIN=20 PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
 	  PPK_ECO_SECOND_PASS=1 DETAILED_ROUTE_END_ITERATION=20 \
-	  PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk u_bank7.u_macro/clk' \
+	  PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk u_bank7.u_macro/clk' PPK_ECO_SKEW_CELL=BUFx8_ASAP7_75t_L \
 	  PPK_ECO_ACCESS_PINS='u_rx_port1.entry?278??_DFFE_PP_/SE'
 
 $(TOP_RESULTS)/5_5_fix.odb: $(TOP_RESULTS)/5_4_eco.odb flow/scripts/route_fix.tcl
