@@ -278,13 +278,29 @@ $(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tc
 # buffer too.
 # The bf_ur_port pins are gone since c09af75 (one request channel per read port), and their
 # buffers with them (flow/eco/top_round3_be5bf6d.mk keeps that round's settings).
+# top-final-5 (RTL c09af75), judged by make top-lane-pins on the first round's route fix
+# (5_5_fix, its SPEF, each corner and mode alone; figures in runs/top_final_5.rst): the new
+# request inputs bf_ur_valid[3] missed setup at SS in func_eol at every lane (-17.8, -6.8, -5.5
+# and -18.2 ps), from the port's 420 ps budget through one input buffer, against the lane's own
+# 420 ps at its pin, and lane 0's bank 1 enable missed by 6.6 ps. The lane clocks are delayed:
+# lanes 1 and 2 by their pin's driver sized to BUFx2_R (BUFx12_L before), lanes 0 and 3 by a
+# BUFx8_L inserted at the pin and sized to BUFx2_R (the BUFx16f_SL before it stays); the banks'
+# clocks follow, bank 0 and 7 by one more BUFx8_L and bank 1 by two (PPK_ECO_SKEW_PINS, the
+# inserted cell before sizing). In that sta every lane and bank pin then met setup at SS in
+# every mode (at least +1.1 ps, lane 1's bf_ur_valid[3]) but one: lane 0's output into
+# u_inbound_xbar.g_lane[0].free_slots[2] at -6.8 ps, whose block logic the repair sizes. Hold
+# at FF then misses at bf_pk_valid and bf_up_ready of lanes 0, 2 and 3 (down to -7.8 ps in
+# shift_eol, with 20 ps of setup room at SS or more) and at bank 1's addresses (down to -20.3 ps,
+# eight pins), which the hold repair mends within the setup room.
 $(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
     flow/scripts/eco_select.tcl
 	cp $(TOP_RESULTS)/5_7_fix.spef $(TOP_RESULTS)/5_8_eco.spef
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_8_eco \
 	  PPK_ECO_IN=5_7_fix.odb PPK_ECO_SDC=5_7_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco3.txt \
-	  PPK_ECO_SIZE_DRIVERS='u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx3_ASAP7_75t_R' \
+	  PPK_ECO_SKEW_PINS='u_bank0.u_macro/clk u_bank1.u_macro/clk u_bank1.u_macro/clk u_bank7.u_macro/clk u_lane0/clk_core u_lane3/clk_core' \
+	  PPK_ECO_SKEW_CELL=BUFx8_ASAP7_75t_L \
+	  PPK_ECO_SIZE_DRIVERS='u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane1/clk_core=BUFx2_ASAP7_75t_R u_lane2/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx2_ASAP7_75t_R' \
 	  PPK_ECO_SETUP_MARGIN=5 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
 	  DETAILED_ROUTE_END_ITERATION=20
 
@@ -294,17 +310,19 @@ $(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tc
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
 
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
-# own on one thread, as routed and with LANE_PINS_SIZES applied in memory (lane_pins.tcl): the
+# own on one thread, as routed and with LANE_PINS_SIZES and LANE_PINS_SKEW (clock pins that get
+# a BUFx8_L) applied in memory (lane_pins.tcl): the
 # third round's clock-buffer sizes are judged on 5_7_fix with it before the round.
 LANE_PINS_STAGE ?= 5_7_fix
-LANE_PINS_SIZES ?= u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx3_ASAP7_75t_R
+LANE_PINS_SIZES ?= u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane1/clk_core=BUFx2_ASAP7_75t_R u_lane2/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx2_ASAP7_75t_R
+LANE_PINS_SKEW ?= u_bank0.u_macro/clk u_bank1.u_macro/clk u_bank1.u_macro/clk u_bank7.u_macro/clk u_lane0/clk_core u_lane3/clk_core
 .PHONY: top-lane-pins
 top-lane-pins:
 	pids=""; \
 	for corner in slow fast; do for mode in func func_eol shift shift_eol; do \
 	  $(TOP) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_pins.tcl RUN_LOG_NAME_STEM=lane_pins_$${corner}_$$mode \
 	    PPK_CORNER=$$corner PPK_LANE_MODE=$$mode PPK_ODB=$(TOP_RESULTS)/$(LANE_PINS_STAGE).odb \
-	    PPK_SPEF=$(TOP_RESULTS)/$(LANE_PINS_STAGE).spef PPK_SIZE_DRIVERS='$(LANE_PINS_SIZES)' \
+	    PPK_SPEF=$(TOP_RESULTS)/$(LANE_PINS_STAGE).spef PPK_SIZE_DRIVERS='$(LANE_PINS_SIZES)' PPK_SKEW_PINS='$(LANE_PINS_SKEW)' \
 	    PPK_REPORT=$(TOP_REPORTS)/lane_pins_$${corner}_$$mode.txt > /dev/null & \
 	  pids="$$pids $$!"; \
 	done; done; \

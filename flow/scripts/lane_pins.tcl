@@ -2,12 +2,15 @@
 #
 # Judges a block ECO's cell changes before they are made: the block is timed as sign-off
 # times it (one corner's libraries, the lane views of that corner, the SDC with SIGNOFF_MODE
-# set, propagated clocks), once as it is and once with PPK_SIZE_DRIVERS applied in memory
-# (pin=master pairs, the cell that drives the pin's net is sized, as eco.tcl does). The
-# database is not written.
+# set, propagated clocks), once as it is and once with the changes applied in memory:
+# PPK_SIZE_DRIVERS (pin=master pairs, the cell that drives the pin's net is sized, as eco.tcl
+# does) and PPK_SKEW_PINS (clock pins that get a PPK_SKEW_CELL beside them, as eco.tcl's
+# PPK_ECO_SKEW_PINS; the new nets' wires are estimated from placement). The pins of the
+# banks of lanes 0 and 3 (1, 0, 6, 7) are reported besides the lanes'. The database is not
+# written.
 #
 # Settings (environment): PPK_CORNER (slow, fast), PPK_LANE_MODE (func, func_eol, shift,
-# shift_eol), PPK_ODB, PPK_SPEF, PPK_SIZE_DRIVERS, PPK_REPORT.
+# shift_eol), PPK_ODB, PPK_SPEF, PPK_SIZE_DRIVERS, PPK_SKEW_PINS, PPK_SKEW_CELL, PPK_REPORT.
 
 set corner $::env(PPK_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -70,17 +73,40 @@ proc report_lanes {tag} {
     note "lane $lane outputs: setup [worst -through $outputs -path_delay max],\
       hold [worst -through $outputs -path_delay min]"
   }
+  foreach bank {0 1 6 7} {
+    set inputs [get_pins -filter "direction == input" u_bank$bank.u_macro/*]
+    set outputs [get_pins -filter "direction == output" u_bank$bank.u_macro/*]
+    note "bank $bank inputs: setup [worst -to $inputs -path_delay max], hold [worst -to $inputs -path_delay min]"
+    note "bank $bank outputs: setup [worst -through $outputs -path_delay max],\
+      hold [worst -through $outputs -path_delay min]"
+  }
 }
 
 report_lanes "as routed"
 set sizes [expr {[info exists ::env(PPK_SIZE_DRIVERS)] ? $::env(PPK_SIZE_DRIVERS) : ""}]
-if {$sizes ne ""} {
+set skews [expr {[info exists ::env(PPK_SKEW_PINS)] ? $::env(PPK_SKEW_PINS) : ""}]
+if {$sizes ne "" || $skews ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $skews {
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set net [$pin net]
+    set cell [expr {[info exists ::env(PPK_SKEW_CELL)] ? $::env(PPK_SKEW_CELL) : "BUFx8_ASAP7_75t_L"}]
+    set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location $xy \
+      -buffer_name lane_pins_skew -net_name lane_pins_skew_net]
+    est::estimate_parasitic_net $net
+    est::estimate_parasitic_net [[$buffer find_pin Y] net]
+    note "skew: [get_full_name $buffer] ($cell) before $name"
+  }
   foreach pair $sizes {
     lassign [split $pair =] pin master
     set inst [ppk_eco_driver $pin]
     note "sized: [$inst getName] ([[$inst getMaster] getName]) to $master, before $pin"
     replace_cell [get_cells [$inst getName]] $master
   }
-  report_lanes "sized"
+  report_lanes "changed"
 }
 close $out
