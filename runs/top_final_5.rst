@@ -1,0 +1,155 @@
+top-final-5: the block of RTL c09af75 against the signed-off lane
+=================================================================
+
+The block of commit c09af75's RTL (ring status frames, one request channel per read port,
+12 um bank channels), built from an empty folder against the views of the signed-off lane
+(``lane-final-6``, ``lane-signoff-8``, written from its ``6_final`` database one corner a
+session by ``make lane-abstract``), in a clone of commit 3edf781 under ``/var/cache``:
+synthesis to the clock tree on 10 threads (00:08 to 00:32), the flow's global routing and
+detailed routing on 14 threads (01:36 to 02:30; a first start at 00:32 was stopped at the
+session's end, in global routing), then the ECO rounds of the Makefile as each section
+names. The Makefile's ECO rules are the ones of the commit each section names.
+
+Placement
+---------
+
+From ``reports/.../placed_timing.txt``::
+
+   mode func_eol, slow corner, scan_en held at 0, placement parasitics
+   cells 44096 (flops 5051, clock gates 12, SLVT 10.8%)
+   cell area 5722 um2, macros 12 (112554 um2), core 169754 um2, utilization 69.7%
+   setup WNS -21.1 ps, TNS -45.9 ps, hold WNS 0.7 ps
+
+Clock tree
+----------
+
+From ``logs/.../4_1_cts.log``::
+
+   clock_balance: u_lane0/clk_core at 217.4 ps (latest 219.1 ps)
+   clock_balance: u_lane1/clk_core at 219.0 ps (latest 219.1 ps)
+   clock_balance: u_lane2/clk_core at 222.4 ps (latest 219.1 ps)
+   clock_balance: u_lane3/clk_core at 219.1 ps (latest 219.1 ps)
+   clock_balance: lane pins 219.5 ps, lane insertion 303.4 ps, target 497.9 ps
+   repair_timing: final -30.713 ps, 19 endpoints, u_bank1.u_macro/ce_in
+   [INFO RSZ-0032] Inserted 3915 hold buffers.
+   worst slack max -30.71
+   worst slack min -1.36
+
+Global routing
+--------------
+
+From ``logs/.../5_1_grt.log`` (21 min 46 s)::
+
+   pre_global_route: setup -103.2 ps before the chains
+   rebuild_chains: 135 chains, 1224 buffers removed, 439 added
+   pre_global_route: setup -42.7 ps after the chains
+   Total overflow 0 (M2 22.0%, M3 23.9%, M4 15.1% used)
+   repair_timing: 415 endpoints, -70.5 ps at the start; final -35.7 ps, 15 endpoints
+   [INFO RSZ-0032] Inserted 818 hold buffers (final hold -2.4 ps, u_lane2/bf_pk_valid)
+
+The worst endpoint is bank 1's chip enable. In sta on ``5_1_grt.odb`` with its global
+routes (both corners loaded, ``func_eol``)::
+
+   u_lane0/clk_core                          206.1
+   u_lane0/bank1_ce (ppk_lane)       961.6  1167.7 ^
+   wire58066, wire58065 (BUFx6f_SL)            ... 1212.8
+   _36392_/Y (OR2x6_SL, at 152.8, 9.7 um)      26.1  1242.5
+   place40121, wire52153, wire52152 (BUFx12f_SL)   1320.1
+   u_bank1.u_macro/ce_in                        1327.0   arrival
+   bank 1 clock 408.2 ps, setup 50.0 ps        1291.0   required      slack -36.0 ps
+
+Since 61c0fc8 the outer banks' pins face away from their lane (a second channel takes the
+bank wires), so the enable, the OR of the lane's ``bank1_ce`` and the inbound crossbar's
+write (its register at 153.2, 28.9 um), leaves lane 0 at its east edge (132.8, 52.5 um),
+runs south round bank 0 to the OR gate at 9.7 um and north again up the far channel to the
+pin at (161.7, 126.0 um), about 190 um. In the same session, for banks 1 and 7 (bank 0 and 6
+below them)::
+
+   bank   inputs setup SS   read data setup SS   inputs hold FF   read data hold FF
+   0      +27.9 ps          +468.7 ps            +18.2 ps         +152.1 ps
+   1      -36.0 ps          +126.6 ps            +18.3 ps         +245.4 ps
+   6      +50.6 ps          +459.7 ps            +13.5 ps         +152.8 ps
+   7      +12.1 ps          +127.5 ps            +31.3 ps         +253.1 ps
+
+Detailed routing
+----------------
+
+29 min 11 s on 14 threads, 29.4 GB at the peak; violations by iteration 16,122, 3,009,
+2,678, 85, 22, 22, then 0.
+
+First ECO round and route fix (``5_4_eco``, ``5_5_fix``)
+--------------------------------------------------------
+
+The first try of the round (commit d79bd6e, 02:30 to 02:48) put a BUFx2_R before the clock
+pins of banks 1 and 7, as ``top-final-3``'s ECO had. Driving the bank's 25 fF clock pin, that
+cell breaks the 60 ps clock transition limit, and the clock pin rule (``clock_sinks.tcl``)
+then hung each bank's clock on a chain of 9 or 10 repeaters from another tree net; before
+routing, bank 1's enable still missed by 22.7 ps. The run was stopped in routing. In sta on
+the kit's Liberty, from a 30 ps edge into 27 fF at SS: BUFx2_R 116.6 ps with a 196 ps
+transition, BUFx8_L 49.6 ps with 48 ps, BUFx12f_L 34.2 ps with 34 ps (29.0 and 20.7 ps at
+FF). The round was made again with BUFx8_L (commit 565443e, 02:49 to 03:38), then the route
+fix (03:38 to 04:00). From ``reports/.../eco.txt`` and ``route_fix.txt``::
+
+   before: setup -32.0 ps, hold -5.6 ps, slew violations 51, capacitance violations 0
+   after the second repair (new nets estimated): setup -6.8 ps, hold -5.6 ps, slew violations 0
+   after: setup -37.8 ps, hold -4.6 ps, slew violations 10, capacitance violations 0
+   cells (fill left out): 68309 before, 68758 after, 700 new or resized, 163 removed; 1336 nets routed again
+   detailed routing violations after the ECO: 476
+   pins without access point (DRT-1231): u_rx_port1.entry?278??_DFFE_PP_/SE g_codeword_skid\[3\].u_skid.out_data\[73\]$_DFF_P_/SI
+   violations before: 476; passes: 1; nets opened: 28796; violations after: 0
+   after: setup -50.1 ps, hold 0.8 ps, slew violations 4, capacitance violations 0
+
+After the route fix the worst endpoint was ``u_rx_port1.entry[14]`` (-53.4 ps at SS in
+``func_eol``, sta one corner alone): the round's hold repair had put an HB4xp67_R (131.8 ps)
+on ``fs1_rx_data[14]`` behind five hold buffers, within its setup room at the estimated
+parasitics. The second round's repair took it back.
+
+Second ECO round (``5_6_eco``, ``5_7_fix``)
+-------------------------------------------
+
+04:00 to 04:21. From ``reports/.../eco2.txt``::
+
+   before: setup -50.1 ps, hold 0.8 ps, slew violations 4, capacitance violations 0
+   after the second repair (new nets estimated): setup -14.9 ps, hold 3.4 ps, slew violations 0
+   after: setup -14.9 ps, hold 3.4 ps, slew violations 0, capacitance violations 0
+   cells (fill left out): 68758 before, 68818 after, 102 new or resized, 6 removed; 197 nets routed again
+   detailed routing violations after the ECO: 0
+
+The endpoints left are the lanes' new request inputs, ``bf_ur_valid[3]``: from the port,
+whose budget is 420 ps after the block's mean register arrival, through one BUFx6f_SL
+(17.6 ps) to the lane pin, whose view asks for the lane's own 420 ps budget
+(``constraints/ppk_lane.sdc`` gives the lane's fabric inputs 420 ps), so the block's buffer
+and wire have no room. In sta on ``5_5_fix`` at SS (one corner, ``func_eol``)::
+
+   clock network delay (propagated)                 484.3
+   input external delay                     420.0   904.3 v
+   input457/Y (BUFx6f_ASAP7_75t_SL)          17.6   926.4 v
+   u_lane0/bf_ur_valid[3] (ppk_lane)          0.3   926.7   arrival
+   u_lane0/clk_core 151.2 ps (early), uncertainty 28.0, view setup 151.8   908.9   required
+   slack -17.8 ps
+
+Lane-pin timing before the third round (``make top-lane-pins``)
+---------------------------------------------------------------
+
+``flow/scripts/lane_pins.tcl`` times the block as sign-off does (one corner's libraries and
+lane views, the SDC with ``SIGNOFF_MODE``, propagated clocks) on a stage's database and SPEF,
+each corner and mode a session, once as routed and once with the round's changes made in
+memory. Tried on ``5_5_fix`` (the first round's route fix), worst setup at SS in
+``func_eol`` (the binding mode) and worst hold at FF in ``shift_eol``:
+
+=================================================  ==========  ==========  ==========  ==========  =============  ==============
+Change (in memory)                                 lane 0 in   lane 3 in   lanes 1/2   bank 1 ce   hold, lanes    hold, bank 1
+=================================================  ==========  ==========  ==========  ==========  =============  ==============
+as routed                                          -17.8       -18.2       -6.8/-5.5   -6.6        +0.1 (lane 2)  +8.8
+lanes 0, 3 sized BUFx2_R/BUFx3_R (top-final-4)     -4.1        -8.6        -6.8/-5.5   -21.9       --             --
+all lanes BUFx2_R, one more BUFx8_L at bank 1      -4.1        -4.5        +1.1/+2.3   -0.9        -4.5 (lane 2)  -5.5
+the same, lanes 0, 3 a BUFx2_R inserted at the     +9.1        +8.7        +1.1/+2.3   +4.4        -7.8 (lane 3)  -20.3
+pin, two more at bank 1, one at banks 0 and 7
+=================================================  ==========  ==========  ==========  ==========  =============  ==============
+
+With the last row every lane and bank pin met setup at SS in every mode but lane 0's output
+into ``u_inbound_xbar.g_lane[0].free_slots[2]`` (-6.8 ps). The hold misses at FF are at
+``bf_pk_valid`` and ``bf_up_ready`` of lanes 0, 2 and 3 (their setup room at SS 20.1 to 27.8
+ps) and at eight of bank 1's addresses (down to -20.3 ps). On ``5_7_fix`` (``make
+top-lane-pins``, commit 1d5166f) the same changes gave the same figures within 0.9 ps, with
+bank 1's enable at +16.1 ps. They became the third round (``5_8_eco``).
