@@ -140,8 +140,8 @@ memory. Tried on ``5_5_fix`` (the first round's route fix), worst setup at SS in
 =================================================  ==========  ==========  ==========  ==========  =============  ==============
 Change (in memory)                                 lane 0 in   lane 3 in   lanes 1/2   bank 1 ce   hold, lanes    hold, bank 1
 =================================================  ==========  ==========  ==========  ==========  =============  ==============
-as routed                                          -17.8       -18.2       -6.8/-5.5   -6.6        +0.1 (lane 2)  +8.8
-lanes 0, 3 sized BUFx2_R/BUFx3_R (top-final-4)     -4.1        -8.6        -6.8/-5.5   -21.9       --             --
+as routed                                          -17.8       -18.2       -6.8/-5.5   -6.6        -2.5 (lane 2)  +8.8
+lanes 0, 3 sized BUFx2_R/BUFx3_R (top-final-4)     -4.1        -8.6        -6.8/-5.5   -21.9       (not run)      (not run)
 all lanes BUFx2_R, one more BUFx8_L at bank 1      -4.1        -4.5        +1.1/+2.3   -0.9        -4.5 (lane 2)  -5.5
 the same, lanes 0, 3 a BUFx2_R inserted at the     +9.1        +8.7        +1.1/+2.3   +4.4        -7.8 (lane 3)  -20.3
 pin, two more at bank 1, one at banks 0 and 7
