@@ -183,11 +183,11 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Timing ECO on the routed block: two rounds, each followed by routing round its violations again
+# Timing ECO on the routed block: four rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_9_fix.odb
-	cp $(TOP_RESULTS)/5_9_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_9_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_11_fix.odb
+	cp $(TOP_RESULTS)/5_11_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -308,6 +308,40 @@ $(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tc
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_9_fix \
 	  PPK_FIX_IN=5_8_eco.odb PPK_FIX_SDC=5_8_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
+
+# Fourth round, on the third round's route fix, from the lane-pin and register timing of
+# top-final-5's 5_9_fix (sta one corner and mode a session, its SPEF, changes made in memory as
+# make top-lane-pins does; figures in runs/top_final_5.rst). Left at SS in func_eol: lane 0's
+# slot_release into u_inbound_xbar.g_lane[0].free_slots[0..2] (-8.0, -6.6, -8.1 ps), whose own
+# outputs had 87.7 ps of setup room or more and whose inputs 36.4 ps of hold room at FF or
+# more: each gets a BUFx2_R before its clock pin (+12.7 ps or more after). Left at FF, most in
+# shift_eol: the block's fabric inputs into lanes 0, 2 and 3 (bf_pk_valid down to -8.3 ps,
+# bf_up_ready -6.6, bf_ur_valid[1] -5.9, bf_ur_valid[3] -2.6), each fed from its port by one
+# input buffer, with 9.4 to 35.5 ps of setup room at SS; the resizer leaves hold at lane pins
+# (RSZ-0064). Sizing the input buffers moved little (BUFx12f_SL to BUFx2_R on lane 3's
+# bf_pk_valid: hold -8.3 to -7.2 ps), since the views' checks follow the slower edge; a BUFx2_SL
+# inserted at the lane pin took every such pin to at least +0.8 ps of hold with at least +3.5 ps
+# of setup. bf_ur_valid[3] of lanes 0 and 3 has no such room: its input buffer goes from
+# BUFx6f_SL to BUFx2_L (hold -0.4 and -0.1 ps at FF in shift_eol, setup +3.3 and +1.9 ps at SS;
+# BUFx2_R gave +1.7 / -5.3 ps). Margins are 0, so that the setup repair does not undo these.
+$(TOP_RESULTS)/5_10_eco.odb: $(TOP_RESULTS)/5_9_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
+    flow/scripts/eco_select.tcl
+	cp $(TOP_RESULTS)/5_9_fix.spef $(TOP_RESULTS)/5_10_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_10_eco \
+	  PPK_ECO_IN=5_9_fix.odb PPK_ECO_SDC=5_9_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_10_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco4.txt \
+	  PPK_ECO_SKEW_PINS='u_inbound_xbar.g_lane?0?.free_slots?0??_SDFF_PP0_/CLK u_inbound_xbar.g_lane?0?.free_slots?1??_SDFF_PP0_/CLK u_inbound_xbar.g_lane?0?.free_slots?2??_SDFF_PP1_/CLK' \
+	  PPK_ECO_SKEW_CELL=BUFx2_ASAP7_75t_R \
+	  PPK_ECO_SIZE_DRIVERS='u_lane0/bf_ur_valid[3]=BUFx2_ASAP7_75t_L u_lane3/bf_ur_valid[3]=BUFx2_ASAP7_75t_L' \
+	  PPK_ECO_HOLD_PINS='u_lane0/bf_pk_valid u_lane3/bf_pk_valid u_lane2/bf_pk_valid u_lane0/bf_up_ready u_lane3/bf_up_ready u_lane2/bf_up_ready u_lane0/bf_ur_valid[1] u_lane3/bf_ur_valid[1]' \
+	  PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL \
+	  PPK_ECO_SETUP_MARGIN=0 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(TOP_RESULTS)/5_11_fix.odb: $(TOP_RESULTS)/5_10_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_11_fix \
+	  PPK_FIX_IN=5_10_eco.odb PPK_FIX_SDC=5_10_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_11_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix4.txt
 
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
 # own on one thread, as routed and with LANE_PINS_SIZES and LANE_PINS_SKEW (clock pins that get
