@@ -153,3 +153,36 @@ into ``u_inbound_xbar.g_lane[0].free_slots[2]`` (-6.8 ps). The hold misses at FF
 ps) and at eight of bank 1's addresses (down to -20.3 ps). On ``5_7_fix`` (``make
 top-lane-pins``, commit 1d5166f) the same changes gave the same figures within 0.9 ps, with
 bank 1's enable at +16.1 ps. They became the third round (``5_8_eco``).
+
+Third ECO round (``5_8_eco``, ``5_9_fix``)
+------------------------------------------
+
+04:25 to 04:44 (commit 1d5166f), then the flow's finish (04:44 to 04:50). From
+``reports/.../eco3.txt``::
+
+   before: setup -14.9 ps, hold 3.4 ps, slew violations 0, capacitance violations 0
+   after repair (new nets estimated): setup -3.6 ps, hold -1.9 ps, slew violations 0
+   after: setup -8.1 ps, hold -2.4 ps, slew violations 0, capacitance violations 0
+   cells (fill left out): 68818 before, 68828 after, 17 new or resized, 0 removed; 33 nets routed again
+   detailed routing violations after the ECO: 0
+
+``signoff run signoff/serin_ppk.toml --only slack,clocks,electrical -j 4`` on that finish
+(``--out`` a folder of its own; no sign-off)::
+
+   FAIL  slack        67 of 72 items passed
+         fail setup/func_eol/SS: -0.008074 ns, u_lane0/slot_release to u_inbound_xbar.g_lane[0].free_slots[2]$_SDFF_PP1_/D; 3 of 14736 endpoints miss
+         fail hold/func_eol/FF: -0.004884 ns, bf3_pk_valid to u_lane3/bf_pk_valid; 7 of 14785 endpoints miss
+         fail hold/shift_eol/FF: -0.004884 ns, bf3_pk_valid to u_lane3/bf_pk_valid; 7 of 14785 endpoints miss
+         fail hold/func/FF and hold/shift/FF: -0.000097 ns, the same pin; 1 endpoint
+   PASS  electrical   25 of 25 items passed
+
+Every lane's ``bf_ur_valid[3]`` and bank 1's enable now meet setup. Sign-off's hold in the
+shift modes equals its functional figure (-4.9 ps), where ``lane_pins.tcl`` read -8.3 ps in
+``shift_eol``: the project's own sta of the shift modes is the more pessimistic of the two.
+The setup path (sta on ``5_8_eco`` at SS, ``func_eol``)::
+
+   u_lane0/clk_core                              214.0
+   u_lane0/slot_release (ppk_lane)       793.3  1007.3 v
+   ppk_chain_20_1..5, place46119 (BUFx6f_SL, BUFx12f_SL, BUFx24_SL)   1179.4
+   _26583_ INVx8, _35575_ AND4x1, _35576_ AO32x1, _35577_ XOR2x2, _35578_ NAND2x1p5   1288.5
+   free_slots[2] clock 389.1 ps, uncertainty 28.0, CRPR 7.7, setup 25.9   1280.5 required   slack -8.1 ps
