@@ -186,3 +186,34 @@ The setup path (sta on ``5_8_eco`` at SS, ``func_eol``)::
    ppk_chain_20_1..5, place46119 (BUFx6f_SL, BUFx12f_SL, BUFx24_SL)   1179.4
    _26583_ INVx8, _35575_ AND4x1, _35576_ AO32x1, _35577_ XOR2x2, _35578_ NAND2x1p5   1288.5
    free_slots[2] clock 389.1 ps, uncertainty 28.0, CRPR 7.7, setup 25.9   1280.5 required   slack -8.1 ps
+
+Fourth ECO round (``5_10_eco``, ``5_11_fix``) and finish
+--------------------------------------------------------
+
+Judged before the round in sta on ``5_9_fix`` with its SPEF, each corner and mode a session,
+the changes made in memory (``flow/scripts/lane_pins.tcl``). Sizing the input buffers before
+the lane pins moved hold little, since the views' checks follow the slower edge (lane 3's
+``bf_pk_valid``: BUFx12f_SL to BUFx2_R took hold at FF in ``shift_eol`` from -8.3 to -7.2 ps
+only); a BUFx2_SL inserted at the lane pin gave, worst over lanes 0, 2 and 3:
+
+===========================  =================  ======================  =====================
+Pin                          setup SS func_eol  hold FF func_eol        hold FF shift_eol
+===========================  =================  ======================  =====================
+``bf_pk_valid``              +3.5 (lane 0)      +4.2 (lane 3)           +0.8 (lane 3)
+``bf_up_ready``              +4.3 (lane 3)      +7.2 (lane 3)           +3.7 (lane 3)
+``bf_ur_valid[1]``           +16.1 (lane 3)     +6.6 (lane 3)           +3.1 (lane 3)
+===========================  =================  ======================  =====================
+
+``bf_ur_valid[3]`` of lanes 0 and 3 had no room for one: its input buffer sized from
+BUFx6f_SL to BUFx2_L gave setup +3.3 and +1.9 ps, hold -0.4 and -0.1 ps at FF in
+``shift_eol`` (BUFx2_R: -5.3 / +1.7 ps). The round (commit 10b67b3, 04:56 to 05:17), from
+``reports/.../eco4.txt``::
+
+   before: setup -8.1 ps, hold -2.4 ps, slew violations 0, capacitance violations 0
+   after repair (new nets estimated): setup 4.3 ps, hold 4.0 ps, slew violations 0
+   after: setup 4.3 ps, hold 4.0 ps, slew violations 0, capacitance violations 0
+   cells (fill left out): 68828 before, 68839 after, 13 new or resized, 0 removed; 25 nets routed again
+   detailed routing violations after the ECO: 0
+
+The flow's finish (05:17 to 05:27, started once the timing sign-off of the third round had
+been stopped in its clocks check): setup WNS 0.00, TNS 0.00 (``reports/.../6_finish.rpt``).
