@@ -194,7 +194,9 @@ Judged before the round in sta on ``5_9_fix`` with its SPEF, each corner and mod
 the changes made in memory (``flow/scripts/lane_pins.tcl``). Sizing the input buffers before
 the lane pins moved hold little, since the views' checks follow the slower edge (lane 3's
 ``bf_pk_valid``: BUFx12f_SL to BUFx2_R took hold at FF in ``shift_eol`` from -8.3 to -7.2 ps
-only); a BUFx2_SL inserted at the lane pin gave, worst over lanes 0, 2 and 3:
+only); a BUFx2_SL inserted at the lane pin gave, worst over the pins tried (``bf_pk_valid`` of
+lanes 0, 2 and 3, ``bf_up_ready`` and ``bf_ur_valid[1]`` of lanes 0 and 3; lane 2's
+``bf_up_ready``, at -1.1 ps, got the same buffer in the round without this trial):
 
 ===========================  =================  ======================  =====================
 Pin                          setup SS func_eol  hold FF func_eol        hold FF shift_eol
