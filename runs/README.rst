@@ -72,6 +72,13 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-final-6``         c09af75   det. route   +13.5     0.00         --      0         0     frozen outline; +13.5 ps at global routing
 ``lane-final-6``         c09af75   ECO, det rt  +21.6     0.00         +8.9    --        0     three ECO rounds, every net routed again; fourth not routed
 ``lane-signoff-8``       c09af75   sign-off     +21.6     0.00         +8.9    --        0     PASS: 27 checks, on lane-final-6 (4c8b719)
+``top-final-5``          c09af75   placement    -21.1     -0.05        +0.7    --        --    44,096 cells, against lane-final-6's views
+``top-final-5``          c09af75   global rt.   -35.7     --           -2.4    0         --    bank 1's enable, 818 hold buffers
+``top-final-5``          c09af75   ECO, det rt  -50.1     --           +0.8    --        0     first round, bank clock delay, route fix
+``top-final-5``          c09af75   ECO, det rt  -14.9     --           +3.4    --        0     second round; lanes' bf_ur_valid[3]
+``top-final-5``          c09af75   ECO, det rt  -8.1      -0.02        -2.4    --        0     third round: lane and bank clocks delayed
+``top-final-5``          c09af75   ECO, det rt  +4.3      0.00         +4.0    --        0     fourth round: crossbar clocks, input hold buffers
+``top-signoff-6``        c09af75   sign-off     +1.0      0.00         +3.0    --        0     PASS: 29 checks, on top-final-5 (10b67b3)
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -93,4 +100,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `top-final-4 <top_final_4.rst>`_ (with ``top-signoff-1`` to ``-5``),
 `clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_,
 `clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``),
-`lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_ (with ``lane-signoff-8``).
+`lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_ (with ``lane-signoff-8``),
+`top-final-5 <top_final_5.rst>`_ (with ``top-signoff-6``).

@@ -16,16 +16,16 @@ ppk_lane,timed_endpoints,80068
 ppk_lane,wire_length_um,379006
 serin_ppk,bench_pack_gbps,68.27
 serin_ppk,bench_unpack_gbps,68.27
-serin_ppk,cell_area_um2,5782.59
-serin_ppk,core_area_um2,168534
-serin_ppk,die_area_um2,170593
+serin_ppk,cell_area_um2,6881.31
+serin_ppk,core_area_um2,169754
+serin_ppk,die_area_um2,171825
 serin_ppk,excepted_endpoints,848
 serin_ppk,exceptions,12
-serin_ppk,hold_slack_ns,0.004327
+serin_ppk,hold_slack_ns,0.00304
 serin_ppk,max_delays_ns,15.9375
 serin_ppk,period_ns,0.9375
-serin_ppk,power_mw,246.18
-serin_ppk,setup_slack_ns,0.002103
-serin_ppk,synth_cells,19693
-serin_ppk,timed_endpoints,57196
-serin_ppk,wire_length_um,771802
+serin_ppk,power_mw,250.178
+serin_ppk,setup_slack_ns,0.000989
+serin_ppk,synth_cells,21560
+serin_ppk,timed_endpoints,64444
+serin_ppk,wire_length_um,851788
