@@ -16,30 +16,31 @@ the slow corner with end-of-life derates.
 banks of lanes 0 and 3 each between two 12 um channels, those of lanes 1 and 2 in the central
 column, the bus strip below the lanes; cells are not drawn.*
 
-The RTL now gives each lane one request channel for each read port (`bf<i>_ur_valid[j]` and
-its LBA, tag, index and last; c09af75), so that a request held for one port's full queue no
+![Routed block](doc/figures/serin_ppk_routed.png)
+
+*The routed block of `top-final-5` (RTL c09af75, flow of 10b67b3), from its `6_final`
+database; supply nets are not drawn.*
+
+The RTL gives each lane one request channel for each read port (`bf<i>_ur_valid[j]` and its
+LBA, tag, index and last; c09af75), so that a request held for one port's full queue no
 longer blocks the other ports' requests, and its ring nodes take only frames with the status
-clear as requests. The bank channels beside lanes 0 and 3 were 20 um, over the 12 um that the
-floorplan allows; each outer bank pair now stands between two 12 um channels (b9468ec).
-The lane of this RTL is signed off; the block is not yet:
+clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). Both
+levels of this RTL are signed off:
 
-- The lane at its frozen outline (`lane-final-6`, RTL c09af75, flow of bbc6a75): placement
-  +4.7 ps, global routing +13.5 ps without overflow, detailed routing 0 violations, and after
-  three ECO rounds setup +21.6 ps, hold +8.9 ps, no transition miss and no routing violation
-  at the flow's extraction (the fourth round had nothing to change). Each round now routes
-  every signal net again: routed only where they changed, the second and third rounds
-  stopped on scan pins without access (DRT-1231). `lane-signoff-8` on its database:
-  SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps (commit 4c8b719). The block's flow
-  against this lane's views had started and not ended when these figures were written.
-- The block was placed and globally routed against views of that lane's clock tree
-  (`top-place-10`): no overflow, setup +8.5 ps, hold -6.3 ps at `bf1_pk_valid` into lane 1.
-  With one 12 um channel beside each outer bank pair it overflowed by 747 units.
+- The lane at its frozen outline (`lane-final-6`, flow of bbc6a75): `lane-signoff-8`,
+  SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps (commit 4c8b719).
+- The block against that lane's views (`top-final-5`, flow of 10b67b3): `top-signoff-6`,
+  SIGNOFF PASS, 29 passed, setup +1.0 ps at SS in `func_eol` (`bf1_ur_valid[3]` into lane
+  1), hold +3.0 ps at FF (`bf0_ur_valid[3]` into lane 0), drc passed on the 351 of the die's
+  1,752 windows that the deck ran on, IR drop 1.266%, clock skew 108.4 ps and port skew 59.8 ps by its own measure
+  (run in a clone of 397fa53, whose flow files equal 10b67b3's). It took four ECO rounds on
+  the routed block: delay buffers on the clocks of banks 0, 1 and 7, every lane's clock
+  delayed by a weaker buffer at its pin, delay buffers on three crossbar registers' clocks,
+  and hold buffers at eight fabric-input lane pins (`runs/top_final_5.rst`).
 
-The last signed-off databases are of earlier RTL, with the single request channel, the old
-ring node and 20 um bank channels: the lane of 61c0fc8 (`lane-signoff-6` and, rebuilt from a
-clean clone, `lane-signoff-7`: SIGNOFF PASS, setup +20.3 ps, hold +6.6 ps) and the block of
-61c0fc8 (`top-signoff-5`: SIGNOFF PASS with 29 checks, setup +2.1 ps at SS, hold +4.3 ps at
-FF). The figures below come from the runs and commits named beside them.
+The hand-off checks that the project runs beyond sign-off still fail on flat timing, flat
+skew and clock layers (below, and in `signoff/pending`). The figures below come from the runs
+and commits named beside them.
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ FF). The figures below come from the runs and commits named beside them.
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (`cross_ports` 9); was 11 at 427fdcc | `make latency` (bf072d6) |
 | Line and branch coverage, each level | at least 90% of each | lane 99.8% and 99.3%, top 99.2% and 97.4%; the request queue 100% | `make coverage` (bf072d6) |
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
-| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-4` (74 flops on `clk_ring`, 842 to 843 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-4` (third ECO round) and `lane-final-4` (the block's own chains 77 flops on `clk_ring`, 887 to 888 on `clk_core`) | `make scan-shift-lane` (7b2e632), `make scan-shift-top` (89640f6) |
+| Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-6` (74 flops on `clk_ring`, 859 to 860 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-5` (fourth ECO round) and `lane-final-6` (the block's own chains 77 flops on `clk_ring`, 994 to 995 on `clk_core`) | `make scan-shift-lane`, `make scan-shift-top` (10b67b3) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of 89640f6 with an empty HOME (20.4 min, 9 of 9 steps) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps, for RTL c09af75 | `lane-signoff-8` on `lane-final-6` (4c8b719, RTL c09af75) |
 | Lane setup slack, SS `func_eol` | 0 ps | pass, +21.6 ps (RTL c09af75; +12.9 ps in `lane-signoff-6`, -5.6 ps in `lane-signoff-4`) | `lane-signoff-8` |
@@ -61,22 +62,22 @@ FF). The figures below come from the runs and commits named beside them.
 | Lane data transition | at most 90 ps | pass, none over (2 in `lane-signoff-5`, 32 in `lane-signoff-4`) | `lane-signoff-8` |
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-8` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
-| Lane cells | 26,000 planned | 74,559 after the fourth ECO round (taps, fill and decap left out); 76,806 in `lane-eco-3` | `lane-final-4` |
-| SLVT share | at most 28% | lane 12.03%, top 10.53%, block 11.81% | `make cell-mix` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
-| Hold buffers | under 10% of cell area | lane 6.59%, top 6.86%, block 6.62% | `make cell-mix` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
-| Lane utilization | 53% at start | 53.0% at the frozen outline (RTL c09af75); 52.7% at floorplan and 61.8% routed in `lane-final-4` | `ppk_floorplan.py` (3322dc5), `cell_mix.py --lane-only` on `lane-final-4` |
-| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 593 trunk nets with runs on M2 to M4, 285 of them the lane's (`clk_core` 689 um of lateral runs in the lane, 475 um of it over the nets' own cells); 591 after the first ECO round | `make clock-layers` on `lane-final-4` and `top-final-4`'s third ECO round (89640f6) |
-| Block cells without lanes | 14,000 planned | 36,852 placed, 47,137 after the third ECO round (taps, fill and decap left out) | `top-final-4`, `make cell-mix` |
-| Scan chain length | about 1,000 flops | lane 842 to 843 (`lane-final-4`), block 887 to 888 (its own five `clk_core` chains, `top-final-4`) | chain reports, `make scan-shift` |
-| Block setup after the tree | 0 ps | -13.6 ps, hold +10.0 ps, 5,062 hold buffers (`top-final-4`); -6.4 ps at global routing, 1 endpoint | placement parasitics, clocks propagated |
-| Block detailed routing | no violations | 0 after 7 iterations (24 min on 13 threads, 23.3 GB); 0 after each of three ECO rounds and its route fix (the first round's routing stopped at 316, which the route fix cleared) | `top-final-4` |
-| Insertion delay, `clk_core` | at most 595 ps | 548.8 ps at SS, flat (to `u_lane2`'s flops) | `make clock-insertion` on `top-final-4` (third ECO round) and `lane-final-4` |
-| Block sign-off | SIGNOFF PASS | not yet for RTL c09af75; SIGNOFF PASS, 29 checks, for RTL 61c0fc8: setup +2.1 ps at SS `func_eol`, hold +4.3 ps at FF `func_eol`, drc 0, clock skew 87.0 ps, port skew 72.6 ps, against lane views whose checks carry the derates and are tables over the input transition | `top-signoff-5` (89640f6, RTL 61c0fc8) |
-| Block flat timing | 0 ps in every mode | FAIL: setup -5.0 ps (SS `func_eol`, 29 endpoints, lane 0's `skid_response` from `bf0_up_ready`; the flat port reference, a mean over every register with the lanes', lies 10.6 ps later than the block's own); hold -63.4 ps at SS and -45.4 ps at FF at `scan_out[48]` against the mean `clk_ring` arrival of the flat design; -14.5 ps setup after the second ECO round, -34.5 ps after the first | `make flat-timing` on `top-final-4` (third ECO round) and `lane-final-4` |
-| Skew, `clk_core`, flat | at most 100 ps | FAIL: 155.5 ps at SS, 104.1 ps at FF (late arrivals alone spread 93.5 ps at SS): `u_bank0`'s clock pin (385.7 ps) against lane 2's latest flops (548.8 ps); 169.6 ps after the second ECO round | `make clock-insertion` on `top-final-4` (third ECO round) |
-| Block IR drop | the block's 1.5% share | pass: 1.215% | `top-signoff-5` |
-| Plain channels | at most 12 um | 12.0 um at most: six channels of 5.9 to 12.0 um beside the lanes and outer banks, north channel 7.8 um; the bank channels were 20 um through `top-final-4` | `make check-floorplan-top` on `top-place-10` (b9468ec) |
-| Block global routing, RTL c09af75 | no overflow | no overflow; setup +8.5 ps, hold -6.3 ps (`bf1_pk_valid` into lane 1), 801 hold buffers, against views of the lane's tree | `top-place-10` |
+| Lane cells | 26,000 planned | 73,182 in `lane-final-6` (cell mix count: taps, fill and decap left out); 74,559 in `lane-final-4` | `make cell-mix` (10b67b3) |
+| SLVT share | at most 28% | lane 13.33%, top 9.96%, block 12.78% | `make cell-mix` on `lane-final-6` and `top-final-5`'s fourth ECO round (10b67b3) |
+| Hold buffers | under 10% of cell area | lane 7.53%, top 8.45%, block 7.67% | `make cell-mix` on `lane-final-6` and `top-final-5`'s fourth ECO round (10b67b3) |
+| Lane utilization | 53% at start | 53.0% at the frozen outline (RTL c09af75), 62.5% routed in `lane-final-6` | `ppk_floorplan.py` (3322dc5), `make cell-mix` (10b67b3) |
+| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 592 trunk nets with lateral runs on M1 to M4, 287 of them the lane's and 305 the top's; 593 in `top-final-4` | `make clock-layers` on `lane-final-6` and `top-final-5`'s fourth ECO round (10b67b3) |
+| Block cells without lanes | 14,000 planned | 44,096 placed, 57,309 after the fourth ECO round (cell mix count: taps, fill and decap left out) | `top-final-5`, `make cell-mix` |
+| Scan chain length | about 1,000 flops | lane 859 to 860 (`lane-final-6`), block 994 to 995 (its own five `clk_core` chains, `top-final-5`) | chain reports, `make scan-shift` |
+| Block setup after the tree | 0 ps | -30.7 ps (bank 1's enable), hold -1.4 ps, 3,915 hold buffers (`top-final-5`); -35.7 ps at global routing, 15 endpoints | placement parasitics, clocks propagated |
+| Block detailed routing | no violations | 0 after 7 iterations (29 min on 14 threads, 29.4 GB); 0 after each of four ECO rounds and its route fix (the first round's routing stopped at 476, which the route fix cleared) | `top-final-5` |
+| Insertion delay, `clk_core` | at most 595 ps | 571.3 ps at SS, flat (to `g_codeword_skid[0]`'s flops); 548.8 ps in `top-final-4` | `make clock-insertion` on `top-final-5` (fourth ECO round) and `lane-final-6` |
+| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, for RTL c09af75: setup +1.0 ps at SS `func_eol`, hold +3.0 ps at FF `func_eol`, drc passed on 351 of 1,752 windows, clock skew 108.4 ps, port skew 59.8 ps, against the views of `lane-final-6` | `top-signoff-6` on `top-final-5` (397fa53, flow of 10b67b3) |
+| Block flat timing | 0 ps in every mode | FAIL: setup -20.1 ps (SS `func_eol`, 762 endpoints, lane 1's `u_requests.ready[3]` from `bf1_ur_valid[3]`; the flat port reference, a mean over every register with the lanes', is 508.6 ps, against 484.3 ps over the block's own registers in sta on `5_5_fix`); hold -127.2 ps at SS and -85.9 ps at FF at `scan_out[48]` against the mean `clk_ring` arrival of the flat design; -5.0 ps setup in `top-final-4` | `make flat-timing` on `top-final-5` (fourth ECO round) and `lane-final-6` |
+| Skew, `clk_core`, flat | at most 100 ps | FAIL: 160.8 ps at SS (late 571.3 ps at `g_codeword_skid[0]` against early 381.9 ps at `u_inbound_xbar.write_data[94]`), 98.4 ps at FF; 155.5 ps in `top-final-4` | `make clock-insertion` on `top-final-5` (fourth ECO round) |
+| Block IR drop | the block's 1.5% share | pass: 1.266% | `top-signoff-6` |
+| Plain channels | at most 12 um | 12.0 um at most: six channels of 5.9 to 12.0 um beside the lanes and outer banks, north channel 7.8 um | `make check-floorplan-top` on `top-final-5`'s placement (10b67b3) |
+| Block global routing, RTL c09af75 | no overflow | no overflow; setup -35.7 ps (bank 1's enable, pins facing away from lane 0), hold -2.4 ps, 818 hold buffers, against the signed-off lane's views; +8.5 ps against views of the lane's tree in `top-place-10` | `top-final-5` |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -92,7 +93,8 @@ input; constraints for all four modes with early sign-off passing; the ORFS flow
 of both levels through detailed routing and GDS, with the block's own clock root,
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane and the block of RTL 61c0fc8 signed off
-(`lane-signoff-6`, `lane-signoff-7`, `top-signoff-5`) and the lane of RTL c09af75 (`lane-signoff-8`); the request channels and the ring
+(`lane-signoff-6`, `lane-signoff-7`, `top-signoff-5`), and both levels of RTL c09af75
+(`lane-signoff-8`, `top-signoff-6`); the request channels and the ring
 node's status check, each with a bench run that fails on the RTL before them (design
 review rows 34 and 35); the outer banks' channels at 12 um, with the floorplan check's
 upper bound on every plain channel and its bad twin (row 36).
@@ -109,32 +111,33 @@ lane keeps its frozen outline; the block's outline follows its floorplan (723.2 
 
 Open (the hand-off checks' misses also stand in `signoff/pending` under the project's own
 key `handoff`, which `signoff run` leaves to the project):
-- The block of RTL c09af75 is not signed off, and `make signoff` has not been run through
-  from a clean checkout. Left to run when these figures were written: the block's flow
-  against the views of `lane-final-6` with its ECO rounds (about four hours here), its
-  sign-off run and the hand-off checks. The block's ECO rounds were tuned on `top-final-4`: the
-  third round's buffers before lanes 0 and 3's clock pins have not been judged on the new
-  floorplan, and its delay buffers before `bf_ur_port` went with that pin
-  (`flow/eco/top_round3_be5bf6d.mk` keeps them; they run at be5bf6d).
-- The block's fabric inputs into the lanes are its tightest paths: -6.3 ps hold at
-  `bf1_pk_valid` into lane 1 at global routing of `top-place-10`, and in `top-signoff-5`
-  2 to 6 ps left on both sides after the lane clock buffers. The lane takes the block's
-  whole 420 ps budget on its `bf` pins (design review row 32); a lane budget that leaves
-  the block room for its input buffer is a lane constraint change and a lane rebuild.
-- Flat timing (`make flat-timing`) fails on `top-final-4`: setup -5.0 ps at SS in
-  `func_eol` into lane 0's `u_deliver.u_checker.skid_response` from `bf0_up_ready`, where
-  the block's sign-off through the views reads +2.1 ps at the lane pin. The flat
-  design's port budget counts from a mean `clk_core` arrival over every register, the
-  lanes' included (495.4 ps at SS), the block's from the mean over its own registers
-  (484.8 ps). The hold miss is `scan_out[48]` (-63.4 ps at SS, -45.4 ps at FF), timed
-  against a mean `clk_ring` arrival that includes the lanes' ring registers. Which
-  reference the hand-off should use is not settled here.
-- The flat skew of `clk_core` on `top-final-4` is 155.5 ps at SS and 104.1 ps at FF
-  against 100 ps: `u_bank0`'s clock pin (385.7 ps at SS) against lane 2's latest flops
-  (548.8 ps); the late arrivals alone spread 93.5 ps.
-- The clock-layer check fails at both levels: 285 trunk nets of `lane-final-4` and 308 of
-  `top-final-4` have runs on M2 to M4, most under 0.5 um over the nets' own cells (pin
-  access below MIN_CLK_ROUTING_LAYER, which the router does not constrain).
+- `make signoff` has not been run through from a clean checkout (about seven hours here).
+  The block's third and fourth ECO rounds were judged on `top-final-5`'s own databases
+  (`make top-lane-pins`, `runs/top_final_5.rst`): they name cells by lane, bank and register
+  pins, not by generated names, but a rebuild that places or routes differently would need
+  them judged again on its own database.
+- The block's fabric inputs into the lanes are its tightest paths: in `top-signoff-6` setup
+  +1.0 ps at `bf1_ur_valid[3]` into lane 1 and hold +3.0 ps at `bf0_ur_valid[3]` into lane 0,
+  reached by delaying every lane's clock and putting hold buffers at eight lane pins. The lane
+  takes the block's whole 420 ps budget on its `bf` pins (design review row 32); a lane
+  budget that leaves the block room for its input buffer is a lane constraint change and a
+  lane rebuild.
+- Flat timing (`make flat-timing`) fails on `top-final-5`: setup -20.1 ps at SS in
+  `func_eol` (762 endpoints, the lanes' request inputs and fabric paths), where the block's
+  sign-off through the views reads +1.0 ps at the lane pin. The flat design's port budget
+  counts from a mean `clk_core` arrival over every register, the lanes' included (508.6 ps
+  at SS; 495.4 ps in `top-final-4`, before the lane clocks were delayed), the block's from the
+  mean over its own registers. The hold miss is `scan_out[48]` (-127.2 ps at SS, -85.9 ps at
+  FF), timed against a mean `clk_ring` arrival that includes the lanes' ring registers.
+  Which reference the hand-off should use is not settled here.
+- The flat skew of `clk_core` on `top-final-5` is 160.8 ps at SS against 100 ps (98.4 ps at
+  FF): `u_inbound_xbar.write_data[94]`'s clock pin (381.9 ps at SS) against
+  `g_codeword_skid[0]`'s flops (571.3 ps), with the lane and bank clocks delayed for the
+  block's timing.
+- The clock-layer check fails at both levels: 287 trunk nets of `lane-final-6` and 305 of
+  `top-final-5` have lateral runs on M1 to M4, 275 of the 592 under 1 um in all; in
+  `top-final-4` most such runs lay over the nets' own cells (pin access below
+  MIN_CLK_ROUTING_LAYER, which the router does not constrain).
 - Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
   `bf_up_bytes` marks that byte invalid, which the interface leaves undefined, so no legal
   test kills it, and its proof at the merge level did not end in 25 minutes. Mutants 14
@@ -170,7 +173,8 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17, with three cases that must fail |
 | `make check-floorplan-top`, `make check-floorplan-top-bad` | the block's floorplan check on its placed database (banks, six channels at most 12 um, north channel, chains), and the same check on a copy with one channel widened to 20 um, which must fail |
 | `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
-| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers; the lane's rounds route every signal net again, the block's only the changed nets, and a round that changes nothing is not routed; the block's third round also sizes the buffers before lanes 0 and 3's clock pins, named by those pins |
+| `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers; the lane's rounds route every signal net again, the block's only the changed nets, and a round that changes nothing is not routed; the block's four rounds end with delay buffers on bank, lane and crossbar clock pins and hold buffers at eight lane pins, named by those pins |
+| `make top-lane-pins` | setup and hold at every lane pin and at the outer banks' pins of a routed block stage, as sign-off times them (each corner and mode a session), as routed and with a round's clock-buffer changes made in memory |
 | `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift, hand-off and block floorplan checks; after a stop it carries on from the last stage built (`NUM_CORES` fixed, since runs repeat exactly only at one thread count) |
 
