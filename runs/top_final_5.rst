@@ -219,3 +219,49 @@ BUFx6f_SL to BUFx2_L gave setup +3.3 and +1.9 ps, hold -0.4 and -0.1 ps at FF in
 
 The flow's finish (05:17 to 05:27, started once the timing sign-off of the third round had
 been stopped in its clocks check): setup WNS 0.00, TNS 0.00 (``reports/.../6_finish.rpt``).
+
+Sign-off (``top-signoff-6``)
+----------------------------
+
+``signoff run signoff/serin_ppk.toml -j 13 --record`` in the clone at commit 397fa53 (whose
+flow files equal 10b67b3's), 05:27 to 05:59::
+
+   SIGNOFF PASS serin_ppk: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.000989 hold_slack_ns=0.00304 power_mw=250.18 cell_area_um2=6881.3
+
+The worst items of ``slack``::
+
+   setup/func_eol/SS   0.000989 ns, bf1_ur_valid[3] to u_lane1/bf_ur_valid[3]
+   hold/func_eol/FF    0.00304 ns, bf0_ur_valid[3] to u_lane0/bf_ur_valid[3]
+   hold/shift_eol/FF   0.00304 ns, the same pin
+   hold/func_eol/TT    0.006896 ns, u_inbound_xbar.g_lane[2].check_index[1] to g_codeword_skid[2].u_skid.out_data[86]/SI
+
+Its own figures: IR drop 1.266%, clock skew 108.4 ps, port skew 59.8 ps; drc ran on 351 of
+the die's 1,752 windows and passed (202,000 markers in 20 rules that stock blocks break too
+are not judged); LVS traced the GDS's metal to the cells' pins (the kit has no LVS deck).
+
+Hand-off and floorplan checks
+-----------------------------
+
+In the same clone (``make scan-shift-lane``, ``make -k scan-shift-top check-floorplan-top
+check-floorplan-top-bad``, ``make -k handoff HANDOFF_JOBS=2``, 05:15 to 05:58, partly beside
+the sign-off run)::
+
+   scan: 12 of 12 chains pass                (lane-final-6: 74 flops on clk_ring, 859 to 860 on clk_core)
+   scan: 54 of 54 chains pass                (block's own: 77 on clk_ring, 994 to 995 on clk_core)
+   check_floorplan: all passed               (six channels 5.90 to 12.00 um, north channel 7.80 um)
+   FAIL channel width: x 133.06 to 153.06 um ... 20.00 um     (the bad twin fails, as it must)
+   fail: func_eol slow setup: WNS -20.10 ps, 762 endpoints
+   fail: func_eol slow hold: WNS -127.23 ps, 1 endpoints     (scan_out[48]; -85.89 ps at FF)
+   FLAT FAIL
+   pass insertion at slow: 571.3 ps (at most 595 ps)
+   FAIL skew at slow: 160.8 ps (at most 100 ps)
+   pass skew at fast: 98.4 ps (at most 100 ps)
+   CELL MIX PASS   (lane SLVT 13.33%, top 9.96%, block 12.78%; hold-buffer area 7.53%, 8.45%, 7.67%)
+   CLOCK LAYERS FAIL: 592 trunk nets with lateral runs on M1 to M4, 0 other problems
+
+The flat setup misses start at the lanes' request inputs and fabric paths: with both netlists
+flat, the port budget counts from the mean ``clk_core`` arrival over every register, the
+lanes' included (508.6 ps at SS), where the block's SDC counts from its own registers (484.3
+ps in sta on ``5_5_fix``); delaying the lane clocks for the block's sign-off moved the flat
+reference later. These stand in ``signoff/pending`` under the project's key ``handoff``.
