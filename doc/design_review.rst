@@ -434,3 +434,19 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        edge.
      - global routing of ``top-place-10`` (no overflow); ``make
        check-floorplan-top`` and ``check-floorplan-top-bad``
+   * - 37
+     - With the outer banks' pins facing away from their lanes (row 36), bank
+       1's chip enable, the OR of lane 0's ``bank1_ce`` and the inbound
+       crossbar's write, ran about 190 um round bank 0 and missed setup by 36.0
+       ps at global routing of ``top-final-5``; the lanes' new request inputs
+       ``bf_ur_valid[3]`` missed by up to 18.2 ps after the first ECO round,
+       since the lane takes the fabric's whole 420 ps budget at its pin.
+     - serious
+     - ECO rounds on the routed block: a BUFx8_L delay buffer on the clocks of
+       banks 0, 1 (three in all) and 7 (two), every lane's clock delayed by a
+       BUFx2_R at its pin, BUFx2_R delay buffers on the clocks of lane 0's three
+       free-slot registers in the inbound crossbar, and BUFx2_SL hold buffers at
+       eight fabric-input lane pins. Each change was timed first in sta as
+       sign-off times it (``make top-lane-pins``).
+     - ``top-signoff-6``: SIGNOFF PASS, setup +1.0 ps, hold +3.0 ps
+       (``runs/top_final_5.rst``)

@@ -244,7 +244,7 @@ Hand-off and floorplan checks
 -----------------------------
 
 In the same clone (``make scan-shift-lane``, ``make -k scan-shift-top check-floorplan-top
-check-floorplan-top-bad``, ``make -k handoff HANDOFF_JOBS=2``, 05:15 to 05:58, partly beside
+check-floorplan-top-bad``, ``make -k handoff HANDOFF_JOBS=2``, 05:12 to 05:57, partly beside
 the sign-off run)::
 
    scan: 12 of 12 chains pass                (lane-final-6: 74 flops on clk_ring, 859 to 860 on clk_core)
