@@ -8,7 +8,7 @@ session by ``make lane-abstract``), in a clone of commit 3edf781 under ``/var/ca
 synthesis to the clock tree on 10 threads (00:08 to 00:32), the flow's global routing and
 detailed routing on 14 threads (01:36 to 02:30; a first start at 00:32 was stopped at the
 session's end, in global routing), then the ECO rounds of the Makefile as each section
-names. The Makefile's ECO rules are the ones of the commit each section names.
+names (14 threads for the first three rounds, 12 for the fourth). The Makefile's ECO rules are the ones of the commit each section names.
 
 Placement
 ---------

@@ -115,7 +115,9 @@ key `handoff`, which `signoff run` leaves to the project):
   The block's third and fourth ECO rounds were judged on `top-final-5`'s own databases
   (`make top-lane-pins`, `runs/top_final_5.rst`): they name cells by lane, bank and register
   pins, not by generated names, but a rebuild that places or routes differently would need
-  them judged again on its own database.
+  them judged again on its own database. `top-final-5` ran on 10 threads to the clock tree,
+  14 for routing and the first three rounds and 12 for the fourth, so one `make signoff` at
+  a single thread count is not expected to repeat its databases exactly.
 - The block's fabric inputs into the lanes are its tightest paths: in `top-signoff-6` setup
   +1.0 ps at `bf1_ur_valid[3]` into lane 1 and hold +3.0 ps at `bf0_ur_valid[3]` into lane 0,
   reached by delaying every lane's clock and putting hold buffers at eight lane pins. The lane
