@@ -55,7 +55,7 @@ and commits named beside them.
 | Line and branch coverage, each level | at least 90% of each | lane 99.8% and 99.3%, top 99.2% and 97.4%; the request queue 100% | `make coverage` (bf072d6) |
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-6` (74 flops on `clk_ring`, 859 to 860 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-5` (fourth ECO round) and `lane-final-6` (the block's own chains 77 flops on `clk_ring`, 994 to 995 on `clk_core`) | `make scan-shift-lane`, `make scan-shift-top` (10b67b3) |
-| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of 89640f6 with an empty HOME (20.4 min, 9 of 9 steps) |
+| Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of e7afc99 with an empty HOME (22.8 min, 9 of 9 steps) |
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps, for RTL c09af75 | `lane-signoff-8` on `lane-final-6` (4c8b719, RTL c09af75) |
 | Lane setup slack, SS `func_eol` | 0 ps | pass, +21.6 ps (RTL c09af75; +12.9 ps in `lane-signoff-6`, -5.6 ps in `lane-signoff-4`) | `lane-signoff-8` |
 | Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +8.9 ps (RTL c09af75; -25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-8` |
