@@ -24,8 +24,10 @@ database; supply nets are not drawn.*
 The RTL gives each lane one request channel for each read port (`bf<i>_ur_valid[j]` and its
 LBA, tag, index and last; c09af75), so that a request held for one port's full queue no
 longer blocks the other ports' requests, and its ring nodes take only frames with the status
-clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). Both
-levels of this RTL are signed off:
+clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). Each
+level of this RTL passes `signoff`, and the design is not signed off, because flat timing,
+the `clk_core` skew and the clock-layer report fail and no `make signoff` run from a clean
+checkout has passed:
 
 - The lane at its frozen outline (`lane-final-6`, flow of bbc6a75): `lane-signoff-8`,
   SIGNOFF PASS, 27 passed, setup +21.6 ps, hold +8.9 ps (commit 4c8b719).
@@ -38,9 +40,9 @@ levels of this RTL are signed off:
   delayed by a weaker buffer at its pin, delay buffers on three crossbar registers' clocks,
   and hold buffers at eight fabric-input lane pins (`runs/top_final_5.rst`).
 
-The hand-off checks that the project runs beyond sign-off still fail on flat timing, flat
-skew and clock layers (below, and in `signoff/pending`). The figures below come from the runs
-and commits named beside them.
+Flat timing, flat skew and clock layers are part of sign-off as the project's own scripts
+(below, and in `signoff/pending`). The figures below come from the runs and commits named
+beside them.
 
 ## Targets and results
 
@@ -87,9 +89,9 @@ Figures from `runs/` name their run; the runs and their records are in
 Closed: the specification and interface, the reference model, the full RTL of both
 levels at full size; the self-checking testbench with all runs passing and the
 mutant bars met at both levels; line and branch coverage in CI; the four-state
-reset check; the scan shift simulation of every chain; the hand-off checks (flat
-timing, insertion and skew, cell mix, clock layers), each shown failing on a bad
-input; constraints for all four modes with early sign-off passing; the ORFS flow
+reset check; the scan shift simulation of every chain; the project's own sign-off
+scripts (flat timing, insertion and skew, cell mix, clock layers), each shown failing
+on a bad input; constraints for all four modes with early sign-off passing; the ORFS flow
 of both levels through detailed routing and GDS, with the block's own clock root,
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane and the block of RTL 61c0fc8 signed off
@@ -109,8 +111,8 @@ the block's four 1,108-flop chains (95fc87f, a sixth scan chain port),
 lane keeps its frozen outline; the block's outline follows its floorplan (723.2 by
 238.7 um in `top-place-10`).
 
-Open (the hand-off checks' misses also stand in `signoff/pending` under the project's own
-key `handoff`, which `signoff run` leaves to the project):
+Open (the misses of the project's own sign-off scripts also stand in `signoff/pending` under
+the key `handoff`, which `signoff run` leaves to the project):
 - `make signoff` has not been run through from a clean checkout (about seven hours here).
   The block's third and fourth ECO rounds were judged on `top-final-5`'s own databases
   (`make top-lane-pins`, `runs/top_final_5.rst`): they name cells by lane, bank and register
@@ -131,7 +133,7 @@ key `handoff`, which `signoff run` leaves to the project):
   at SS; 495.4 ps in `top-final-4`, before the lane clocks were delayed), the block's from the
   mean over its own registers. The hold miss is `scan_out[48]` (-127.2 ps at SS, -85.9 ps at
   FF), timed against a mean `clk_ring` arrival that includes the lanes' ring registers.
-  Which reference the hand-off should use is not settled here.
+  Which reference flat timing should use is not settled here.
 - The flat skew of `clk_core` on `top-final-5` is 160.8 ps at SS against 100 ps (98.4 ps at
   FF): `u_inbound_xbar.write_data[94]`'s clock pin (381.9 ps at SS) against
   `g_codeword_skid[0]`'s flops (571.3 ps), with the lane and bank clocks delayed for the
@@ -151,6 +153,8 @@ key `handoff`, which `signoff run` leaves to the project):
   last request was answered `NOT_FOUND`: the RTL drops the sector, the model waits for a
   request. A host that follows the interface does not produce this case, and no test
   covers it.
+- `flow/eco/top_round3_be5bf6d.mk` keeps the settings of a block ECO round that the present
+  layout no longer needs, and it runs only at be5bf6d.
 - The two levels' detailed routing cannot run side by side here (21 to 25 GB each of
   47 GB), and an ECO's routing takes as long as a first routing.
 - The lane is 2.3 times its planned cell count as placed (2.9 after routing) and the
@@ -174,11 +178,11 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
 | `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17, with three cases that must fail |
 | `make check-floorplan-top`, `make check-floorplan-top-bad` | the block's floorplan check on its placed database (banks, six channels at most 12 um, north channel, chains), and the same check on a copy with one channel widened to 20 um, which must fail |
-| `make handoff` | flat timing, `clk_core` insertion and skew, cell mix and clock layers on the routed levels (each has a `-bad` twin) |
+| `make handoff` | the project's own sign-off scripts on the routed levels: flat timing, `clk_core` insertion and skew, cell mix and clock layers (each has a `-bad` twin) |
 | `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers; the lane's rounds route every signal net again, the block's only the changed nets, and a round that changes nothing is not routed; the block's four rounds end with delay buffers on bank, lane and crossbar clock pins and hold buffers at eight lane pins, named by those pins |
 | `make top-lane-pins` | setup and hold at every lane pin and at the outer banks' pins of a routed block stage, as sign-off times them (each corner and mode a session), as routed and with a round's clock-buffer changes made in memory |
 | `make lane-final`, `make top-final` | take a level to GDS, through the ECO |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift, hand-off and block floorplan checks; after a stop it carries on from the last stage built (`NUM_CORES` fixed, since runs repeat exactly only at one thread count) |
+| `make signoff` | both levels to GDS, `signoff run` at each level, then the scan shift simulation, the project's own sign-off scripts and the block floorplan check; after a stop it carries on from the last stage built (`NUM_CORES` fixed, since runs repeat exactly only at one thread count) |
 
 The documents are in `doc/`: the specification (`spec.rst`), the interface
 (`interface.rst`), integration notes (`integration.rst`) and the design review
