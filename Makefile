@@ -73,10 +73,15 @@ lane-route: lane-cts
 # again: lane-signoff-5 on the route fix passed slack and left 2 pins over the transition limit.
 # The third round left no transition miss but setup at -3.7 ps, at its own new buffers; a
 # fourth round sizes for setup only, to 10 ps, on the third's extraction.
+# A fifth round repairs the fabric paths to the split north budget (480 ps at these pins in
+# place of 420), on the fourth round's route fix: lane-final-6 had 36.7 ps of setup at SS at
+# most on them (bf_ur_valid[3], then bf_pk_valid 53.2 ps, bf_up_ready 55.1 ps, bf_ur_valid[1]
+# 59.3 ps, the outputs 61.3 ps and more). Setup to 15 ps, hold to 5 ps without breaking setup,
+# every net routed again.
 lane-eco: lane-route
-	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_10_fix.odb
-	cp $(LANE_RESULTS)/5_10_fix.odb $(LANE_RESULTS)/5_route.odb
-	cp $(LANE_RESULTS)/5_10_fix.sdc $(LANE_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_12_fix.odb
+	cp $(LANE_RESULTS)/5_12_fix.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_12_fix.sdc $(LANE_RESULTS)/5_route.sdc
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/clock_sinks.tcl
@@ -127,6 +132,19 @@ $(LANE_RESULTS)/5_10_fix.odb: $(LANE_RESULTS)/5_9_eco.odb flow/scripts/route_fix
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_10_fix \
 	  PPK_FIX_IN=5_9_eco.odb PPK_FIX_SDC=5_9_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_10_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix3.txt
+
+$(LANE_RESULTS)/5_11_eco.odb: $(LANE_RESULTS)/5_10_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+	cp $(LANE_RESULTS)/5_10_fix.spef $(LANE_RESULTS)/5_11_eco.spef
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_11_eco \
+	  PPK_ECO_IN=5_10_fix.odb PPK_ECO_SDC=5_10_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_11_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco5.txt \
+	  PPK_ECO_SETUP_MARGIN=15 PPK_ECO_HOLD_MARGIN=5 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
+	  PPK_ECO_SECOND_PASS=1 PPK_ECO_REROUTE_ALL=1 DETAILED_ROUTE_END_ITERATION=20
+
+$(LANE_RESULTS)/5_12_fix.odb: $(LANE_RESULTS)/5_11_eco.odb flow/scripts/route_fix.tcl
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_12_fix \
+	  PPK_FIX_IN=5_11_eco.odb PPK_FIX_SDC=5_11_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_12_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix4.txt
 
 lane-final: lane-eco
 	$(LANE) finish

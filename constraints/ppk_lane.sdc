@@ -43,10 +43,14 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 # Budget the buffer-fabric ports
-# These pins sit under the block's bf<i> pins, so they take the block budget.
-set_input_delay {*}$core -max 420 $fabric_inputs
+# The block's bf<i> ports take 420 ps, and the block keeps 60 ps of it between its port and
+# this pin. That covers its port buffer and wire (about 20 ps at SS), the late and early
+# derates on its clock path to this pin (about 25 ps over some 175 ps, which the ideal clock
+# at this pin does not see) and the derates that the views add to each pin's checks (up to
+# 8 ps), with a few ps to spare.
+set_input_delay {*}$core -max 480 $fabric_inputs
 set_input_delay {*}$core -min 0 $fabric_inputs
-set_output_delay {*}$core -max 420 $fabric_outputs
+set_output_delay {*}$core -max 480 $fabric_outputs
 set_output_delay {*}$core -min 0 $fabric_outputs
 
 # Budget the ports that face the top
