@@ -201,11 +201,11 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Timing ECO on the routed block: four rounds, each followed by routing round its violations again
+# Timing ECO on the routed block: two rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_11_fix.odb
-	cp $(TOP_RESULTS)/5_11_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_fix.odb
+	cp $(TOP_RESULTS)/5_7_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_7_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -271,103 +271,12 @@ $(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tc
 	  PPK_FIX_IN=5_6_eco.odb PPK_FIX_SDC=5_6_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_7_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix2.txt
 
-# Third round, on the second round's extraction, against the lane views whose checks are tables
-# over the input transition (view_derates.tcl). Left after the second round (top-signoff-3):
-# setup -7.9 ps at SS into lanes 0 and 3 from the block's fabric inputs (bf0_up_ready through
-# its input buffer, already BUFx6f_SL) and hold -7.5 ps at FF into bf_ur_port[1] of lanes 1 and
-# 2; with the table views also lane 3's tx_ready (-15.1 ps at SS on a first try of this round,
-# 10 ps of it a transition buffer that the repair put after the ready flop at 80% of the limit).
-# Lanes 0 and 3 clock their registers about 40 ps ahead of the block's own (the mean arrival
-# that the port budgets count from), and their outputs had 22.6 and 19.4 ps of setup room at SS.
-# The buffer before each of their clock pins is made weaker: BUFx2_R delays lane 0's clock by
-# 16.1 ps at SS and 4.6 ps at FF, BUFx3_R lane 3's by about 12 and 3 ps. The repeaters of the
-# block's tx_ready nets to lanes 0 and 3 go to SLVT, and each lane's bf_ur_port[1] gets a BUFx2_R
-# before it. In sta on top-signoff-3's database and parasitics with these changes and the table
-# views, every mode: setup at least +1.5 ps at SS (lane 3's bf_up_ready; lane 0's +2.2 ps) at
-# every lane pin, hold at least +4.2 ps at FF but at bf_ur_port[1], which the buffers take
-# from -5.7 to about +5 ps. Transitions are repaired to the limit itself here. The cells are
-# named by their lane pins (eco_select.tcl); top-final-4's round ran with their names
-# (clkbuf_west_5, clkbuf_east_5 and seven ppk_chain_* repeaters), to which these resolve on
-# its 5_7_fix.odb. Since a021beb, lanes 0 and 3 take tx_ready from a relay slice beside them,
-# so their tx_ready nets have no repeaters to move to SLVT and that item is gone. The relay
-# block of clean-rebuild-2, timed in sta on its routed database and first extraction, also
-# missed hold at FF at bf_ur_port[0] of lanes 1 and 2 (-1.7 and -3.7 ps, setup room 32.1 and
-# 34.2 ps at SS), which the first round's repair did not mend (RSZ-0064), so those pins get a
-# buffer too.
-# The bf_ur_port pins are gone since c09af75 (one request channel per read port), and their
-# buffers with them (flow/eco/top_round3_be5bf6d.mk keeps that round's settings).
-# top-final-5 (RTL c09af75), judged by make top-lane-pins on the first round's route fix
-# (5_5_fix, its SPEF, each corner and mode alone; figures in runs/top_final_5.rst): the new
-# request inputs bf_ur_valid[3] missed setup at SS in func_eol at every lane (-17.8, -6.8, -5.5
-# and -18.2 ps), from the port's 420 ps budget through one input buffer, against the lane's own
-# 420 ps at its pin, and lane 0's bank 1 enable missed by 6.6 ps. The lane clocks are delayed:
-# lanes 1 and 2 by their pin's driver sized to BUFx2_R (BUFx12_L before), lanes 0 and 3 by a
-# BUFx8_L inserted at the pin and sized to BUFx2_R (the BUFx16f_SL before it stays); the banks'
-# clocks follow, bank 0 and 7 by one more BUFx8_L and bank 1 by two (PPK_ECO_SKEW_PINS, the
-# inserted cell before sizing). In that sta every lane and bank pin then met setup at SS in
-# every mode (at least +1.1 ps, lane 1's bf_ur_valid[3]) but one: lane 0's output into
-# u_inbound_xbar.g_lane[0].free_slots[2] at -6.8 ps, whose block logic the repair sizes. Hold
-# at FF then misses at bf_pk_valid and bf_up_ready of lanes 0, 2 and 3 (down to -7.8 ps in
-# shift_eol, with 20 ps of setup room at SS or more) and at bank 1's addresses (down to -20.3 ps,
-# eight pins), which the hold repair mends within the setup room.
-$(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
-    flow/scripts/eco_select.tcl
-	cp $(TOP_RESULTS)/5_7_fix.spef $(TOP_RESULTS)/5_8_eco.spef
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_8_eco \
-	  PPK_ECO_IN=5_7_fix.odb PPK_ECO_SDC=5_7_fix.sdc PPK_ECO_ODB=$@ \
-	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco3.txt \
-	  PPK_ECO_SKEW_PINS='u_bank0.u_macro/clk u_bank1.u_macro/clk u_bank1.u_macro/clk u_bank7.u_macro/clk u_lane0/clk_core u_lane3/clk_core' \
-	  PPK_ECO_SKEW_CELL=BUFx8_ASAP7_75t_L \
-	  PPK_ECO_SIZE_DRIVERS='u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane1/clk_core=BUFx2_ASAP7_75t_R u_lane2/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx2_ASAP7_75t_R' \
-	  PPK_ECO_SETUP_MARGIN=5 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
-	  DETAILED_ROUTE_END_ITERATION=20
-
-$(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tcl
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_9_fix \
-	  PPK_FIX_IN=5_8_eco.odb PPK_FIX_SDC=5_8_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
-	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
-
-# Fourth round, on the third round's route fix, from the lane-pin and register timing of
-# top-final-5's 5_9_fix (sta one corner and mode a session, its SPEF, changes made in memory as
-# make top-lane-pins does; figures in runs/top_final_5.rst). Left at SS in func_eol: lane 0's
-# slot_release into u_inbound_xbar.g_lane[0].free_slots[0..2] (-8.0, -6.6, -8.1 ps), whose own
-# outputs had 87.7 ps of setup room or more and whose inputs 36.4 ps of hold room at FF or
-# more: each gets a BUFx2_R before its clock pin (+12.7 ps or more after). Left at FF, most in
-# shift_eol: the block's fabric inputs into lanes 0, 2 and 3 (bf_pk_valid down to -8.3 ps,
-# bf_up_ready -6.6, bf_ur_valid[1] -5.9, bf_ur_valid[3] -2.6), each fed from its port by one
-# input buffer, with 9.4 to 35.5 ps of setup room at SS; the resizer leaves hold at lane pins
-# (RSZ-0064). Sizing the input buffers moved little (BUFx12f_SL to BUFx2_R on lane 3's
-# bf_pk_valid: hold -8.3 to -7.2 ps), since the views' checks follow the slower edge; a BUFx2_SL
-# inserted at the lane pin took every such pin to at least +0.8 ps of hold with at least +3.5 ps
-# of setup. bf_ur_valid[3] of lanes 0 and 3 has no such room: its input buffer goes from
-# BUFx6f_SL to BUFx2_L (hold -0.4 and -0.1 ps at FF in shift_eol, setup +3.3 and +1.9 ps at SS;
-# BUFx2_R gave +1.7 / -5.3 ps). Margins are 0, so that the setup repair does not undo these.
-$(TOP_RESULTS)/5_10_eco.odb: $(TOP_RESULTS)/5_9_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
-    flow/scripts/eco_select.tcl
-	cp $(TOP_RESULTS)/5_9_fix.spef $(TOP_RESULTS)/5_10_eco.spef
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_10_eco \
-	  PPK_ECO_IN=5_9_fix.odb PPK_ECO_SDC=5_9_fix.sdc PPK_ECO_ODB=$@ \
-	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_10_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco4.txt \
-	  PPK_ECO_SKEW_PINS='u_inbound_xbar.g_lane?0?.free_slots?0??_SDFF_PP0_/CLK u_inbound_xbar.g_lane?0?.free_slots?1??_SDFF_PP0_/CLK u_inbound_xbar.g_lane?0?.free_slots?2??_SDFF_PP1_/CLK' \
-	  PPK_ECO_SKEW_CELL=BUFx2_ASAP7_75t_R \
-	  PPK_ECO_SIZE_DRIVERS='u_lane0/bf_ur_valid[3]=BUFx2_ASAP7_75t_L u_lane3/bf_ur_valid[3]=BUFx2_ASAP7_75t_L' \
-	  PPK_ECO_HOLD_PINS='u_lane0/bf_pk_valid u_lane3/bf_pk_valid u_lane2/bf_pk_valid u_lane0/bf_up_ready u_lane3/bf_up_ready u_lane2/bf_up_ready u_lane0/bf_ur_valid[1] u_lane3/bf_ur_valid[1]' \
-	  PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL \
-	  PPK_ECO_SETUP_MARGIN=0 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 \
-	  DETAILED_ROUTE_END_ITERATION=20
-
-$(TOP_RESULTS)/5_11_fix.odb: $(TOP_RESULTS)/5_10_eco.odb flow/scripts/route_fix.tcl
-	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_11_fix \
-	  PPK_FIX_IN=5_10_eco.odb PPK_FIX_SDC=5_10_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
-	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_11_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix4.txt
-
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
-# own on one thread, as routed and with LANE_PINS_SIZES and LANE_PINS_SKEW (clock pins that get
-# a BUFx8_L) applied in memory (lane_pins.tcl): the
-# third round's clock-buffer sizes are judged on 5_7_fix with it before the round.
+# own on one thread, as routed and with LANE_PINS_SIZES (pin=master: the pin's driver sized) and
+# LANE_PINS_SKEW (clock pins that get a BUFx8_L) applied in memory (lane_pins.tcl)
 LANE_PINS_STAGE ?= 5_7_fix
-LANE_PINS_SIZES ?= u_lane0/clk_core=BUFx2_ASAP7_75t_R u_lane1/clk_core=BUFx2_ASAP7_75t_R u_lane2/clk_core=BUFx2_ASAP7_75t_R u_lane3/clk_core=BUFx2_ASAP7_75t_R
-LANE_PINS_SKEW ?= u_bank0.u_macro/clk u_bank1.u_macro/clk u_bank1.u_macro/clk u_bank7.u_macro/clk u_lane0/clk_core u_lane3/clk_core
+LANE_PINS_SIZES ?=
+LANE_PINS_SKEW ?=
 .PHONY: top-lane-pins
 top-lane-pins:
 	pids=""; \

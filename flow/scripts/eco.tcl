@@ -322,10 +322,22 @@ proc ppk_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Whether an STA net is a clock net in the database
+proc ppk_clock_net {net} {
+  set db_net [sta::sta_to_db_net $net]
+  return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+}
+
 # A buffer driving the given load pins, at xy, named for the round
 proc ppk_slew_buffer {net loads xy round index} {
   set vt [ppk_env PPK_ECO_SLEW_VT L]
   set cell [expr {[llength $loads] > 6 ? "BUFx6f_ASAP7_75t_$vt" : "BUFx4f_ASAP7_75t_$vt"}]
+  # Clock nets take the tree's own SLVT buffers: top-final-5's BUFx4f_L repeaters put up to
+  # 130 ps into the clock of g_codeword_skid[0]'s gate
+  set clock [ppk_clock_net $net]
+  if {$clock} {
+    set cell [expr {[llength $loads] > 6 ? "BUFx12_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+  }
   set lib_cell [lindex [get_lib_cells -quiet */$cell] 0]
   if {$lib_cell eq ""} {
     error "ECO: buffer cell $cell is not in the libraries read"
@@ -334,6 +346,9 @@ proc ppk_slew_buffer {net loads xy round index} {
     -load_pins [lmap load $loads {lindex $load 0}] -location $xy -buffer_name "eco_slew_${round}_$index" \
     -net_name "eco_slew_net_${round}_$index"]
   set new_net [[$buffer find_pin Y] net]
+  if {$clock} {
+    [sta::sta_to_db_net $new_net] setSigType CLOCK
+  }
   est::estimate_parasitic_net $new_net
   # The round's list of violators was taken before this net existed: its loads are judged again
   # in the next round, on the new net's estimate
@@ -408,6 +423,17 @@ proc ppk_fix_slew {round} {
     }
     if {$driver_xy eq ""} {
       set driver_xy [ppk_centroid $loads]
+    }
+    # Size a clock net's driver first, which adds the least delay to its sinks
+    if {[ppk_clock_net $net] && [llength $driver] == 1} {
+      set inst [get_cells -of_objects $driver]
+      set larger [ppk_larger_cell [get_property [get_lib_cells -of_objects $inst] name]]
+      if {$larger ne ""} {
+        replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+        incr sized
+        est::estimate_parasitic_net $net
+        continue
+      }
     }
     set groups [ppk_split_loads $loads [ppk_env PPK_ECO_SLEW_SPAN 20.0] 12]
     set far_groups [list]

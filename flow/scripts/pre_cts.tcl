@@ -133,9 +133,88 @@ if {[info exists ::env(PPK_CLOCK_TRUNK)]} {
   }
   puts "pre_cts: clk_core root, lane branches of depth $depth, trunk of [llength $nets] repeaters to [llength $sinks] sinks"
 
+  # Run clk_ring along the bus strip to the lanes
+  # Left to the tree builder, the lanes' clk_ring pins hung on one long net that its clock net
+  # repair split into 34 repeaters, and lane 3's ring registers were clocked about 600 ps after
+  # lane 0's (top-final-5). A chain along the strip taps each lane's channel and runs up it to
+  # the pin, padded so that every lane pin sees the same depth. The block's own ring registers
+  # get a tree of their own from the pin, which clock_balance.tcl pads to the lanes.
+  set ring_net [$block findNet clk_ring_pin_net]
+  set ring_pin [[$block findBTerm clk_ring] getBBox]
+  set rx [$ring_pin xCenter]
+  set ry [expr {max([$ring_pin yCenter], [[$block getCoreArea] yMin] + 3 * $dbu)}]
+  set ring_lanes {}
+  set ring_registers {}
+  foreach iterm [$ring_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend ring_lanes $iterm
+    } else {
+      lappend ring_registers $iterm
+    }
+  }
+  if {[llength $ring_lanes] == 0 || [llength $ring_registers] == 0} {
+    error "pre_cts: clk_ring has [llength $ring_lanes] lane and [llength $ring_registers] register sinks"
+  }
+
+  # Put each branch in the channel beside its lane's pin
+  set far $rx
+  set branches {}
+  foreach iterm $ring_lanes {
+    set box [$iterm getBBox]
+    set lane_box [[$iterm getInst] getBBox]
+    if {abs([$box xCenter] - [$lane_box xMax]) < abs([$box xCenter] - [$lane_box xMin])} {
+      set bx [expr {[$lane_box xMax] + 5 * $dbu}]
+    } else {
+      set bx [expr {[$lane_box xMin] - 5 * $dbu}]
+    }
+    lappend branches [list $iterm $bx [$box yCenter]]
+    set far [expr {max($far, $bx)}]
+  }
+  set strip [ppk_chain $block $master $ring_net $rx $ry $far $ry $step clkbuf_ring]
+
+  # Tap the strip, run up each channel and pad to the common depth
+  set ring_depth 0
+  foreach branch $branches {
+    lassign $branch iterm bx by
+    set stage [expr {int(round(($bx - $rx) * [llength $strip] / double($far - $rx)))}]
+    set stage [expr {max(1, min([llength $strip], $stage))}]
+    set nets [ppk_chain $block $master [lindex $strip [expr {$stage - 1}]] $bx $ry $bx $by $step \
+      "clkbuf_ring_[[$iterm getInst] getName]"]
+    dict set ring_ends [[$iterm getInst] getName] [list [lindex $nets end] [expr {$stage + [llength $nets]}]]
+    set ring_depth [expr {max($ring_depth, $stage + [llength $nets])}]
+  }
+  foreach branch $branches {
+    lassign $branch iterm bx by
+    set name [[$iterm getInst] getName]
+    lassign [dict get $ring_ends $name] net depth
+    for {set pad 0} {$pad < $ring_depth - $depth} {incr pad} {
+      set net [lindex [ppk_chain $block $master $net $bx $by $bx $by $step "clkbuf_ring_${name}_$pad"] 0]
+    }
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # Give the block's ring registers a root of their own at the pin
+  set ring_root [odb::dbInst_create $block $master clkbuf_ring_regs]
+  $ring_root setLocation $rx $ry
+  $ring_root setPlacementStatus PLACED
+  [$ring_root findITerm A] connect $ring_net
+  set ::ppk_ring_regs_net [odb::dbNet_create $block clk_ring_regs_net]
+  $::ppk_ring_regs_net setSigType CLOCK
+  [$ring_root findITerm Y] connect $::ppk_ring_regs_net
+  foreach iterm $ring_registers {
+    $iterm disconnect
+    $iterm connect $::ppk_ring_regs_net
+  }
+  puts "pre_cts: clk_ring strip of [llength $strip] repeaters, lane branches of depth $ring_depth,\
+    [llength $ring_registers] registers on their own root"
+
   # Give the tree builder the register nets only
   # The builder splits -clk_nets at spaces and looks each name up as written, so the list is joined.
-  set clock_nets [list [$::ppk_trunk_end getName] clk_ring_pin_net]
+  set clock_nets [list [$::ppk_trunk_end getName] clk_ring_regs_net]
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
