@@ -396,8 +396,14 @@ except in via stacks. The top's own sinks are balanced to the lanes' total
 insertion delay, each clock gate's branch on its own. Each bank has a clock buffer
 beside its clock pin: the column's banks take it from the column trunk, and the
 banks of lanes 0 and 3 from the north channel's branch, repeated down the channel
-beside the bank, so that no bank clock crosses a lane. ``clk_ring`` (5.0 ns, asynchronous) enters on the west edge and
-has a small tree of its own.
+beside the bank, so that no bank clock crosses a lane.
+
+``clk_ring`` (5.0 ns, asynchronous) enters on the west edge. A chain of repeaters
+runs from its pin along the bus strip and up each lane's channel to the lane's
+``clk_ring`` pin, with the same depth to every lane. The block's own ring
+registers have a tree of their own from the pin, padded to the lanes' ring
+registers, so that the mean ``clk_ring`` arrival from which the ring and scan
+budgets count is the same for the block alone and for the flat design.
 
 Data crosses between the two clocks only at the register handshake and at the
 resets:
@@ -628,6 +634,29 @@ holds the bank's clock-to-output time (218 ps, 240 ps derated) and 460 ps of wir
 and repeaters, and leaves 237 ps in the lane for the setup uncertainty, the flop
 setup and the wire from the pin to the flop. Neither level has been placed with
 the registered input yet.
+
+Fabric budget at the lane pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's ``bf`` pins lie under the block's ``bf<i>`` ports, whose budget is 420 ps
+in and out. The block keeps 60 ps of the cycle between its port and the lane pin,
+so the lane's fabric inputs and outputs take 480 ps.
+
+=====================================================  ======
+Item, at SS in ``func_eol``                            Share
+=====================================================  ======
+port buffer and wire to the lane pin                   20 ps
+derates on the block's clock path to the lane pin      25 ps
+derates that the lane's views add to its pin checks    8 ps
+margin                                                 7 ps
+block share                                            60 ps
+=====================================================  ======
+
+The clock path to a lane pin is about 175 ps long, and the spread between its
+late (1.10) and early (0.95) derates is about 25 ps. The lane's own timing starts
+from an ideal clock at its pin and does not see it. With the lane at 420 ps, the
+block's request inputs ``bf_ur_valid[3]`` missed setup by up to 18 ps behind one
+input buffer (``top-final-5``).
 
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
