@@ -68,10 +68,11 @@ odb = "build/flow/ppk_lane/results/asap7/ppk_lane/base/6_final.odb"
 gds = "build/flow/ppk_lane/results/asap7/ppk_lane/base/6_final.gds"
 
 # Port budgets of the lane, derived from the top's paths (constraints/ppk_lane.sdc)
+# The fabric pins take the block's 420 ps and its 60 ps share between port and pin
 [[timing.port]]
 name = "bf*"
-input_ns = [0.0, 0.420]
-output_ns = [0.0, 0.420]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
