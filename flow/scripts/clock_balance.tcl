@@ -42,7 +42,10 @@ set stage_delay 21.0
 estimate_parasitics -placement
 
 # Find the lanes' flop arrival
-# A lane's flops arrive about 25 ps before its view's longest clock tree path on average.
+# A lane's flops arrive about 5 ps before its view's longest clock tree path on average: in
+# flat timing of top-final-5 the lanes' mean late clk_core arrival lay 298.6 ps after their
+# pins, and the view gives 303.4 ps. With the 25 ps taken here before, the block's own
+# registers came out about 20 ps ahead of the lanes'.
 set lib [open $::env(PPK_LANE_VIEWS)/ppk_lane_slow.lib]
 set text [read $lib]
 close $lib
@@ -103,7 +106,7 @@ set lane_cells [get_cells -filter "ref_name == ppk_lane" *]
 set lane_pins [get_pins -of_objects $lane_cells -filter "name == clk_core"]
 ppk_level_pins $block $lane_pins clkbuf_lane $stage_delay
 
-set target [expr {[ppk_mean_arrival $lane_pins] + $insertion - 25.0}]
+set target [expr {[ppk_mean_arrival $lane_pins] + $insertion - 5.0}]
 puts [format "clock_balance: lane pins %.1f ps, lane insertion %.1f ps, target %.1f ps" [ppk_mean_arrival $lane_pins] $insertion $target]
 
 # Collect the block's own registers
