@@ -231,10 +231,12 @@ top-eco: top-route
 # ps and 196 ps there, over the 60 ps clock transition limit: in top-final-5's first try of
 # this round the clock pin rule (clock_sinks.tcl) then hung each bank's clock on a chain of 9
 # or 10 repeaters, and bank 1's enable still missed by 22.7 ps before routing.
-$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
-    flow/scripts/rebuild_chains.tcl flow/scripts/clock_sinks.tcl
+$(TOP_RESULTS)/5_4_eco.spef: $(TOP_RESULTS)/5_3_fillcell.odb flow/scripts/extract_spef.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=5_4_extract \
-	  PPK_EXTRACT_IN=5_3_fillcell.odb PPK_EXTRACT_SDC=5_1_grt.sdc PPK_EXTRACT_SPEF=$(TOP_RESULTS)/5_4_eco.spef
+	  PPK_EXTRACT_IN=5_3_fillcell.odb PPK_EXTRACT_SDC=5_1_grt.sdc PPK_EXTRACT_SPEF=$@
+
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_4_eco.spef flow/scripts/eco.tcl flow/scripts/rebuild_chains.tcl \
+    flow/scripts/clock_sinks.tcl
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  PPK_ECO_IN=5_3_fillcell.odb PPK_ECO_SDC=5_1_grt.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_4_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco.txt PPK_ECO_CHAINS=10 \
