@@ -201,11 +201,11 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Timing ECO on the routed block: two rounds, each followed by routing round its violations again
+# Timing ECO on the routed block: three rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_7_fix.odb
-	cp $(TOP_RESULTS)/5_7_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_7_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_9_fix.odb
+	cp $(TOP_RESULTS)/5_9_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_9_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -272,6 +272,35 @@ $(TOP_RESULTS)/5_7_fix.odb: $(TOP_RESULTS)/5_6_eco.odb flow/scripts/route_fix.tc
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_7_fix \
 	  PPK_FIX_IN=5_6_eco.odb PPK_FIX_SDC=5_6_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_7_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix2.txt
+
+# Third round, on the second round's route fix, for the flat clk_core skew. Routed, lanes 0 and
+# 3 (long branch stages) had their clock pins about 20 ps before lanes 1 and 2 (padded with
+# stages beside the pin), against equal arrivals at the tree's placement estimate, and in flat
+# timing of top-final-6's 5_7_fix their flops were the earliest sinks (362.6 ps early at SS).
+# Each gets a BUFx12_L at its pin. The latest sinks were the flops behind
+# g_codeword_skid[0].u_skid's head clock gate (551.8 ps), far from its leaf behind a BUFx8_SL
+# that the transition repair added; that repeater is sized up. The lane clocks' delay takes
+# hold at FF at the lanes' bf_up_ready below 0, which the resizer leaves at lane pins
+# (RSZ-0064), so each gets a BUFx2_SL, as do the bf_ur_valid[3] pins of lanes 0 and 3 (-0.2
+# and -1.3 ps at FF with the rest of the round). Judged before the round by make top-lane-pins on
+# 5_7_fix (runs/top_final_6.rst).
+$(TOP_RESULTS)/5_8_eco.odb: $(TOP_RESULTS)/5_7_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
+    flow/scripts/eco_select.tcl
+	cp $(TOP_RESULTS)/5_7_fix.spef $(TOP_RESULTS)/5_8_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_8_eco \
+	  PPK_ECO_IN=5_7_fix.odb PPK_ECO_SDC=5_7_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_8_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco3.txt \
+	  PPK_ECO_SKEW_PINS='u_lane0/clk_core=BUFx12_ASAP7_75t_L u_lane3/clk_core=BUFx12_ASAP7_75t_L' \
+	  PPK_ECO_SIZE_DRIVERS='g_codeword_skid[0].u_skid.u_head_gate.u_icg/CLK=BUFx16f_ASAP7_75t_SL' \
+	  PPK_ECO_HOLD_PINS='u_lane0/bf_up_ready u_lane1/bf_up_ready u_lane2/bf_up_ready u_lane3/bf_up_ready u_lane0/bf_ur_valid[3] u_lane3/bf_ur_valid[3]' \
+	  PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL \
+	  PPK_ECO_SETUP_MARGIN=5 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_9_fix \
+	  PPK_FIX_IN=5_8_eco.odb PPK_FIX_SDC=5_8_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
 
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
 # own on one thread, as routed and with LANE_PINS_SIZES (pin=master: the pin's driver sized) and

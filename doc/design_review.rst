@@ -9,7 +9,8 @@ testbenches, the four-state check and the first placement of each level. Rows 23
 and 24 come from a later placement of the block, rows 25 to 27 from its
 runs through the clock tree, rows 28 to 30 from the first sign-off runs of
 both levels, row 31 from the block's timing ECO, row 32 from its sign-off runs and row 33 from
-a rebuild of the block from synthesis. Rows 34 to 36 are faults found later by working cases
+a rebuild of the block from synthesis. Row 38 comes from flat timing of the block's
+sign-off layout. Rows 34 to 36 are faults found later by working cases
 through the interface, the RTL and the floorplan generator. The fix in each row is the design
 as it now stands, which the specification and *Serin-PPK interface* describe.
 
@@ -442,11 +443,31 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        ``bf_ur_valid[3]`` missed by up to 18.2 ps after the first ECO round,
        since the lane takes the fabric's whole 420 ps budget at its pin.
      - serious
-     - ECO rounds on the routed block: a BUFx8_L delay buffer on the clocks of
-       banks 0, 1 (three in all) and 7 (two), every lane's clock delayed by a
-       BUFx2_R at its pin, BUFx2_R delay buffers on the clocks of lane 0's three
-       free-slot registers in the inbound crossbar, and BUFx2_SL hold buffers at
-       eight fabric-input lane pins. Each change was timed first in sta as
-       sign-off times it (``make top-lane-pins``).
-     - ``top-signoff-6``: SIGNOFF PASS, setup +1.0 ps, hold +3.0 ps
-       (``runs/top_final_5.rst``)
+     - The block's first ECO round puts a BUFx8_L delay buffer on the clocks of
+       banks 1 and 7, whose read data has over 120 ps of setup room. The
+       request inputs are row 38's.
+     - ``make top-lane-pins`` on ``top-final-6``'s route fixes, and
+       ``top-signoff-7`` (``runs/top_final_6.rst``)
+   * - 38
+     - With the lane at the whole 420 ps north budget, ``top-final-5`` met its
+       sign-off only by delaying every lane's clock, and flat timing then
+       failed: setup -20.1 ps at ``bf1_ur_valid[3]``, hold -127.2 ps at SS at
+       ``scan_out[48]``, ``clk_core`` skew 160.8 ps. The tree builder left the
+       lanes' ``clk_ring`` pins on one long net, which its clock net repair
+       split into a chain of up to 39 repeaters (lane 3's ring registers near
+       922 ps against 298 ps in lane 0), so the flat mean ``clk_ring``
+       arrival lay far after the block's own ring registers. The ECO's
+       transition repair put BUFx4f_L repeaters into 18 clock nets, and the
+       block's registers were balanced 20 ps ahead of the lanes' flops.
+     - serious
+     - The lane's fabric pins take 480 ps, so that the block keeps 60 ps
+       (specification, *Fabric budget at the lane pins*), and a lane ECO round
+       repairs them. ``clk_ring`` runs along the bus strip and up each lane's
+       channel at one depth, and the block's ring registers are padded to the
+       lanes'. The block's registers are balanced to the lanes' mean flop
+       arrival, 5 ps before the view's longest tree path. Clock-net transition
+       repair sizes the driver first and then uses SLVT tree buffers. The
+       block's former third and fourth ECO rounds are dropped.
+     - ``lane-signoff-9``, ``top-signoff-7``, ``make flat-timing`` and ``make
+       clock-insertion`` on ``top-final-6`` with ``lane-final-7``
+       (``runs/top_final_6.rst``)

@@ -119,9 +119,13 @@ if {$chain_limit ne ""} {
 }
 
 # Useful skew at macros: PPK_ECO_SKEW_PINS names clock pins that get a delay buffer
-# (PPK_ECO_SKEW_CELL, default BUFx2_ASAP7_75t_R) beside them, for macros whose inputs miss setup
-# while their outputs and their inputs' hold have room
-foreach name [ppk_env PPK_ECO_SKEW_PINS ""] {
+# (pin or pin=cell; PPK_ECO_SKEW_CELL, default BUFx2_ASAP7_75t_R) beside them, for macros whose
+# inputs miss setup while their outputs and their inputs' hold have room
+foreach entry [ppk_env PPK_ECO_SKEW_PINS ""] {
+  lassign [split $entry =] name cell
+  if {$cell eq ""} {
+    set cell [ppk_env PPK_ECO_SKEW_CELL BUFx2_ASAP7_75t_R]
+  }
   set pin [get_pins $name]
   if {[llength $pin] != 1} {
     error "ECO: skew pin $name not found"
@@ -131,7 +135,7 @@ foreach name [ppk_env PPK_ECO_SKEW_PINS ""] {
   set dbu [$block getDbUnitsPerMicron]
   set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   set net [$pin net]
-  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */[ppk_env PPK_ECO_SKEW_CELL BUFx2_ASAP7_75t_R]] 0] \
+  set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] \
                 -load_pins $pin -location $xy -buffer_name eco_skew -net_name eco_skew_net]
   est::estimate_parasitic_net $net
   est::estimate_parasitic_net [[$buffer find_pin Y] net]

@@ -13,7 +13,12 @@ proc ppk_eco_iterm {name} {
   if {$slash < 0} {
     error "ECO: $name is not INSTANCE/PIN"
   }
-  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  set inst_name [string range $name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  # Hierarchical names keep their brackets escaped in the database
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "ECO: no instance for $name"
   }

@@ -4,7 +4,7 @@
 # times it (one corner's libraries, the lane views of that corner, the SDC with SIGNOFF_MODE
 # set, propagated clocks), once as it is and once with the changes applied in memory:
 # PPK_SIZE_DRIVERS (pin=master pairs, the cell that drives the pin's net is sized, as eco.tcl
-# does) and PPK_SKEW_PINS (clock pins that get a PPK_SKEW_CELL beside them, as eco.tcl's
+# does) and PPK_SKEW_PINS (pins that get a PPK_SKEW_CELL, or the cell after pin=, beside them, as eco.tcl's
 # PPK_ECO_SKEW_PINS; the new nets' wires are estimated from placement). The pins of the
 # banks of lanes 0 and 3 (1, 0, 6, 7) are reported besides the lanes'. The database is not
 # written.
@@ -89,12 +89,15 @@ if {$sizes ne "" || $skews ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  foreach name $skews {
+  foreach entry $skews {
+    lassign [split $entry =] name cell
     set pin [get_pins $name]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set xy [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     set net [$pin net]
-    set cell [expr {[info exists ::env(PPK_SKEW_CELL)] ? $::env(PPK_SKEW_CELL) : "BUFx8_ASAP7_75t_L"}]
+    if {$cell eq ""} {
+      set cell [expr {[info exists ::env(PPK_SKEW_CELL)] ? $::env(PPK_SKEW_CELL) : "BUFx8_ASAP7_75t_L"}]
+    }
     set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location $xy \
       -buffer_name lane_pins_skew -net_name lane_pins_skew_net]
     est::estimate_parasitic_net $net
