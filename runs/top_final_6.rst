@@ -74,3 +74,79 @@ A first tree of this run padded the ring registers with 16 stages at an assumed 
 overshot to 575.6 ps against 514.2 ps; it was stopped and the pad counted at 25 ps a stage.
 A second was stopped in global routing when the 25 ps offset of the block's register target
 was found; the tree above is the third.
+
+Detailed routing
+----------------
+
+29 min 25 s on 10 threads, 22.7 GB at the peak; violations by iteration 15,819, 3,005,
+2,419, 74, 3, 3, then 0.
+
+Lane-pin timing before the first round
+--------------------------------------
+
+``make top-lane-pins LANE_PINS_STAGE=5_3_fillcell`` on the routed block with the first
+extraction (``5_4_eco.spef``) and ``lane-final-7``'s views, worst at SS in ``func_eol``::
+
+   block: setup -15.2 ps, hold 8.9 ps
+   lane 0 inputs: setup 23.1 ps at u_lane0/bf_ur_valid[1]
+   lane 1 inputs: setup 39.1 ps, lane 2 inputs: setup 41.0 ps, lane 3 inputs: setup 26.0 ps
+   bank 1 inputs: setup -15.2 ps at u_bank1.u_macro/ce_in
+   bank 7 inputs: setup 8.5 ps at u_bank7.u_macro/ce_in
+
+and at FF in ``func_eol`` hold -3.2 ps for the block, -2.2 ps at lane 2's ``bf_up_ready``.
+Every fabric input of every lane met setup with 23 ps or more, where ``top-final-5`` missed by
+up to 18.2 ps at this point; bank 1's enable (row 37 of the design review) was left, as
+before, to the first round's delay buffers on the clocks of banks 1 and 7.
+
+First and second ECO rounds
+---------------------------
+
+The Makefile's rounds of ``top-final-5`` (10 threads). From ``reports/.../eco.txt``,
+``eco2.txt`` and the route fixes::
+
+   round   before               estimated after      routed after         cells changed   nets routed
+   first   -15.2 / -3.2 ps      +1.1 / -2.6 ps       -8.7 / -3.0 ps       813 (72 removed) 1,541
+   second  -8.7 / -3.0 ps       +13.3 / -1.8 ps      +11.7 / +0.4 ps      95               433
+
+(setup / hold in the flow's extraction, both corners). Detailed routing ended with 0
+violations in both rounds, and the route fixes had nothing to route round. The first round's
+transition repair now sized clock drivers first and put 5 BUFx8_SL repeaters into clock nets,
+where ``top-final-5``'s put 18 BUFx4f_L.
+
+Flat skew after the second round
+--------------------------------
+
+``tests/handoff/clock_insertion.py`` on ``5_7_fix``'s netlist (written from the database with
+its filler and tap cells, which the script refuses as black boxes, so it ended in FAIL; the
+arrivals below come from the sink list that it wrote before that)::
+
+   group     late arrivals at SS (ps)     early
+   block     464.7 .. 551.8, mean 491.1   388.1 ..
+   lane 0    436.4 .. 515.4, mean 476.6   362.9 ..
+   lane 1    455.2 .. 534.2, mean 495.4   379.2 ..
+   lane 2    457.9 .. 536.9, mean 498.1   381.5 ..
+   lane 3    436.0 .. 515.0, mean 476.2   362.6 ..
+   pair      g_codeword_skid[0].u_skid.out_page[0] 551.8 late against lane 3's stage2[2] 362.6 early
+
+That pair gives about 182 ps. Lanes 0 and 3 came out about 20 ps before lanes 1 and 2
+(clock pins at 182 and 200 to 203 ps in the block's own sta): at the tree they were levelled
+on placement estimates, and routing made their long branch stages faster than the padding
+stages of lanes 1 and 2. ``g_codeword_skid[0].u_skid``'s head clock gate sits far from its
+leaf, behind a BUFx8_SL of the first round and another of the second, put in for the
+transition after the leaf was sized up.
+
+Third round: judged before it
+-----------------------------
+
+``make top-lane-pins`` on ``5_7_fix`` with lanes 0 and 3 each behind a BUFx12_L, BUFx2_SL
+buffers at the four lanes' ``bf_up_ready`` and the head gate's repeater sized to BUFx16f_SL
+(in memory)::
+
+   mode, corner       as routed            changed
+   func_eol, SS       +11.9 / +5.6 ps      -11.3 ps at u_bank1.u_macro/ce_in (lane 0 launches later)
+   func_eol, FF       hold +0.6 ps         hold -0.2 ps at u_lane3/bf_ur_valid[3], 0.0 ps at lane 0's
+   shift_eol, FF      hold -0.5 ps         hold -1.3 ps at u_lane3/bf_ur_valid[3], -1.1 ps at lane 0's
+
+The round also puts BUFx2_SL buffers at ``bf_ur_valid[3]`` of lanes 0 and 3 and repairs setup
+to 5 ps. A further delay buffer on bank 1's clock was left out: bank clocks are sinks of the
+skew.
