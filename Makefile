@@ -201,11 +201,11 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP) route
 
-# Timing ECO on the routed block: three rounds, each followed by routing round its violations again
+# Timing ECO on the routed block: four rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_9_fix.odb
-	cp $(TOP_RESULTS)/5_9_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_9_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_11_fix.odb
+	cp $(TOP_RESULTS)/5_11_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -301,6 +301,26 @@ $(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tc
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_9_fix \
 	  PPK_FIX_IN=5_8_eco.odb PPK_FIX_SDC=5_8_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
+
+# Fourth round, on the third round's route fix. Lane 0's later clock left bank 1's enable at
+# -11.3 ps at SS, which the third round's repair did not mend (RSZ-0062). Bank 1's clock gets a
+# BUFx16f_SL, about 12 ps at SS: with its first-round BUFx8_L the bank was clocked at 520.7 ps
+# in flat timing of 5_7_fix, below the lanes' latest flops (536.9 ps), so the flat skew keeps
+# its latest sink.
+$(TOP_RESULTS)/5_10_eco.odb: $(TOP_RESULTS)/5_9_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
+    flow/scripts/eco_select.tcl
+	cp $(TOP_RESULTS)/5_9_fix.spef $(TOP_RESULTS)/5_10_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_10_eco \
+	  PPK_ECO_IN=5_9_fix.odb PPK_ECO_SDC=5_9_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_10_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco4.txt \
+	  PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk=BUFx16f_ASAP7_75t_SL' \
+	  PPK_ECO_SETUP_MARGIN=3 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(TOP_RESULTS)/5_11_fix.odb: $(TOP_RESULTS)/5_10_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_11_fix \
+	  PPK_FIX_IN=5_10_eco.odb PPK_FIX_SDC=5_10_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_11_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix4.txt
 
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
 # own on one thread, as routed and with LANE_PINS_SIZES (pin=master: the pin's driver sized) and
