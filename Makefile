@@ -303,17 +303,22 @@ $(TOP_RESULTS)/5_9_fix.odb: $(TOP_RESULTS)/5_8_eco.odb flow/scripts/route_fix.tc
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_9_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix3.txt
 
 # Fourth round, on the third round's route fix. Lane 0's later clock left bank 1's enable at
-# -11.3 ps at SS, which the third round's repair did not mend (RSZ-0062). Bank 1's clock gets a
-# BUFx16f_SL, about 12 ps at SS: with its first-round BUFx8_L the bank was clocked at 520.7 ps
-# in flat timing of 5_7_fix, below the lanes' latest flops (536.9 ps), so the flat skew keeps
-# its latest sink.
+# -11.2 ps at SS, which the third round's repair did not mend (RSZ-0062). Bank 1's clock gets a
+# BUFx12_L (+15.4 ps at the pin in make top-lane-pins on 5_9_fix; a BUFx16f_SL gave +5.5 ps):
+# with its first-round BUFx8_L the bank was clocked at 520.7 ps in flat timing, below the
+# lanes' latest flops (540.5 ps), so the flat skew keeps its latest sink. The latest block sink
+# of 5_9_fix, u_inbound_xbar.slot_index[29] (548.7 ps), hangs behind two repeaters far from its
+# leaf; the one that drives it is sized up. Hold at FF in shift_eol then misses at bf_pk_valid
+# of lanes 0 and 3 (-0.8 and -0.3 ps), which get a BUFx2_SL each.
 $(TOP_RESULTS)/5_10_eco.odb: $(TOP_RESULTS)/5_9_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
     flow/scripts/eco_select.tcl
 	cp $(TOP_RESULTS)/5_9_fix.spef $(TOP_RESULTS)/5_10_eco.spef
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_10_eco \
 	  PPK_ECO_IN=5_9_fix.odb PPK_ECO_SDC=5_9_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_10_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco4.txt \
-	  PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk=BUFx16f_ASAP7_75t_SL' \
+	  PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk=BUFx12_ASAP7_75t_L' \
+	  PPK_ECO_SIZE_DRIVERS='u_inbound_xbar.slot_index?29??_DFFE_PP_/CLK=BUFx16f_ASAP7_75t_SL' \
+	  PPK_ECO_HOLD_PINS='u_lane0/bf_pk_valid u_lane3/bf_pk_valid' PPK_ECO_HOLD_CELL=BUFx2_ASAP7_75t_SL \
 	  PPK_ECO_SETUP_MARGIN=3 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
 	  DETAILED_ROUTE_END_ITERATION=20
 

@@ -19,6 +19,19 @@ proc ppk_eco_iterm {name} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   }
+  # A name with ? for the characters that make and the shell would take ($, brackets) is
+  # matched against every instance, and must match exactly one
+  if {$inst eq "NULL" && [string first ? $inst_name] >= 0} {
+    set matches {}
+    foreach candidate [$block getInsts] {
+      if {[string match $inst_name [string map {\\[ [ \\] ]} [$candidate getName]]]} {
+        lappend matches $candidate
+      }
+    }
+    if {[llength $matches] == 1} {
+      set inst [lindex $matches 0]
+    }
+  }
   if {$inst eq "NULL"} {
     error "ECO: no instance for $name"
   }
