@@ -150,3 +150,71 @@ buffers at the four lanes' ``bf_up_ready`` and the head gate's repeater sized to
 The round also puts BUFx2_SL buffers at ``bf_ur_valid[3]`` of lanes 0 and 3 and repairs setup
 to 5 ps. A further delay buffer on bank 1's clock was left out: bank clocks are sinks of the
 skew.
+
+Third and fourth ECO rounds
+---------------------------
+
+From ``reports/.../eco3.txt`` and ``eco4.txt`` (10 threads)::
+
+   round   before               estimated after      routed after         cells changed   nets routed
+   third   +11.7 / +0.4 ps      -11.3 / +0.4 ps      -11.2 / +0.5 ps      22               44
+   fourth  -11.2 / +0.5 ps      +4.2 / +2.0 ps       +5.1 / +2.0 ps       11               22
+
+The third round's repair could not take back bank 1's enable, which lane 0's later clock
+had moved to -11.3 ps (RSZ-0062). ``make top-lane-pins`` on ``5_9_fix`` then tried a
+buffer on bank 1's clock: a BUFx16f_SL gave +5.5 ps at the enable and a BUFx12_L +15.4 ps
+(to +4.2 ps), with bank 1's addresses at -2.6 ps of hold at FF, which the round's hold
+repair mended. A first start of the fourth round with the BUFx16f_SL was stopped in its
+routing. Sizing the repeater before ``slot_index[29]``'s clock pin to BUFx16f_SL moved that
+register from 548.7 to 549.8 ps: the larger input loads the repeater before it.
+
+Finish and the project's own sign-off scripts
+---------------------------------------------
+
+The flow's finish (``do-finish``, ``do-gds``; 8 threads) wrote ``6_final`` with the lane
+views and GDS of ``lane-final-7``. ``make handoff HANDOFF_JOBS=3`` on it with
+``lane-final-7``::
+
+   mode       corner check      WNS ps       TNS ps violators
+   func       slow   setup       35.49         0.00         0
+   func       slow   hold        18.00         0.00         0
+   func       fast   hold         6.09         0.00         0
+   func_eol   slow   setup        4.05         0.00         0      (u_bank1.u_macro/ce_in)
+   func_eol   slow   hold         5.53         0.00         0
+   func_eol   fast   hold         2.37         0.00         0
+   shift_eol  fast   hold         4.59         0.00         0
+   FLAT PASS
+
+   slow: insertion late 455.2 to 549.8 ps
+   FAIL skew at slow: 163.0 ps (at most 100 ps), late 549.8 at u_inbound_xbar.slot_index[29]
+        less early 379.2 at u_lane1/u_pack.u_ingress.stage2[2], less 7.6 ps of derate spread
+   FAIL skew at fast: 107.8 ps (at most 100 ps)
+
+   pass top SLVT share: 10.22%, pass block SLVT share: 12.93%
+   pass top hold-buffer area: 7.59%, pass block hold-buffer area: 7.54%
+   CELL MIX PASS
+
+   CLOCK LAYERS FAIL: 603 trunk nets with lateral runs on M1 to M4, 0 other problems
+
+``scan_out[48]`` meets hold with room in every mode; the worst ``clk_ring`` hold is +32.8 ps
+at SS and +10.3 ps at FF (``u_ring_node.drop_frame``'s scan input).
+
+==========================  ======================  ======================
+Check                       top-final-5             top-final-6
+==========================  ======================  ======================
+flat setup, SS func_eol     -20.1 ps (762)          +4.1 ps
+flat hold, SS               -127.2 ps               +5.5 ps
+flat hold, FF               -85.9 ps                +2.4 ps
+skew, SS                    160.8 ps                163.0 ps
+skew, FF                    98.4 ps                 107.8 ps
+insertion, SS               571.3 ps                549.8 ps
+clock-layer trunk nets      592                     603
+==========================  ======================  ======================
+
+The skew is now set by one block register, ``u_inbound_xbar.slot_index[29]``, two
+repeaters beyond its leaf (549.8 ps; the next latest sink is 540.7 ps, which would give
+153.9 ps), against the earliest flops of lane 1. Those two ends are 79 ps apart inside
+one lane's own tree (267.2 to 346.1 ps from the lane pin), and the early and late derates
+on about 540 ps of unshared path add some 70 ps, so 100 ps is out of reach without building
+the lane's tree again. The skew at FF went over 100 ps for the first time, by the same
+register.
