@@ -446,8 +446,10 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
      - The block's first ECO round puts a BUFx8_L delay buffer on the clocks of
        banks 1 and 7, whose read data has over 120 ps of setup room. The
        request inputs are row 38's.
-     - ``make top-lane-pins`` on ``top-final-6``'s route fixes, and
-       ``top-signoff-7`` (``runs/top_final_6.rst``)
+     - ``make top-lane-pins`` on ``top-final-6``'s route fixes, and ``make
+       flat-timing`` on ``top-final-6`` (bank 1's enable +4.1 ps at SS); the
+       block's sign-off on ``top-final-6`` did not end
+       (``runs/top_final_6.rst``)
    * - 38
      - With the lane at the whole 420 ps north budget, ``top-final-5`` met its
        sign-off only by delaying every lane's clock, and flat timing then
@@ -468,6 +470,6 @@ as it now stands, which the specification and *Serin-PPK interface* describe.
        arrival, 5 ps before the view's longest tree path. Clock-net transition
        repair sizes the driver first and then uses SLVT tree buffers. The
        block's former third and fourth ECO rounds are dropped.
-     - ``lane-signoff-9``, ``top-signoff-7``, ``make flat-timing`` and ``make
-       clock-insertion`` on ``top-final-6`` with ``lane-final-7``
-       (``runs/top_final_6.rst``)
+     - ``lane-signoff-9``, ``make flat-timing`` and ``make clock-insertion``
+       on ``top-final-6`` with ``lane-final-7`` (``runs/top_final_6.rst``);
+       the block's sign-off on ``top-final-6`` did not end

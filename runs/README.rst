@@ -79,6 +79,15 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-final-5``          c09af75   ECO, det rt  -8.1      -0.02        -2.4    --        0     third round: lane and bank clocks delayed
 ``top-final-5``          c09af75   ECO, det rt  +4.3      0.00         +4.0    --        0     fourth round: crossbar clocks, input hold buffers
 ``top-signoff-6``        c09af75   sign-off     +1.0      0.00         +3.0    --        0     PASS: 29 checks, on top-final-5 (10b67b3)
+``lane-final-7``         c09af75   ECO, det rt  +20.8     0.00         +8.2    --        0     fifth round, fabric pins at 480 ps (-23.4 ps before)
+``lane-signoff-9``       c09af75   sign-off     +20.8     0.00         +8.2    --        0     PASS: 27 checks, on lane-final-7 (60090ee)
+``top-final-6``          c09af75   clock tree   -24.3     --           +8.0    --        --    from top-final-5's placement; clk_ring at one depth
+``top-final-6``          c09af75   global rt.   -17.2     --           +7.3    0         --    against lane-final-6's views, 634 hold buffers
+``top-final-6``          c09af75   ECO, det rt  -8.7      --           -3.0    --        0     first round, bank clock delay
+``top-final-6``          c09af75   ECO, det rt  +11.7     0.00         +0.4    --        0     second round
+``top-final-6``          c09af75   ECO, det rt  -11.2     --           +0.5    --        0     third round: lanes 0 and 3 clock pins levelled
+``top-final-6``          c09af75   ECO, det rt  +5.1      0.00         +2.0    --        0     fourth round: bank 1 clock; flat timing passes
+``top-signoff-7``        c09af75   sign-off     --        --           --      --        --    stopped in drc by the machine's shutdown
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -101,4 +110,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `clean-rebuild-1 <clean_rebuild_1.rst>`_, `top-place-9 <top_place_9.rst>`_,
 `clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``),
 `lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_ (with ``lane-signoff-8``),
-`top-final-5 <top_final_5.rst>`_ (with ``top-signoff-6``).
+`top-final-5 <top_final_5.rst>`_ (with ``top-signoff-6``),
+`lane-final-7 <lane_final_7.rst>`_ (with ``lane-signoff-9``), `top-final-6 <top_final_6.rst>`_ (with ``top-signoff-7``).

@@ -218,3 +218,15 @@ one lane's own tree (267.2 to 346.1 ps from the lane pin), and the early and lat
 on about 540 ps of unshared path add some 70 ps, so 100 ps is out of reach without building
 the lane's tree again. The skew at FF went over 100 ps for the first time, by the same
 register.
+
+Sign-off run
+------------
+
+``signoff run signoff/serin_ppk.toml -j 9 --record`` on ``6_final`` with the views of
+``lane-final-7`` (``top-signoff-7``) was in its drc check when its machine was shut down.
+Its log, read while it ran, showed the checks that had ended (slack among them) as
+passed; its final line, figures and ``runs/signoff.csv`` rows were never written. The
+machine's build folder, with this run's databases and ``lane-final-7``'s, went with it,
+so the block's sign-off on this layout waits on a rebuild from committed files. A fifth
+ECO round that moved ``u_inbound_xbar.slot_index[29]``'s clock pin to a leaf buffer, tried
+beside the sign-off run, was lost in its routing in the same way; it is not in the tree.

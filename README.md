@@ -27,14 +27,17 @@ longer blocks the other ports' requests, and its ring nodes take only frames wit
 clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). The
 lane's fabric pins take 480 ps of the cycle, so that the block keeps 60 ps of the 420 ps
 north budget between its port and the lane pin (specification, *Fabric budget at the lane
-pins*). Each level of this RTL passes `signoff`, and flat timing passes, but the design is
-not signed off, because the `clk_core` skew and the clock-layer report fail and no `make
-signoff` run from a clean checkout has passed:
+pins*). The lane passes `signoff` and flat timing passes, but the design is not signed
+off: the `clk_core` skew and the clock-layer report fail, the block's sign-off run on its
+present layout did not end, and no `make signoff` run from a clean checkout has passed:
 
 - The lane at its frozen outline (`lane-final-7`, flow of 60090ee): `lane-signoff-9`,
   SIGNOFF PASS, 27 passed, setup +20.8 ps, hold +8.2 ps.
-- The block against that lane's views (`top-final-6`, flow of abcab52): `top-signoff-7`,
-  TBD_TOP_SIGNOFF. The lane clocks are no longer delayed for the block's timing. `clk_ring`
+- The block against that lane's views (`top-final-6`, flow of abcab52): its sign-off run
+  (`top-signoff-7`) stopped in its drc check when its machine was shut down, and its
+  record and figures were lost with that machine's build folder. The block's last SIGNOFF
+  PASS is `top-signoff-6`, on `top-final-5` against the views of `lane-final-6`. In
+  `top-final-6` the lane clocks are no longer delayed for the block's timing, `clk_ring`
   reaches every lane at one depth, and the block's own ring and `clk_core` registers are
   balanced to the lanes' (`runs/top_final_6.rst`).
 
@@ -93,9 +96,9 @@ scripts (flat timing, insertion and skew, cell mix, clock layers), each shown fa
 on a bad input; constraints for all four modes with early sign-off passing; the ORFS flow
 of both levels through detailed routing and GDS, with the block's own clock root,
 lane branches and column trunk, SRAMs clocked from the register tree and the block
-padded to the lanes' insertion; each level of RTL c09af75 passing `signoff`
-(`lane-signoff-9`, `top-signoff-7`) with the fabric budget split between lane and
-block, and flat timing passing on that pair; `clk_ring` at one depth to every lane;
+padded to the lanes' insertion; the lane of RTL c09af75 passing `signoff`
+(`lane-signoff-9`) with the fabric budget split between lane and block, and flat timing
+passing on `top-final-6` with that lane; `clk_ring` at one depth to every lane;
 the request channels and the ring node's status check, each with a bench run that fails
 on the RTL before them (design review rows 34 and 35); the outer banks' channels at 12 um,
 with the floorplan check's upper bound on every plain channel and its bad twin (row 36).
@@ -112,7 +115,11 @@ lane keeps its frozen outline; the block's outline follows its floorplan (723.2 
 
 Open (the misses of the project's own sign-off scripts also stand in `signoff/pending` under
 the key `handoff`, which `signoff run` leaves to the project):
-- `make signoff` has not been run through from a clean checkout (about seven hours here).
+- The block's sign-off on `top-final-6` has not been run through: `top-signoff-7` stopped
+  in its drc check when its machine was shut down, and that machine's build folder, with
+  `top-final-6` and `lane-final-7`, was lost with it. Only committed files remain, so the
+  block's sign-off now waits on `make signoff` from a clean checkout.
+- `make signoff` has not been run through from a clean checkout (about nine hours here).
   The block's third and fourth ECO rounds were judged on `top-final-6`'s own databases
   (`make top-lane-pins`, `runs/top_final_6.rst`): they name cells by lane, bank and register
   pins, not by generated names, but a rebuild that places or routes differently would need
