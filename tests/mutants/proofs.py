@@ -15,6 +15,47 @@ WDATA_EDITS = [
      "new": "end else begin\n  access_wdata <= reg_wdata;\nend"},
 ]
 
+DELIVER_CUT = ["ppk_deliver_entry_fifo", "ppk_request_queue"]
+
+# Every input of the merge window, cut from the merge aligner's registers
+WINDOW_INPUTS = [f"u_merge.u_window.{port}" for port in
+                 ["valid", "word", "ends", "completes", "start_lane", "rotate", "payload_lanes", "crc_here", "tail",
+                  "shared", "next_start", "next_closes", "next_bytes", "next_crc_start", "next_crc_here"]]
+
+
+# Compare a register in full, but its data byte 12 (from bit low) only where shorter is false
+def byte12_rule(register, width, low, shorter):
+    high = low + 7
+    return (f"gold({register})[{width - 1}:{high + 1}] == gate({register})[{width - 1}:{high + 1}] && "
+            f"gold({register})[{low - 1}:0] == gate({register})[{low - 1}:0] && "
+            f"(({shorter}) || gold({register})[{high}:{low}] == gate({register})[{high}:{low}])")
+
+
+# Registers that hold a beat, with their width and the bits of data byte 12, last and the byte count
+# A response needs no last, because a reset clears its byte count but not its data.
+BEAT_REGISTERS = {
+    **{f"u_merge.u_beats.g_slot[{slot}].stored": (166, 134, 32, 33) for slot in range(8)},
+    **{f"u_checker.stage{stage}": (223, 183, 220, 215) for stage in range(1, 5)},
+    "u_checker.port_response": (192, 160, None, 57),
+    "u_checker.skid_response": (192, 160, None, 57),
+}
+
+
+def beat_shorter(register, last, count):
+    short = f"gold({register})[{count + 4}:{count}] <= 5'd12"
+    return short if last is None else f"gold({register})[{last}] && {short}"
+
+
+# Byte 12 may differ in the accumulator until the rule says it was loaded, and in a last beat
+# shorter than 13 bytes
+LANE12_RULES = {
+    "u_merge.u_window.accumulator": byte12_rule("u_merge.u_window.accumulator", 128, 96, "!lane12_loaded"),
+    **{register: byte12_rule(register, width, low, beat_shorter(register, last, count))
+       for register, (width, low, last, count) in BEAT_REGISTERS.items()},
+    "bf_up_data": "(gold(bf_up_data) & valid_bytes(gold(bf_up_bytes))) == "
+                  "(gate(bf_up_data) & valid_bytes(gold(bf_up_bytes)))",
+}
+
 # Each paired proof flattens "top" twice, as it stands (gold) and with the edits (gate), and
 # compares the two in "harness". A job proof runs an sby file of its own, a case for each task.
 PROOFS = [
@@ -47,6 +88,47 @@ PROOFS = [
                 "defines": ["CORE_RESET_STEPS=36"],
             },
         ],
+    },
+    {
+        "name": "window_lane12",
+        "mutant": "101: rtl/ppk_deliver_window.sv:99, window_lanes[12] stuck at 1 as the accumulator's load condition",
+        "top": "ppk_unpack_deliver",
+        "cut": DELIVER_CUT,
+        "free": WINDOW_INPUTS,
+        "ungate": True,
+        "formal": ["window_lane12.sv"],
+        "harness": "window_lane12_pair.sv",
+        "harness_top": "window_lane12_pair_check",
+        # Compare every register, with byte 12 as LANE12_RULES allows
+        "registers": True,
+        "rules": LANE12_RULES,
+        "induction": 2,
+        "edits": [
+            {"file": "ppk_deliver_window.sv", "line": 98, "old": "end else if (payload_lanes[lane]) begin",
+             "new": "end else if (payload_lanes[lane] || (lane == 12)) begin"},
+        ],
+        "negatives": [
+            {
+                "name": "closing_lane",
+                "why": "window_lanes[12] stuck at 1 where the closing beat picks its bytes",
+                "edits": [
+                    {"file": "ppk_deliver_window.sv", "line": 67,
+                     "old": "assign closing_beat[8*lane +: 8] = payload_lanes[lane] ? rotated[8*lane +: 8]",
+                     "new": "assign closing_beat[8*lane +: 8] = (payload_lanes[lane] || (lane == 12)) ? rotated[8*lane +: 8]"},
+                ],
+            },
+            {
+                "name": "no_rule",
+                "why": "mutant 101 with the window driven outside the byte 12 rule",
+                "defines": ["NO_RULE"],
+            },
+        ],
+    },
+    {
+        "name": "merge_lane12",
+        "mutant": "101: the merge aligner's full beats read accumulator byte 12 only after a load",
+        "job": "merge_lane12.sby",
+        "tasks": {"full_beats": "PASS", "any_read": "FAIL"},
     },
     {
         "name": "lane_regs_wdata",

@@ -104,12 +104,14 @@ def copy_rtl(work, edits, gated):
 def prepare_script(proof, side, sources):
     cut_options = " ".join(f"--blackboxed-module {module}" for module in proof["cut"])
     cut_cells = " ".join(f"{proof['top']}/t:{module}" for module in proof["cut"])
+    free_wires = " ".join(f"{proof['top']}/w:{name}" for name in proof.get("free", []))
     lines = [
         f"read_slang {' '.join(sources)} --top {proof['top']} {cut_options}",
         f"hierarchy -top {proof['top']}",
         "proc",
         "flatten",
         f"expose -evert {cut_cells}" if proof["cut"] else "",
+        f"expose -input {free_wires}" if proof.get("free") else "",
         "opt_clean",
     ]
     if proof.get("registers"):
@@ -129,7 +131,7 @@ def prepare_script(proof, side, sources):
 # Check that every register steps on a clock pin, none on a gated clock
 
 def check_clocks(module, side):
-    pins = {bit for name, port in module["ports"].items() if name.startswith("clk_") for bit in port["bits"]}
+    pins = {bit for name, port in module["ports"].items() if re.fullmatch(r"clk(_\w+)?", name) for bit in port["bits"]}
     for name, cell in module["cells"].items():
         clock = cell["connections"].get("CLK")
         if "latch" in cell["type"] or (clock and not set(clock) <= pins):
@@ -220,7 +222,8 @@ def write_pair(proof, ports, work):
 
 def write_model(proof, work, defines):
     harness = os.path.join(HERE, proof["harness"])
-    shutil.copy(harness, work)
+    for name in proof.get("formal", []) + [proof["harness"]]:
+        shutil.copy(os.path.join(HERE, name), work)
     top = proof["harness_top"]
     if proof.get("ungate", False):
         clocks = ["async2sync", "chformal -assume -early"]
@@ -229,6 +232,7 @@ def write_model(proof, work, defines):
     lines = [
         "read_rtlil gold.il",
         "read_rtlil gate.il",
+        *(f"read -formal {name}" for name in proof.get("formal", [])),
         f"read -formal {''.join(f'-D{name} ' for name in defines)}{os.path.basename(harness)}",
         f"prep -top {top}",
         f"setundef -undriven -anyseq {top}",
@@ -288,9 +292,16 @@ def property_lines(work):
 
 
 # Prove every comparison with ABC's dprove: latch correspondence, induction, then PDR
+# A proof with "induction" set takes k-induction on all comparisons at once instead, for
+# invariants that its rules state in full. BMC runs after it, so that a failure from the reset
+# state overrides a step that holds.
 
-def prove_model(case, work, seconds):
-    command = ["stdbuf", "-oL", "yosys-abc", "-c", f"read_aiger model.aig; fold; strash; print_stats; dprove -v -T {seconds}"]
+def prove_model(case, work, seconds, frames=None):
+    if frames:
+        script = f"read_aiger model.aig; fold; strash; orpos; print_stats; ind -v -F {frames}; bmc3 -v -F 20 -T {seconds}"
+    else:
+        script = f"read_aiger model.aig; fold; strash; print_stats; dprove -v -T {seconds}"
+    command = ["stdbuf", "-oL", "yosys-abc", "-c", script]
     log = os.path.join(work, "abc.log")
     verdict, failed = "UNDECIDED", None
     with open(log, "w") as handle:
@@ -299,7 +310,7 @@ def prove_model(case, work, seconds):
         watchdog.start()
         for line in process.stdout:
             handle.write(line)
-            step = re.match(r"(Sequential cleanup|Forward retiming|Latch-corr|Fraiging|Min-reg retiming|K-step)", line)
+            step = re.match(r"(Sequential cleanup|Forward retiming|Latch-corr|Fraiging|Min-reg retiming|K-step|Frame +\d+ :)", line)
             if step:
                 say(f"{case}: {step.group(1)}, {line.split('Time =')[-1].strip()}")
             if "Networks are equivalent" in line:
@@ -326,9 +337,11 @@ def prove(proof, case, edits, defines, seconds):
     checks = write_pair(proof, ports, work)
     write_model(proof, work, defines)
     say(f"{case}: {len(checks)} compared outputs, model built in {time.time() - start:.0f} s")
-    verdict, failed = prove_model(case, work, seconds)
+    verdict, failed = prove_model(case, work, seconds, proof.get("induction"))
     differs = []
-    if failed:
+    if failed and proof.get("induction"):
+        differs = [f"a comparison at step {failed[1]}"]
+    elif failed:
         line = property_lines(work).get(failed[0])
         differs = [f"{checks.get(line, f'pair.vh:{line}')} at step {failed[1]}"]
     return verdict, time.time() - start, differs

@@ -53,7 +53,7 @@ the commits named.
 | Pack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Bench runs | all pass | 16 of 16 items at each level (12 runs, with `cross_ports` and the ring frames of `registers`) | `signoff --only lock,design,bench,mutants` at both levels (bf072d6, RTL c09af75) |
-| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 14 and 17 (both proven unobservable), 101 neither killed nor proved | `signoff --only ...,mutants` (bf072d6); `make mutant-proofs` (b9468ec) |
+| Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 14 and 17 (both proven unobservable), 101 neither killed nor proved (its deliver side proven) | `signoff --only ...,mutants` (bf072d6); `make mutant-proofs` (b9468ec) |
 | Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 97 and 98, the same two on be5bf6d) | `signoff --only ...,mutants` (bf072d6) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (`cross_ports` 9); was 11 at 427fdcc | `make latency` (bf072d6) |
 | Line and branch coverage, each level | at least 90% of each | lane 99.8% and 99.3%, top 99.2% and 97.4%; the request queue 100% | `make coverage` (bf072d6) |
@@ -139,11 +139,18 @@ the key `handoff`, which `signoff run` leaves to the project):
   and the count rose from 592.
 - Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
   `bf_up_bytes` marks that byte invalid, which the interface leaves undefined, so no legal
-  test kills it, and its proof at the merge level did not end in 25 minutes. Mutants 14
-  and 17 are proven unobservable (`make mutant-proofs`): 14 under the interface's 20 ns
-  core reset, 17 with `scan_en` at 0. Block mutants 97 (sector checker) and 98 (pack
-  aligner) survive inside the bar; no test was added for them, and they have not been
-  proven unobservable.
+  test kills it. It is proven only in part. `make mutant-proofs` shows that the deliver
+  side (merge window, beat FIFO and sector checker) gives the same `bf_up` outputs in
+  every valid byte with and without it, provided that the window puts accumulator byte 12
+  into a valid byte only when the word before loaded it
+  (`tests/mutants/window_lane12.sv`). The merge aligner is proven to keep this rule for
+  full beats (`tests/mutants/merge_lane12.sby`, task `full_beats`), but not for closing
+  beats: task `proof` did not end in 25 minutes with PDR. For a closing beat the rule
+  holds through the aligner's byte count of a sector's last beat (`tail` against the lanes
+  of the last word), which no proof covers yet. Mutants 14 and 17 are proven unobservable
+  (`make mutant-proofs`): 14 under the interface's 20 ns core reset, 17 with `scan_en` at
+  0. Block mutants 97 (sector checker) and 98 (pack aligner) survive inside the bar; no
+  test was added for them, and they have not been proven unobservable.
 - The reference model and the RTL disagree on a sector that arrives after its read's
   last request was answered `NOT_FOUND`: the RTL drops the sector, the model waits for a
   request. A host that follows the interface does not produce this case, and no test
@@ -173,7 +180,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
-| `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17, with three cases that must fail |
+| `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17 and of mutant 101's deliver side and full beats, with seven cases that must fail |
 | `make check-floorplan-top`, `make check-floorplan-top-bad` | the block's floorplan check on its placed database (banks, six channels at most 12 um, north channel, chains), and the same check on a copy with one channel widened to 20 um, which must fail |
 | `make handoff` | the project's own sign-off scripts on the routed levels: flat timing, `clk_core` insertion and skew, cell mix and clock layers (each has a `-bad` twin) |
 | `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers (on clock nets the driver first, then SLVT tree buffers); the lane's rounds route every signal net again, the block's only the changed nets, and a round that changes nothing is not routed; the block's later rounds level lanes 0 and 3's clock pins to lanes 1 and 2, delay banks 1 and 7's clocks and put hold buffers at six lane pins, named by those pins |
