@@ -1671,6 +1671,11 @@ module serin_ppk_tb;
     run_phase("main", 100000);
     check_counters();
     check_idle_status();
+
+    // Reads that take a tag again after its request marked last was passed over
+    run_phase("reuse", 100000);
+    check_counters();
+    check_idle_status();
   endtask
 
   task automatic test_two_ports();

@@ -49,6 +49,9 @@ HANDOVER_HOLD = 600
 # Cycles from the start of the first read to the second read and the first request
 CROSS_DELAY = 30
 
+# First index of a read that takes a tag again, above every index of the read before it
+REUSE_INDEX = 0x20
+
 # Payload source shared with the testbench
 
 
@@ -749,6 +752,53 @@ def build_header_errors(run):
         phase.read(lane, lane, 12, data, kept)
         phase.read(lane, lane, 13, data, model.requests_for_read(stream["sectors"], 0, len(data), lane, 13))
     phase.finish()
+
+    # Every lane: the next read on the port takes the tag again after its request marked last was passed over
+    reuse = run.phase("reuse")
+    for lane in range(4):
+        reused_tag(reuse, lane, rng)
+    reuse.finish()
+
+
+def reused_tag(phase, lane, rng):
+    """Three reads of ``lane`` on its own port, the second and third with one tag."""
+    packer = model.LanePacker(lane)
+    while len(packer.codewords) < 3:
+        add_sector(phase, lane, rng.randrange(500, 900), False, rng, packer)
+    stream = stream_of(packer)
+    data = [c.data for c in stream["codewords"][:3]]
+    sectors = stream["sectors"]
+    before = [s for s in sectors if s.codeword == 0 and s.last_codeword < 3]
+    lost = [s for s in sectors if s.codeword == 1]
+    after = [s for s in sectors if s.codeword == 2 and s.last_codeword < 3]
+    assert len(before) >= 2 and len(lost) >= 2 and after
+    assert model.offset_field(data[2]) != model.NO_HEADER
+    port = lane
+    first_tag = 3 + lane
+    tag = 9 + lane
+
+    # Clean read with another tag
+    phase.read(port, lane, first_tag, data, model.requests_for_read(sectors, 0, 3, port, first_tag))
+
+    # Damaged read whose requests stop at the second sector lost in codeword 1. The first sector
+    # of codeword 2 answers both NOT_FOUND, and the sectors behind it have no request.
+    damaged = list(data)
+    damage_header(damaged, lost[0], "crc", rng)
+    read_requests = model.requests_for_read(sectors, 0, 3, port, tag)[:len(before) + 2]
+    for request in read_requests:
+        request.last = False
+    read_requests[-1].last = True
+    phase.read(port, lane, tag, damaged, read_requests)
+
+    # Same tag again. The first request waits until every earlier request of the port is
+    # answered, and the indexes start above those of the damaged read, so that its trailing
+    # sectors stay unrequested.
+    read_requests = model.requests_for_read(sectors, 0, 3, port, tag)
+    assert len(read_requests) >= 2
+    for request in read_requests:
+        request.index += REUSE_INDEX
+    read_requests[0].paced = True
+    phase.read(port, lane, tag, data, read_requests, first_index=REUSE_INDEX)
 
 
 def build_two_ports(run):
