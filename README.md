@@ -54,7 +54,7 @@ the commits named.
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Bench runs | all pass | 16 of 16 items at each level (12 runs, with `cross_ports` and the ring frames of `registers`) | `signoff --only lock,design,bench,mutants` at both levels (bf072d6, RTL c09af75) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 14 and 17 (both proven unobservable), 101 neither killed nor proved (its deliver side proven) | `signoff --only ...,mutants` (bf072d6); `make mutant-proofs` (b9468ec; the deliver side of 101 at 8b3dc89) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 (survivors 97 and 98, the same two on be5bf6d) | `signoff --only ...,mutants` (bf072d6) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; survivor 98, not proven unobservable | `signoff --only lock,design,bench,mutants` (a4e5143) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (`cross_ports` 9); was 11 at 427fdcc | `make latency` (bf072d6) |
 | Line and branch coverage, each level | at least 90% of each | lane 99.8% and 99.3%, top 99.2% and 97.4%; the request queue 100% | `make coverage` (bf072d6) |
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
@@ -149,8 +149,12 @@ the key `handoff`, which `signoff run` leaves to the project):
   holds through the aligner's byte count of a sector's last beat (`tail` against the lanes
   of the last word), which no proof covers yet. Mutants 14 and 17 are proven unobservable
   (`make mutant-proofs`): 14 under the interface's 20 ns core reset, 17 with `scan_en` at
-  0. Block mutants 97 (sector checker) and 98 (pack aligner) survive inside the bar; no
-  test was added for them, and they have not been proven unobservable.
+  0. Block mutant 97 (lane 2's sector checker) is caught by the `reuse` phase of
+  `header_errors`, in which a tag whose request marked last was answered `NOT_FOUND` is
+  used again by the next read. Block mutant 98 (lane 3's pack aligner) survives inside the
+  bar. It writes a slot's offset at a close only into a slot whose offset is never read
+  before it is written again, so no test can catch it. That argument comes from the RTL
+  and a simulation probe, not from a proof.
 - The reference model and the RTL disagree on a sector that arrives after its read's
   last request was answered `NOT_FOUND`: the RTL drops the sector, the model waits for a
   request. A host that follows the interface does not produce this case, and no test
