@@ -56,6 +56,15 @@ LANE12_RULES = {
                   "(gate(bf_up_data) & valid_bytes(gold(bf_up_bytes)))",
 }
 
+# Compare each slot's header offset only while its word is marked last, which is when the pack
+# buffer reads it
+OFFSET_RULES = {
+    f"u_aligner.slot_offset[{slot}]":
+        f"!gold(u_aligner.slot_last)[{slot}] || "
+        f"gold(u_aligner.slot_offset[{slot}]) == gate(u_aligner.slot_offset[{slot}])"
+    for slot in range(3)
+}
+
 # Each paired proof flattens "top" twice, as it stands (gold) and with the edits (gate), and
 # compares the two in "harness". A job proof runs an sby file of its own, a case for each task.
 PROOFS = [
@@ -161,5 +170,48 @@ PROOFS = [
                 ],
             },
         ],
+    },
+    {
+        "name": "pack_offset",
+        "mutant": "98: rtl/ppk_pack_aligner.sv:277, the closing slot's offset port also written at a close",
+        "top": "ppk_pack",
+        "cut": ["ppk_pack_ingress", "ppk_sram_256x128"],
+        "ungate": True,
+        "memories": True,
+        "formal": ["pack_chunk.sv"],
+        "harness": "pack_offset_pair.sv",
+        "harness_top": "pack_offset_pair_check",
+        # Compare every register, with the slot offsets as OFFSET_RULES allows
+        "registers": True,
+        "rules": OFFSET_RULES,
+        "induction": 2,
+        "bmc_steps": 8,
+        # The mutant turns on the closing slot's port at a close too, and that port wins when
+        # both write one slot
+        "edits": [
+            {"file": "ppk_pack_aligner.sv", "line": 280, "old": "end else if (write && skip) begin",
+             "new": "end\nif (close || (write && skip)) begin"},
+        ],
+        "negatives": [
+            {
+                "name": "close_slot",
+                "why": "a close writes its offset into the slot after the one it marks last",
+                "edits": [
+                    {"file": "ppk_pack_aligner.sv", "line": 279, "old": "slot_offset[write_slot]    <= open_offset;",
+                     "new": "slot_offset[slot_after]    <= open_offset;"},
+                ],
+            },
+            {
+                "name": "no_chunk_rule",
+                "why": "mutant 98 with flush chunks that need not carry their pad header, on the comparisons alone",
+                "defines": ["NO_CHUNK_RULE", "NO_SLOT_STATE"],
+            },
+        ],
+    },
+    {
+        "name": "pack_chunk",
+        "mutant": "98: the pack ingress gives every flush its pad header and no chunk more than 28 bytes",
+        "job": "pack_chunk.sby",
+        "tasks": {"proof": "PASS", "tight_bytes": "FAIL", "flush_alone": "FAIL"},
     },
 ]

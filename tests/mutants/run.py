@@ -114,6 +114,10 @@ def prepare_script(proof, side, sources):
         f"expose -input {free_wires}" if proof.get("free") else "",
         "opt_clean",
     ]
+
+    # Map small memories to registers, one for each word, so that rules can name them
+    if proof.get("memories"):
+        lines += ["memory -nomap -nordff", "memory_map", "opt_clean"]
     if proof.get("registers"):
         private = "".join(f" {proof['top']}/w:{pattern} %d" for pattern in proof.get("private", []))
         lines.append(f"expose -dff {proof['top']}/w:*{private}")
@@ -293,12 +297,15 @@ def property_lines(work):
 
 # Prove every comparison with ABC's dprove: latch correspondence, induction, then PDR
 # A proof with "induction" set takes k-induction on all comparisons at once instead, for
-# invariants that its rules state in full. BMC runs after it, so that a failure from the reset
-# state overrides a step that holds.
+# invariants that its rules state in full. ABC's ind checks the step alone and marks the miter
+# solved, which skips every later command, so BMC over the induction's depth runs first as the
+# base case. A deeper BMC runs after a step that fails, to find the failure from the reset
+# state. A proof can take fewer BMC steps than 20 where each one is slow.
 
-def prove_model(case, work, seconds, frames=None):
+def prove_model(case, work, seconds, frames=None, depth=20):
     if frames:
-        script = f"read_aiger model.aig; fold; strash; orpos; print_stats; ind -v -F {frames}; bmc3 -v -F 20 -T {seconds}"
+        script = (f"read_aiger model.aig; fold; strash; orpos; print_stats; bmc3 -v -F {frames + 1}; "
+                  f"ind -v -F {frames}; bmc3 -v -F {depth} -T {seconds}")
     else:
         script = f"read_aiger model.aig; fold; strash; print_stats; dprove -v -T {seconds}"
     command = ["stdbuf", "-oL", "yosys-abc", "-c", script]
@@ -337,7 +344,7 @@ def prove(proof, case, edits, defines, seconds):
     checks = write_pair(proof, ports, work)
     write_model(proof, work, defines)
     say(f"{case}: {len(checks)} compared outputs, model built in {time.time() - start:.0f} s")
-    verdict, failed = prove_model(case, work, seconds, proof.get("induction"))
+    verdict, failed = prove_model(case, work, seconds, proof.get("induction"), proof.get("bmc_steps", 20))
     differs = []
     if failed and proof.get("induction"):
         differs = [f"a comparison at step {failed[1]}"]
