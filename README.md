@@ -54,7 +54,7 @@ the commits named.
 | Unpack throughput, four lanes | at least 68.0 GB/s | 68.27 GB/s | bench `workload`, `signoff --only lock,design,bench` (61c0fc8) |
 | Bench runs | all pass | 16 of 16 items at each level (12 runs, with `cross_ports` and the ring frames of `registers`) | `signoff --only lock,design,bench,mutants` at both levels (bf072d6, RTL c09af75) |
 | Mutants, `ppk_lane` | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; survivors 14 and 17 (both proven unobservable), 101 neither killed nor proved (its deliver side proven) | `signoff --only ...,mutants` (bf072d6); `make mutant-proofs` (b9468ec; the deliver side of 101 at 8b3dc89) |
-| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; survivor 98, not proven unobservable | `signoff --only lock,design,bench,mutants` (a4e5143) |
+| Mutants, `serin_ppk` | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; survivor 98, proven unobservable (`make mutant-proofs`, 8fbbb05) | `signoff --only lock,design,bench,mutants` (a4e5143) |
 | Unpack latency, read request to lane port | at most 10 cycles | 10 cycles at most (`cross_ports` 9); was 11 at 427fdcc | `make latency` (bf072d6) |
 | Line and branch coverage, each level | at least 90% of each | lane 99.8% and 99.3%, top 99.2% and 97.4%; the request queue 100% | `make coverage` (bf072d6) |
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
@@ -151,10 +151,13 @@ the key `handoff`, which `signoff run` leaves to the project):
   (`make mutant-proofs`): 14 under the interface's 20 ns core reset, 17 with `scan_en` at
   0. Block mutant 97 (lane 2's sector checker) is caught by the `reuse` phase of
   `header_errors`, in which a tag whose request marked last was answered `NOT_FOUND` is
-  used again by the next read. Block mutant 98 (lane 3's pack aligner) survives inside the
-  bar. It writes a slot's offset at a close only into a slot whose offset is never read
-  before it is written again, so no test can catch it. That argument comes from the RTL
-  and a simulation probe, not from a proof.
+  used again by the next read. Block mutant 98 (lane 3's pack aligner) survives in `signoff`
+  and is proven unobservable (`make mutant-proofs`, proof `pack_offset`). At a close of a
+  codeword at word 254 it also writes the open offset into the slot after the write slot,
+  which is never marked last at that time, and the pack buffer reads an offset only with
+  `word_last`. The proof holds with `scan_en` at 0 and with the chunk rule that
+  `tests/mutants/pack_chunk.sby` proves for the ingress (a flush chunk carries its 8-byte
+  pad header behind the tail, and no chunk is longer than 28 bytes).
 - The reference model and the RTL disagree on a sector that arrives after its read's
   last request was answered `NOT_FOUND`: the RTL drops the sector, the model waits for a
   request. A host that follows the interface does not produce this case, and no test
@@ -184,7 +187,7 @@ Verilog, OpenSTA, Python 3 with pytest, and the ASAP7 platform of the flow.
 | `make latency` | unpack latency of every beat in all bench runs, with a probe beside the bench, logs in `build/latency/` |
 | `make scan-shift` | scan shift simulation of every chain of the routed lane and block, against their chain reports |
 | `make scan-shift-bad` | the scan shift check on a lane copy with two chains crossed, which must fail |
-| `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17 and of mutant 101's deliver side and full beats, with seven cases that must fail |
+| `make mutant-proofs` | equivalence proofs of the lane's surviving mutants 14 and 17, of mutant 101's deliver side and full beats, and of block mutant 98 in the pack cluster, with eleven cases that must fail (8 minutes on 2 jobs) |
 | `make check-floorplan-top`, `make check-floorplan-top-bad` | the block's floorplan check on its placed database (banks, six channels at most 12 um, north channel, chains), and the same check on a copy with one channel widened to 20 um, which must fail |
 | `make handoff` | the project's own sign-off scripts on the routed levels: flat timing, `clk_core` insertion and skew, cell mix and clock layers (each has a `-bad` twin) |
 | `make lane-eco`, `make top-eco` | timing ECO on a routed level: parasitics extracted in a session of their own, setup by sizing, hold buffers, transition by larger drivers or buffers (on clock nets the driver first, then SLVT tree buffers); the lane's rounds route every signal net again, the block's only the changed nets, and a round that changes nothing is not routed; the block's later rounds level lanes 0 and 3's clock pins to lanes 1 and 2, delay banks 1 and 7's clocks and put hold buffers at six lane pins, named by those pins |
