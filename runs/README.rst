@@ -88,6 +88,9 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-final-6``          c09af75   ECO, det rt  -11.2     --           +0.5    --        0     third round: lanes 0 and 3 clock pins levelled
 ``top-final-6``          c09af75   ECO, det rt  +5.1      0.00         +2.0    --        0     fourth round: bank 1 clock; flat timing passes
 ``top-signoff-7``        c09af75   sign-off     --        --           --      --        --    stopped in drc by the machine's shutdown
+``clean-rebuild-3``       c09af75   placement    -11.9     --           +12.1   --        --    lane, 60,535 cells, fabric pins at 480 ps
+``clean-rebuild-3``       c09af75   global rt.   +13.3     --           --      0         --    lane, 185 hold buffers
+``clean-rebuild-3``       c09af75   ECO, det rt  +30.1     --           +9.2    --        0     lane, third round; stopped in the fourth
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -111,4 +114,5 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `clean-rebuild-2 <clean_rebuild_2.rst>`_ (with ``lane-signoff-7``),
 `lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_ (with ``lane-signoff-8``),
 `top-final-5 <top_final_5.rst>`_ (with ``top-signoff-6``),
-`lane-final-7 <lane_final_7.rst>`_ (with ``lane-signoff-9``), `top-final-6 <top_final_6.rst>`_ (with ``top-signoff-7``).
+`lane-final-7 <lane_final_7.rst>`_ (with ``lane-signoff-9``), `top-final-6 <top_final_6.rst>`_ (with ``top-signoff-7``),
+`clean-rebuild-3 <clean_rebuild_3.rst>`_.

@@ -1,0 +1,45 @@
+clean-rebuild-3: ``make signoff`` from a clean clone, after the loss of the build folder
+======================================================================================
+
+The build folder that held ``lane-final-7`` and ``top-final-6`` was lost with its
+machine, so both levels are built again from committed files. ``make signoff
+NUM_CORES=10`` ran on a clean clone of 95fd701 (RTL c09af75, the lane's fabric pins at
+480 ps) in an empty folder under ``/var/cache``, from 12:46. Later commits change tests and
+documents only.
+
+This is the first lane placed with the 480 ps fabric budget from the start.
+``lane-final-7`` was ``lane-final-6`` (placed against 420 ps) with a fifth ECO round, so
+the databases differ from both from placement on. The lane's five ECO rounds were set on
+``lane-final-6`` and name no generated instance, so they apply unchanged.
+
+The lane
+--------
+
+From the flow's logs and ``placed_timing.txt``::
+
+   stage              setup WNS   hold WNS   notes
+   placement          -11.9 ps    +12.1 ps   60,535 cells, 9,530 flops, SLVT 12.7%, 57.7%
+   clock tree         +23.4 ps    +9.7 ps    8,519 hold buffers (8,953 in lane-final-6)
+   global routing     +13.3 ps    --         487,438 um, 185 hold buffers (+13.5 ps, 260)
+   detailed routing   --          --         0 violations, 34 min on 10 threads, 23.5 GB
+
+The ECO rounds, each routing every signal net again (figures from the flow's extraction
+in ``func_eol``)::
+
+   round    before             after              cells   routing
+   first    -0.5 / +2.5 ps     +3.2 / +7.8 ps     546     38 min, 0 violations
+   second   +3.2 / +7.8 ps     +24.7 / +9.1 ps    133     39 min, 0 violations
+   third    +24.6 / +9.1 ps    +30.1 / +9.2 ps    34      44 min, 0 violations
+   fourth   +30.1 / +9.2 ps    (routing)          1       one transition miss left before it
+
+The first round started with 51 transition misses (21 in ``lane-final-6``) and left 3, the
+second 2 and the third 1. The route fixes after the second and third rounds found no
+violation to route round.
+
+What did not run
+----------------
+
+The run was stopped in the lane's fourth ECO round, before the fifth round, the lane's
+finish and views, the block's flow and both sign-off runs. ``make signoff NUM_CORES=10``
+in the same folder carries on from the last stage written. No ``signoff`` verdict, flat
+timing or skew figure comes from this run.
