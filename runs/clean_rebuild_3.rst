@@ -30,16 +30,18 @@ in ``func_eol``)::
    first    -0.5 / +2.5 ps     +3.2 / +7.8 ps     546     38 min, 0 violations
    second   +3.2 / +7.8 ps     +24.7 / +9.1 ps    133     39 min, 0 violations
    third    +24.6 / +9.1 ps    +30.1 / +9.2 ps    34      44 min, 0 violations
-   fourth   +30.1 / +9.2 ps    (routing)          1       one transition miss left before it
+   fourth   +30.1 / +9.2 ps    +27.1 / +8.8 ps    1       53 min, 0 violations
+   fifth    +26.8 / +8.8 ps    (routing)          13
 
 The first round started with 51 transition misses (21 in ``lane-final-6``) and left 3, the
-second 2 and the third 1. The route fixes after the second and third rounds found no
-violation to route round.
+second 2 and the third 1. The fourth round sized the one cell left, but routing every net
+again moved other wires, and 2 misses came back with 3.0 ps less setup. The route fixes
+after the second to fourth rounds found no violation to route round.
 
 What did not run
 ----------------
 
-The run was stopped in the lane's fourth ECO round, before the fifth round, the lane's
+The run was stopped in the lane's fifth ECO round, before its route fix, the lane's
 finish and views, the block's flow and both sign-off runs. ``make signoff NUM_CORES=10``
 in the same folder carries on from the last stage written. No ``signoff`` verdict, flat
 timing or skew figure comes from this run.
