@@ -847,7 +847,8 @@ Run                Covers
                    configuration kept, a frame in the first cycle after
 ``header_errors``  damaged headers at several positions, a wrong offset field,
                    request matching after a dropped chain with a rewritten LBA,
-                   sectors lost at the end of a read, the error counters
+                   sectors lost at the end of a read, the error counters, and a
+                   tag used again after its last request was answered ``NOT_FOUND``
 ``two_ports``      two ports offering one lane at once, no more than two words
                    taken by the waiting port, requests sent before the grant order
                    is known, an out-of-order index
@@ -1043,12 +1044,12 @@ still in flight. Each run prints, for every lane, the worst latency, the beats
 timed and left out, and the count of beats at each latency.
 
 With the window fed from the lane's read data registers, every run passes the
-check (``make latency``, all 11 runs):
+check (``make latency``, all 12 runs, a4e5143):
 
 =================  ======  ===========  ========
 Run                Worst   Beats timed  Left out
 =================  ======  ===========  ========
-``header_errors``  10      18,337       0
+``header_errors``  10      25,335       0
 ``reads``          10      62,984       2,533
 =================  ======  ===========  ========
 
