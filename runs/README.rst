@@ -90,7 +90,8 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``top-signoff-7``        c09af75   sign-off     --        --           --      --        --    stopped in drc by the machine's shutdown
 ``clean-rebuild-3``       c09af75   placement    -11.9     --           +12.1   --        --    lane, 60,535 cells, fabric pins at 480 ps
 ``clean-rebuild-3``       c09af75   global rt.   +13.3     --           --      0         --    lane, 185 hold buffers
-``clean-rebuild-3``       c09af75   ECO, det rt  +27.1     --           +8.8    --        0     lane, fourth round, 2 transition misses; stopped in the fifth
+``clean-rebuild-3``       c09af75   ECO, det rt  +27.1     --           +8.8    --        0     lane, fourth round, 2 transition misses
+``clean-rebuild-3``       c09af75   ECO, det rt  +21.9     --           +8.7    --        0     lane, fifth round, 2 transition misses; stopped in finish
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,

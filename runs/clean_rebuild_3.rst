@@ -31,17 +31,22 @@ in ``func_eol``)::
    second   +3.2 / +7.8 ps     +24.7 / +9.1 ps    133     39 min, 0 violations
    third    +24.6 / +9.1 ps    +30.1 / +9.2 ps    34      44 min, 0 violations
    fourth   +30.1 / +9.2 ps    +27.1 / +8.8 ps    1       53 min, 0 violations
-   fifth    +26.8 / +8.8 ps    (routing)          13
+   fifth    +26.8 / +8.8 ps    +21.9 / +8.7 ps    13      39 min, 0 violations
 
 The first round started with 51 transition misses (21 in ``lane-final-6``) and left 3, the
 second 2 and the third 1. The fourth round sized the one cell left, but routing every net
-again moved other wires, and 2 misses came back with 3.0 ps less setup. The route fixes
-after the second to fourth rounds found no violation to route round.
+again moved other wires, and 2 misses came back with 3.0 ps less setup. The fifth round
+mended those 2 at its own estimates and routing every net again brought 2 back, at 4.9 ps
+less setup. The route fixes after the second to fifth rounds found no violation to route
+round. In this lane the late rounds therefore chase their own transition misses. Routing
+only the changed nets in the rounds after the second, as the block's rounds do, should
+stop that, but it has not been tried on this lane. The 2 misses left may fail the lane's
+electrical check in sign-off, which has not run.
 
 What did not run
 ----------------
 
-The run was stopped in the lane's fifth ECO round, before its route fix, the lane's
-finish and views, the block's flow and both sign-off runs. ``make signoff NUM_CORES=10``
+The run was stopped in the lane's finish, after the fifth ECO round and its route fix,
+before the lane's views, the block's flow and both sign-off runs. ``make signoff NUM_CORES=10``
 in the same folder carries on from the last stage written. No ``signoff`` verdict, flat
 timing or skew figure comes from this run.

@@ -120,9 +120,10 @@ the key `handoff`, which `signoff run` leaves to the project):
   `top-final-6` and `lane-final-7`, was lost with it. Only committed files remain, so the
   block's sign-off now waits on `make signoff` from a clean checkout.
 - `make signoff` has not been run through from a clean checkout. `clean-rebuild-3`
-  (`runs/clean_rebuild_3.rst`) placed, routed and repaired the lane through four of its
-  five ECO rounds in under five hours on 10 threads (+27.1 ps setup, +8.8 ps hold, two
-  transition misses, no routing violation) and was stopped in the fifth; the block's flow has not started in it.
+  (`runs/clean_rebuild_3.rst`) placed, routed and repaired the lane through its five ECO
+  rounds in five and a half hours on 10 threads (+21.9 ps setup, +8.7 ps hold, no routing
+  violation, but two transition misses that each round's routing of every net brings
+  back) and was stopped in the lane's finish; the block's flow has not started in it.
   Each lane ECO round routes every signal net again (38 to 44 minutes), so the whole target
   takes over ten hours here. The block's third and fourth ECO rounds were judged on `top-final-6`'s own databases
   (`make top-lane-pins`, `runs/top_final_6.rst`): they name cells by lane, bank and register
