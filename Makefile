@@ -78,10 +78,15 @@ lane-route: lane-cts
 # most on them (bf_ur_valid[3], then bf_pk_valid 53.2 ps, bf_up_ready 55.1 ps, bf_ur_valid[1]
 # 59.3 ps, the outputs 61.3 ps and more). Setup to 15 ps, hold to 5 ps without breaking setup,
 # every net routed again.
+# A sixth round repairs transitions only (no setup or hold margin) on the fifth round's route
+# fix, and routes only its changed nets, so that the routes that its extraction read stay as
+# they are: in clean-rebuild-3 each of the rounds that routed every net again fixed its
+# transition misses at its own estimates, and the new routing brought two back (the fifth
+# round's route fix: 99.8 ps at SS at the end of a 44 um net from a BUFx3_R, against 90 ps).
 lane-eco: lane-route
-	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_12_fix.odb
-	cp $(LANE_RESULTS)/5_12_fix.odb $(LANE_RESULTS)/5_route.odb
-	cp $(LANE_RESULTS)/5_12_fix.sdc $(LANE_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_14_fix.odb
+	cp $(LANE_RESULTS)/5_14_fix.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_14_fix.sdc $(LANE_RESULTS)/5_route.sdc
 
 $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/scripts/extract_spef.tcl \
     flow/scripts/clock_sinks.tcl
@@ -145,6 +150,19 @@ $(LANE_RESULTS)/5_12_fix.odb: $(LANE_RESULTS)/5_11_eco.odb flow/scripts/route_fi
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_12_fix \
 	  PPK_FIX_IN=5_11_eco.odb PPK_FIX_SDC=5_11_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_12_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix4.txt
+
+$(LANE_RESULTS)/5_13_eco.odb: $(LANE_RESULTS)/5_12_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl
+	cp $(LANE_RESULTS)/5_12_fix.spef $(LANE_RESULTS)/5_13_eco.spef
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_13_eco \
+	  PPK_ECO_IN=5_12_fix.odb PPK_ECO_SDC=5_12_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_13_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco6.txt \
+	  PPK_ECO_SETUP_MARGIN=0 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(LANE_RESULTS)/5_14_fix.odb: $(LANE_RESULTS)/5_13_eco.odb flow/scripts/route_fix.tcl
+	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_14_fix \
+	  PPK_FIX_IN=5_13_eco.odb PPK_FIX_SDC=5_13_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(LANE_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(LANE_RESULTS)/5_14_fix.spef PPK_FIX_REPORT=$(LANE_REPORTS)/route_fix5.txt
 
 lane-final: lane-eco
 	$(LANE) finish
