@@ -79,10 +79,14 @@ lane-route: lane-cts
 # 59.3 ps, the outputs 61.3 ps and more). Setup to 15 ps, hold to 5 ps without breaking setup,
 # every net routed again.
 # A sixth round repairs transitions only (no setup or hold margin) on the fifth round's route
-# fix, and routes only its changed nets, so that the routes that its extraction read stay as
-# they are: in clean-rebuild-3 each of the rounds that routed every net again fixed its
-# transition misses at its own estimates, and the new routing brought two back (the fifth
-# round's route fix: 99.8 ps at SS at the end of a 44 um net from a BUFx3_R, against 90 ps).
+# fix, by sizing drivers up alone (PPK_ECO_SLEW_SIZE_ONLY), and routes every net again. In
+# clean-rebuild-3 each earlier round mended its transition misses at its own estimates, partly
+# with new buffers whose nets were timed on placement estimates, and the new routing brought
+# two back: after the fifth round 99.8 ps at SS at the end of a 44 um net from a BUFx3_R to a
+# halfway repeater of an earlier round, against 90 ps. A sized cell keeps its nets, whose
+# routes change little when routed again. Routing only the changed nets, as the block's rounds
+# do, stopped three times with DRT-1231 at scan pins of u_deliver.u_merge's flops with the
+# violations rising (940, 378, then 1,761 after the third start), and was stopped after 45 min.
 lane-eco: lane-route
 	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_14_fix.odb
 	cp $(LANE_RESULTS)/5_14_fix.odb $(LANE_RESULTS)/5_route.odb
@@ -157,7 +161,7 @@ $(LANE_RESULTS)/5_13_eco.odb: $(LANE_RESULTS)/5_12_fix.odb flow/scripts/eco.tcl 
 	  PPK_ECO_IN=5_12_fix.odb PPK_ECO_SDC=5_12_fix.sdc PPK_ECO_ODB=$@ \
 	  PPK_ECO_SPEF=$(LANE_RESULTS)/5_13_eco.spef PPK_ECO_REPORT=$(LANE_REPORTS)/eco6.txt \
 	  PPK_ECO_SETUP_MARGIN=0 PPK_ECO_HOLD_MARGIN=0 PPK_ECO_HOLD_KEEP_SETUP=1 PPK_ECO_SLEW_TARGET=0.8 \
-	  DETAILED_ROUTE_END_ITERATION=20
+	  PPK_ECO_SLEW_SIZE_ONLY=1 PPK_ECO_REROUTE_ALL=1 DETAILED_ROUTE_END_ITERATION=20
 
 $(LANE_RESULTS)/5_14_fix.odb: $(LANE_RESULTS)/5_13_eco.odb flow/scripts/route_fix.tcl
 	$(LANE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_14_fix \

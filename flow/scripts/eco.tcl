@@ -24,6 +24,7 @@
 # pin's driver sized), PPK_ECO_SLVT_REPEATERS (pins whose repeaters go to SLVT), PPK_ECO_HOLD_PINS and PPK_ECO_HOLD_CELL
 # (data pins that get delay buffers, pin or pin=cell,cell,..., and the default cell),
 # PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
+# PPK_ECO_SLEW_SIZE_ONLY (1: the transition repair only sizes drivers up, adding no buffer),
 # PPK_ECO_REROUTE_ALL (1: every signal net is routed again from its guide, not only the changed
 # ones) and DETAILED_ROUTE_END_ITERATION (last router iteration).
 
@@ -373,6 +374,7 @@ proc ppk_slew_buffer {net loads xy round index} {
 # left on, the next round buffered it again).
 set ::ppk_slew_split 0
 set ::ppk_slew_repeaters 0
+set ::ppk_slew_size_only [ppk_env PPK_ECO_SLEW_SIZE_ONLY 0]
 proc ppk_fix_slew {round} {
   set sized 0
   set buffered 0
@@ -428,8 +430,10 @@ proc ppk_fix_slew {round} {
     if {$driver_xy eq ""} {
       set driver_xy [ppk_centroid $loads]
     }
-    # Size a clock net's driver first, which adds the least delay to its sinks
-    if {[ppk_clock_net $net] && [llength $driver] == 1} {
+    # Size a clock net's driver first, which adds the least delay to its sinks; with
+    # PPK_ECO_SLEW_SIZE_ONLY = 1 every net's driver is only sized, and a net whose driver is
+    # the largest of its kind is left
+    if {([ppk_clock_net $net] || $::ppk_slew_size_only) && [llength $driver] == 1} {
       set inst [get_cells -of_objects $driver]
       set larger [ppk_larger_cell [get_property [get_lib_cells -of_objects $inst] name]]
       if {$larger ne ""} {
@@ -438,6 +442,10 @@ proc ppk_fix_slew {round} {
         est::estimate_parasitic_net $net
         continue
       }
+    }
+    if {$::ppk_slew_size_only} {
+      incr left
+      continue
     }
     set groups [ppk_split_loads $loads [ppk_env PPK_ECO_SLEW_SPAN 20.0] 12]
     set far_groups [list]
