@@ -43,10 +43,44 @@ only the changed nets in the rounds after the second, as the block's rounds do, 
 stop that, but it has not been tried on this lane. The 2 misses left may fail the lane's
 electrical check in sign-off, which has not run.
 
-What did not run
-----------------
+The fifth round's result in sign-off
+------------------------------------
 
-The run was stopped in the lane's finish, after the fifth ECO round and its route fix,
-before the lane's views, the block's flow and both sign-off runs. ``make signoff NUM_CORES=10``
-in the same folder carries on from the last stage written. No ``signoff`` verdict, flat
-timing or skew figure comes from this run.
+The run stopped in the lane's finish when its session ended. ``make signoff NUM_CORES=10`` in
+the same folder carried on: the finish wrote ``6_final`` again, and
+``signoff run signoff/ppk_lane.toml --only electrical,slack -j 3`` on it gave::
+
+   PASS  slack        72 of 72 items passed  (setup +22.0 ps, hold +8.7 ps)
+   FAIL  electrical   21 of 25 items passed
+         fail slew/func/SS: 2 pins over; worst eco_slew_0_738327/A 0.09979 ns (at most 0.09),
+              wire36969/Y 0.09211 ns (at most 0.09)      (the same in func_eol, shift, shift_eol)
+
+Both pins are on one net: ``wire36969``, a BUFx3_R, drives ``eco_slew_0_738327``, a halfway
+repeater of an earlier round, 44 um away.
+
+A sixth round
+-------------
+
+The clone was brought to 95481db, whose sixth round repaired transitions only and routed only
+its changed nets. Its repair sized 3 cells and added 12 buffers (to 72 ps at its estimates);
+its routing stopped with DRT-1231 at ``u_deliver.u_merge.u_beats.entries[497]``'s scan enable,
+opened 348 nets round it, stopped again at ``u_deliver.u_merge.memory_tag[22]``'s scan input
+and opened 382 more, with the violations at 940, 378 and then 1,761 at the third start's first
+iteration. It was stopped after 45 minutes, as lane-final-6's second round had ended in error
+after 85 minutes the same way.
+
+The sixth round of 32d3371 mends transitions by sizing drivers up only
+(``PPK_ECO_SLEW_SIZE_ONLY``), so that no new net is timed on a placement estimate, and routes
+every net again. On the fifth round's route fix, 2 pins were over 90 ps, 4 over 81 ps and 59
+over 72 ps at SS (a session on ``5_12_fix`` with its extraction and the transition limit set
+lower). The option is off unless set, so the earlier rounds do as before; in the clone the
+changed ``eco.tcl`` was given back its earlier date, so that the five rounds were not run again.
+
+From ``reports/.../eco6.txt`` (10 threads)::
+
+   before: setup 21.9 ps, hold 8.7 ps, slew violations 2
+   transition repair to 72 ps: 6 cells sized up, 0 buffers, 9 pins left (their drivers the
+      largest of their kind)
+   after: setup 23.0 ps, hold 8.9 ps, slew violations 0, capacitance violations 0
+   detailed routing: every signal net (73,142) routed again, violations by iteration 18,615,
+      2,261, 1,493, 41, 2, 2, then 0 (about 40 min)
