@@ -238,3 +238,63 @@ proc ppk_rehang_far_clock_pins {limit_ps} {
   puts "clock_sinks: $moved register clock pins moved to a leaf or given a repeater"
   return [dict values $changed]
 }
+
+# Move named register clock pins to the nearest leaf of their tree
+# PPK_ECO_CLOCK_LEAF_PINS in eco.tcl names register clock pins (eco_select.tcl names, ? for
+# the characters that make and the shell would take) that hang on repeaters of their own beyond
+# a leaf, such as a pin that the chains above gave repeaters or a net that a transition repair
+# split: each is moved to the leaf net, among the nets below the same clock gate or root through
+# buffers only and other than its own, that carries registers and whose buffer is nearest to it.
+# Returns the nets whose pins changed. Stops with an error where a name or a leaf is not found.
+proc ppk_move_clock_pins {names} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed [dict create]
+  foreach name $names {
+    set iterm [ppk_eco_iterm $name]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      error "clock_sinks: $name is not on a clock net"
+    }
+    set pin ""
+    foreach candidate [get_pins -of_objects [sta::find_net [$net getName]]] {
+      if {[sta::sta_to_db_pin $candidate] eq $iterm} {
+        set pin $candidate
+      }
+    }
+    if {$pin eq ""} {
+      error "clock_sinks: the timer has no pin for $name"
+    }
+    set before [get_property $pin arrival_max_rise]
+    lassign [$iterm getAvgXY] ok px py
+    set best ""
+    set best_distance ""
+    foreach leaf [ppk_nets_below [ppk_net_above $net]] {
+      if {$leaf eq $net || [llength [ppk_register_sinks $leaf]] == 0} {
+        continue
+      }
+      foreach other [$leaf getITerms] {
+        if {![$other isOutputSignal]} { continue }
+        lassign [[$other getInst] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock_sinks: no leaf with registers below the tree of $name"
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict set changed [$net getName] $net
+    dict set changed [$best getName] $best
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+    est::estimate_parasitic_net [sta::find_net [$best getName]]
+    puts [format "clock_sinks: %s at %.1f ps moved from %s to %s, whose buffer is %.1f um away; now %.1f ps" \
+      $name $before [$net getName] [$best getName] [expr {$best_distance / double($dbu)}] \
+      [get_property $pin arrival_max_rise]]
+  }
+  return [dict values $changed]
+}

@@ -25,6 +25,8 @@
 # (data pins that get delay buffers, pin or pin=cell,cell,..., and the default cell),
 # PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
 # PPK_ECO_SLEW_SIZE_ONLY (1: the transition repair only sizes drivers up, adding no buffer),
+# PPK_ECO_CLOCK_LEAF_PINS (register clock pins moved to the nearest leaf of their tree,
+# clock_sinks.tcl),
 # PPK_ECO_REROUTE_ALL (1: every signal net is routed again from its guide, not only the changed
 # ones) and DETAILED_ROUTE_END_ITERATION (last router iteration).
 
@@ -239,6 +241,8 @@ set repaired [ppk_summary "after repair (new nets estimated)"]
 # merge_late_source[1] had 107.8 ps of clock transition at SS in lane-signoff-2
 source $::env(FLOW_SCRIPTS)/clock_sinks.tcl
 set clock_sink_nets [ppk_rehang_far_clock_pins 60]
+# Named register clock pins moved to the nearest leaf of their tree (PPK_ECO_CLOCK_LEAF_PINS)
+lappend clock_sink_nets {*}[ppk_move_clock_pins [ppk_env PPK_ECO_CLOCK_LEAF_PINS ""]]
 
 # Pins over their transition limit, as report_check_types lists them
 proc ppk_slew_violators {} {
