@@ -92,6 +92,10 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``clean-rebuild-3``       c09af75   global rt.   +13.3     --           --      0         --    lane, 185 hold buffers
 ``clean-rebuild-3``       c09af75   ECO, det rt  +27.1     --           +8.8    --        0     lane, fourth round, 2 transition misses
 ``clean-rebuild-3``       c09af75   ECO, det rt  +21.9     --           +8.7    --        0     lane, fifth round, 2 transition misses; stopped in finish
+``clean-rebuild-3``       c09af75   ECO, det rt  +23.0     --           +8.9    --        0     lane, sixth round (32d3371): drivers sized, no transition miss
+``lane-signoff-10``       c09af75   sign-off     +23.2     0.00         +8.9    --        0     PASS: 27 checks, on clean-rebuild-3's lane (32d3371)
+``clean-rebuild-3``       c09af75   placement    -36.7     -0.16        +0.4    --        --    block, 44,244 cells, against the lane's views
+``clean-rebuild-3``       c09af75   clock tree   -39.8     --           -3.6    --        --    block, 2,569 hold buffers
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
@@ -116,4 +120,4 @@ Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,
 `lane-final-5 <lane_final_5.rst>`_, `top-place-10 <top_place_10.rst>`_, `lane-final-6 <lane_final_6.rst>`_ (with ``lane-signoff-8``),
 `top-final-5 <top_final_5.rst>`_ (with ``top-signoff-6``),
 `lane-final-7 <lane_final_7.rst>`_ (with ``lane-signoff-9``), `top-final-6 <top_final_6.rst>`_ (with ``top-signoff-7``),
-`clean-rebuild-3 <clean_rebuild_3.rst>`_.
+`clean-rebuild-3 <clean_rebuild_3.rst>`_ (with ``lane-signoff-10``).

@@ -84,3 +84,49 @@ From ``reports/.../eco6.txt`` (10 threads)::
    after: setup 23.0 ps, hold 8.9 ps, slew violations 0, capacitance violations 0
    detailed routing: every signal net (73,142) routed again, violations by iteration 18,615,
       2,261, 1,493, 41, 2, 2, then 0 (about 40 min)
+
+Finish, views and the lane's sign-off
+-------------------------------------
+
+The finish wrote ``6_final`` with no transition, capacitance or fanout miss and +23.04 ps of
+setup in its report; the three corners' views took 10 minutes side by side.
+``signoff run signoff/ppk_lane.toml -j 4 --record`` on it (``lane-signoff-10``, 46 minutes
+beside the block's flow on 10 threads)::
+
+   PASS  electrical   25 of 25 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed   (survivors 14, 17 and 101, as before)
+   figures: setup_slack_ns=0.023249 hold_slack_ns=0.008936 power_mw=44.491
+            wire_length_um=3.7907e+05 cell_area_um2=9723.3
+   SIGNOFF PASS ppk_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+            goals, faults, record
+
+``runs/signoff.csv`` holds its figures.
+
+The lane's clock spread
+-----------------------
+
+In a session on ``6_final`` with its extraction and the lane's SDC, clocks propagated, the
+late arrivals at the 9,460 ``clk_core`` register and SRAM clock pins lie between 270.1 ps
+(``u_locate.u_slot_memory.merge_late_source[1]``, on a repeater of the clock pin rule) and
+320.8 ps (``u_deliver.u_merge.u_beats.entries[614]``), 50.7 ps apart; 105 pins lie below
+280 ps, and the SRAMs at 301.4 to 318.3 ps. At this lane's clock tree (placement estimates)
+the same pins spread from 277.7 to 366.1 ps, with the 62 ``local_word`` flops of
+``u_locate.u_slot_memory`` behind one clock gate at 294 to 313 ps and the SRAMs at 338.8 to
+366.1 ps. For ``lane-final-7`` the block's record gives 267.2 to 346.1 ps from the lane pin
+(``runs/top_final_6.rst``).
+
+The block
+---------
+
+From the block's ``placed_timing.txt`` and ``4_1_cts.log`` (10 threads)::
+
+   placement     setup -36.7 ps (TNS -163.0 ps) at u_bank1.u_macro/addr_in[2], hold +0.4 ps,
+                 44,244 cells, 5,051 flops, SLVT 10.8%, 69.7% utilization
+   clock tree    clock_balance: lane pins 219.5 ps, lane insertion 279.4 ps, target 493.9 ps
+                 clock_balance: block registers 442.9 ps, 2 stages to add, then 496.4 ps
+                 2,569 hold buffers; setup -39.8 ps, hold -3.6 ps
+
+Global routing's repair stayed at -41.4 ps at ``u_bank1.u_macro/ce_in``, the pin that the
+first ECO round's delay buffers on the clocks of banks 1 and 7 are for.
