@@ -27,13 +27,17 @@ longer blocks the other ports' requests, and its ring nodes take only frames wit
 clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). The
 lane's fabric pins take 480 ps of the cycle, so that the block keeps 60 ps of the 420 ps
 north budget between its port and the lane pin (specification, *Fabric budget at the lane
-pins*). The lane passes `signoff` and flat timing passes, but the design is not signed
-off: the `clk_core` skew and the clock-layer report fail, the block's sign-off run on its
-present layout did not end, and no `make signoff` run from a clean checkout has passed:
+pins*). The lane passes `signoff`, and flat timing passed on the last block built, but the
+design is not signed off: the `clk_core` skew and the clock-layer report fail, the block has
+not yet been built again against the present lane, and no `make signoff` run from a clean
+checkout has passed:
 
-- The lane at its frozen outline (`lane-final-7`, flow of 60090ee): `lane-signoff-9`,
-  SIGNOFF PASS, 27 passed, setup +20.8 ps, hold +8.2 ps.
-- The block against that lane's views (`top-final-6`, flow of abcab52): its sign-off run
+- The lane at its frozen outline, built by `make signoff NUM_CORES=10` from a clean clone
+  (`clean-rebuild-3`, flow of 32d3371, six ECO rounds): `lane-signoff-10`, SIGNOFF PASS, 27
+  passed, setup +23.2 ps, hold +8.9 ps. Its clock tree spreads the late `clk_core` arrivals
+  over 50.7 ps (`runs/clean_rebuild_3.rst`).
+- The block against the views of the earlier lane `lane-final-7` (`top-final-6`, flow of
+  abcab52; both layouts were lost with their machine's build folder): its sign-off run
   (`top-signoff-7`) stopped in its drc check when its machine was shut down, and its
   record and figures were lost with that machine's build folder. The block's last SIGNOFF
   PASS is `top-signoff-6`, on `top-final-5` against the views of `lane-final-6`. In
@@ -60,11 +64,11 @@ the commits named.
 | Control outputs known after reset | none unknown | none unknown (34,159 samples) | `make xcheck` (bf072d6) |
 | Scan chains shift with their reported length and parity | every chain | lane 12 of 12 on the routed netlist of `lane-final-6` (74 flops on `clk_ring`, 859 to 860 on `clk_core`); block 54 of 54 through its pins on the routed netlists of `top-final-5` (fourth ECO round) and `lane-final-6` (the block's own chains 77 flops on `clk_ring`, 994 to 995 on `clk_core`) | `make scan-shift-lane`, `make scan-shift-top` (10b67b3) |
 | Early sign-off (lock, sdc, constrained, exceptions) | pass | pass at both levels (the lane placed, its views with derated checks as tables over the input transition, the top synthesized) | `make early` in `.ci/run` on a clean clone of e7afc99 with an empty HOME (22.8 min, 9 of 9 steps) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, setup +20.8 ps, hold +8.2 ps, for RTL c09af75 with the fabric pins at 480 ps | `lane-signoff-9` on `lane-final-7` (flow of 60090ee, RTL c09af75) |
-| Lane setup slack, SS `func_eol` | 0 ps | pass, +20.8 ps (+21.6 ps in `lane-signoff-8` with the fabric pins at 420 ps, -5.6 ps in `lane-signoff-4`) | `lane-signoff-9` |
-| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +8.2 ps (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-9` |
-| Lane data transition | at most 90 ps | pass, none over (2 in `lane-signoff-5`, 32 in `lane-signoff-4`) | `lane-signoff-9` |
-| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-9` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, setup +23.2 ps, hold +8.9 ps, for RTL c09af75 with the fabric pins at 480 ps | `lane-signoff-10` on `clean-rebuild-3`'s lane (flow of 32d3371, RTL c09af75) |
+| Lane setup slack, SS `func_eol` | 0 ps | pass, +23.2 ps (+20.8 ps in `lane-signoff-9`, -5.6 ps in `lane-signoff-4`) | `lane-signoff-10` |
+| Lane hold slack, SS and FF, fresh and aged | 0 ps | pass, +8.9 ps (-25.3 ps in `lane-signoff-2`, on the bank read data with a 0 ps budget minimum) | `lane-signoff-10` |
+| Lane data transition | at most 90 ps | pass, none over (2 after `clean-rebuild-3`'s fifth ECO round, mended by its sixth; 32 in `lane-signoff-4`) | `lane-signoff-10`; `signoff --only electrical,slack` on the fifth round |
+| Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-10` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
 | Lane cells | 26,000 planned | 73,197 in `lane-final-7` (cell mix count: taps, fill and decap left out); 74,559 in `lane-final-4` | `make cell-mix` (abcab52) |
 | SLVT share | at most 28% | lane 13.45%, top 10.22%, block 12.93% | `make cell-mix` on `lane-final-7` and `top-final-6` (abcab52) |
@@ -96,9 +100,9 @@ scripts (flat timing, insertion and skew, cell mix, clock layers), each shown fa
 on a bad input; constraints for all four modes with early sign-off passing; the ORFS flow
 of both levels through detailed routing and GDS, with the block's own clock root,
 lane branches and column trunk, SRAMs clocked from the register tree and the block
-padded to the lanes' insertion; the lane of RTL c09af75 passing `signoff`
-(`lane-signoff-9`) with the fabric budget split between lane and block, and flat timing
-passing on `top-final-6` with that lane; `clk_ring` at one depth to every lane;
+padded to the lanes' insertion; the lane of RTL c09af75, built from a clean clone,
+passing `signoff` (`lane-signoff-10`) with the fabric budget split between lane and block,
+and flat timing passing on `top-final-6` with the earlier lane `lane-final-7`; `clk_ring` at one depth to every lane;
 the request channels and the ring node's status check, each with a bench run that fails
 on the RTL before them (design review rows 34 and 35); the outer banks' channels at 12 um,
 with the floorplan check's upper bound on every plain channel and its bad twin (row 36).
@@ -120,12 +124,13 @@ the key `handoff`, which `signoff run` leaves to the project):
   `top-final-6` and `lane-final-7`, was lost with it. Only committed files remain, so the
   block's sign-off now waits on `make signoff` from a clean checkout.
 - `make signoff` has not been run through from a clean checkout. `clean-rebuild-3`
-  (`runs/clean_rebuild_3.rst`) placed, routed and repaired the lane through its five ECO
-  rounds in five and a half hours on 10 threads (+21.9 ps setup, +8.7 ps hold, no routing
-  violation, but two transition misses that each round's routing of every net brings
-  back) and was stopped in the lane's finish; the block's flow has not started in it.
-  Each lane ECO round routes every signal net again (38 to 44 minutes), so the whole target
-  takes over ten hours here. The block's third and fourth ECO rounds were judged on `top-final-6`'s own databases
+  (`runs/clean_rebuild_3.rst`) took the lane through six ECO rounds to its finish and views,
+  and the lane passed `signoff` there (`lane-signoff-10`); its fifth round had left two
+  transition misses, which the sixth mended by sizing drivers only. The block's flow against
+  that lane's views had reached its routing at the time of this commit; its stages so far
+  are in that record. Each lane ECO round routes every signal net again
+  (38 to 44 minutes; routing only the changed nets stops with DRT-1231 in the lane), so the
+  whole target takes over ten hours here. The block's third and fourth ECO rounds were judged on `top-final-6`'s own databases
   (`make top-lane-pins`, `runs/top_final_6.rst`): they name cells by lane, bank and register
   pins, not by generated names, but a rebuild that places or routes differently would need
   them judged again on its own database. `top-final-6` started from `top-final-5`'s
