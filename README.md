@@ -155,7 +155,7 @@ the key `handoff`, which `signoff run` leaves to the project):
   into a valid byte only when the word before loaded it
   (`tests/mutants/window_lane12.sv`). The merge aligner is proven to keep this rule for
   full beats (`tests/mutants/merge_lane12.sby`, task `full_beats`), but not for closing
-  beats: task `proof` did not end in 25 minutes with PDR. For a closing beat the rule
+  beats: task `proof` did not end in 25 minutes with PDR, nor in a later run of 3 hours (ABC's PDR at frame 65 when stopped by its time limit, on 95481db), and k-induction to depth 24 (Yosys-SMTBMC with Yices) gave an induction step counterexample, which decides nothing. For a closing beat the rule
   holds through the aligner's byte count of a sector's last beat (`tail` against the lanes
   of the last word), which no proof covers yet. Mutants 14 and 17 are proven unobservable
   (`make mutant-proofs`): 14 under the interface's 20 ns core reset, 17 with `scan_en` at
