@@ -128,5 +128,20 @@ From the block's ``placed_timing.txt`` and ``4_1_cts.log`` (10 threads)::
                  clock_balance: block registers 442.9 ps, 2 stages to add, then 496.4 ps
                  2,569 hold buffers; setup -39.8 ps, hold -3.6 ps
 
-Global routing's repair stayed at -41.4 ps at ``u_bank1.u_macro/ce_in``, the pin that the
-first ECO round's delay buffers on the clocks of banks 1 and 7 are for.
+Global routing (26 min): no overflow, 653 hold buffers; its repair stayed at -41.4 ps
+(TNS -63.7 ps) at ``u_bank1.u_macro/ce_in``, the pin that the first ECO round's delay buffers
+on the clocks of banks 1 and 7 are for, and hold at -1.2 ps at ``u_lane2/bf_up_ready``.
+Detailed routing: 0 violations, 43.5 min on 10 threads (beside ``.ci/run``), 22.9 GB at the
+peak.
+
+The block's first two ECO rounds, from ``reports/.../eco.txt``, ``eco2.txt`` and the route
+fixes (setup / hold in the flow's extraction)::
+
+   round   before               estimated after      routed after         cells changed    nets routed
+   first   -41.0 / -13.3 ps     -15.5 / -0.3 ps      -13.9 / -1.2 ps      794 (135 removed) 1,514
+   second  -13.9 / -1.2 ps      +14.8 / +0.2 ps      +0.7 / +0.2 ps       46 (3 removed)    87
+
+The first round began with 37 transition misses and ended with 3, the second with none.
+Both routings ended with 0 violations, and the route fixes had nothing to route round. The
+first round opened the 357 nets round ``u_rx_port1.entry[278]``'s scan enable before routing
+(``PPK_ECO_ACCESS_PINS``) and met no DRT-1231.
