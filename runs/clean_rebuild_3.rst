@@ -145,3 +145,63 @@ The first round began with 37 transition misses and ended with 3, the second wit
 Both routings ended with 0 violations, and the route fixes had nothing to route round. The
 first round opened the 357 nets round ``u_rx_port1.entry[278]``'s scan enable before routing
 (``PPK_ECO_ACCESS_PINS``) and met no DRT-1231.
+
+Flat skew after the second round
+--------------------------------
+
+``tests/handoff/clock_insertion.py`` on ``5_7_fix`` (netlist written from the database without
+its physical-only cells, with ``5_7_fix.spef``) and the lane's ``6_final``, in ``func_eol``::
+
+   slow: insertion late 438.2 to 563.6 ps
+   FAIL skew at slow: 187.1 ps, late 563.6 at g_codeword_skid[3].g_relay.u_relay.ready
+        less early 368.9 at u_lane0/u_pack.u_ingress.main_data[76], less 7.6 ps of derate spread
+   FAIL skew at fast: 114.0 ps
+
+Late arrivals at SS by group (from its sink list)::
+
+   group                               sinks   late (ps)        early min (ps)
+   u_lane0 / u_lane3                   9,460   438.2 .. 489.5   368.9 / 369.5
+   u_lane1 / u_lane2                   9,460   458.1 .. 511.8   386.2 / 388.7
+   block, all                          4,982   444.7 .. 563.6   371.4
+   g_codeword_skid[3].g_relay.u_relay    268   470.2 .. 563.6   393.0
+   u_inbound_xbar                        936   462.2 .. 561.5   388.9
+   u_reg_port, u_regs                    134   466.5 .. 530.7   393.3
+   g_codeword_skid[0].g_relay.u_relay    268   474.6 .. 523.5   399.9
+   g_codeword_skid[0].u_skid             268   444.7 .. 474.1   371.4
+
+So, in this layout:
+
+- Lanes 0 and 3 are clocked about 20 ps before lanes 1 and 2, as in ``top-final-6``; the
+  third round's delay buffers at their clock pins are for this.
+- The latest block sinks hang on two leaves (``clkbuf_leaf_80`` and ``_81`` of the register
+  tree) near x = 550 to 568 um, fed from ``clkbuf_5_29_0`` at x = 392 um through three
+  buffers that the tree builder's clock net repair laid along the wire (``load_slew58621``,
+  ``wire58620``, ``load_slew58619``; traced in ``5_7_fix`` with odb, and present in
+  ``4_cts``). The register tree's root stands at x = 354 um and its sinks span 135 to 590 um
+  along the bus strip, so the leaves at both ends come late.
+- The earliest block sinks are ``g_codeword_skid[0].u_skid``'s, behind its clock gates near
+  the root. The third round sizes up the buffer before its head gate, which was the latest
+  sink in ``top-final-6`` but makes it earlier here.
+
+The third and fourth rounds were set on ``top-final-6``'s databases and were not changed for
+this run.
+
+A trial of the block's tree with the builder's ``-distance_between_buffers 60`` (a scratch
+clone with an extra argument in ``pre_cts.tcl``, from this run's ``3_place``; not in the
+tree), timed at the tree with placement estimates::
+
+   tree            block register late arrivals     std. dev.   hold buffers
+   as run          474.8 .. 587.6 ps, mean 500.4    15.0 ps     2,569
+   distance 60     467.1 .. 562.4 ps, mean 494.9    17.8 ps     6,142
+
+It took 25 ps off the latest sinks but spread the rest and more than doubled the hold
+buffers, so it was left out. The east and west ends of the register tree need roots of
+their own along the strip, as ``clk_ring`` has; that is not built yet.
+
+The block's third round
+-----------------------
+
+From ``logs/.../5_8_eco.log``: delay buffers at the clock pins of lanes 0 and 3, the buffer
+before ``g_codeword_skid[0].u_skid``'s head gate sized to BUFx16f_SL, hold buffers at six
+lane pins; from +0.7 / +0.2 ps to -21.9 / +0.9 ps after routing 24 nets (setup at bank 1's
+enable, which the fourth round's delay buffer on bank 1's clock is for).
