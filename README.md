@@ -44,6 +44,12 @@ checkout has passed:
   `top-final-6` the lane clocks are no longer delayed for the block's timing, `clk_ring`
   reaches every lane at one depth, and the block's own ring and `clk_core` registers are
   balanced to the lanes' (`runs/top_final_6.rst`).
+- The block against the present lane's views (`clean-rebuild-3`, the same `make signoff`
+  run): placed, routed with 0 violations and taken through its ECO rounds, whose third and
+  fourth were set on `top-final-6`'s databases. After the third round setup misses by
+  21.9 ps at bank 1's enable, and after the second the flat `clk_core` skew is 187.1 ps at
+  SS: the block register tree's leaves at the east end of the bus strip come three repair
+  buffers late, and lanes 0 and 3 about 20 ps early (`runs/clean_rebuild_3.rst`).
 
 Flat timing, flat skew and clock layers are part of sign-off as the project's own scripts
 (below, and in `signoff/pending`). The figures below come from the runs and commits named
@@ -127,8 +133,7 @@ the key `handoff`, which `signoff run` leaves to the project):
   (`runs/clean_rebuild_3.rst`) took the lane through six ECO rounds to its finish and views,
   and the lane passed `signoff` there (`lane-signoff-10`); its fifth round had left two
   transition misses, which the sixth mended by sizing drivers only. The block's flow against
-  that lane's views had reached its routing at the time of this commit; its stages so far
-  are in that record. Each lane ECO round routes every signal net again
+  that lane's views followed (above); its stages are in that record. Each lane ECO round routes every signal net again
   (38 to 44 minutes; routing only the changed nets stops with DRT-1231 in the lane), so the
   whole target takes over ten hours here. The block's third and fourth ECO rounds were judged on `top-final-6`'s own databases
   (`make top-lane-pins`, `runs/top_final_6.rst`): they name cells by lane, bank and register
