@@ -198,10 +198,28 @@ It took 25 ps off the latest sinks but spread the rest and more than doubled the
 buffers, so it was left out. The east and west ends of the register tree need roots of
 their own along the strip, as ``clk_ring`` has; that is not built yet.
 
-The block's third round
------------------------
+Flat timing on the same pair (``tests/handoff/flat_timing.py``): setup +0.68 ps at SS in
+``func_eol``, hold -1.02 ps at FF in ``func_eol`` at two flops of lane 2's sector checker
+(``bf_up_status[1]``, ``skid_response[62]``), on paths from its ``bf_up_ready`` pin, where
+the third round puts hold buffers.
 
-From ``logs/.../5_8_eco.log``: delay buffers at the clock pins of lanes 0 and 3, the buffer
-before ``g_codeword_skid[0].u_skid``'s head gate sized to BUFx16f_SL, hold buffers at six
-lane pins; from +0.7 / +0.2 ps to -21.9 / +0.9 ps after routing 24 nets (setup at bank 1's
-enable, which the fourth round's delay buffer on bank 1's clock is for).
+The block's third and fourth rounds
+-----------------------------------
+
+From ``logs/.../5_8_eco.log``, ``5_10_eco.log`` and the route fixes::
+
+   round   before               estimated after      routed after         cells changed   nets routed
+   third   +0.7 / +0.2 ps       -22.0 / -0.1 ps      -21.9 / +1.3 ps      13              24
+   fourth  -21.9 / +1.3 ps      -6.5 / +1.3 ps       -6.1 / +1.3 ps       5               10
+
+The third round put delay buffers at the clock pins of lanes 0 and 3, sized the buffer
+before ``g_codeword_skid[0].u_skid``'s head gate to BUFx16f_SL and put hold buffers at six
+lane pins. Lane 0's later clock took bank 1's enable to -21.95 ps and bank 7's to -5.91 ps
+(RSZ-0062). The fourth round's delay buffer on bank 1's clock brought bank 1 to -6.08 ps;
+bank 7 stayed at -5.91 ps. Its sizing of the repeater before ``u_inbound_xbar.slot_index[29]``
+found that register on ``clkbuf_leaf_82`` of the register tree, which it sized to
+BUFx16f_SL. Both routings ended with 0 violations, and the route fixes had nothing to do.
+The finish wrote ``6_final`` at 00:22 (RTL c09af75, flow of 32d3371).
+
+``make signoff`` then started the lane's sign-off again; it was stopped after 3 minutes, so
+that the block's own checks could run in the time left (below).
