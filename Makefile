@@ -225,9 +225,9 @@ top-route: top-cts
 
 # Timing ECO on the routed block: four rounds, each followed by routing round its violations again
 top-eco: top-route
-	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_11_fix.odb
-	cp $(TOP_RESULTS)/5_11_fix.odb $(TOP_RESULTS)/5_route.odb
-	cp $(TOP_RESULTS)/5_11_fix.sdc $(TOP_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_13_fix.odb
+	cp $(TOP_RESULTS)/5_13_fix.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_13_fix.sdc $(TOP_RESULTS)/5_route.sdc
 
 # The repeater chains that placement laid on failing paths are laid again
 # (flow/scripts/rebuild_chains.tcl, paths under 10 ps of slack); setup is repaired to 20 ps,
@@ -348,6 +348,31 @@ $(TOP_RESULTS)/5_11_fix.odb: $(TOP_RESULTS)/5_10_eco.odb flow/scripts/route_fix.
 	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_11_fix \
 	  PPK_FIX_IN=5_10_eco.odb PPK_FIX_SDC=5_10_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
 	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_11_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix4.txt
+
+# Fifth round, on the fourth round's route fix, judged on clean-rebuild-3's 6_final (its 5_11_fix
+# with fill) with make flat-timing, make clock-insertion and a session that sized
+# the cells in memory. Flat setup missed by 6.8 ps at the enables of banks 7 and 1 (lane 0's
+# later clock, RSZ-0062), so each bank's clock gets one more BUFx12_L (+15.4 ps at bank 1's
+# enable in the fourth round). The flat clk_core skew was 161.1 ps at SS, from
+# g_codeword_skid[3].g_relay.u_relay.ready (565.3 ps): the register tree's leaves near the east
+# end of the bus strip hang 160 um from their parent behind three buffers of the tree builder's
+# net repair (BUFx6f and BUFx12f). Sizing those three and the two leaves to BUFx16f_SL took the
+# latest sinks 9.5 ps earlier in that session (565.3 to 555.7 ps), with no change to setup or hold.
+$(TOP_RESULTS)/5_12_eco.odb: $(TOP_RESULTS)/5_11_fix.odb flow/scripts/eco.tcl flow/scripts/clock_sinks.tcl \
+    flow/scripts/eco_select.tcl
+	cp $(TOP_RESULTS)/5_11_fix.spef $(TOP_RESULTS)/5_12_eco.spef
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_12_eco \
+	  PPK_ECO_IN=5_11_fix.odb PPK_ECO_SDC=5_11_fix.sdc PPK_ECO_ODB=$@ \
+	  PPK_ECO_SPEF=$(TOP_RESULTS)/5_12_eco.spef PPK_ECO_REPORT=$(TOP_REPORTS)/eco5.txt \
+	  PPK_ECO_SKEW_PINS='u_bank1.u_macro/clk=BUFx12_ASAP7_75t_L u_bank7.u_macro/clk=BUFx12_ASAP7_75t_L' \
+	  PPK_ECO_SIZE_REPEATERS='g_codeword_skid?3?.g_relay.u_relay.ready?_DFF_P_/CLK=BUFx16f_ASAP7_75t_SL:4 g_codeword_skid?3?.g_relay.u_relay.spare_valid?_SDFF_PP0_/CLK=BUFx16f_ASAP7_75t_SL:1' \
+	  PPK_ECO_SETUP_MARGIN=3 PPK_ECO_HOLD_MARGIN=2 PPK_ECO_HOLD_KEEP_SETUP=1 \
+	  DETAILED_ROUTE_END_ITERATION=20
+
+$(TOP_RESULTS)/5_13_fix.odb: $(TOP_RESULTS)/5_12_eco.odb flow/scripts/route_fix.tcl
+	$(TOP) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_fix.tcl RUN_LOG_NAME_STEM=5_13_fix \
+	  PPK_FIX_IN=5_12_eco.odb PPK_FIX_SDC=5_12_eco.sdc PPK_FIX_ODB=$@ PPK_FIX_DRC=$(TOP_REPORTS)/eco_route_drc.rpt \
+	  PPK_FIX_SPEF=$(TOP_RESULTS)/5_13_fix.spef PPK_FIX_REPORT=$(TOP_REPORTS)/route_fix5.txt
 
 # Lane-pin timing of a block stage as sign-off times it, each corner and mode a session of its
 # own on one thread, as routed and with LANE_PINS_SIZES (pin=master: the pin's driver sized) and

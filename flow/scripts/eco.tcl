@@ -24,6 +24,7 @@
 # pin's driver sized), PPK_ECO_SLVT_REPEATERS (pins whose repeaters go to SLVT), PPK_ECO_HOLD_PINS and PPK_ECO_HOLD_CELL
 # (data pins that get delay buffers, pin or pin=cell,cell,..., and the default cell),
 # PPK_ECO_STOP_BEFORE_ROUTE (1 ends the run after repair and legalization, writing no database),
+# PPK_ECO_SIZE_REPEATERS (pin=master:count, the first count buffers before the pin sized),
 # PPK_ECO_SLEW_SIZE_ONLY (1: the transition repair only sizes drivers up, adding no buffer),
 # PPK_ECO_CLOCK_LEAF_PINS (register clock pins moved to the nearest leaf of their tree,
 # clock_sinks.tcl),
@@ -159,6 +160,20 @@ set size_pairs [ppk_env PPK_ECO_SIZE_CELLS ""]
 foreach pair [ppk_env PPK_ECO_SIZE_DRIVERS ""] {
   lassign [split $pair =] pin master
   lappend size_pairs "[[ppk_eco_driver $pin] getName]=$master"
+}
+# PPK_ECO_SIZE_REPEATERS lists pin=master:count entries: the first count buffers in the row
+# before the pin, nearest first, are sized to master (for a clock pin, its leaf and the tree's
+# buffers above it)
+foreach entry [ppk_env PPK_ECO_SIZE_REPEATERS ""] {
+  lassign [split $entry =] pin rest
+  lassign [split $rest :] master count
+  set row [ppk_eco_repeaters $pin]
+  if {$count eq "" || [llength $row] < $count} {
+    error "ECO: $entry asks for $count repeaters before $pin, which has [llength $row]"
+  }
+  foreach inst [lrange $row 0 [expr {$count - 1}]] {
+    lappend size_pairs "[$inst getName]=$master"
+  }
 }
 foreach pin [ppk_env PPK_ECO_SLVT_REPEATERS ""] {
   foreach inst [ppk_eco_repeaters $pin] {
