@@ -223,3 +223,52 @@ The finish wrote ``6_final`` at 00:22 (RTL c09af75, flow of 32d3371).
 
 ``make signoff`` then started the lane's sign-off again; it was stopped after 3 minutes, so
 that the block's own checks could run in the time left (below).
+
+The project's own sign-off scripts after the fourth round
+---------------------------------------------------------
+
+``make handoff HANDOFF_JOBS=3`` on the block's ``6_final`` with the lane's (it stopped at the
+flat timing failure; ``make -k clock-insertion cell-mix clock-layers`` ran the rest)::
+
+   mode       corner check      WNS ps       TNS ps violators
+   func       slow   setup       33.03         0.00         0
+   func       fast   hold         7.54         0.00         0
+   func_eol   slow   setup       -6.76       -13.51         2   (u_bank7.u_macro/ce_in,
+                                                                   u_bank1.u_macro/ce_in -6.75)
+   func_eol   fast   hold         5.13         0.00         0
+   shift_eol  fast   hold         5.13         0.00         0
+   FLAT FAIL
+
+   slow: insertion late 445.5 to 565.3 ps
+   pass insertion at slow: 565.3 ps (at most 595 ps)
+   FAIL skew at slow: 161.1 ps, late 565.3 at g_codeword_skid[3].g_relay.u_relay.ready
+        less early 371.9 at g_codeword_skid[0].u_skid.spare[88], less 32.3 ps of derate
+        spread on their common path to clkbuf_pad_0_1/Y
+   FAIL skew at fast: 114.7 ps
+
+   lane SLVT 13.46%, hold-buffer area 6.95%, utilization 62.3%; top SLVT 10.04%, hold
+   buffers 7.22%; block SLVT 12.91%, hold buffers 6.99%: CELL MIX PASS
+
+   CLOCK LAYERS FAIL: 579 trunk nets with lateral runs on M1 to M4, 0 other problems
+
+After the third round's delay buffers, lanes 0 and 3's earliest flops come at 390.2 and
+390.6 ps and lanes 1 and 2's at 386.2 and 388.7 ps, and the lanes' latest at 508.8 to
+514.4 ps; both ends of the skew are now block registers.
+
+``signoff run signoff/serin_ppk.toml --only timing,layout,decks -j 9`` on the same
+``6_final`` (the lane's own sign-off is ``lane-signoff-10``)::
+
+   FAIL  slack        71 of 72 items passed
+         fail setup/func_eol/SS: -0.006079 ns, u_lane0/bank1_ce to u_bank1.u_macro/ce_in;
+              2 of 14736 endpoints miss
+   PASS  electrical, parasitics, corners, placement, grid, power, ir, macros, lvs, routing
+
+Its drc, clocks, sdc, constrained and exceptions checks were still running when the block's
+fifth round was started in the same folder.
+
+A session on ``6_final`` with its extraction sized the three repair buffers before the east
+leaves (``load_slew58621``, ``wire58620``, ``load_slew58619``) and the leaves
+``clkbuf_leaf_80`` and ``_81`` to BUFx16f_SL in memory: the latest sinks moved from 565.3 to
+555.7 ps, setup and hold stayed at -6.08 and +1.32 ps, and the repaired net's transitions
+stayed at 22 to 32 ps. The fifth round (365ba12) makes that change, named from two register
+pins (``PPK_ECO_SIZE_REPEATERS``), and puts one more BUFx12_L on the clocks of banks 1 and 7.

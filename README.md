@@ -27,10 +27,10 @@ longer blocks the other ports' requests, and its ring nodes take only frames wit
 clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). The
 lane's fabric pins take 480 ps of the cycle, so that the block keeps 60 ps of the 420 ps
 north budget between its port and the lane pin (specification, *Fabric budget at the lane
-pins*). The lane passes `signoff`, and flat timing passed on the last block built, but the
-design is not signed off: the `clk_core` skew and the clock-layer report fail, the block has
-not yet been built again against the present lane, and no `make signoff` run from a clean
-checkout has passed:
+pins*). The lane passes `signoff`, but the design is not signed off: the block built
+against the present lane misses setup by 6.1 ps at two bank enables (in its own sign-off
+timing and in flat timing), the `clk_core` skew and the clock-layer report fail, and no
+`make signoff` run from a clean checkout has passed:
 
 - The lane at its frozen outline, built by `make signoff NUM_CORES=10` from a clean clone
   (`clean-rebuild-3`, flow of 32d3371, six ECO rounds): `lane-signoff-10`, SIGNOFF PASS, 27
@@ -76,22 +76,22 @@ the commits named.
 | Lane data transition | at most 90 ps | pass, none over (2 after `clean-rebuild-3`'s fifth ECO round, mended by its sixth; 32 in `lane-signoff-4`) | `lane-signoff-10`; `signoff --only electrical,slack` on the fifth round |
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-10` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
-| Lane cells | 26,000 planned | 73,197 in `lane-final-7` (cell mix count: taps, fill and decap left out); 74,559 in `lane-final-4` | `make cell-mix` (abcab52) |
-| SLVT share | at most 28% | lane 13.45%, top 10.22%, block 12.93% | `make cell-mix` on `lane-final-7` and `top-final-6` (abcab52) |
-| Hold buffers | under 10% of cell area | lane 7.53%, top 7.59%, block 7.54% | `make cell-mix` on `lane-final-7` and `top-final-6` (abcab52) |
-| Lane utilization | 53% at start | 53.0% at the frozen outline (RTL c09af75), 62.5% routed in `lane-final-7` | `ppk_floorplan.py` (3322dc5), `make cell-mix` (abcab52) |
-| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 603 trunk nets with lateral runs on M1 to M4, most over their own cells; 592 in `top-final-5`, where the block's `clk_ring` had 50 trunk nets against 65 now | `make clock-layers` on `lane-final-7` and `top-final-6` (abcab52) |
-| Block cells without lanes | 14,000 planned | 44,096 placed, 56,492 routed after four ECO rounds (cell mix count: taps, fill and decap left out) | `top-final-6`, `make cell-mix` |
+| Lane cells | 26,000 planned | 72,482 in `clean-rebuild-3`'s lane (cell mix count: taps, fill and decap left out); 73,197 in `lane-final-7` | `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
+| SLVT share | at most 28% | lane 13.46%, top 10.04%, block 12.91% | `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
+| Hold buffers | under 10% of cell area | lane 6.95%, top 7.22%, block 6.99% | `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
+| Lane utilization | 53% at start | 53.0% at the frozen outline (RTL c09af75), 62.3% routed in `clean-rebuild-3` | `ppk_floorplan.py` (3322dc5), `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
+| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 579 trunk nets with lateral runs on M1 to M4, most over their own cells (603 in `top-final-6`) | `make clock-layers` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
+| Block cells without lanes | 14,000 planned | 44,244 placed, 56,030 routed after four ECO rounds (cell mix count: taps, fill and decap left out) | `clean-rebuild-3` (flow of 32d3371), `make cell-mix` |
 | Scan chain length | about 1,000 flops | lane 859 to 860 (`lane-final-6`), block 994 to 995 (its own five `clk_core` chains, `top-final-5`) | chain reports, `make scan-shift` |
-| Block setup after the tree | 0 ps | -24.3 ps, hold +8.0 ps, 2,101 hold buffers (`top-final-6`; -30.7 ps, -1.4 ps and 3,915 in `top-final-5`) | placement parasitics, clocks propagated |
-| Block detailed routing | no violations | 0 after 7 iterations (29 min on 10 threads, 22.7 GB); 0 after each of four ECO rounds, whose route fixes had nothing to route round | `top-final-6` |
-| Insertion delay, `clk_core` | at most 595 ps | 549.8 ps at SS, flat (to `u_inbound_xbar.slot_index[29]`); 571.3 ps in `top-final-5` | `make clock-insertion` on `top-final-6` and `lane-final-7` (abcab52) |
+| Block setup after the tree | 0 ps | -39.8 ps, hold -3.6 ps, 2,569 hold buffers (`top-final-6`: -24.3 ps, +8.0 ps, 2,101) | `clean-rebuild-3` (flow of 32d3371), placement parasitics, clocks propagated |
+| Block detailed routing | no violations | 0 (43.5 min on 10 threads, 22.9 GB); 0 after each of four ECO rounds, whose route fixes had nothing to route round | `clean-rebuild-3` (flow of 32d3371) |
+| Insertion delay, `clk_core` | at most 595 ps | 565.3 ps at SS, flat (to `g_codeword_skid[3].g_relay.u_relay.ready`); 549.8 ps in `top-final-6` | `make clock-insertion` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
 | Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, for RTL c09af75: setup +1.0 ps at SS `func_eol`, hold +3.0 ps at FF `func_eol`, drc passed on 351 of 1,752 windows, clock skew 108.4 ps, port skew 59.8 ps, against the views of `lane-final-6` | `top-signoff-6` on `top-final-5` (397fa53, flow of 10b67b3) |
-| Block flat timing | 0 ps in every mode | pass: setup +4.1 ps at SS `func_eol` (bank 1's enable), hold +2.4 ps at FF `func_eol`, +4.6 ps at FF `shift_eol`; the worst `clk_ring` hold +10.3 ps at FF (`scan_out[48]` no longer among the misses); -20.1 ps setup and -127.2 ps hold in `top-final-5` | `make flat-timing` on `top-final-6` and `lane-final-7` (abcab52) |
-| Skew, `clk_core`, flat | at most 100 ps | FAIL: 163.0 ps at SS (late 549.8 ps at `u_inbound_xbar.slot_index[29]` against early 379.2 ps in lane 1), 107.8 ps at FF; 160.8 ps in `top-final-5`, 155.5 ps in `top-final-4` | `make clock-insertion` on `top-final-6` and `lane-final-7` (abcab52) |
+| Block flat timing | 0 ps in every mode | FAIL: setup -6.76 ps at SS `func_eol` at the enables of banks 7 and 1 (2 endpoints); hold +5.13 ps at FF; every other mode and corner met (`top-final-6` passed with +4.1 ps) | `make flat-timing` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
+| Skew, `clk_core`, flat | at most 100 ps | FAIL: 161.1 ps at SS (late 565.3 ps at `g_codeword_skid[3].g_relay.u_relay.ready` against early 371.9 ps at `g_codeword_skid[0].u_skid.spare[88]`), 114.7 ps at FF; 163.0 ps in `top-final-6`, 155.5 ps in `top-final-4` | `make clock-insertion` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
 | Block IR drop | the block's 1.5% share | pass: 1.266% | `top-signoff-6` |
 | Plain channels | at most 12 um | 12.0 um at most: six channels of 5.9 to 12.0 um beside the lanes and outer banks, north channel 7.8 um | `make check-floorplan-top` on `top-final-5`'s placement (10b67b3) |
-| Block global routing, RTL c09af75 | no overflow | no overflow; setup -17.2 ps (lane 3's `bf_ur_valid[3]` against the views of `lane-final-6`, which were all there was when it ran), hold +7.3 ps, 634 hold buffers | `top-final-6` |
+| Block global routing, RTL c09af75 | no overflow | no overflow; setup -41.4 ps at bank 1's enable, hold -1.2 ps, 653 hold buffers | `clean-rebuild-3` (flow of 32d3371) |
 
 Figures from `runs/` name their run; the runs and their records are in
 [runs/README.rst](runs/README.rst).
@@ -142,16 +142,22 @@ the key `handoff`, which `signoff run` leaves to the project):
   placement and ran on 6 threads to global routing and 10 after it, and `lane-final-7` is
   `lane-final-6` (10 threads) with a fifth ECO round on 8, so one `make signoff` at a single
   thread count is not expected to repeat their databases exactly.
-- The flat skew of `clk_core` is 163.0 ps at SS against 100 ps (107.8 ps at FF), worse than
-  `top-final-4`'s 155.5 ps. The latest sink is `u_inbound_xbar.slot_index[29]` (549.8 ps),
-  two repeaters beyond its leaf, which the fourth round's sizing did not move; without it the
-  latest is 540.7 ps and the skew 153.9 ps. The lane's own tree spreads its late arrivals
-  over 79 ps (267.2 to 346.1 ps from its pin), and with the derates across two lanes that
-  leaves no room for 100 ps; that takes the lane's tree built again.
-- The clock-layer check fails at both levels: 603 trunk nets have lateral runs on M1 to M4,
+- The flat skew of `clk_core` is 161.1 ps at SS against 100 ps (114.7 ps at FF) in
+  `clean-rebuild-3` after the block's fourth ECO round, worse than `top-final-4`'s 155.5 ps.
+  Both ends are block registers: the latest sit on the register tree's leaves near the east
+  end of the bus strip, behind three buffers that the tree builder's net repair laid over
+  160 um (565.3 ps), and the earliest behind `g_codeword_skid[0].u_skid`'s clock gates near
+  the tree's root (371.9 ps). The block's fifth ECO round (365ba12) sizes the east chain up,
+  which took 9.5 ps off the latest sinks in a session on `6_final`; its routed figures are in
+  `runs/clean_rebuild_3.rst` once written. 100 ps takes the register tree built again with
+  roots along the strip, as `clk_ring` has: one root serves sinks spread over 455 um. The
+  lane's own tree spreads its late arrivals over 50.7 ps, and its earliest and latest flops
+  lie 122.6 to 123.8 ps apart with the derates.
+- The clock-layer check fails at both levels: 579 trunk nets have lateral runs on M1 to M4,
   most over the nets' own cells (pin access below MIN_CLK_ROUTING_LAYER, which the router
-  does not constrain). The block's new `clk_ring` distribution has 65 trunk nets (50 before),
-  and the count rose from 592.
+  does not constrain). The block's `clk_ring` distribution has 70 trunk nets. The count was
+  603 in `top-final-6` and 592 in `top-final-5` (`make clock-layers` on `clean-rebuild-3`
+  after the block's fourth ECO round).
 - Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
   `bf_up_bytes` marks that byte invalid, which the interface leaves undefined, so no legal
   test kills it. It is proven only in part. `make mutant-proofs` shows that the deliver
