@@ -76,6 +76,10 @@ proc ppk_eco_repeaters {name} {
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       break
     }
+    # A row that reaches a net driven from a port (a clock tree's root) ends there
+    if {[llength [[$input getNet] getBTerms]] > 0} {
+      break
+    }
     set inst [ppk_eco_net_driver [$input getNet]]
     if {[llength $found] > 50} {
       error "ECO: more than 50 repeaters before $name"
