@@ -263,8 +263,16 @@ After the third round's delay buffers, lanes 0 and 3's earliest flops come at 39
               2 of 14736 endpoints miss
    PASS  electrical, parasitics, corners, placement, grid, power, ir, macros, lvs, routing
 
-Its drc, clocks, sdc, constrained and exceptions checks were still running when the block's
-fifth round was started in the same folder.
+   PASS  exceptions, clocks, constrained, sdc
+   PASS  drc          3 of 3 items passed   (351 of 1,752 windows)
+   figures: setup_slack_ns=-0.006079 hold_slack_ns=0.00139 power_mw=72.238
+   SIGNOFF FAIL serin_ppk (not signed off): 15 passed; failed: slack; not run: lock, design,
+            bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, ...
+
+The block's fifth round was started in the same folder while its drc ran; the round wrote
+no GDS before the drc ended. Its first start stopped at once: the row of repeaters that it
+sizes, read up the clock tree, reached ``clk_core``'s port net, which has no cell driver;
+``eco_select.tcl`` now ends a row there (2896e0c).
 
 A session on ``6_final`` with its extraction sized the three repair buffers before the east
 leaves (``load_slew58621``, ``wire58620``, ``load_slew58619``) and the leaves
