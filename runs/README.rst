@@ -96,6 +96,12 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``lane-signoff-10``       c09af75   sign-off     +23.2     0.00         +8.9    --        0     PASS: 27 checks, on clean-rebuild-3's lane (32d3371)
 ``clean-rebuild-3``       c09af75   placement    -36.7     -0.16        +0.4    --        --    block, 44,244 cells, against the lane's views
 ``clean-rebuild-3``       c09af75   clock tree   -39.8     --           -3.6    --        --    block, 2,569 hold buffers
+``clean-rebuild-3``       c09af75   global rt.   -41.4     -0.06        -1.2    0         --    block, bank 1's enable; 653 hold buffers
+``clean-rebuild-3``       c09af75   ECO, det rt  -13.9     --           -1.2    --        0     block, first round, bank clock delay
+``clean-rebuild-3``       c09af75   ECO, det rt  +0.7      0.00         +0.2    --        0     block, second round; flat skew 187.1 ps
+``clean-rebuild-3``       c09af75   ECO, det rt  -21.9     --           +1.3    --        0     block, third round: lanes 0 and 3 clock pins
+``clean-rebuild-3``       c09af75   ECO, det rt  -6.1      --           +1.3    --        0     block, fourth round; flat -6.76 ps, skew 161.1 ps
+``clean-rebuild-3``       c09af75   ECO, det rt  +11.6     0.00         +1.3    --        0     block, fifth round; flat passes, skew 148.1 ps
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,

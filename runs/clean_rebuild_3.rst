@@ -280,3 +280,48 @@ leaves (``load_slew58621``, ``wire58620``, ``load_slew58619``) and the leaves
 555.7 ps, setup and hold stayed at -6.08 and +1.32 ps, and the repaired net's transitions
 stayed at 22 to 32 ps. The fifth round (365ba12) makes that change, named from two register
 pins (``PPK_ECO_SIZE_REPEATERS``), and puts one more BUFx12_L on the clocks of banks 1 and 7.
+
+The block's fifth round
+-----------------------
+
+From ``reports/.../eco5.txt`` (365ba12 with 2896e0c, 10 threads)::
+
+   before: setup -6.1 ps, hold 1.3 ps
+   one more BUFx12_L on the clocks of banks 1 and 7; clkbuf_leaf_80 and _81, load_slew58619,
+      wire58620 and load_slew58621 sized to BUFx16f_SL
+   after repair (new nets estimated): setup 10.1 ps, hold 1.3 ps
+   after: setup 11.6 ps, hold 1.3 ps, slew violations 0; 8 cells changed, 12 nets routed,
+      0 routing violations; the route fix had nothing to do
+
+The finish wrote ``6_final`` at 01:38.
+
+The project's own sign-off scripts after the fifth round
+--------------------------------------------------------
+
+``make -k flat-timing clock-insertion cell-mix clock-layers HANDOFF_JOBS=4`` on both levels'
+``6_final``::
+
+   mode       corner check      WNS ps       TNS ps violators
+   func       slow   setup       33.49         0.00         0
+   func       fast   hold         7.54         0.00         0
+   func_eol   slow   setup        2.66         0.00         0
+   func_eol   slow   hold        22.56         0.00         0
+   func_eol   fast   hold         5.13         0.00         0
+   shift_eol  fast   hold         5.13         0.00         0
+   FLAT PASS
+
+   slow: insertion late 445.5 to 552.3 ps
+   pass insertion at slow: 552.3 ps (at most 595 ps)
+   FAIL skew at slow: 148.1 ps (at most 100 ps), late 552.3 at
+        g_codeword_skid[3].g_relay.u_relay.ready less early 371.9 at
+        g_codeword_skid[0].u_skid.spare[88], less 32.3 ps of derate spread
+   FAIL skew at fast: 115.3 ps, late 371.6 at g_codeword_skid[3].g_relay.u_relay.in_ready
+
+   CELL MIX PASS (top SLVT 10.04%, hold buffers 7.22%; block 12.91% and 6.99%)
+   CLOCK LAYERS FAIL: 582 trunk nets with lateral runs on M1 to M4
+
+``signoff run signoff/serin_ppk.toml --only timing,layout,decks -j 8`` on the same
+``6_final`` (``top-signoff-8``, partial)::
+
+   PASS  slack        72 of 72 items passed
+   PASS  placement, grid, parasitics, electrical, corners, power, macros, ir, lvs, routing

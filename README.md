@@ -18,8 +18,8 @@ column, the bus strip below the lanes; cells are not drawn.*
 
 ![Routed block](doc/figures/serin_ppk_routed.png)
 
-*The routed block of `top-final-6` (RTL c09af75, flow of abcab52), from its `6_final`
-database; supply nets are not drawn.*
+*The routed block of `clean-rebuild-3` after its fifth ECO round (RTL c09af75, flow of
+2896e0c), from its `6_final` database; supply nets are not drawn.*
 
 The RTL gives each lane one request channel for each read port (`bf<i>_ur_valid[j]` and its
 LBA, tag, index and last; c09af75), so that a request held for one port's full queue no
