@@ -27,10 +27,10 @@ longer blocks the other ports' requests, and its ring nodes take only frames wit
 clear as requests. Each outer bank pair stands between two 12 um channels (b9468ec). The
 lane's fabric pins take 480 ps of the cycle, so that the block keeps 60 ps of the 420 ps
 north budget between its port and the lane pin (specification, *Fabric budget at the lane
-pins*). The lane passes `signoff`, but the design is not signed off: the block built
-against the present lane misses setup by 6.1 ps at two bank enables (in its own sign-off
-timing and in flat timing), the `clk_core` skew and the clock-layer report fail, and no
-`make signoff` run from a clean checkout has passed:
+pins*). The lane passes `signoff`, and the block built against it meets its own sign-off
+timing and flat timing, but the design is not signed off: the block has had no whole
+`signoff` run on its present layout, the `clk_core` skew (148.1 ps) and the clock-layer
+report fail, and no `make signoff` run from a clean checkout has passed:
 
 - The lane at its frozen outline, built by `make signoff NUM_CORES=10` from a clean clone
   (`clean-rebuild-3`, flow of 32d3371, six ECO rounds): `lane-signoff-10`, SIGNOFF PASS, 27
@@ -45,11 +45,12 @@ timing and in flat timing), the `clk_core` skew and the clock-layer report fail,
   reaches every lane at one depth, and the block's own ring and `clk_core` registers are
   balanced to the lanes' (`runs/top_final_6.rst`).
 - The block against the present lane's views (`clean-rebuild-3`, the same `make signoff`
-  run): placed, routed with 0 violations and taken through its ECO rounds, whose third and
-  fourth were set on `top-final-6`'s databases. After the third round setup misses by
-  21.9 ps at bank 1's enable, and after the second the flat `clk_core` skew is 187.1 ps at
-  SS: the block register tree's leaves at the east end of the bus strip come three repair
-  buffers late, and lanes 0 and 3 about 20 ps early (`runs/clean_rebuild_3.rst`).
+  run): placed, routed with 0 violations and taken through five ECO rounds, the third and
+  fourth set on `top-final-6`'s databases and the fifth on this layout's own (365ba12). After
+  the fifth, setup +11.6 ps and hold +1.3 ps in the flow's extraction; `signoff --only
+  timing,layout,decks` (`top-signoff-8`) passes slack, electrical, routing, lvs and the rest
+  of those groups; flat timing passes (+2.66 ps setup, +5.13 ps hold); the flat skew is
+  148.1 ps at SS (`runs/clean_rebuild_3.rst`).
 
 Flat timing, flat skew and clock layers are part of sign-off as the project's own scripts
 (below, and in `signoff/pending`). The figures below come from the runs and commits named
@@ -76,19 +77,19 @@ the commits named.
 | Lane data transition | at most 90 ps | pass, none over (2 after `clean-rebuild-3`'s fifth ECO round, mended by its sixth; 32 in `lane-signoff-4`) | `lane-signoff-10`; `signoff --only electrical,slack` on the fifth round |
 | Lane DRC (kit deck) and LVS | clean | pass (LVS traced to cell pins: the kit has no LVS deck) | `lane-signoff-10` |
 | Lane detailed routing | no violations | 0: first routing 31 min on 11 threads (24.3 GB); the second ECO round's 9 violations cleared by `route_fix.tcl` | `lane-final-4` |
-| Lane cells | 26,000 planned | 72,482 in `clean-rebuild-3`'s lane (cell mix count: taps, fill and decap left out); 73,197 in `lane-final-7` | `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
-| SLVT share | at most 28% | lane 13.46%, top 10.04%, block 12.91% | `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
-| Hold buffers | under 10% of cell area | lane 6.95%, top 7.22%, block 6.99% | `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
-| Lane utilization | 53% at start | 53.0% at the frozen outline (RTL c09af75), 62.3% routed in `clean-rebuild-3` | `ppk_floorplan.py` (3322dc5), `make cell-mix` on `clean-rebuild-3` (flow of 32d3371) |
-| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 579 trunk nets with lateral runs on M1 to M4, most over their own cells (603 in `top-final-6`) | `make clock-layers` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
-| Block cells without lanes | 14,000 planned | 44,244 placed, 56,030 routed after four ECO rounds (cell mix count: taps, fill and decap left out) | `clean-rebuild-3` (flow of 32d3371), `make cell-mix` |
+| Lane cells | 26,000 planned | 72,482 in `clean-rebuild-3`'s lane (cell mix count: taps, fill and decap left out); 73,197 in `lane-final-7` | `make cell-mix` on `clean-rebuild-3` (flow of 2896e0c) |
+| SLVT share | at most 28% | lane 13.46%, top 10.04%, block 12.91% | `make cell-mix` on `clean-rebuild-3` (flow of 2896e0c) |
+| Hold buffers | under 10% of cell area | lane 6.95%, top 7.22%, block 6.99% | `make cell-mix` on `clean-rebuild-3` (flow of 2896e0c) |
+| Lane utilization | 53% at start | 53.0% at the frozen outline (RTL c09af75), 62.3% routed in `clean-rebuild-3` | `ppk_floorplan.py` (3322dc5), `make cell-mix` on `clean-rebuild-3` (flow of 2896e0c) |
+| Clock trunks above the leaf buffers off M1 to M4 | none | FAIL: 582 trunk nets with lateral runs on M1 to M4, most over their own cells (603 in `top-final-6`) | `make clock-layers` on `clean-rebuild-3` (flow of 2896e0c) |
+| Block cells without lanes | 14,000 planned | 44,244 placed, 56,033 routed after five ECO rounds (cell mix count: taps, fill and decap left out) | `clean-rebuild-3` (flow of 2896e0c), `make cell-mix` |
 | Scan chain length | about 1,000 flops | lane 859 to 860 (`lane-final-6`), block 994 to 995 (its own five `clk_core` chains, `top-final-5`) | chain reports, `make scan-shift` |
 | Block setup after the tree | 0 ps | -39.8 ps, hold -3.6 ps, 2,569 hold buffers (`top-final-6`: -24.3 ps, +8.0 ps, 2,101) | `clean-rebuild-3` (flow of 32d3371), placement parasitics, clocks propagated |
-| Block detailed routing | no violations | 0 (43.5 min on 10 threads, 22.9 GB); 0 after each of four ECO rounds, whose route fixes had nothing to route round | `clean-rebuild-3` (flow of 32d3371) |
-| Insertion delay, `clk_core` | at most 595 ps | 565.3 ps at SS, flat (to `g_codeword_skid[3].g_relay.u_relay.ready`); 549.8 ps in `top-final-6` | `make clock-insertion` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
-| Block sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, for RTL c09af75: setup +1.0 ps at SS `func_eol`, hold +3.0 ps at FF `func_eol`, drc passed on 351 of 1,752 windows, clock skew 108.4 ps, port skew 59.8 ps, against the views of `lane-final-6` | `top-signoff-6` on `top-final-5` (397fa53, flow of 10b67b3) |
-| Block flat timing | 0 ps in every mode | FAIL: setup -6.76 ps at SS `func_eol` at the enables of banks 7 and 1 (2 endpoints); hold +5.13 ps at FF; every other mode and corner met (`top-final-6` passed with +4.1 ps) | `make flat-timing` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
-| Skew, `clk_core`, flat | at most 100 ps | FAIL: 161.1 ps at SS (late 565.3 ps at `g_codeword_skid[3].g_relay.u_relay.ready` against early 371.9 ps at `g_codeword_skid[0].u_skid.spare[88]`), 114.7 ps at FF; 163.0 ps in `top-final-6`, 155.5 ps in `top-final-4` | `make clock-insertion` on `clean-rebuild-3` (flow of 32d3371), after the block's fourth ECO round |
+| Block detailed routing | no violations | 0 (43.5 min on 10 threads, 22.9 GB); 0 after each of five ECO rounds, whose route fixes had nothing to route round | `clean-rebuild-3` (flow of 2896e0c) |
+| Insertion delay, `clk_core` | at most 595 ps | 552.3 ps at SS, flat (to `g_codeword_skid[3].g_relay.u_relay.ready`); 549.8 ps in `top-final-6` | `make clock-insertion` on `clean-rebuild-3` (flow of 2896e0c) |
+| Block sign-off | SIGNOFF PASS | not run as a whole on the present layout. `top-signoff-8`, `--only timing,layout,decks` on `clean-rebuild-3` after its fifth ECO round, passes its checks (slack with setup +11.6 ps in the flow's extraction; the drc check's result is in `runs/clean_rebuild_3.rst` once it ended). The last SIGNOFF PASS, 29 passed, is `top-signoff-6` on `top-final-5` against the views of `lane-final-6` (both lost) | `top-signoff-8` on `clean-rebuild-3` (flow of 2896e0c); `top-signoff-6` (397fa53, flow of 10b67b3) |
+| Block flat timing | 0 ps in every mode | pass: setup +2.66 ps at SS `func_eol`, hold +5.13 ps at FF `func_eol` and `shift_eol`, +22.56 ps at SS (-6.76 ps setup after the fourth ECO round; -20.1 ps setup and -127.2 ps hold in `top-final-5`) | `make flat-timing` on `clean-rebuild-3` (flow of 2896e0c) |
+| Skew, `clk_core`, flat | at most 100 ps | FAIL: 148.1 ps at SS (late 552.3 ps at `g_codeword_skid[3].g_relay.u_relay.ready` against early 371.9 ps at `g_codeword_skid[0].u_skid.spare[88]`), 115.3 ps at FF; 161.1 ps after the fourth ECO round, 163.0 ps in `top-final-6`, 155.5 ps in `top-final-4` | `make clock-insertion` on `clean-rebuild-3` (flow of 2896e0c) |
 | Block IR drop | the block's 1.5% share | pass: 1.266% | `top-signoff-6` |
 | Plain channels | at most 12 um | 12.0 um at most: six channels of 5.9 to 12.0 um beside the lanes and outer banks, north channel 7.8 um | `make check-floorplan-top` on `top-final-5`'s placement (10b67b3) |
 | Block global routing, RTL c09af75 | no overflow | no overflow; setup -41.4 ps at bank 1's enable, hold -1.2 ps, 653 hold buffers | `clean-rebuild-3` (flow of 32d3371) |
@@ -108,7 +109,7 @@ of both levels through detailed routing and GDS, with the block's own clock root
 lane branches and column trunk, SRAMs clocked from the register tree and the block
 padded to the lanes' insertion; the lane of RTL c09af75, built from a clean clone,
 passing `signoff` (`lane-signoff-10`) with the fabric budget split between lane and block,
-and flat timing passing on `top-final-6` with the earlier lane `lane-final-7`; `clk_ring` at one depth to every lane;
+and flat timing passing on the block built against it (`clean-rebuild-3`); `clk_ring` at one depth to every lane;
 the request channels and the ring node's status check, each with a bench run that fails
 on the RTL before them (design review rows 34 and 35); the outer banks' channels at 12 um,
 with the floorplan check's upper bound on every plain channel and its bad twin (row 36).
@@ -125,10 +126,12 @@ lane keeps its frozen outline; the block's outline follows its floorplan (723.2 
 
 Open (the misses of the project's own sign-off scripts also stand in `signoff/pending` under
 the key `handoff`, which `signoff run` leaves to the project):
-- The block's sign-off on `top-final-6` has not been run through: `top-signoff-7` stopped
-  in its drc check when its machine was shut down, and that machine's build folder, with
-  `top-final-6` and `lane-final-7`, was lost with it. Only committed files remain, so the
-  block's sign-off now waits on `make signoff` from a clean checkout.
+- The block has had no whole sign-off run on its present layout (`clean-rebuild-3` after
+  its fifth ECO round): only `signoff --only timing,layout,decks` ran on it. Its function and
+  netlist checks (gate simulation, equivalence, structure, crossings) and the `levels` and
+  `record` checks wait on `make signoff`, which runs the lane's sign-off and then the block's
+  whole run. `top-signoff-7`, on the lost `top-final-6`, stopped in its drc check when its
+  machine was shut down.
 - `make signoff` has not been run through from a clean checkout. `clean-rebuild-3`
   (`runs/clean_rebuild_3.rst`) took the lane through six ECO rounds to its finish and views,
   and the lane passed `signoff` there (`lane-signoff-10`); its fifth round had left two
@@ -142,22 +145,21 @@ the key `handoff`, which `signoff run` leaves to the project):
   placement and ran on 6 threads to global routing and 10 after it, and `lane-final-7` is
   `lane-final-6` (10 threads) with a fifth ECO round on 8, so one `make signoff` at a single
   thread count is not expected to repeat their databases exactly.
-- The flat skew of `clk_core` is 161.1 ps at SS against 100 ps (114.7 ps at FF) in
-  `clean-rebuild-3` after the block's fourth ECO round, worse than `top-final-4`'s 155.5 ps.
-  Both ends are block registers: the latest sit on the register tree's leaves near the east
-  end of the bus strip, behind three buffers that the tree builder's net repair laid over
-  160 um (565.3 ps), and the earliest behind `g_codeword_skid[0].u_skid`'s clock gates near
-  the tree's root (371.9 ps). The block's fifth ECO round (365ba12) sizes the east chain up,
-  which took 9.5 ps off the latest sinks in a session on `6_final`; its routed figures are in
-  `runs/clean_rebuild_3.rst` once written. 100 ps takes the register tree built again with
+- The flat skew of `clk_core` is 148.1 ps at SS against 100 ps (115.3 ps at FF) in
+  `clean-rebuild-3` after the block's fifth ECO round (161.1 ps after its fourth, 163.0 ps in
+  `top-final-6`, 155.5 ps in `top-final-4`). Both ends are block registers: the latest sit on
+  the register tree's leaves near the east end of the bus strip, behind three buffers that
+  the tree builder's net repair laid over 160 um (552.3 ps after the fifth round sized them
+  up), and the earliest behind `g_codeword_skid[0].u_skid`'s clock gates near the tree's
+  root (371.9 ps). 100 ps takes the register tree built again with
   roots along the strip, as `clk_ring` has: one root serves sinks spread over 455 um. The
   lane's own tree spreads its late arrivals over 50.7 ps, and its earliest and latest flops
   lie 122.6 to 123.8 ps apart with the derates.
-- The clock-layer check fails at both levels: 579 trunk nets have lateral runs on M1 to M4,
+- The clock-layer check fails at both levels: 582 trunk nets have lateral runs on M1 to M4,
   most over the nets' own cells (pin access below MIN_CLK_ROUTING_LAYER, which the router
   does not constrain). The block's `clk_ring` distribution has 70 trunk nets. The count was
   603 in `top-final-6` and 592 in `top-final-5` (`make clock-layers` on `clean-rebuild-3`
-  after the block's fourth ECO round).
+  after the block's fifth ECO round).
 - Lane mutant 101 survives: it changes byte 12 of `bf_up_data` only in beats whose
   `bf_up_bytes` marks that byte invalid, which the interface leaves undefined, so no legal
   test kills it. It is proven only in part. `make mutant-proofs` shows that the deliver
