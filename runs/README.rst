@@ -102,6 +102,7 @@ Run                      RTL       Stage        WNS (ps)  TNS (ns)     Hold    O
 ``clean-rebuild-3``       c09af75   ECO, det rt  -21.9     --           +1.3    --        0     block, third round: lanes 0 and 3 clock pins
 ``clean-rebuild-3``       c09af75   ECO, det rt  -6.1      --           +1.3    --        0     block, fourth round; flat -6.76 ps, skew 161.1 ps
 ``clean-rebuild-3``       c09af75   ECO, det rt  +11.6     0.00         +1.3    --        0     block, fifth round; flat passes, skew 148.1 ps
+``top-signoff-8``        c09af75   sign-off     +11.6     0.00         +1.3    --        0     PARTIAL: --only timing,layout,decks, 16 passed
 =======================  ========  ===========  ========  ===========  ======  ========  ====  =======================
 
 Records: `lane-place-1 <lane_place_1.rst>`_, `top-place-1 <top_place_1.rst>`_,

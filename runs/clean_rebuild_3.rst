@@ -324,4 +324,11 @@ The project's own sign-off scripts after the fifth round
 ``6_final`` (``top-signoff-8``, partial)::
 
    PASS  slack        72 of 72 items passed
-   PASS  placement, grid, parasitics, electrical, corners, power, macros, ir, lvs, routing
+   PASS  placement, grid, parasitics, electrical, corners, power, macros, ir, lvs, routing,
+         clocks, exceptions, constrained, sdc
+   PASS  drc          3 of 3 items passed
+   figures: setup_slack_ns=0.011638 hold_slack_ns=0.001319 power_mw=72.275
+            wire_length_um=8.5236e+05 cell_area_um2=6790.4
+   SIGNOFF PARTIAL serin_ppk (not signed off): 16 passed; not applicable: antenna; not run:
+            lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+            crossings, frozen, rebuilt, levels, goals, faults, record

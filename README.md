@@ -87,7 +87,7 @@ the commits named.
 | Block setup after the tree | 0 ps | -39.8 ps, hold -3.6 ps, 2,569 hold buffers (`top-final-6`: -24.3 ps, +8.0 ps, 2,101) | `clean-rebuild-3` (flow of 32d3371), placement parasitics, clocks propagated |
 | Block detailed routing | no violations | 0 (43.5 min on 10 threads, 22.9 GB); 0 after each of five ECO rounds, whose route fixes had nothing to route round | `clean-rebuild-3` (flow of 2896e0c) |
 | Insertion delay, `clk_core` | at most 595 ps | 552.3 ps at SS, flat (to `g_codeword_skid[3].g_relay.u_relay.ready`); 549.8 ps in `top-final-6` | `make clock-insertion` on `clean-rebuild-3` (flow of 2896e0c) |
-| Block sign-off | SIGNOFF PASS | not run as a whole on the present layout. `top-signoff-8`, `--only timing,layout,decks` on `clean-rebuild-3` after its fifth ECO round, passes its checks (slack with setup +11.6 ps in the flow's extraction; the drc check's result is in `runs/clean_rebuild_3.rst` once it ended). The last SIGNOFF PASS, 29 passed, is `top-signoff-6` on `top-final-5` against the views of `lane-final-6` (both lost) | `top-signoff-8` on `clean-rebuild-3` (flow of 2896e0c); `top-signoff-6` (397fa53, flow of 10b67b3) |
+| Block sign-off | SIGNOFF PASS | not run as a whole on the present layout. `top-signoff-8`, `--only timing,layout,decks` on `clean-rebuild-3` after its fifth ECO round, passes all 16 of its checks that apply, drc among them (setup +11.6 ps, hold +1.3 ps). The last SIGNOFF PASS, 29 passed, is `top-signoff-6` on `top-final-5` against the views of `lane-final-6` (both lost) | `top-signoff-8` on `clean-rebuild-3` (flow of 2896e0c); `top-signoff-6` (397fa53, flow of 10b67b3) |
 | Block flat timing | 0 ps in every mode | pass: setup +2.66 ps at SS `func_eol`, hold +5.13 ps at FF `func_eol` and `shift_eol`, +22.56 ps at SS (-6.76 ps setup after the fourth ECO round; -20.1 ps setup and -127.2 ps hold in `top-final-5`) | `make flat-timing` on `clean-rebuild-3` (flow of 2896e0c) |
 | Skew, `clk_core`, flat | at most 100 ps | FAIL: 148.1 ps at SS (late 552.3 ps at `g_codeword_skid[3].g_relay.u_relay.ready` against early 371.9 ps at `g_codeword_skid[0].u_skid.spare[88]`), 115.3 ps at FF; 161.1 ps after the fourth ECO round, 163.0 ps in `top-final-6`, 155.5 ps in `top-final-4` | `make clock-insertion` on `clean-rebuild-3` (flow of 2896e0c) |
 | Block IR drop | the block's 1.5% share | pass: 1.266% | `top-signoff-6` |
